@@ -1,0 +1,744 @@
+=====================================
+Peacock-SMW Segmented Record Writer
+=====================================
+
+-------------
+Specification
+-------------
+
+1 Design
+========
+
+Peacock-SMW writes the sample streams of a four-channel, frequency-interleaved
+oscilloscope into ring buffers and reads triggered segments back out as
+records. Each channel is split into a low band and a high band, and the two
+bands reach the block through DSP paths of different group delay. Eight band
+streams arrive, each carrying 16 samples of 16 bits per core cycle on a
+256-bit bus with a valid bit and no back-pressure.
+
+The block has two levels. The partition ``smw_band`` serves one band. It
+aligns the band to a common time base, writes it into a ring of 8,192 samples
+and returns segments over a 512-bit link. It is hardened once and placed
+eight times as ``u_band0`` to ``u_band7``, without parameter overrides, so
+one set of views serves every instance. The top ``smw_top`` timestamps
+triggers, queues segment descriptors, stitches headers and band data onto two
+512-bit record ports, and holds the register interface and the root clock
+gates.
+
+Band ``b`` belongs to channel ``b / 2``. It is the low band when ``b % 2`` is
+0 and the high band otherwise. Record port ``rec0`` carries channels 0 and 1
+(bands 0 to 3), and ``rec1`` carries channels 2 and 3 (bands 4 to 7).
+
+The main figures are listed below. Cell counts are estimates until the first
+synthesis, which sets them together with the partition outline
+(section 12.1).
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Process                        ASAP7
+Core clock ``clk``             1.0 GHz at SS, 0.63 V, 100 C
+Register clock ``reg_clk``     500 MHz, derived from ``clk`` and aligned to it
+Cells (estimate)               26,000 per partition, 18,000 in the top,
+                               226,000 in all
+SRAMs                          64 ``fakeram7_64x256``, 8 per partition
+Ring per band                  8,192 samples (256 words of 512 bits)
+Segment length                 32 to 1,024 samples in steps of 32
+Throughput                     every channel a 1,024-sample segment every
+                               130 cycles without overrun
+Record ports                   2, each 512 bits, one beat per cycle
+=============================  ===============================================
+
+2 Parameters
+============
+
+All sizes come from one package, ``smw_pkg``, which both levels import.
+
+====================  =====  ===================================================
+Name                  Value  Meaning
+====================  =====  ===================================================
+``PENDING_ENTRIES``   16     pending entries per partition, equal to the
+                             descriptor-queue depth per channel (8 to 24 allowed,
+                             set once from the first synthesis)
+``TAG_WIDTH``         5      width of ``cmd_tag``
+``BAND_SCAN_CHAINS``  10     scan chains per partition (section 11)
+``TOP_SCAN_CHAINS``   32     scan chains of the top's own logic
+``RING_WORDS``        256    512-bit words per ring, 4 banks of 64 rows
+``POS_WIDTH``         10     word position, 8 address bits and 2 lap bits
+``BEAT_WIDTH``        11     instant counter, in beats of 16 samples
+====================  =====  ===================================================
+
+The longest burst of short segments that a channel can hold scales with
+``PENDING_ENTRIES``, and so does the area of the pending tables and
+descriptor queues.
+
+3 Time base
+===========
+
+A beat is 16 samples of 16 bits. Sample ``k`` of a beat lies in
+``data[16k+15:16k]``, and sample 0 is the earliest.
+
+The top holds one free-running instant counter of ``BEAT_WIDTH`` bits. Core
+reset clears it, and it then advances on every ``clk`` cycle. It is never
+gated and never loaded. B(t) denotes its value for the beats that are at the
+top's band pins in cycle t. The top passes the band streams to the partitions
+without a register, and drives B(t) on every partition's ``acq_beat`` in the
+same cycle. All eight partitions therefore share one instant, whichever
+channels run, and no partition counts on its own.
+
+The lane ``k`` sample of the beat at the pins in cycle t has the arrival index
+s = 16 B(t) + k, modulo 32,768. Each band has a programmed group delay D of
+9 bits, made of a fine part D[3:0] in samples and a coarse part D[8:4] in
+beats. Ring address a of a band holds its arrival sample a + D, so one ring
+address means the same instant in every band. With D = 0, ring address
+16 B(t) + k holds lane k of the beat at the pins in cycle t.
+
+Besides ``acq_beat``, each partition receives two signals of its channel:
+``acq_write``, high while the channel is in RUN or DRAIN_WRITE, and
+``acq_start``, a one-cycle pulse when the channel leaves IDLE for RUN.
+
+4 Partition ``smw_band``
+========================
+
+4.1 Units and pipeline
+----------------------
+
+The partition's units follow the data from its pins to the ring and back.
+
+=========================  ====================================================
+Unit                       Function
+=========================  ====================================================
+``smw_band_input``         registers ``band_valid`` and ``band_data`` at the
+                           pins and zeroes invalid or unwritten beats
+``smw_aligner``            fine delay of 0 to 15 samples by a 16-of-32 sample
+                           selector over two beats; the coarse delay offsets
+                           the ring write position
+``smw_write_assembler``    packs two aligned beats into one 512-bit word every
+                           second cycle
+``smw_bank_scheduler``     places each write in its two-cycle slot and grants
+                           reads to banks that are not being written
+``smw_ring``               four banks of two SRAMs each, the 4:1 bank read
+                           multiplexer and the capture register
+``smw_pending_table``      ``PENDING_ENTRIES`` pending segments with start word,
+                           length, read progress, state and overrun flag
+``smw_link_tx``            link output (the capture register) and the
+                           fall-through prefetch buffer behind it
+``smw_band_regs``          configuration and status registers on ``cfg_``
+=========================  ====================================================
+
+Every input is registered at the pins (``band_``, ``acq_``, ``cmd_``, ``cfg_``
+and ``rst_n``). The only exception is ``link_ready``, which may drive the
+enable of the capture register directly.
+
+4.2 Ring addressing
+-------------------
+
+Ring word w holds ring samples 32w to 32w + 31, with sample 32w + i in bits
+16i + 15 to 16i. Bits 255:0 hold the even aligned beat 2w and bits 511:256
+the odd aligned beat 2w + 1. Word w lies in bank w % 4, row (w / 4) % 64.
+Bank k is the pair of SRAMs in row k of the two SRAM columns, the west one
+holding bits 255:0 and the east one bits 511:256. Positions carry two lap
+bits above the eight address bits, so a position is w modulo 1,024.
+
+The input stage writes a beat as zeros when its ``band_valid`` was low or when
+it arrived while ``acq_write`` was low, so the alignment never slips. A word
+is written to the ring when ``acq_write`` was high in the cycle that the
+arrival beat completing its odd aligned beat was at the pins. Words are
+therefore written in order, one every second cycle while writes are on.
+
+4.3 Bank scheduler
+------------------
+
+Each SRAM is single-ported, so a bank serves either the write or the read in a
+cycle. An assembled word w has a slot of two cycles. It is written in the
+first cycle unless the read of that cycle wants bank w % 4, and otherwise in
+the second cycle, where the read yields if it wants the same bank. Two
+consecutive words of a sequential read lie in different banks, so at most one
+cycle of a slot can clash with the write, and a sequential read runs at one
+word per cycle whatever its start phase. A read stalls only on a bank held by
+a write or on lack of room in the link buffer. An SRAM is selected only on a
+cycle in which it is read or written.
+
+4.4 Gap bits
+------------
+
+The partition keeps one gap bit per ring word (256 flops). The ``acq_start``
+pulse of a run start sets all of them, marking every word as not written in
+this run. When word w is written, its bit is set if any of its 32 samples
+came from an invalid or unwritten beat, and cleared otherwise. A word read
+with its gap bit set is sent with ``link_gap`` high and its data forced to
+zero at the input of the capture register. The same rule covers an invalid
+beat before the trigger and history left from an earlier run.
+
+4.5 Pending table and overrun
+-----------------------------
+
+A read command (``cmd_valid``) fills the pending entry named by ``cmd_tag``
+with its start position ``cmd_start`` and length ``cmd_words`` + 1. The head
+entry, the oldest pending segment, reads its words in order. Word r may be
+read when d = (written - r) mod 1,024 lies in 1 to 512, where ``written`` is
+the position of the next word to be written. For d in 257 to 512 the word has
+been overwritten, the segment's overrun flag is set, and the word is still
+read and sent with unspecified data. Every entry, not only the head, checks
+its next unread word on every cycle, so an overrun is flagged as soon as the
+writer laps the unread part of a segment. The flag is sticky until the entry
+is freed. A segment always sends exactly ``cmd_words`` + 1 words, and the
+last carries ``link_last``. An entry is freed when its last word crosses the
+link.
+
+4.6 Link
+--------
+
+The link is a 512-bit valid/ready channel from each partition to the top. A
+word moves on a cycle in which ``link_valid`` and ``link_ready`` are both high
+at the partition pins. While ``link_valid`` is high and ``link_ready`` low the
+word and its flags are held. The capture register is the link's output
+register and drives ``link_valid``, ``link_data``, ``link_last``,
+``link_overrun`` (the segment's flag as of this word) and ``link_gap`` (this
+word's gap bit). Words read while it is held wait in a prefetch buffer of at
+least four words. When that buffer is empty, a word passes from the bank
+multiplexer straight into the capture register. Reads are issued only when
+the capture register, the buffer and the words in flight leave room for them.
+
+In the top, ``link_ready`` comes from a register that counts the free entries
+of the record port's buffer, including words already in flight. The stitcher
+raises the next link's ready ahead of its turn, and the port buffer places
+each word by its sequence number within the record, so a high-band word may
+arrive before the low band's last word.
+
+5 Top ``smw_top``
+=================
+
+5.1 Units
+---------
+
+The top's units sit in a horizontal spine between the two rows of partitions
+(section 12.2).
+
+======================  =======================================================
+Unit                    Function
+======================  =======================================================
+``smw_axil_slave``      AXI4-Lite slave on ``reg_clk``, 12-bit address,
+                        32-bit data
+``smw_reg_bridge``      carries register accesses into the ``clk`` domain and
+                        drives the partitions' ``cfg_`` buses
+``smw_top_regs``        control, channel configuration, status and interrupt
+``smw_trigger_in``      registers the ``trig_`` and ``ts_`` inputs
+``smw_timestamp``       48-bit cycle count, loadable from ``ts_value``
+``smw_desc_queue``      one queue of ``PENDING_ENTRIES`` descriptors per
+                        channel, with the channel's state and occupancy count
+``smw_read_issuer``     sends each accepted trigger's read command to the
+                        channel's two partitions
+``smw_link_rx``         input register of each link
+``smw_stitcher``        one per record port; header, then the low band's and
+                        the high band's words, in trigger order; drives
+                        ``link_ready``
+``smw_port_buffer``     about six words per record port at the east edge,
+                        sized to the ready round trip; its head drives the port
+``smw_root_gates``      root clock gates of the partitions and record ports,
+                        with the control that enables them
+======================  =======================================================
+
+5.2 Triggers and segments
+-------------------------
+
+Each channel has a configured segment length LENGTH (5 bits, words per band
+minus one, so 32 to 1,024 samples) and pre-trigger length PRETRIG (7 bits, in
+words, so 0 to 4,064 samples in steps of 32). A trigger of channel c is
+``trig_valid[c]`` high at the pins in cycle t with ``trig_pos[4c+3:4c]`` = p.
+Its ring instant is T = 16 B(t) + p.
+
+The segment starts at word W0 = floor(T / 32) - PRETRIG (mod 1,024) and has
+N = LENGTH + 1 words per band. The trigger lies at offset O = T mod 32 in the
+first word and is sample 32 PRETRIG + O of the band's part of the record.
+The record covers ring samples 32 W0 to 32 (W0 + N) - 1 of both bands.
+
+A trigger is accepted only while its channel is in RUN and its occupancy
+count is below ``PENDING_ENTRIES``. The count rises with every accepted
+trigger and falls when the last word of the high band's part of that record
+has crossed its link. The high band is always sent after the low band, so at
+that point both partitions have freed the entry. A refused trigger increments
+the channel's dropped count, sets the DROPPED flag of its next header and
+sets the channel's refused bit in the interrupt status.
+
+An accepted trigger sends one read command to each of the channel's two
+partitions at edge 2 of the latency table (section 6), with the same start,
+length and tag. Tags are issued round-robin from 0 to ``PENDING_ENTRIES`` - 1
+per channel. Because records leave in trigger order and the occupancy stays
+below the table depth, a tag is issued again only after its previous record
+has left, so ``cmd_`` needs no ready.
+
+Several channels may trigger in one cycle, and each is accepted or refused on
+its own. Each channel's descriptor queue and its partitions' pending tables
+have the same depth and are reset together.
+
+5.3 Channel states
+------------------
+
+Each channel has a state in the top, which the STATE register shows. The
+transitions are listed below. Core reset puts every channel in IDLE.
+
+=============  =============  ====================================================
+From           To             Condition
+=============  =============  ====================================================
+IDLE           RUN            ``CONTROL.run[c]`` is 1; ``acq_start`` pulses for
+                              one cycle to both partitions
+RUN            DRAIN_WRITE    ``CONTROL.run[c]`` is 0; triggers are refused from
+                              this cycle
+DRAIN_WRITE    RUN            ``CONTROL.run[c]`` is 1 again; the run continues
+                              without a new run start
+DRAIN_WRITE    DRAIN_READ     every accepted segment is written in both bands,
+                              that is the instant has passed the last segment's
+                              end word by 24 words
+DRAIN_READ     IDLE           the occupancy count is 0
+=============  =============  ====================================================
+
+The margin of 24 words covers the largest coarse delay of 31 beats and the
+write pipeline. Ring writes stay on in RUN and DRAIN_WRITE, so a stop
+applies to new triggers only and every accepted record is written and sent.
+A run request in DRAIN_READ waits until the channel is IDLE.
+
+5.4 Record ports
+----------------
+
+A record is one header beat (``recN_header`` high), then N words of the low
+band, then N words of the high band. ``recN_last`` marks the final high-band
+word, and ``recN_status`` carries, with that beat only, the gap bit [0] and
+the overrun bit [1], each the OR over all words of both bands. Gap and
+overrun can arise after the header has left, so the header carries only the
+DROPPED flag. On each port, records leave in trigger order, and channels that
+trigger in the same cycle leave in ascending channel order. A beat moves when
+``recN_valid`` and ``recN_ready`` are both high. With 1,024-sample segments a
+port carries 2 x (1 + 64) = 130 beats per trigger period of its two
+channels, so it must stream without a bubble while data is available.
+
+The header beat holds the fields below. All other bits are 0.
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+1:0        channel
+15:8       record sequence number of the channel, mod 256, 0 after core reset
+63:16      timestamp, the 48-bit count in the trigger's cycle
+67:64      trigger sample position p
+72:68      offset O = T mod 32
+84:80      LENGTH
+94:88      PRETRIG
+96         DROPPED, a trigger of this channel was refused since its
+           previous header
+138:128    trigger beat B(t)
+153:144    first word W0 with lap bits
+=========  ==================================================================
+
+5.5 Timestamp
+-------------
+
+The 48-bit count advances on every cycle. If ``ts_load`` is high at the pins
+in cycle t, the count for cycle t + 2 is ``ts_value`` of cycle t, and counting
+continues from there. A trigger in cycle t carries the count for cycle t.
+
+6 Latency
+=========
+
+The latency runs from a trigger at the pins in cycle t to the first low-band
+data beat valid on its record port, with an idle port whose ready is high and
+the first word already in both rings. The specification's limit is 11 cycles.
+The path has the seven register edges below, so the beat is valid in cycle
+t + 7.
+
+====  ======================================================================
+Edge  Register
+====  ======================================================================
+1     trigger input register
+2     read command register in the issuer, formed from the trigger register,
+      the instant and the channel's configuration
+3     command register in the partition; the scheduler drives the SRAM
+      address before edge 4
+4     SRAM access
+5     capture register after the bank multiplexer, the link output
+6     link input register in the top
+7     port buffer entry at the east edge, after the stitcher's multiplexer;
+      its head drives the port
+====  ======================================================================
+
+The header enters the port buffer ahead of the first data word and adds no
+edge, and no read waits for a write (section 4.3). Four cycles remain for a
+stage that a long wire may need. The testbench asserts the limit on every
+record whose first word was already in the ring.
+
+7 Registers
+===========
+
+Registers are reached through the AXI4-Lite port with 32-bit data and a 12-bit
+byte address. The map is summarized below. Fields, reset values and the
+outcome of colliding accesses are given in the interface document.
+
+=================  ==============  ============================================
+Address            Name            Content
+=================  ==============  ============================================
+0x000              ID              0x534D5701
+0x004              CONTROL         run bit per channel
+0x008              STATE           channel states
+0x00C              IRQ_STATUS      record done, overrun seen, trigger refused
+0x010              IRQ_ENABLE      interrupt enables
+0x020 + 16c        CH_CONFIG       LENGTH and PRETRIG of channel c
+0x024 + 16c        CH_RECORDS      records sent
+0x028 + 16c        CH_DROPPED      triggers refused
+0x02C + 16c        CH_OCCUPANCY    occupancy count
+0x100 + 16b + 4i   band b, reg i   partition register i of band b
+=================  ==============  ============================================
+
+The configuration registers live in the ``clk`` domain, so that they survive a
+register reset. Partition registers (DELAY, STATUS, OVERRUNS, GAPS) are
+reached over the partition's ``cfg_`` bus, which acknowledges a fixed two
+cycles after the strobe.
+
+8 Resets
+========
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
+active low. Each passes a two-flop synchronizer (``smw_reset_sync``) in the top
+and then acts synchronously, because the ASAP7 scan flip-flop has no reset
+pin. The partitions receive the synchronized core reset and register it again
+before use. Each reset must be held low for at least 8 cycles of its own
+clock, and either can be asserted while the other domain keeps running.
+
+A core reset alone clears the datapath, the rings' state, the descriptor
+queues, the channel states, the timestamp, the instant counter and the
+configuration registers. An AXI4-Lite access already accepted completes with
+SLVERR. While the core reset lasts, and until the bridge is idle again, the
+slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
+
+A register reset alone clears only the AXI4-Lite slave and the ``reg_clk``
+side of the bridge. Acquisition continues with its configuration. After the
+reset ends, the slave keeps its ready signals low until the bridge is idle.
+
+The bridge's handshake carries a sequence bit that both resets clear, so an
+acknowledge that arrives after a reset of either side is dropped. The root
+gates are held open while a core reset is in progress and for 8 cycles after
+its release, so the partitions' synchronous reset sees clock edges.
+
+9 Clocks
+========
+
+9.1 Clock sources
+-----------------
+
+Both clocks enter as ports and are created there with aligned waveforms.
+``reg_clk`` is produced outside the block by dividing ``clk``, and its rising
+edges coincide with every second rising edge of ``clk``. Every path between the
+two clocks is therefore a synchronous path of one ``clk`` period and needs no
+exception. No clock is asynchronous.
+
+=============  ========  ==================================================
+Clock          Period    Use
+=============  ========  ==================================================
+``clk``        1.0 ns    core, partitions, record ports, configuration
+``reg_clk``    2.0 ns    AXI4-Lite slave and its side of the bridge, ``irq``
+=============  ========  ==================================================
+
+9.2 Clock gating
+----------------
+
+``clk`` enters at the bend of the L (section 12.2). The root gates for the
+eight partitions and the two record ports sit beside the entry, and the
+control that enables them sits next to them, so every enable reaches its gate
+within one cycle. A partition's root gate is enabled while any of these holds:
+
+* its channel is not IDLE,
+* a core reset is in progress, or ended less than 8 cycles ago,
+* a ``cfg_`` access to the partition is pending, from one cycle before the
+  strobe until ``cfg_ack``,
+* the channel's occupancy count is above 0.
+
+A record port's root gate is enabled while a record or descriptor of its
+channels is present or a core reset is in progress.
+
+Below the root gates every unit has its own gate, whose enable covers every
+cycle in which any of its registers can change, reset included, and synthesis
+infers register-level gates. All gates use the wrapper ``smw_clock_gate``
+around the ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_R``), with
+``scan_en`` on its test enable.
+
+A root gate and the partition's own tree precede every partition register, so
+the top's registers on partition paths are clocked at the same latency. The
+SRAM clock pins are tapped ahead of the partition's register tree, which eases
+the SRAMs' 50 ps hold requirement on their inputs and gives the read path more
+time.
+
+10 Power
+========
+
+10.1 Activity runs
+------------------
+
+Power is reported at TT for three activity runs of the testbench, on the
+routed and extracted hierarchy.
+
+=========  ==================================================================
+Run        Activity
+=========  ==================================================================
+workload   full load: all four channels trigger every 130 cycles with
+           1,024-sample segments, all eight bands write and both ports stream
+idle       acquisition stopped, every channel IDLE, band streams still toggling
+partial    bands 4 to 7 off; channels 0 and 1 trigger at half the maximum rate
+=========  ==================================================================
+
+Standard-cell power must be at most 15% of full load in the idle run and at
+most 58% in the partial run, and at least 92% of the flops must sit behind
+clock gates. A flop counts as gated only when a unit or register gate lies on
+its clock path, so a root gate alone does not count.
+
+The band wires and their repeaters in the top toggle in the idle run too, at
+an expected 4 to 15% of full-load power. If the first measurement places them
+near the idle limit, the top will block each stream at its port with a gate
+under the channel's run enable, before the RTL is frozen.
+
+10.2 Supply and cells
+---------------------
+
+The block has one supply, VDD and VSS, without power domains or switched
+rails. Cells are RVT, with LVT and SLVT only where timing needs them. SLVT is
+kept below 20% of cells, inside the limit of 25%.
+
+10.3 IR drop
+------------
+
+For IR analysis each SRAM is taken as 5 mW at one access per cycle, scaled by
+its access rate in the workload, and 0.1 mW over the cycles in which it is deselected.
+From the workload's definition each SRAM is written on 1 cycle in 8 and read on
+about 8 cycles in 130, so it is expected to draw about 1.0 mW. The IR
+analysis takes the rates from the workload's activity.
+
+The static drop limit is 3% per rail at 1.25 times full-load power. Static
+drop scales with current, so the limit is 3% / 1.25 = 2.4% at the workload's
+own power. The drops of the two levels add, and the 2.4% is shared as 0.5% for
+the partition and 1.9% for the top. The top takes the larger share because
+its drop is dominated by the M9 straps and the bump pattern.
+
+11 Test and modes
+=================
+
+Scan is full, with at most 600 flops per chain and one clock domain per chain.
+The number of chains per partition is ceil(1.1 F / 600) for F scan flops in
+the first synthesis, and is then fixed in the RTL ports as
+``BAND_SCAN_CHAINS``. The top chains its own flops in the same way
+(``TOP_SCAN_CHAINS``) and passes each partition's chains to its own
+``scan_in`` and ``scan_out`` ports. Clock gates take ``scan_en`` on their test
+enable, and under ``test_mode`` the reset synchronizers are bypassed. In the
+RTL ``scan_out`` is tied to 0, and the chains are stitched in the layout.
+
+The block has the three modes below.
+
+===========  ====================================================================
+Mode         Conditions
+===========  ====================================================================
+func         ``clk`` at 1.0 GHz, ``reg_clk`` at 500 MHz, ``scan_en`` and
+             ``test_mode`` low
+shift        every clock at 100 MHz, ``scan_en`` high, ``test_mode`` high
+capture      functional periods, ``scan_en`` low, ``test_mode`` high
+===========  ====================================================================
+
+12 Floorplan
+============
+
+12.1 Partition
+--------------
+
+The partition is one rectangle. Its eight SRAMs (33.25 by 46.8 um each,
+12,449 um2 together) stand in two columns of four, row k holding bank k. The
+west column holds bits 255:0 and is mirrored, so that both columns' pin edges
+face the datapath between them. All signal pins lie on one edge, the spine
+edge, and the input stage, the assembler and the link buffer sit next to it,
+with the bank multiplexers beside each column.
+
+The outline is fixed by the rule that cells, taps and macros fill 53% of the
+core at the routed stage. Scan, the clock tree, hold buffers at the SRAM
+inputs and repair grow the synthesized cell area by about a quarter, so the
+core area is (1.25 x synthesized cell area + taps + 12,449 um2) / 0.53. The
+height follows the SRAM column, four macros of 46.8 um with their halos, and
+the width follows from the area. The plan's estimate is derived below, and
+the first synthesis and the first routed run correct it.
+
+===========================================  ==============  ===============
+Quantity                                     Rule            Estimate
+===========================================  ==============  ===============
+synthesized cell area with taps              synthesis       3,850 um2
+cell area at the routed stage                x 1.25          4,810 um2
+SRAM area                                    8 x 1,556 um2   12,449 um2
+core area                                    / 0.53          32,565 um2
+height                                       SRAM column     195 um
+width                                        area / height   167 um
+===========================================  ==============  ===============
+
+The spine edge carries 903 signal pins with ten scan chains (257 ``band_``,
+13 ``acq_``, 21 ``cmd_``, 517 ``link_``, 71 ``cfg_``, clock, reset and 22 scan
+and test pins). On a 167 um edge at a spacing of three M5 tracks (0.144 um)
+there are about 1,160 pin sites. The clock pin lies at the same place on every
+partition's spine edge.
+
+12.2 Top
+--------
+
+The top is L-shaped. Its bounding box is about 887 by 502 um, and the notch
+for the trigger processor, about 350 by 199 um, takes the north-east corner
+above the spine and east of the north row. The south row holds five
+partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
+west arm, holds bands 0, 1 and 4, mirrored so that their pin edges face south.
+The spine runs the full width between the rows. It is not a channel but the
+top's own placement region, holding all its logic and its horizontal buses.
+Channels between neighbouring partitions and between a partition and the die
+edge are at most 12 um wide.
+
+The box follows from the partition outline: the width is five partitions and
+four 12 um channels plus the die-edge margins (5 x 167 + 4 x 12 + 4 = 887 um),
+and the height is two partitions and the spine plus the margins
+(2 x 195 + 104 + 8 = 502 um).
+
+The stitcher for ``rec0`` sits in the spine near x = 265 um and the one for
+``rec1`` near x = 600 um. The descriptor queues, the timestamp, the root gates
+and the clock entry sit at the bend near x = 540 um. The port buffers are at
+the east edge. The pins are placed by edge as follows.
+
+==============================  ==================================================
+Pins                            Edge
+==============================  ==================================================
+``clk``, ``rst_n``              notch's south inner edge, at the bend
+``trig_``                       notch's west inner edge
+``ts_``                         notch's south inner edge
+band streams 2, 3, 5, 6, 7      south
+band streams 0, 1, 4            west, at the height of the spine
+``rec0_``, ``rec1_``            east
+AXI4-Lite, ``reg_clk``,         north
+``reg_rst_n``, ``irq``, scan
+==============================  ==================================================
+
+Bands 2, 3, 5, 6 and 7 cross their own partitions on M7 from the south edge to
+the spine. Bands 0, 1 and 4 run along the west part of the spine.
+
+12.3 Spine height
+-----------------
+
+The spine's height is set by its busiest vertical cut. The buses that run
+along the spine have the widths below. A bus that carries the same value to
+several partitions is counted once.
+
+=====================================  =====  ================================
+Bus                                    Wires  Content
+=====================================  =====  ================================
+record bus                             518    valid, ready, 512 data, last,
+                                              header, 2 status
+link                                   517    valid, ready, 512 data, last,
+                                              overrun, gap
+band stream                            257    valid, 256 data
+partition's own control                55     gated clock, ``cfg_valid``,
+                                              ``cfg_rdata``, ``cfg_ack``, 20
+                                              scan
+channel control                        23     ``acq_write``, ``acq_start``,
+                                              ``cmd_``
+broadcast control                      51     reset, ``acq_beat``,
+                                              ``cfg_write``, ``cfg_addr``,
+                                              ``cfg_wdata``, ``scan_en``,
+                                              ``test_mode``
+record-port clocks                     2      root-gated clocks of the port
+                                              buffers
+=====================================  =====  ================================
+
+The cuts below are taken from west to east. The control for the partitions
+starts at the bend, and each link runs to its port's stitcher.
+
+==============================================  ===========================================  =====
+Cut                                             Crossing buses                               Wires
+==============================================  ===========================================  =====
+between bands 0, 2 and bands 1, 3               band streams 1 and 4, links 0 and 2,         1,755
+                                                control of bands 0 and 2
+between bands 1, 3 and bands 4, 5               ``rec0``, band stream 4, control of          1,092
+                                                bands 0 to 3
+west of the bend                                ``rec0``, links 4 and 5, control of          2,002
+                                                bands 0 to 5
+between the ``rec1`` stitcher and band 6        ``rec0``, ``rec1``, links 6 and 7,           2,256
+                                                control of bands 6 and 7, port clocks
+over band 7                                     ``rec0``, ``rec1``, link 7, control of       1,684
+                                                band 7, port clocks
+==============================================  ===========================================  =====
+
+The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks
+per um, or 21.9 at 60% use. The busiest cut, 2,256 wires east of the ``rec1``
+stitcher, therefore needs 103 um, and the spine is planned at 104 um. The
+floorplan script derives the same table from the netlist and sets the spine
+from it, and global routing of the top confirms it.
+
+12.4 Routing layers and bumps
+-----------------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The partition's power grid ends on M6, where the top's grid connects to
+it.
+
+The bumps lie on a 50 um grid over the outline except the notch, VDD and VSS
+alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
+below it.
+
+13 Targets
+==========
+
+The block must meet the targets below at every level of the hierarchy.
+
+==================================  ==============================================
+Target                              Value
+==================================  ==============================================
+clock uncertainty                   setup 30 ps, hold 8 ps (hold also at FF)
+input delay, band streams           400 ps at the top, 0.80 ns at the partition
+input delay, trigger and timestamp  500 ps
+output delay, record ports          550 ps
+AXI4-Lite input and output delay    900 ps
+partition, other inputs and         0.60 ns
+outputs
+latency                             at most 11 cycles (section 6)
+utilization                         partition 53%; top channels at most 12 um
+SLVT                                at most 25% of cells
+idle power                          at most 15% of full load, at TT
+partial power                       at most 58% of full load, at TT
+gated flops                         at least 92%
+static IR drop                      3% per rail at 1.25 times full load
+                                    (section 10.3)
+throughput                          at most 130 cycles per segment, no overrun
+==================================  ==============================================
+
+The partition's ``band_`` budget of 0.80 ns keeps its input register at the
+pins and leaves the top 400 ps for up to 510 um of band wire from the west
+edge.
+
+14 Verification
+===============
+
+A Python reference model and a self-checking testbench are written from this
+specification. The testbench drives the eight band streams with samples that
+encode their band and instant (value = {band[2:0], arrival index[12:0]},
+counting from the first beat after reset), and checks every record against the
+expected content, the latency limit and the ordering rules. Its runs are
+selected by name.
+
+=============  ===============================================================
+Run            Content
+=============  ===============================================================
+workload       full load, 48 segments per channel; prints the throughput and
+               the overrun count
+idle           acquisition stopped
+partial        channels 0 and 1 at half rate, channels 2 and 3 off
+latency        single triggers with the data in the ring; prints the latency
+core_reset     core reset alone in mid-traffic, then an access and a trigger
+               in the first cycles after it
+reg_reset      register reset alone in mid-traffic, then an access in the
+               first cycle after it
+backpressure   ``rec0_ready`` and ``rec1_ready`` low for 1, 3 and 50 cycles
+               mid-record
+status         a gap after the header and an overrun under back-pressure
+burst          short segments up to ``PENDING_ENTRIES`` and one refused trigger
+phases         every start-word phase, 32 words in 32 cycles
+config         configuration while stopped, stop mid-record, restart
+restart        a channel started while others run; a trigger soon after start
+=============  ===============================================================
+
+Throughput is the larger port's cycles from the header of the 9th segment to
+the last beat of the 48th, divided by 40, so the start-up does not count.
