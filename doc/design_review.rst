@@ -1,0 +1,148 @@
+==========================
+Peacock-SMW Design Review
+==========================
+
+The design review found ten faults in the plan, five of high and five of
+medium severity, each shown by a failing case worked through the plan. A
+second review of the revised design found five more cases. Every fault is
+fixed in the specification, and none is left open. The table gives each
+failing case, its severity, the fix and the testbench run or flow step that
+covers it. Testbench runs are listed in the specification, section 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A sequential read gains one bank on the write every two cycles and
+       then stalls on every write cycle, so 32 words take up to 64 cycles
+       and a port period grows to about 200 cycles against 130.
+     - high
+     - Each assembled word is written in whichever cycle of its two-cycle
+       slot the read does not want (specification, section 4.3).
+     - ``phases``, ``workload``
+   * - DR-2
+     - A one-cycle drop of ``rec0_ready`` reaches the partition two or more
+       cycles late, and words already launched are lost or miscounted at a
+       single input register.
+     - high
+     - Valid/ready at the partition pins, ``link_ready`` driven from a count
+       of free port-buffer entries including words in flight, a buffer of
+       about six words per port, and the next link's ready raised ahead of
+       its turn.
+     - ``backpressure``
+   * - DR-3
+     - A band's valid drops after the header has left, or the writer laps a
+       segment under back-pressure, and the record leaves with clean flags.
+     - high
+     - ``link_gap`` beside ``link_overrun``, and ``recN_status`` valid with
+       the record's last beat; the header carries only flags known when it
+       is sent.
+     - ``status``
+   * - DR-4
+     - Closed root gates keep the partitions' synchronous reset from seeing
+       a clock edge, a configuration write to a stopped partition never
+       acknowledges, and a stop mid-record freezes ``rec0_valid`` high.
+     - high
+     - The root gate is also enabled during reset (stretched by 8 cycles),
+       around a ``cfg_`` access and while work remains; a stop applies to
+       new triggers only; each reset is held at least 8 cycles.
+     - four-state reset simulation, ``config``, ``core_reset``
+   * - DR-5
+     - A partition register read is in flight when ``rst_n`` falls and no
+       response returns; after a short register reset the next read
+       returns the old read's data.
+     - medium
+     - An access accepted before a core reset completes with SLVERR, the
+       bridge handshake carries a sequence bit that both resets clear, and
+       the slave keeps its ready signals low until the bridge is idle.
+     - ``core_reset``, ``reg_reset``
+   * - DR-6
+     - The link's register slice and the registered partition ports add
+       edges, giving 10 to 12 cycles of latency against the limit of 11.
+     - medium
+     - The capture register is the link's first entry, the prefetch buffer
+       falls through, the command is formed from the trigger register and
+       the stitcher feeds the port buffer directly, giving seven edges.
+     - ``latency``, and the latency assertion in every run
+   * - DR-7
+     - The throughput figure counted the start-up, so a design that
+       sustains the rate would report more than 130 cycles per segment.
+     - medium
+     - Throughput is measured from the header of the 9th segment to the last
+       beat of the 48th, divided by 40.
+     - ``workload``
+   * - DR-8
+     - Near the ``rec1`` stitcher a cut of about 2,070 wires plus control
+       faces about 1,575 tracks in a 72 um spine at 60% use.
+     - high
+     - The spine is derived from a table of cuts (specification, section
+       12.3); the box becomes about 887 by 502 um with the notch inside the
+       north-east quarter, and the channels stay at most 12 um.
+     - global routing of the top without overflow
+   * - DR-9
+     - An outline sized from the synthesized area reaches 54 to 56%
+       utilization once scan, the clock tree, hold buffers and repair are
+       added.
+     - medium
+     - The outline is sized from the synthesized cell area times 1.25 and
+       corrected by the first routed run.
+     - utilization check on the routed partition
+   * - DR-10
+     - With 0.65 ns of input delay at the partition, the top keeps 250 ps
+       for up to 510 um of band wire from the west edge, which needs 240 to
+       340 ps at SS.
+     - medium
+     - The partition's ``band_`` input delay is 0.80 ns with its register at
+       the pins, leaving the top 400 ps.
+     - flat timing of the hierarchy at SS on bands 0, 1 and 4
+   * - SR-1
+     - A channel enabled while others run starts its partitions' instant
+       counters out of step with the running ones, so one ring address no
+       longer means one instant in every band.
+     - high
+     - One free-running instant counter in the top, broadcast on
+       ``acq_beat`` to every partition on every cycle.
+     - ``restart``
+   * - SR-2
+     - A stop soon after a trigger turns off the ring writes before the
+       segment is written, and the port waits for words that never come.
+     - high
+     - The DRAIN_WRITE state keeps writes on until every accepted segment is
+       written, and DRAIN_READ until every record has left.
+     - ``config``
+   * - SR-3
+     - An invalid beat before the trigger is written into the ring and
+       reaches the record without a gap flag.
+     - medium
+     - A gap bit per ring word, set when any of its samples was invalid or
+       unwritten, sent as ``link_gap`` with the data forced to zero.
+     - ``status``
+   * - SR-4
+     - Equal queue and table depths do not guarantee a free pending entry,
+       because the top frees a descriptor before the partition frees its
+       entry, so a read command can arrive while every entry is busy and is
+       lost.
+     - high
+     - The occupancy count falls only when the high band's last word has
+       crossed its link, and triggers are refused at ``PENDING_ENTRIES``.
+     - ``burst``
+   * - SR-5
+     - A trigger soon after a run start with a long pre-trigger returns ring
+       words written by an earlier run.
+     - medium
+     - All gap bits are set at each run start, so words not written in this
+       run are sent as zeros with ``link_gap``.
+     - ``restart``
+
+Two further changes came from the budgets without a failing case. The
+static IR limit is shared as 0.5% for the partition and 1.9% for the top,
+because the top's estimated drop of 1.3 to 1.5% left little of a 1.6%
+share. The band wires in the top keep toggling in the idle run, and the first
+power run decides whether the top gates the streams at its ports before the
+RTL is frozen (specification, section 10.1).
