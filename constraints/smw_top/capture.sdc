@@ -1,0 +1,6 @@
+# ============================================================
+# capture.sdc : top level, at-speed scan capture mode
+# ============================================================
+
+set sdc_mode capture
+source [file join [file dirname [info script]] smw_top.sdc]

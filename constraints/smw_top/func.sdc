@@ -1,0 +1,6 @@
+# ============================================================
+# func.sdc : top level, functional mode
+# ============================================================
+
+set sdc_mode func
+source [file join [file dirname [info script]] smw_top.sdc]

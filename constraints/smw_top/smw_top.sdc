@@ -1,0 +1,156 @@
+# ============================================================
+# smw_top.sdc : top-level constraints for every mode
+# ============================================================
+# Times are in ps and loads in fF. The file that sources this one
+# sets sdc_mode to func, shift, capture or flow, and may clear
+# sdc_drivers for a timing view.
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists sdc_drivers]} {
+  set sdc_drivers 1
+}
+
+# ------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------
+
+if {$sdc_mode eq "shift"} {
+  set core_period     10000
+  set register_period 10000
+} else {
+  set core_period     1000
+  set register_period 2000
+}
+
+create_clock -name clk     -period $core_period     -waveform [list 0 [expr {$core_period / 2}]]     [get_ports clk]
+create_clock -name reg_clk -period $register_period -waveform [list 0 [expr {$register_period / 2}]] [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------
+
+if {$sdc_mode eq "func"} {
+  # Scan is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+  # The resets pass through their synchronizers in functional operation.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+if {$sdc_mode eq "capture"} {
+  # A capture cycle takes functional data, with scan off.
+  set_case_analysis 0 [get_ports scan_en]
+  # The tester holds test mode on for the whole pattern, which
+  # bypasses the reset synchronizers.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+if {$sdc_mode eq "shift"} {
+  # The tester holds test mode on for the whole pattern. The scan
+  # enable stays free, so that its own paths are timed here.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------
+
+if {$sdc_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM ships only a typical view, so it takes twice the
+# derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# ------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------
+
+set band_inputs    [get_ports {band*_valid band*_data[*]}]
+set trigger_inputs [get_ports {trig_valid[*] trig_pos[*] ts_load ts_value[*]}]
+set record_outputs [get_ports {rec*_valid rec*_data[*] rec*_last rec*_header rec*_status[*]}]
+set record_readies [get_ports {rec*_ready}]
+set axi_inputs     [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs    [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] irq}]
+
+set core_side     [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+# ------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------
+
+# Both resets are asynchronous at the pins and meet a two-flop
+# synchronizer first. Each is bounded to one period of its clock
+# and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Hold is not checked on the asynchronous core reset.
+set_false_path -hold -from [get_ports rst_n]
+# The register reset is bounded to one reg_clk period.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Hold is not checked on the asynchronous register reset.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# ------------------------------------------------------------
+# Band streams
+# ------------------------------------------------------------
+
+set_input_delay {*}$core_side -max 400 $band_inputs
+set_input_delay {*}$core_side -min 0   $band_inputs
+
+# ------------------------------------------------------------
+# Triggers and timestamp
+# ------------------------------------------------------------
+
+set_input_delay {*}$core_side -max 500 $trigger_inputs
+set_input_delay {*}$core_side -min 0   $trigger_inputs
+
+# ------------------------------------------------------------
+# Record ports
+# ------------------------------------------------------------
+
+set_output_delay {*}$core_side -max 550 $record_outputs
+set_output_delay {*}$core_side -min 0   $record_outputs
+
+set_input_delay {*}$core_side -max 550 $record_readies
+set_input_delay {*}$core_side -min 0   $record_readies
+
+# ------------------------------------------------------------
+# AXI4-Lite and interrupt
+# ------------------------------------------------------------
+
+set_input_delay {*}$register_side -max 900 $axi_inputs
+set_input_delay {*}$register_side -min 0   $axi_inputs
+
+set_output_delay {*}$register_side -max 900 $axi_outputs
+set_output_delay {*}$register_side -min 0   $axi_outputs
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+set_input_delay  {*}$core_side -max 200 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_side -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_side -max 200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_side -min 0   [get_ports {scan_out[*]}]
+
+if {$sdc_mode in {shift flow}} {
+  set_input_delay {*}$core_side -max 200 [get_ports scan_en]
+  set_input_delay {*}$core_side -min 0   [get_ports scan_en]
+}
+
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_side -max 200 [get_ports test_mode]
+  set_input_delay {*}$core_side -min 0   [get_ports test_mode]
+}
