@@ -41,7 +41,7 @@ covers it. Testbench runs are listed in the specification, section 14.
        segment under back-pressure, and the record leaves with clean flags.
      - high
      - ``link_gap`` beside ``link_overrun``, and ``recN_status`` valid with
-       the record's last beat; the header carries only flags known when it
+       the record's last beat. The header carries only flags known when it
        is sent.
      - ``status``
    * - DR-4
@@ -50,12 +50,12 @@ covers it. Testbench runs are listed in the specification, section 14.
        acknowledges, and a stop mid-record freezes ``rec0_valid`` high.
      - high
      - The root gate is also enabled during reset (stretched by 8 cycles),
-       around a ``cfg_`` access and while work remains; a stop applies to
-       new triggers only; each reset is held at least 8 cycles.
+       around a ``cfg_`` access and while work remains. A stop applies to
+       new triggers only, and each reset is held at least 8 cycles.
      - four-state reset simulation, ``config``, ``core_reset``
    * - DR-5
      - A partition register read is in flight when ``rst_n`` falls and no
-       response returns; after a short register reset the next read
+       response returns. After a short register reset the next read
        returns the old read's data.
      - medium
      - An access accepted before a core reset completes with SLVERR, the
@@ -81,9 +81,9 @@ covers it. Testbench runs are listed in the specification, section 14.
      - Near the ``rec1`` stitcher a cut of about 2,070 wires plus control
        faces about 1,575 tracks in a 72 um spine at 60% use.
      - high
-     - The spine is derived from a table of cuts (specification, section
-       12.3); the box becomes about 887 by 502 um with the notch inside the
-       north-east quarter, and the channels stay at most 12 um.
+     - The spine height is derived from a table of cuts (specification,
+       section 12.3). The box becomes about 887 by 502 um with the notch
+       inside the north-east quarter, and the channels stay at most 12 um.
      - global routing of the top without overflow
    * - DR-9
      - An outline sized from the synthesized area reaches 54 to 56%

@@ -86,7 +86,7 @@ Port               Dir  Width  Description
 ``link_data``      out  512    ring word
 ``link_last``      out  1      last word of the segment
 ``link_overrun``   out  1      the segment has been overrun, as of this word
-``link_gap``       out  1      the word's gap bit; the data are then 0
+``link_gap``       out  1      the word's gap bit, with the data forced to 0
 ``link_ready``     in   1      word accepted, may steer the output register directly
 ``cfg_valid``      in   1      one-cycle access strobe
 ``cfg_write``      in   1      1 for a write, 0 for a read

@@ -111,8 +111,8 @@ Unit                       Function
 ``smw_band_input``         registers ``band_valid`` and ``band_data`` at the
                            pins and zeroes invalid or unwritten beats
 ``smw_aligner``            fine delay of 0 to 15 samples by a 16-of-32 sample
-                           selector over two beats; the coarse delay offsets
-                           the ring write position
+                           selector over two beats, with the coarse delay
+                           applied as an offset of the ring write position
 ``smw_write_assembler``    packs two aligned beats into one 512-bit word every
                            second cycle
 ``smw_bank_scheduler``     places each write in its two-cycle slot and grants
@@ -230,11 +230,12 @@ Unit                    Function
 ``smw_read_issuer``     sends each accepted trigger's read command to the
                         channel's two partitions
 ``smw_link_rx``         input register of each link
-``smw_stitcher``        one per record port; header, then the low band's and
-                        the high band's words, in trigger order; drives
-                        ``link_ready``
+``smw_stitcher``        one per record port, sends the header, then the low
+                        band's and the high band's words in trigger order,
+                        and drives ``link_ready``
 ``smw_port_buffer``     about six words per record port at the east edge,
-                        sized to the ready round trip; its head drives the port
+                        sized to the ready round trip, whose head drives the
+                        port
 ``smw_root_gates``      root clock gates of the partitions and record ports,
                         with the control that enables them
 ======================  =======================================================
@@ -281,15 +282,15 @@ transitions are listed below. Core reset puts every channel in IDLE.
 =============  =============  ====================================================
 From           To             Condition
 =============  =============  ====================================================
-IDLE           RUN            ``CONTROL.run[c]`` is 1; ``acq_start`` pulses for
-                              one cycle to both partitions
-RUN            DRAIN_WRITE    ``CONTROL.run[c]`` is 0; triggers are refused from
-                              this cycle
-DRAIN_WRITE    RUN            ``CONTROL.run[c]`` is 1 again; the run continues
-                              without a new run start
+IDLE           RUN            ``CONTROL.run[c]`` is 1, and ``acq_start`` pulses
+                              for one cycle to both partitions
+RUN            DRAIN_WRITE    ``CONTROL.run[c]`` is 0, after which triggers are
+                              refused
+DRAIN_WRITE    RUN            ``CONTROL.run[c]`` is 1 again, and the run
+                              continues without a new run start
 DRAIN_WRITE    DRAIN_READ     every accepted segment is written in both bands,
-                              that is the instant has passed the last segment's
-                              end word by 24 words
+                              which holds once the instant has passed the last
+                              segment's end word by 24 words
 DRAIN_READ     IDLE           the occupancy count is 0
 =============  =============  ====================================================
 
@@ -352,13 +353,13 @@ Edge  Register
 1     trigger input register
 2     read command register in the issuer, formed from the trigger register,
       the instant and the channel's configuration
-3     command register in the partition; the scheduler drives the SRAM
-      address before edge 4
+3     command register in the partition, from which the scheduler drives
+      the SRAM address
 4     SRAM access
 5     capture register after the bank multiplexer, the link output
 6     link input register in the top
-7     port buffer entry at the east edge, after the stitcher's multiplexer;
-      its head drives the port
+7     port buffer entry at the east edge, fed by the stitcher's multiplexer,
+      whose head drives the port
 ====  ======================================================================
 
 The header enters the port buffer ahead of the first data word and adds no
@@ -481,7 +482,7 @@ Run        Activity
 workload   full load: all four channels trigger every 130 cycles with
            1,024-sample segments, all eight bands write and both ports stream
 idle       acquisition stopped, every channel IDLE, band streams still toggling
-partial    bands 4 to 7 off; channels 0 and 1 trigger at half the maximum rate
+partial    bands 4 to 7 off, channels 0 and 1 triggering at half the maximum rate
 =========  ==================================================================
 
 Standard-cell power must be at most 15% of full load in the idle run and at
@@ -590,9 +591,9 @@ top's own placement region, holding all its logic and its horizontal buses.
 Channels between neighbouring partitions and between a partition and the die
 edge are at most 12 um wide.
 
-The box follows from the partition outline: the width is five partitions and
+The box follows from the partition outline. Its width is five partitions and
 four 12 um channels plus the die-edge margins (5 x 167 + 4 x 12 + 4 = 887 um),
-and the height is two partitions and the spine plus the margins
+and its height is two partitions and the spine plus the margins
 (2 x 195 + 104 + 8 = 502 um).
 
 The stitcher for ``rec0`` sits in the spine near x = 265 um and the one for
@@ -695,7 +696,7 @@ AXI4-Lite input and output delay    900 ps
 partition, other inputs and         0.60 ns
 outputs
 latency                             at most 11 cycles (section 6)
-utilization                         partition 53%; top channels at most 12 um
+utilization                         partition 53%, top channels at most 12 um
 SLVT                                at most 25% of cells
 idle power                          at most 15% of full load, at TT
 partial power                       at most 58% of full load, at TT
@@ -722,11 +723,11 @@ selected by name.
 =============  ===============================================================
 Run            Content
 =============  ===============================================================
-workload       full load, 48 segments per channel; prints the throughput and
-               the overrun count
+workload       full load with 48 segments per channel, printing the
+               throughput and the overrun count
 idle           acquisition stopped
 partial        channels 0 and 1 at half rate, channels 2 and 3 off
-latency        single triggers with the data in the ring; prints the latency
+latency        single triggers with the data in the ring, printing the latency
 core_reset     core reset alone in mid-traffic, then an access and a trigger
                in the first cycles after it
 reg_reset      register reset alone in mid-traffic, then an access in the
@@ -737,7 +738,7 @@ status         a gap after the header and an overrun under back-pressure
 burst          short segments up to ``PENDING_ENTRIES`` and one refused trigger
 phases         every start-word phase, 32 words in 32 cycles
 config         configuration while stopped, stop mid-record, restart
-restart        a channel started while others run; a trigger soon after start
+restart        a channel started while others run, and a trigger soon after start
 =============  ===============================================================
 
 Throughput is the larger port's cycles from the header of the 9th segment to
