@@ -67,7 +67,8 @@ Ports                             Clock        Direction    Delay
 ``band0_`` to ``band7_``          ``clk``      input        400 ps
 ``trig_``, ``ts_``                ``clk``      input        500 ps
 ``rec0_``, ``rec1_``              ``clk``      output       550 ps
-``axi_``                          ``reg_clk``  both         900 ps
+``rec0_ready``, ``rec1_ready``    ``clk``      input        550 ps
+``axi_``, ``irq``                 ``reg_clk``  both         900 ps
 ================================  ===========  ===========  ==========
 
 Inside the top each partition is timed with its own planned budgets of
