@@ -1,0 +1,60 @@
+# ============================================================
+# test_check_floorplan.py : floorplan check on hand-made layouts
+# ============================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+def run_check(layout):
+    done = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "smw_band", str(CASES / layout),
+         "--settings", str(CASES / "band_settings.tcl")],
+        capture_output=True, text=True)
+    results = {}
+    for line in done.stdout.splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] in ("PASS", "FAIL", "SKIP"):
+            results[words[1]] = (words[0], line)
+    return done.returncode, results, done.stdout
+
+
+def test_good_layout_passes():
+    code, results, output = run_check("band_good.def")
+    assert code == 0, output
+    assert {state for state, _ in results.values()} == {"PASS"}
+    assert set(results) == {"views", "utilization", "keepouts", "pin_sides", "orientation", "layers", "chains"}
+
+
+@pytest.mark.parametrize("check, words", [
+    ("keepouts", "flop3"),
+    ("pin_sides", "scan_out[9] on north"),
+    ("orientation", "u_ring_u_low2 (N) faces west"),
+    ("layers", "pin test_mode on M7"),
+    ("chains", "scan_in[5] stops"),
+])
+def test_bad_layout_fails(check, words):
+    code, results, output = run_check("band_bad.def")
+    assert code == 1, output
+    state, line = results[check]
+    assert state == "FAIL" and words in line, output
+
+
+def test_bad_layout_keeps_sound_checks():
+    _, results, output = run_check("band_bad.def")
+    assert results["utilization"][0] == "PASS", output
+    assert results["views"][0] == "PASS", output
+
+
+def test_missing_settings_fail():
+    done = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "smw_band", str(CASES / "band_good.def")],
+        capture_output=True, text=True)
+    assert done.returncode == 1
+    assert "FAIL  keepouts" in done.stdout and "FAIL  layers" in done.stdout
