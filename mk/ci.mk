@@ -1,0 +1,58 @@
+# ============================================================
+# ci.mk : checks run on every landing
+# ============================================================
+
+CI_STEPS = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-tests
+
+# Every step runs even when an earlier one fails, so that one run
+# shows all faults. A step whose inputs failed is not run, and
+# the whole target fails.
+.PHONY: ci $(CI_STEPS)
+ci:
+	$(MAKE) --keep-going $(CI_STEPS)
+
+# ------------------------------------------------------------
+# Sign-off configuration, RTL and testbench
+# ------------------------------------------------------------
+
+ci-bench:
+	signoff run signoff/smw_band.toml --only lock,design,bench
+	signoff run signoff/smw_top.toml --only lock,design,bench
+
+# ------------------------------------------------------------
+# Partition through global placement
+# ------------------------------------------------------------
+
+ci-place:
+	$(MAKE) place-band
+
+ci-equiv: ci-place
+	$(MAKE) equiv-band
+
+# ------------------------------------------------------------
+# Constraints before routing
+# ------------------------------------------------------------
+
+ci-early-band: ci-place
+	signoff run signoff/smw_band.toml --early build/smw_band/placed.def
+
+# The top is taken as placed when its flow has got that far, else
+# as synthesized.
+ci-early-top:
+	if [ -f build/smw_top/placed.def ]; then \
+	  signoff run signoff/smw_top.toml --early build/smw_top/placed.def; \
+	else \
+	  $(MAKE) synth-top && signoff run signoff/smw_top.toml --early build/smw_top/synth.v; \
+	fi
+
+# ------------------------------------------------------------
+# Floorplan, scan and the project's own tests
+# ------------------------------------------------------------
+
+ci-floorplan: ci-place
+	python3 scripts/check_floorplan.py smw_band build/smw_band/placed.def \
+	  --settings build/smw_band/floorplan_numbers.tcl \
+	  $(addprefix --settings ,$(wildcard flow/smw_band/*.tcl))
+
+ci-tests:
+	python3 -m pytest -q tests
