@@ -1,0 +1,46 @@
+# ============================================================
+# place.tcl : repair and detailed placement at the slow corner
+# ============================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/smw_band/settings.tcl
+set out_dir $::env(STAGE_OUT)
+
+load_views slow
+read_db $out_dir/global_place.odb
+read_constraints $::env(STAGE_SDC)
+set_wire_values
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+improve_placement
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints
+check_supplies
+
+set reports $out_dir/place
+file mkdir $reports
+report_worst_slack -max -digits 3 > $reports/setup_wns.rpt
+report_tns -digits 3              > $reports/setup_tns.rpt
+report_worst_slack -min -digits 3 > $reports/hold_wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/setup_paths.rpt
+report_failing_paths -format tsv -file $reports/failing_paths.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+write_figures $out_dir/place_figures.rpt
+
+save_stage placed
+write_verilog -remove_cells [list $tap_cell] $out_dir/placed.v

@@ -1,0 +1,110 @@
+# ============================================================
+# band.mk : band partition stages through placement and views
+# ============================================================
+
+BAND          := $(BUILD)/smw_band
+BAND_DESIGN   := designs/smw_band.json
+BAND_RTL      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_DESIGN))
+BAND_SDC      ?= constraints/smw_band/func.sdc
+BAND_FLOW_SDC ?= constraints/smw_band/flow.sdc
+BAND_VIEW_SDC ?= constraints/smw_band/views.sdc
+BAND_SDC_ALL   = $(wildcard constraints/smw_band/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl
+BAND_FLOW      = flow/asap7.tcl flow/common.tcl flow/smw_band/settings.tcl
+BAND_PNR_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) STAGE_OUT=$(CURDIR)/$(BAND)
+
+.PHONY: synth-band floorplan-band global-place-band place-band views-band equiv-band clean-band
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+BAND_SYNTH_STAMP    = $(BAND)/synth.sha256
+BAND_SYNTH_LOG      = $(BAND)/synth.log
+BAND_SYNTH_INPUTS   = $(BAND_RTL) $(BAND_SDC_ALL) $(TOOLS_DIR)/synth.tcl flow/asap7.tcl
+BAND_SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) sdc=$(BAND_SDC)
+BAND_SYNTH_COMMAND  = test -n "$(BAND_RTL)" && \
+  SYNTH_TOP=smw_band SYNTH_RTL="$(BAND_RTL)" SYNTH_SDC=$(BAND_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_OUT=$(BAND) SYNTH_PLATFORM=flow/asap7.tcl SYNTH_THREADS=$(THREADS) $(SYNTH)
+
+synth-band:
+	$(call stage,BAND_SYNTH)
+
+# ------------------------------------------------------------
+# Floorplan, pins, grid and scan flops
+# ------------------------------------------------------------
+
+BAND_FLOORPLAN_STAMP    = $(BAND)/floorplan.sha256
+BAND_FLOORPLAN_LOG      = $(BAND)/floorplan.log
+BAND_FLOORPLAN_INPUTS   = $(BAND)/synth.v $(BAND_SDC_ALL) $(BAND_FLOW) \
+  flow/smw_band/floorplan.py flow/smw_band/floorplan.tcl flow/smw_band/grid.tcl flow/smw_band/scan_swap.tcl
+BAND_FLOORPLAN_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_FLOORPLAN_COMMAND  = \
+  python3 flow/smw_band/floorplan.py --netlist $(BAND)/synth.v $(addprefix --lef ,$(KIT_LEFS)) \
+    --out $(BAND)/floorplan_numbers.tcl && \
+  $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/floorplan.tcl
+
+floorplan-band: synth-band
+	$(call stage,BAND_FLOORPLAN)
+
+# ------------------------------------------------------------
+# Global placement and scan chains
+# ------------------------------------------------------------
+
+BAND_GLOBAL_STAMP    = $(BAND)/global_place.sha256
+BAND_GLOBAL_LOG      = $(BAND)/global_place.log
+BAND_GLOBAL_INPUTS   = $(BAND)/floorplan.odb $(BAND_SDC_ALL) $(BAND_FLOW) \
+  flow/smw_band/global_place.tcl flow/smw_band/scan_stitch.tcl
+BAND_GLOBAL_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_GLOBAL_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/global_place.tcl
+
+global-place-band: floorplan-band
+	$(call stage,BAND_GLOBAL)
+
+# ------------------------------------------------------------
+# Repair and detailed placement
+# ------------------------------------------------------------
+
+BAND_PLACE_STAMP    = $(BAND)/placed.sha256
+BAND_PLACE_LOG      = $(BAND)/place.log
+BAND_PLACE_INPUTS   = $(BAND)/global_place.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/place.tcl
+BAND_PLACE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_PLACE_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/place.tcl
+
+place-band: global-place-band
+	$(call stage,BAND_PLACE)
+
+# ------------------------------------------------------------
+# Abstract and timing models
+# ------------------------------------------------------------
+
+# Each corner runs in a session of its own.
+BAND_VIEWS_STAMP    = $(BAND)/views.sha256
+BAND_VIEWS_LOG      = $(BAND)/views.log
+BAND_VIEWS_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/views.tcl
+BAND_VIEWS_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_VIEW_SDC)
+BAND_VIEWS_COMMAND  = for corner in slow typical fast; do \
+    $(BAND_PNR_ENV) STAGE_SDC=$(BAND_VIEW_SDC) VIEW_CORNER=$$corner $(PNR) flow/smw_band/views.tcl || exit 1; \
+  done
+
+views-band: place-band
+	$(call stage,BAND_VIEWS)
+
+# ------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------
+
+# BAND_EQUIV_FROM=global_place proves the netlist of global placement,
+# the last stage that CI runs.
+BAND_EQUIV_FROM    ?= placed
+BAND_EQUIV_STAMP    = $(BAND)/equiv_$(BAND_EQUIV_FROM).sha256
+BAND_EQUIV_LOG      = $(BAND)/equiv_$(BAND_EQUIV_FROM).log
+BAND_EQUIV_INPUTS   = $(BAND)/$(BAND_EQUIV_FROM).v $(BAND)/synth.v $(BAND_RTL) $(TOOLS_DIR)/equiv.sh
+BAND_EQUIV_SETTINGS = $(EQUIV_VERSION) threads=$(THREADS) wall=$(EQUIV_WALL)
+BAND_EQUIV_COMMAND  = $(EQUIV) smw_band $(BAND)/$(BAND_EQUIV_FROM).v $(BAND)/synth_hints \
+  $(BAND)/equiv_$(BAND_EQUIV_FROM) $(BAND_RTL)
+
+equiv-band: $(if $(filter global_place,$(BAND_EQUIV_FROM)),global-place-band,place-band)
+	$(call stage,BAND_EQUIV)
+
+clean-band:
+	rm -rf $(BAND)
