@@ -51,8 +51,7 @@ ci-early-top:
 
 ci-floorplan: ci-place
 	python3 scripts/check_floorplan.py smw_band build/smw_band/placed.def \
-	  --settings build/smw_band/floorplan_numbers.tcl \
-	  $(addprefix --settings ,$(wildcard flow/smw_band/*.tcl))
+	  --settings flow/smw_band/settings.tcl --settings build/smw_band/floorplan_numbers.tcl
 
 ci-tests:
 	python3 -m pytest -q tests

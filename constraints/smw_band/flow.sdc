@@ -1,9 +1,9 @@
 # ============================================================
-# flow.sdc : band partition, flow constraints, scan controls free
+# flow.sdc : band partition, flow constraints, scan enable free
 # ============================================================
 
-# Scan enable and test mode stay free, so that placement and
-# repair see the shift paths too. Each sign-off mode then holds
-# them by case analysis.
+# The scan enable stays free, so that placement and repair see
+# the shift paths too. Sign-off holds it at 0 in the functional
+# and capture modes.
 set sdc_mode flow
 source [file join [file dirname [info script]] smw_band.sdc]

@@ -29,24 +29,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Test controls
 # ------------------------------------------------------------
 
-if {$sdc_mode eq "func"} {
-  # Scan is off in functional operation.
-  set_case_analysis 0 [get_ports scan_en]
-  # The partition is out of test mode in functional operation.
-  set_case_analysis 0 [get_ports test_mode]
-}
+# test_mode reaches nothing inside the partition, since the reset
+# bypass that it controls sits in the top, so no mode holds it.
 
-if {$sdc_mode eq "capture"} {
-  # A capture cycle takes functional data, with scan off.
+if {$sdc_mode in {func capture}} {
+  # Scan is off in functional operation and in a capture cycle.
   set_case_analysis 0 [get_ports scan_en]
-  # The tester holds test mode on for the whole pattern.
-  set_case_analysis 1 [get_ports test_mode]
-}
-
-if {$sdc_mode eq "shift"} {
-  # The tester holds test mode on for the whole pattern. The scan
-  # enable stays free, so that its own paths are timed here.
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ------------------------------------------------------------
@@ -115,9 +103,4 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 if {$sdc_mode in {shift flow}} {
   set_input_delay {*}$outside -max 200 [get_ports scan_en]
   set_input_delay {*}$outside -min 0   [get_ports scan_en]
-}
-
-if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$outside -max 200 [get_ports test_mode]
-  set_input_delay {*}$outside -min 0   [get_ports test_mode]
 }

@@ -3,7 +3,7 @@
 # ============================================================
 
 # Scan enable and test mode stay free, so that placement and
-# repair see the shift paths too. Each sign-off mode then holds
-# them by case analysis.
+# repair see the shift paths and the reset bypass too. Sign-off's
+# modes then hold them by case analysis.
 set sdc_mode flow
 source [file join [file dirname [info script]] smw_top.sdc]

@@ -1,0 +1,85 @@
+# ============================================================
+# smw_band.toml : band partition sign-off configuration
+# ============================================================
+
+include = "signoff/smw_band.limits.toml"
+design  = "designs/smw_band.json"
+
+# ------------------------------------------------------------
+# Layout files
+# ------------------------------------------------------------
+
+[files]
+synth = "build/smw_band/synth.v"
+def   = "build/smw_band/final.def"
+gds   = "build/smw_band/final.gds"
+
+# ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# The partition's own budgets. The first entry that names a port
+# binds it, so the catch-all comes last. Scan data moves only at
+# the shift period, and its short budget serves every mode.
+[[timing.port]]
+name     = "band_*"
+input_ns = [0.0, 0.80]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/smw_band/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smw_band/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/smw_band/capture.sdc"]
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+
+# The kit ships no working model of this SRAM.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test mode acts only in the top's reset synchronizers"
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,106 @@
+# ============================================================
+# smw_top.toml : top-level sign-off configuration
+# ============================================================
+
+include = "signoff/smw_top.limits.toml"
+design  = "designs/smw_top.json"
+
+# reg_clk is divided from clk outside the chip, and its rising
+# edges fall on every second rising edge of clk.
+related_clocks = [["clk", "reg_clk"]]
+
+# ------------------------------------------------------------
+# Layout files
+# ------------------------------------------------------------
+
+[files]
+synth = "build/smw_top/synth.v"
+def   = "build/smw_top/final.def"
+gds   = "build/smw_top/final.gds"
+
+# ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# Ports that the specification's budgets leave out. The first entry
+# that names a port binds it, so the catch-all comes last. Scan
+# data moves only at the shift period, and its short budget serves
+# every mode.
+[[timing.port]]
+name     = "rec*_ready"
+modes    = ["func", "capture"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func", "capture"]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/smw_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smw_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/smw_top/capture.sdc"]
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+
+# The kit ships no working model of this SRAM.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# The band partition, placed eight times. Its views come from its
+# own flow, one timing view for each corner.
+[[macro]]
+name = "smw_band"
+lef  = "build/smw_band/views/smw_band.lef"
+gds  = "build/smw_band/final.gds"
+lib  = { slow = "build/smw_band/views/smw_band_slow.lib", typical = "build/smw_band/views/smw_band_typical.lib", fast = "build/smw_band/views/smw_band_fast.lib" }
+
+# ------------------------------------------------------------
+# Resets and scan
+# ------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds each reset steady while the clocks run"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+
+[power]
+workload = "test=workload"
