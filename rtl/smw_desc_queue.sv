@@ -98,7 +98,7 @@ module smw_desc_queue
   assign both       = order_head[0] & order_head[1];
   assign channel    = both ? first_served : order_head[1];
   assign load       = !order_empty & (!head_valid | pop);
-  assign selected   = entry[channel][read_ptr[channel]];
+  assign selected   = channel ? entry[1][read_ptr[1]] : entry[0][read_ptr[0]];
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin

@@ -9,6 +9,7 @@ module smw_port_buffer #(
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         write_a_expected,
   input  logic         write_a_valid,
   input  logic [7:0]   write_a_seq,
   input  logic [511:0] write_a_data,
@@ -17,6 +18,7 @@ module smw_port_buffer #(
   input  logic         write_a_gap,
   input  logic         write_a_channel,
 
+  input  logic         write_b_expected,
   input  logic         write_b_valid,
   input  logic [7:0]   write_b_seq,
   input  logic [511:0] write_b_data,
@@ -70,6 +72,9 @@ module smw_port_buffer #(
   logic                 from_slot;
   logic                 from_a;
   logic                 from_b;
+  logic                 pick_a;
+  logic [SLOTS-1:0]     load_a;
+  logic [SLOTS-1:0]     load_b;
   logic                 advance;
   logic                 take;
   word_t                word_a;
@@ -81,7 +86,7 @@ module smw_port_buffer #(
   // ----------------------------------------------------------
 
   assign busy        = rec_valid | (|slot_valid) | header_valid | (|record_done);
-  assign unit_enable = !rst_n | busy | write_a_valid | write_b_valid | header_write;
+  assign unit_enable = !rst_n | busy | write_a_expected | write_b_expected | header_write;
 
   smw_clock_gate u_gate (
     .clk         (clk),
@@ -101,6 +106,7 @@ module smw_port_buffer #(
   assign index_b     = write_b_seq[SLOT_BITS-1:0];
   assign from_header = header_valid & (header_seq_q == head_seq);
   assign from_slot   = slot_valid[head_index];
+  assign pick_a      = write_a_expected & (write_a_seq == head_seq);
   assign from_a      = write_a_valid & (write_a_seq == head_seq);
   assign from_b      = write_b_valid & (write_b_seq == head_seq);
 
@@ -111,7 +117,7 @@ module smw_port_buffer #(
   always_comb begin
     if (from_slot) begin
       chosen = slot[head_index];
-    end else if (from_a) begin
+    end else if (pick_a) begin
       chosen = word_a;
     end else begin
       chosen = word_b;
@@ -137,11 +143,20 @@ module smw_port_buffer #(
     end
   end
 
+  // The data loads wherever a word may arrive, so that the late valid
+  // only reaches the valid bits. Such a slot holds no word yet.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      load_a[s] = write_a_expected & (index_a == SLOT_BITS'(s));
+      load_b[s] = write_b_expected & (index_b == SLOT_BITS'(s));
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (write_a_valid & (index_a == SLOT_BITS'(s))) begin
+      if (load_a[s]) begin
         slot[s] <= word_a;
-      end else if (write_b_valid & (index_b == SLOT_BITS'(s))) begin
+      end else if (load_b[s]) begin
         slot[s] <= word_b;
       end
     end

@@ -8,7 +8,6 @@ module smw_root_gates
   input  logic                       clk,
   input  logic                       reset_in_n,
   input  logic                       scan_en,
-  input  logic                       test_mode,
 
   input  logic [3:0]                 run,
   input  logic [3:0]                 accept,
@@ -60,8 +59,7 @@ module smw_root_gates
     reset_q <= reset_in_n;
   end
 
-  // Capture mode takes the synchronizer's bypassed output straight through.
-  assign core_rst_n = test_mode ? reset_in_n : reset_q;
+  assign core_rst_n = reset_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -71,7 +69,11 @@ module smw_root_gates
     end
   end
 
-  assign reset_active = !core_rst_n | (stretch != 4'd0);
+  // reset_active is registered on its own, away from the reset tree,
+  // because it feeds the root gates' enables.
+  always_ff @(posedge clk) begin
+    reset_active <= !reset_in_n | !core_rst_n | (stretch > 4'd1);
+  end
 
   // ----------------------------------------------------------
   // Channel states

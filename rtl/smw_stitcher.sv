@@ -34,6 +34,7 @@ module smw_stitcher
   output logic [7:0]            header_seq,
   output logic [159:0]          header_data,
 
+  output logic                  write_a_expected,
   output logic                  write_a_valid,
   output logic [7:0]            write_a_seq,
   output logic [511:0]          write_a_data,
@@ -42,6 +43,7 @@ module smw_stitcher
   output logic                  write_a_gap,
   output logic                  write_a_channel,
 
+  output logic                  write_b_expected,
   output logic                  write_b_valid,
   output logic [7:0]            write_b_seq,
   output logic [511:0]          write_b_data,
@@ -78,6 +80,7 @@ module smw_stitcher
   logic [1:0]    in_flight    [2];
   logic [8:0]    distance     [2];
   logic [3:0]    ready_next;
+  logic [3:0]    ready_seen;
   logic          pending_valid;
   logic          pending_channel;
   logic [7:0]    pending_seq;
@@ -97,8 +100,8 @@ module smw_stitcher
   // Unit gate
   // ----------------------------------------------------------
 
-  assign busy        = segment[0].valid | segment[1].valid | pending_valid | (|link_ready) | desc_valid;
-  assign unit_enable = !rst_n | busy | (|word_valid) | (|refuse);
+  assign busy        = segment[0].valid | segment[1].valid | pending_valid | (|link_ready) | (|ready_seen) | desc_valid;
+  assign unit_enable = !rst_n | busy | (|refuse);
 
   smw_clock_gate u_gate (
     .clk         (clk),
@@ -134,11 +137,15 @@ module smw_stitcher
     end
   end
 
+  // ready_seen marks the link registers that loaded in the cycle
+  // before, so only they can hold a word now.
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       link_ready <= '0;
+      ready_seen <= '0;
     end else begin
       link_ready <= ready_next;
+      ready_seen <= link_ready;
     end
   end
 
@@ -146,21 +153,23 @@ module smw_stitcher
   // Words toward the port buffer
   // ----------------------------------------------------------
 
-  assign write_a_valid   = arrive[0];
-  assign write_a_seq     = segment[0].seq;
-  assign write_a_data    = word_data[link[0]];
-  assign write_a_last    = segment[0].high & (segment[0].left == 6'd1);
-  assign write_a_overrun = word_overrun[link[0]];
-  assign write_a_gap     = word_gap[link[0]];
-  assign write_a_channel = segment[0].channel;
+  assign write_a_expected = segment[0].valid & ready_seen[link[0]];
+  assign write_a_valid    = arrive[0];
+  assign write_a_seq      = segment[0].seq;
+  assign write_a_data     = word_data[link[0]];
+  assign write_a_last     = segment[0].high & (segment[0].left == 6'd1);
+  assign write_a_overrun  = word_overrun[link[0]];
+  assign write_a_gap      = word_gap[link[0]];
+  assign write_a_channel  = segment[0].channel;
 
-  assign write_b_valid   = arrive[1];
-  assign write_b_seq     = segment[1].seq;
-  assign write_b_data    = word_data[link[1]];
-  assign write_b_last    = segment[1].high & (segment[1].left == 6'd1);
-  assign write_b_overrun = word_overrun[link[1]];
-  assign write_b_gap     = word_gap[link[1]];
-  assign write_b_channel = segment[1].channel;
+  assign write_b_expected = segment[1].valid & ready_seen[link[1]];
+  assign write_b_valid    = arrive[1];
+  assign write_b_seq      = segment[1].seq;
+  assign write_b_data     = word_data[link[1]];
+  assign write_b_last     = segment[1].high & (segment[1].left == 6'd1);
+  assign write_b_overrun  = word_overrun[link[1]];
+  assign write_b_gap      = word_gap[link[1]];
+  assign write_b_channel  = segment[1].channel;
 
   // ----------------------------------------------------------
   // Next segment: the open record's high band, else a new record
