@@ -232,9 +232,10 @@ as listed below.
        share a record port leave in ascending channel order.
    * - A trigger while the channel's queue is full
      - The trigger is refused. CH_DROPPED counts it, the channel's next header
-       carries DROPPED and IRQ_STATUS bit 8 + c is set. A trigger in the cycle
-       in which the count falls from 16 is refused, because acceptance uses
-       the count held at the start of that cycle.
+       carries DROPPED and IRQ_STATUS bit 8 + c is set. Acceptance is decided
+       in the cycle after the trigger reaches the pins, from the state and
+       count held at the start of that cycle, so a record that retires in the
+       same cycle does not make room for it.
    * - A trigger in the same cycle as ``ts_load``
      - The trigger carries the count before the load. The loaded value applies
        from two cycles later.
@@ -259,7 +260,10 @@ as listed below.
    * - A configuration write during acquisition
      - A CH_CONFIG write applies to every trigger accepted after its response,
        and a trigger accepted while the write is in flight may use either
-       value. A DELAY write to a running band applies at once, and the ring
+       value. It must not lower LENGTH + 1 - PRETRIG while the channel is in
+       RUN or DRAIN_WRITE, because the drain would then end before an earlier,
+       longer segment is written (the specification, section 5.3). A DELAY
+       write to a running band applies at once, and the ring
        words around that instant hold unspecified data. A CONTROL write
        changes the channel states as in the specification, section 5.3.
    * - A status update in the cycle of its read
@@ -281,36 +285,46 @@ as listed below.
 6.1 Core reset alone
 --------------------
 
-While the synchronized core reset is asserted, and for as long as its
-acknowledge handshake needs afterwards, no port of the core domain accepts a
-transfer. The record ports drive ``recN_valid`` low, so a record in progress is
-cut short without its last beat, and the receiver must discard it. Band beats,
-triggers and ``ts_load`` are ignored. Every channel returns to IDLE, the
-descriptor queues and pending tables empty, the timestamp count, the instant
-counter, the record sequence numbers and all counters return to 0, and the
-configuration registers return to their reset values.
+The top's core logic enters reset on the third ``clk`` edge after ``rst_n``
+falls and leaves it on the third edge after ``rst_n`` rises, after two
+synchronizer flops and a register beside the root gates. Each partition
+follows one edge later, because it registers the reset again. While the logic
+is in reset no port of the core domain accepts a transfer. ``recN_valid``,
+every ``link_valid`` and every ``link_ready`` are low, and band beats,
+triggers and ``ts_load`` are ignored. A record in progress is cut short
+without its last beat, and the receiver must discard it. The reset returns
+every channel to IDLE, empties the descriptor queues and pending tables, sets
+the timestamp count, the instant counter, the record sequence numbers and all
+counters to 0, and returns the configuration registers to their reset values.
+The root gates stay open during the reset and for 8 cycles after it.
 
-An AXI4-Lite access already accepted completes with SLVERR. From the start of
-the core reset until the bridge is idle again, ``axi_awready``, ``axi_wready``
-and ``axi_arready`` stay low.
+The AXI4-Lite slave ends an access that it has already accepted with SLVERR.
+A write whose address or data was taken before the reset still takes its
+other half and then ends with SLVERR. The slave accepts no new access
+(``axi_awready``, ``axi_wready`` and ``axi_arready`` low) while the core logic
+is in reset and until the bridge is idle again.
 
 6.2 Register reset alone
 ------------------------
 
-While the synchronized register reset is asserted, the slave holds its ready
-and valid outputs low, and ``irq`` is low. Acquisition, configuration and
-records continue, and a record port never sees the register reset. A
-partition access in flight completes inside the core domain, and its
-acknowledge is dropped because the handshake's sequence bit was cleared.
+The register logic is in reset from the second ``reg_clk`` edge after
+``reg_rst_n`` falls to the second edge after it rises. During that time the
+slave holds its ready and valid outputs low, and ``irq`` is low. Acquisition,
+configuration and records continue, and the record ports never see the
+register reset. A partition access in flight completes inside the core
+domain, and its acknowledge is dropped because the handshake's sequence bit
+was cleared.
 
 6.3 First access after each reset
 ---------------------------------
 
-After a core reset the channels are IDLE, so a trigger in the first cycle is
-refused and counted in CH_DROPPED. The first AXI4-Lite access is accepted once
-the bridge is idle, and it sees reset values. The first record can leave only
-after software has set CONTROL and a trigger has been accepted.
+From the third ``clk`` edge after ``rst_n`` rises the top takes triggers
+again. Every channel is IDLE, so a trigger in that first cycle is refused,
+counted in CH_DROPPED and flagged in IRQ_STATUS, and no band beat is written.
+The first AXI4-Lite access is accepted once the bridge is idle, and it sees
+reset values. The first record leaves only after software has set a CONTROL
+bit and a trigger has been accepted.
 
 After a register reset the slave raises its first ready once the bridge is
-idle, and the first access is served normally with the configuration that
-acquisition kept.
+idle, at the earliest one ``reg_clk`` cycle after it leaves reset, and the
+first access is served normally with the configuration that acquisition kept.

@@ -224,20 +224,24 @@ Unit                    Function
                         drives the partitions' ``cfg_`` buses
 ``smw_top_regs``        control, channel configuration, status and interrupt
 ``smw_trigger_in``      registers the ``trig_`` and ``ts_`` inputs
-``smw_timestamp``       48-bit cycle count, loadable from ``ts_value``
-``smw_desc_queue``      one queue of ``PENDING_ENTRIES`` descriptors per
-                        channel, with the channel's state and occupancy count
+``smw_timestamp``       48-bit cycle count, loadable from ``ts_value``, and
+                        the instant counter
+``smw_desc_queue``      one per record port, holding a queue of
+                        ``PENDING_ENTRIES`` descriptors for each of its two
+                        channels and the order in which they triggered
 ``smw_read_issuer``     sends each accepted trigger's read command to the
                         channel's two partitions
 ``smw_link_rx``         input register of each link
 ``smw_stitcher``        one per record port, sends the header, then the low
                         band's and the high band's words in trigger order,
                         and drives ``link_ready``
-``smw_port_buffer``     about six words per record port at the east edge,
-                        sized to the ready round trip, whose head drives the
-                        port
+``smw_port_buffer``     one per record port at the east edge, with four
+                        reorder slots, a header register and the head
+                        register that drives the port, sized to the ready
+                        round trip
 ``smw_root_gates``      root clock gates of the partitions and record ports,
-                        with the control that enables them
+                        the channel states and occupancy counts that enable
+                        them, and the core reset register
 ======================  =======================================================
 
 5.2 Triggers and segments
@@ -298,6 +302,14 @@ The margin of 24 words covers the largest coarse delay of 31 beats and the
 write pipeline. Ring writes stay on in RUN and DRAIN_WRITE, so a stop
 applies to new triggers only and every accepted record is written and sent.
 A run request in DRAIN_READ waits until the channel is IDLE.
+
+The drain rule compares the instant with the end of the most recently
+accepted segment only. With a fixed CH_CONFIG no later segment ends before an
+earlier one, but a CH_CONFIG write during a run that lowers LENGTH + 1 -
+PRETRIG can give a later segment an earlier end. DRAIN_WRITE could then end
+before the earlier segment is written, and that record would never complete.
+CH_CONFIG must therefore not lower LENGTH + 1 - PRETRIG while the channel is
+in RUN or DRAIN_WRITE.
 
 5.4 Record ports
 ----------------
@@ -594,7 +606,7 @@ edge are at most 12 um wide.
 The box follows from the partition outline. Its width is five partitions and
 four 12 um channels plus the die-edge margins (5 x 167 + 4 x 12 + 4 = 887 um),
 and its height is two partitions and the spine plus the margins
-(2 x 195 + 104 + 8 = 502 um).
+(2 x 195 + 105 + 7 = 502 um).
 
 The stitcher for ``rec0`` sits in the spine near x = 265 um and the one for
 ``rec1`` near x = 600 um. The descriptor queues, the timestamp, the root gates
@@ -621,51 +633,51 @@ the spine. Bands 0, 1 and 4 run along the west part of the spine.
 -----------------
 
 The spine's height is set by its busiest vertical cut. The buses that run
-along the spine have the widths below. A bus that carries the same value to
-several partitions is counted once.
+along the spine have the widths below. A net that reaches several partitions
+is counted once.
 
-=====================================  =====  ================================
-Bus                                    Wires  Content
-=====================================  =====  ================================
-record bus                             518    valid, ready, 512 data, last,
-                                              header, 2 status
-link                                   517    valid, ready, 512 data, last,
-                                              overrun, gap
-band stream                            257    valid, 256 data
-partition's own control                55     gated clock, ``cfg_valid``,
-                                              ``cfg_rdata``, ``cfg_ack``, 20
-                                              scan
-channel control                        23     ``acq_write``, ``acq_start``,
-                                              ``cmd_``
-broadcast control                      51     reset, ``acq_beat``,
-                                              ``cfg_write``, ``cfg_addr``,
-                                              ``cfg_wdata``, ``scan_en``,
-                                              ``test_mode``
-record-port clocks                     2      root-gated clocks of the port
-                                              buffers
-=====================================  =====  ================================
+=========================  =====  ===========================================
+Bus                        Wires  Content
+=========================  =====  ===========================================
+record bus                 518    stitcher to port buffer, one word per cycle:
+                                  valid, ready, 512 data, last, header,
+                                  2 status
+link                       517    valid, ready, 512 data, last, overrun, gap
+band stream                257    valid, 256 data
+partition control          78     gated clock, ``acq_write``, ``acq_start``,
+                                  21 ``cmd_``, ``cfg_valid``, 32
+                                  ``cfg_rdata``, ``cfg_ack``, 20 scan
+broadcast control          51     reset, 11 ``acq_beat``, ``cfg_write``,
+                                  4 ``cfg_addr``, 32 ``cfg_wdata``,
+                                  ``scan_en``, ``test_mode``
+descriptor bus             78     head of a port's descriptor queue toward
+                                  its stitcher
+port control               8      root-gated clock, refusal strobes, busy and
+                                  record events of one record port
+=========================  =====  ===========================================
 
-The cuts below are taken from west to east. The control for the partitions
-starts at the bend, and each link runs to its port's stitcher.
+The cuts below are taken from west to east. The partitions' control and the
+descriptor queues start at the bend, and each link runs to its port's
+stitcher.
 
-==============================================  ===========================================  =====
-Cut                                             Crossing buses                               Wires
-==============================================  ===========================================  =====
-between bands 0, 2 and bands 1, 3               band streams 1 and 4, links 0 and 2,         1,755
-                                                control of bands 0 and 2
-between bands 1, 3 and bands 4, 5               ``rec0``, band stream 4, control of          1,092
-                                                bands 0 to 3
-west of the bend                                ``rec0``, links 4 and 5, control of          2,002
-                                                bands 0 to 5
-between the ``rec1`` stitcher and band 6        ``rec0``, ``rec1``, links 6 and 7,           2,256
-                                                control of bands 6 and 7, port clocks
-over band 7                                     ``rec0``, ``rec1``, link 7, control of       1,684
-                                                band 7, port clocks
-==============================================  ===========================================  =====
+==================================  ==============================================  =====
+Cut                                 Crossing buses                                  Wires
+==================================  ==============================================  =====
+between bands 0, 2 and 1, 3         band streams 1 and 4, links 0 and 2, control    1,755
+                                    of bands 0 and 2
+between bands 1, 3 and 4, 5         ``rec0``, band stream 4, control of bands 0     1,224
+                                    to 3, ``rec0`` descriptors and control
+west of the bend                    ``rec0``, links 4 and 5, control of bands 0     2,157
+                                    to 5, ``rec0`` descriptors and control
+between ``rec1`` stitcher and       ``rec0``, ``rec1``, links 6 and 7, control      2,293
+band 6                              of bands 6 and 7, both ports' control
+over band 7                         ``rec0``, ``rec1``, link 7, control of band     1,698
+                                    7, both ports' control
+==================================  ==============================================  =====
 
 The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks
-per um, or 21.9 at 60% use. The busiest cut, 2,256 wires east of the ``rec1``
-stitcher, therefore needs 103 um, and the spine is planned at 104 um. The
+per um, or 21.9 at 60% use. The busiest cut, 2,293 wires east of the ``rec1``
+stitcher, therefore needs 104.8 um, and the spine is planned at 105 um. The
 floorplan script derives the same table from the netlist and sets the spine
 from it, and global routing of the top confirms it.
 
