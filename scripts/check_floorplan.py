@@ -540,6 +540,7 @@ def main():
     parser.add_argument("--settings", action="append", default=[], help="flow Tcl files with set NAME VALUE lines")
     parser.add_argument("--lef", action="append", default=[], help="LEF in place of the kit's and the level's own")
     parser.add_argument("--routed", action="store_true", help="hold utilization to the target itself, not below it")
+    parser.add_argument("--only", help="comma-separated checks to run; the others are reported as skipped")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -559,14 +560,26 @@ def main():
     report.item("views", not unknown, f"{len(design.components)} instances" +
                 (f"; no LEF for {', '.join(unknown[:5])}" if unknown else ", each master in the LEFs"))
     design.components = {name: entry for name, entry in design.components.items() if entry["master"] not in unknown}
-    check_utilization(report, design, library, target["utilization"], settings, args.routed)
-    check_keepouts(report, design, library, target["macro"], settings)
-    check_pin_sides(report, design, target["pin_edges"])
-    check_orientation(report, design, library, target["macro"], target["macro_count"], target["pins_face"])
-    if args.level == "smw_top":
-        check_channels(report, design, library, target["macro"])
-    check_layers(report, design, library, settings, target["max_layer"], target["max_supply_layer"])
-    check_chains(report, design, library, package_value(target["chains"]))
+    checks = {
+        "utilization": lambda: check_utilization(report, design, library, target["utilization"], settings, args.routed),
+        "keepouts": lambda: check_keepouts(report, design, library, target["macro"], settings),
+        "pin_sides": lambda: check_pin_sides(report, design, target["pin_edges"]),
+        "orientation": lambda: check_orientation(report, design, library, target["macro"], target["macro_count"], target["pins_face"]),
+        "channels": lambda: check_channels(report, design, library, target["macro"]),
+        "layers": lambda: check_layers(report, design, library, settings, target["max_layer"], target["max_supply_layer"]),
+        "chains": lambda: check_chains(report, design, library, package_value(target["chains"])),
+    }
+    if args.level != "smw_top":
+        del checks["channels"]
+    chosen = args.only.split(",") if args.only else list(checks)
+    unknown = [name for name in chosen if name not in checks]
+    if unknown:
+        sys.exit(f"FAIL  no such check: {', '.join(unknown)}")
+    for name, run in checks.items():
+        if name in chosen:
+            run()
+        else:
+            report.skip(name, "left out by --only")
     print(f"{report.passed} passed, {report.failed} failed, {report.skipped} skipped")
     return 1 if report.failed else 0
 

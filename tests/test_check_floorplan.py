@@ -2,6 +2,7 @@
 # test_check_floorplan.py : floorplan check on hand-made layouts
 # ============================================================
 
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -58,3 +59,26 @@ def test_missing_settings_fail():
         capture_output=True, text=True)
     assert done.returncode == 1
     assert "FAIL  keepouts" in done.stdout and "FAIL  layers" in done.stdout
+
+
+def run_top(layout):
+    kit_tech = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+    done = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "smw_top", str(CASES / layout),
+         "--lef", str(kit_tech), "--lef", str(CASES / "band_abstract.lef"), "--only", "pin_sides,orientation,channels"],
+        capture_output=True, text=True)
+    return done.returncode, done.stdout
+
+
+def test_top_outline_passes():
+    code, output = run_top("top_good.def")
+    assert code == 0, output
+    assert "PASS  channels" in output and "PASS  pin_sides" in output and "PASS  orientation" in output
+
+
+def test_top_outline_faults_fail():
+    code, output = run_top("top_bad.def")
+    assert code == 1, output
+    assert "band0_valid on south, not west" in output
+    assert "u_band1 (FS) faces north" in output
+    assert "FAIL  channels" in output
