@@ -162,6 +162,14 @@ module smw_port_buffer #(
     end
   end
 
+  // A word never lands on a slot that still holds one
+  always_ff @(posedge unit_clk) begin
+    if (rst_n) begin
+      assert (!(write_a_valid & slot_valid[index_a]));
+      assert (!(write_b_valid & slot_valid[index_b]));
+    end
+  end
+
   // ----------------------------------------------------------
   // Header register
   // ----------------------------------------------------------

@@ -92,6 +92,7 @@ module smw_stitcher
   logic          need_fill;
   logic [1:0]    fill_link;
   logic          link_busy;
+  logic [3:0]    owned;
   logic          take_fill;
   logic          open_record;
   logic [9:0]    first_word;
@@ -146,6 +147,22 @@ module smw_stitcher
     end else begin
       link_ready <= ready_next;
       ready_seen <= link_ready;
+    end
+  end
+
+  // Every word that arrives belongs to an entry
+  always_comb begin
+    owned = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (segment[e].valid) begin
+        owned[link[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst_n) begin
+      assert ((word_valid & ~owned) == 4'd0);
     end
   end
 
