@@ -158,6 +158,10 @@ proc write_figures {file} {
   puts $out [format "%-18s %.1f" core_area_um2 $core_area]
   puts $out [format "%-18s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   close $out
+
+  if {100.0 * $slvt / max($cells, 1) >= $::max_slvt_pct} {
+    error "cells: [format %.1f [expr {100.0 * $slvt / $cells}]]% SLVT, at most $::max_slvt_pct%"
+  }
 }
 
 proc save_stage {name} {
