@@ -78,6 +78,7 @@ module smw_stitcher
   logic [1:0]    stay;
   logic [1:0]    grant;
   logic [1:0]    in_flight    [2];
+  logic [7:0]    ahead        [2];
   logic [8:0]    distance     [2];
   logic [3:0]    ready_next;
   logic [3:0]    ready_seen;
@@ -126,7 +127,8 @@ module smw_stitcher
       finish[e]    = arrive[e] & (segment[e].left == 6'd1);
       stay[e]      = segment[e].valid & !finish[e];
       in_flight[e] = 2'(arrive[e]) + 2'(link_ready[link[e]]);
-      distance[e]  = 9'(segment[e].seq - head_seq) + 9'(in_flight[e]);
+      ahead[e]     = segment[e].seq - head_seq;
+      distance[e]  = {1'b0, ahead[e]} + 9'(in_flight[e]);
       grant[e]     = segment[e].valid & (segment[e].left > 6'(in_flight[e])) & (distance[e] < 9'(SLOTS));
       if (grant[e]) begin
         ready_next[link[e]] = 1'b1;
