@@ -27,9 +27,9 @@ module smw_desc_queue
   output logic                  busy
 );
 
-  localparam int ENTRY_BITS = $clog2(PENDING_ENTRIES);
+  localparam int ENTRY_BITS  = $clog2(PENDING_ENTRIES);
   localparam int ORDER_DEPTH = 2 * PENDING_ENTRIES;
-  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
 
   typedef struct packed {
     logic [47:0]           count;

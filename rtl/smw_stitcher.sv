@@ -87,7 +87,7 @@ module smw_stitcher
   logic [7:0]    pending_seq;
   logic [5:0]    pending_words;
   logic [7:0]    alloc_seq;
-  logic [1:0][7:0] record_seq;
+  logic [7:0]    record_seq   [2];
   logic [1:0]    dropped;
   logic [5:0]    desc_words;
   logic          need_fill;
