@@ -1,0 +1,1904 @@
+// ============================================================
+// smw_tb.sv : self-checking testbench of the record writer
+// ============================================================
+
+module smw_tb;
+
+  import smw_pkg::*;
+
+  // ------------------------------------------------------------
+  // Bench constants
+  // ------------------------------------------------------------
+
+  localparam int PORTS         = 2;
+  localparam int CHANNELS      = 4;
+  localparam int BANDS         = 8;
+  localparam int HISTORY       = 4096;
+  localparam int SCAN_WIDTH    = TOP_SCAN_CHAINS + 8 * BAND_SCAN_CHAINS;
+  localparam int LATENCY_LIMIT = 11;
+  localparam int ERROR_PRINTS  = 40;
+  localparam int ERROR_ABORT   = 200;
+
+  // The instant at which a run starts is known only to lie between the
+  // CONTROL write and its response, so words whose beats arrive within this
+  // many cycles of that window may hold either data or zeros.
+  localparam int RUN_MARGIN      = 8;
+
+  // A first word counts as in the ring for the latency limit when its last
+  // beat arrived at least this many cycles before the trigger.
+  localparam int WRITE_MARGIN    = 12;
+
+  // The overrun expectation assumes that fewer than 24 words of one band
+  // sit between its ring and the record port, well above the planned
+  // capture register, prefetch buffer, link register and port buffer.
+  localparam int BUFFER_BOUND    = 24;
+  localparam int OVERWRITE_SLACK = 10;
+
+  // Headers already formed when a trigger is refused may leave without the
+  // DROPPED flag, so the flag must appear within this many headers.
+  localparam int DROPPED_LAG     = 4;
+
+  // Record beats may still leave for this many cycles after rst_n falls,
+  // before the synchronized reset reaches the port registers.
+  localparam int RESET_GRACE     = 6;
+
+  localparam int CLASS_DATA   = 0;
+  localparam int CLASS_UNSURE = 1;
+  localparam int CLASS_GAP    = 2;
+  localparam int CLASS_FUTURE = 3;
+
+  localparam int MODE_OFF    = 0;
+  localparam int MODE_RUN    = 1;
+  localparam int MODE_UNSURE = 2;
+
+  localparam int EXPECT_AUTO   = 0;
+  localparam int EXPECT_ACCEPT = 1;
+  localparam int EXPECT_REFUSE = 2;
+
+  localparam int DECIDE_ACCEPT = 0;
+  localparam int DECIDE_MAYBE  = 1;
+
+  localparam int AXI_WRITE          = 0;
+  localparam int AXI_READ           = 1;
+  localparam int AXI_PAIR           = 2;
+  localparam int AXI_WRITE_W_FIRST  = 3;
+  localparam int AXI_WRITE_AW_FIRST = 4;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_STATE      = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [31:0] ID_VALUE        = 32'h534D_5701;
+
+  function automatic logic [11:0] addr_config(int channel);
+    return 12'(12'h020 + 16 * channel);
+  endfunction
+
+  function automatic logic [11:0] addr_records(int channel);
+    return 12'(12'h024 + 16 * channel);
+  endfunction
+
+  function automatic logic [11:0] addr_dropped(int channel);
+    return 12'(12'h028 + 16 * channel);
+  endfunction
+
+  function automatic logic [11:0] addr_occupancy(int channel);
+    return 12'(12'h02C + 16 * channel);
+  endfunction
+
+  function automatic logic [11:0] addr_band(int band, int index);
+    return 12'(12'h100 + 16 * band + 4 * index);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------
+
+  logic                  clk       = 1'b0;
+  logic                  reg_clk   = 1'b0;
+  logic                  rst_n     = 1'b0;
+  logic                  reg_rst_n = 1'b0;
+  logic [7:0]            band_valid;
+  logic [255:0]          band_data [BANDS];
+  logic [3:0]            trig_valid;
+  logic [15:0]           trig_pos;
+  logic                  ts_load;
+  logic [47:0]           ts_value;
+  logic                  rec_valid  [PORTS];
+  logic                  rec_ready  [PORTS];
+  logic [511:0]          rec_data   [PORTS];
+  logic                  rec_last   [PORTS];
+  logic                  rec_header [PORTS];
+  logic [1:0]            rec_status [PORTS];
+  logic                  axi_awvalid;
+  logic                  axi_awready;
+  logic [11:0]           axi_awaddr;
+  logic                  axi_wvalid;
+  logic                  axi_wready;
+  logic [31:0]           axi_wdata;
+  logic [3:0]            axi_wstrb;
+  logic                  axi_bvalid;
+  logic                  axi_bready;
+  logic [1:0]            axi_bresp;
+  logic                  axi_arvalid;
+  logic                  axi_arready;
+  logic [11:0]           axi_araddr;
+  logic                  axi_rvalid;
+  logic                  axi_rready;
+  logic [31:0]           axi_rdata;
+  logic [1:0]            axi_rresp;
+  logic                  irq;
+  logic                  scan_en   = 1'b0;
+  logic                  test_mode = 1'b0;
+  logic [SCAN_WIDTH-1:0] scan_in   = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  smw_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .band0_valid  (band_valid[0]),
+    .band0_data   (band_data[0]),
+    .band1_valid  (band_valid[1]),
+    .band1_data   (band_data[1]),
+    .band2_valid  (band_valid[2]),
+    .band2_data   (band_data[2]),
+    .band3_valid  (band_valid[3]),
+    .band3_data   (band_data[3]),
+    .band4_valid  (band_valid[4]),
+    .band4_data   (band_data[4]),
+    .band5_valid  (band_valid[5]),
+    .band5_data   (band_data[5]),
+    .band6_valid  (band_valid[6]),
+    .band6_data   (band_data[6]),
+    .band7_valid  (band_valid[7]),
+    .band7_data   (band_data[7]),
+    .trig_valid   (trig_valid),
+    .trig_pos     (trig_pos),
+    .ts_load      (ts_load),
+    .ts_value     (ts_value),
+    .rec0_valid   (rec_valid[0]),
+    .rec0_ready   (rec_ready[0]),
+    .rec0_data    (rec_data[0]),
+    .rec0_last    (rec_last[0]),
+    .rec0_header  (rec_header[0]),
+    .rec0_status  (rec_status[0]),
+    .rec1_valid   (rec_valid[1]),
+    .rec1_ready   (rec_ready[1]),
+    .rec1_data    (rec_data[1]),
+    .rec1_last    (rec_last[1]),
+    .rec1_header  (rec_header[1]),
+    .rec1_status  (rec_status[1]),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------
+
+  real period_ns = 1.0;
+
+  // Both clocks change in one step, so reg_clk rises exactly with every
+  // second rising edge of clk.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0 * 1ns);
+      clk     = 1'b1;
+      reg_clk = ~reg_clk;
+      #(period_ns / 2.0 * 1ns);
+      clk     = 1'b0;
+    end
+  end
+
+  // Cycle t is the interval after the t-th rising edge of clk that follows
+  // the release of rst_n. The bench drives and samples at falling edges.
+  int cycle    = 0;
+  bit counting = 1'b0;
+
+  always @(posedge clk) begin
+    if (counting) cycle <= cycle + 1;
+  end
+
+  // ------------------------------------------------------------
+  // Run control, errors and random numbers
+  // ------------------------------------------------------------
+
+  string       test_name = "";
+  int unsigned seed      = 1;
+  int unsigned rng_state = 1;
+  int          errors    = 0;
+  int          watchdog  = 1000;
+
+  function automatic int unsigned random_next();
+    rng_state = rng_state * 32'd1664525 + 32'd1013904223;
+    return rng_state >> 7;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINTS) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == ERROR_PRINTS) $display("ERROR further errors are counted only");
+    if (errors >= ERROR_ABORT) begin
+      $display("BENCH FAIL %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (counting && cycle > watchdog) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------
+  // Bench model of the block
+  // ------------------------------------------------------------
+
+  typedef struct {
+    int          id;
+    int          channel;
+    int          cycle;
+    int          pos;
+    int          length;
+    int          pretrig;
+    int          decision;
+    int          run_low;
+    int          run_high;
+    bit          run_prior_unsure;
+    int          delay_low;
+    int          delay_high;
+    bit          ts_known;
+    logic [47:0] ts;
+    int          round;
+    bit          uncontended;
+  } trigger_t;
+
+  trigger_t port_queue [PORTS][$];
+
+  int  ch_mode          [CHANNELS];
+  bit  run_bits         [CHANNELS];
+  int  run_low          [CHANNELS];
+  int  run_high         [CHANNELS];
+  bit  run_prior_unsure [CHANNELS];
+  int  cfg_length       [CHANNELS];
+  int  cfg_pretrig      [CHANNELS];
+  int  band_delay       [BANDS];
+
+  int  accepted_count   [CHANNELS];
+  int  completed_count  [CHANNELS];
+  int  refused_count    [CHANNELS];
+  int  seq_next         [CHANNELS];
+  int  refusal_pending  [CHANNELS];
+  int  refusal_headers  [CHANNELS];
+  bit  irq_done         [CHANNELS];
+  bit  irq_overrun      [CHANNELS];
+  bit  irq_refused      [CHANNELS];
+  int  gap_min          [BANDS];
+  int  gap_max          [BANDS];
+  int  overrun_min      [BANDS];
+  int  overrun_max      [BANDS];
+  int  irq_enable_bits  = 0;
+
+  bit  k_known        = 1'b0;
+  int  k_value        = 0;
+  int  epoch_release  = 0;
+  int  trigger_ids    = 0;
+
+  bit          ts_known       = 1'b0;
+  int          ts_base_cycle  = 0;
+  logic [47:0] ts_base_value  = '0;
+  bit          ts_prev_known  = 1'b0;
+  int          ts_prev_cycle  = 0;
+  logic [47:0] ts_prev_value  = '0;
+
+  // figures
+  int  latency_max       = -1;
+  int  latency_records   = 0;
+  int  overrun_records   = 0;
+  int  round9_header     [PORTS];
+  int  round48_last      [PORTS];
+  bit  require_streaming = 1'b0;
+  int  records_total     = 0;
+
+  // record port state
+  bit          rx_busy            [PORTS];
+  bit          rx_unexpected      [PORTS];
+  trigger_t    rx_entry           [PORTS];
+  int          rx_index           [PORTS];
+  int          rx_words           [PORTS];
+  int          rx_w0              [PORTS];
+  int          rx_seq             [PORTS];
+  int          rx_header_cycle    [PORTS];
+  int          rx_first_cycle     [PORTS];
+  int          rx_cycles          [PORTS][64];
+  bit          rx_zero_safe       [PORTS];
+  bit          rx_maybe_overrun   [PORTS];
+  bit          rx_certain_overrun [PORTS];
+  bit          rx_band_maybe      [PORTS][2];
+  bit          rx_band_certain    [PORTS][2];
+  bit          rx_in_ring         [PORTS];
+  bit          rx_all_in_ring     [PORTS];
+  int          port_done_cycle    [PORTS];
+  int          port_started       [PORTS];
+  int          last_ready_low     [PORTS];
+  int          ready_low_from     [PORTS];
+  int          ready_low_until    [PORTS];
+  int          random_from        [PORTS];
+  int          random_until       [PORTS];
+  int          ready_percent      [PORTS];
+  bit          hold_check         [PORTS];
+  logic [511:0] hold_data         [PORTS];
+  logic [3:0]  hold_side          [PORTS];
+  int          stall_plan         [int];
+  int          invalid_after_header [CHANNELS];
+  int          flush_cycle        = -1;
+  logic [1:0]  status_by_trigger  [int];
+
+  function automatic void reset_model();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_mode[c]          = MODE_OFF;
+      run_bits[c]         = 1'b0;
+      run_low[c]          = 0;
+      run_high[c]         = 0;
+      run_prior_unsure[c] = 1'b0;
+      cfg_length[c]       = 31;
+      cfg_pretrig[c]      = 0;
+      accepted_count[c]   = 0;
+      completed_count[c]  = 0;
+      refused_count[c]    = 0;
+      seq_next[c]         = 0;
+      refusal_pending[c]  = 0;
+      refusal_headers[c]  = 0;
+      irq_done[c]         = 1'b0;
+      irq_overrun[c]      = 1'b0;
+      irq_refused[c]      = 1'b0;
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      band_delay[b]  = 0;
+      gap_min[b]     = 0;
+      gap_max[b]     = 0;
+      overrun_min[b] = 0;
+      overrun_max[b] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) port_queue[p].delete();
+    irq_enable_bits = 0;
+    k_known         = 1'b0;
+    ts_known        = 1'b0;
+    ts_prev_known   = 1'b0;
+  endfunction
+
+  function automatic int modulo(int value, int base);
+    int result = value % base;
+    if (result < 0) result += base;
+    return result;
+  endfunction
+
+  // Cycle of the arrival beat with instant `beat`, taken nearest to `reference`.
+  function automatic int cycle_of_beat(int beat, int reference);
+    int offset = modulo(beat - k_value - reference, 2048);
+    if (offset >= 1024) offset -= 2048;
+    return reference + offset;
+  endfunction
+
+  function automatic logic [15:0] sample_value(int band, int arrival, int lane);
+    return {3'(band), 13'((16 * arrival + lane) & 8191)};
+  endfunction
+
+  // ------------------------------------------------------------
+  // Band streams, triggers and timestamp load
+  // ------------------------------------------------------------
+
+  bit          valid_history [BANDS][HISTORY];
+  bit          invalid_beats [int];
+  logic [3:0]  trig_mask_at  [int];
+  logic [15:0] trig_pos_at   [int];
+  logic [7:0]  trig_expect_at[int];
+  int          trig_round_at [int];
+  logic [47:0] ts_value_at   [int];
+
+  always @(negedge clk) begin
+    logic        valid;
+    logic [3:0]  mask;
+    for (int b = 0; b < BANDS; b++) begin
+      valid = 1'b1;
+      if (counting && invalid_beats.exists(cycle * BANDS + b)) valid = 1'b0;
+      band_valid[b] = valid;
+      for (int k = 0; k < 16; k++) begin
+        band_data[b][16*k +: 16] = counting ? sample_value(b, cycle, k) : 16'h0000;
+      end
+      // An invalid beat carries other data, which the block must not write.
+      if (!valid) band_data[b] = ~band_data[b];
+      if (counting) valid_history[b][cycle % HISTORY] = valid;
+    end
+
+    mask = 4'b0000;
+    if (counting && trig_mask_at.exists(cycle)) mask = trig_mask_at[cycle];
+    trig_valid = mask;
+    if (mask != 4'b0000) begin
+      trig_pos = trig_pos_at[cycle];
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c]) log_trigger(cycle, c, int'(trig_pos[4*c +: 4]), int'(trig_expect_at[cycle][2*c +: 2]),
+                                 trig_round_at.exists(cycle) ? trig_round_at[cycle] : 0);
+      end
+    end else begin
+      trig_pos = 16'(random_next());
+    end
+
+    if (counting && ts_value_at.exists(cycle)) begin
+      ts_load        = 1'b1;
+      ts_value       = ts_value_at[cycle];
+      ts_prev_known  = ts_known;
+      ts_prev_cycle  = ts_base_cycle;
+      ts_prev_value  = ts_base_value;
+      ts_known       = 1'b1;
+      ts_base_cycle  = cycle + 2;
+      ts_base_value  = ts_value_at[cycle];
+    end else begin
+      ts_load  = 1'b0;
+      ts_value = {16'(random_next()), 32'(random_next())};
+    end
+  end
+
+  function automatic logic [47:0] timestamp_at(int at, output bit known);
+    if (ts_known && at >= ts_base_cycle) begin
+      known = 1'b1;
+      return ts_base_value + 48'(at - ts_base_cycle);
+    end
+    if (ts_prev_known && at >= ts_prev_cycle) begin
+      known = 1'b1;
+      return ts_prev_value + 48'(at - ts_prev_cycle);
+    end
+    known = 1'b0;
+    return '0;
+  endfunction
+
+  function automatic int port_outstanding(int port);
+    return port_queue[port].size() + (rx_busy[port] ? 1 : 0);
+  endfunction
+
+  function automatic void note_refusal(int channel);
+    refused_count[channel]++;
+    irq_refused[channel] = 1'b1;
+    if (refusal_pending[channel] == 0) refusal_headers[channel] = 0;
+    refusal_pending[channel]++;
+  endfunction
+
+  function automatic void log_trigger(int at, int channel, int pos, int outcome, int round);
+    trigger_t entry;
+    int       port = channel / 2;
+    int       decision;
+    if (outcome == EXPECT_REFUSE) begin
+      decision = -1;
+    end else if (outcome == EXPECT_ACCEPT) begin
+      decision = DECIDE_ACCEPT;
+    end else if (ch_mode[channel] == MODE_OFF) begin
+      decision = -1;
+    end else if (ch_mode[channel] == MODE_UNSURE) begin
+      decision = DECIDE_MAYBE;
+    end else if (accepted_count[channel] - completed_count[channel] < PENDING_ENTRIES) begin
+      decision = DECIDE_ACCEPT;
+    end else begin
+      decision = DECIDE_MAYBE;
+    end
+    if (decision < 0) begin
+      note_refusal(channel);
+      $display("TRIG cycle=%0d ch=%0d pos=%0d refused", at, channel, pos);
+      return;
+    end
+    entry.id               = trigger_ids++;
+    entry.channel          = channel;
+    entry.cycle            = at;
+    entry.pos              = pos;
+    entry.length           = cfg_length[channel];
+    entry.pretrig          = cfg_pretrig[channel];
+    entry.decision         = decision;
+    entry.run_low          = run_low[channel];
+    entry.run_high         = run_high[channel];
+    entry.run_prior_unsure = run_prior_unsure[channel];
+    entry.delay_low        = band_delay[2 * channel];
+    entry.delay_high       = band_delay[2 * channel + 1];
+    entry.ts               = timestamp_at(at, entry.ts_known);
+    entry.round            = round;
+    entry.uncontended      = (port_outstanding(port) == 0) && (port_done_cycle[port] < at - 1);
+    accepted_count[channel]++;
+    port_queue[port].push_back(entry);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Record port monitor
+  // ------------------------------------------------------------
+
+
+  function automatic void clear_monitor();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_busy[p]         = 1'b0;
+      rx_unexpected[p]   = 1'b0;
+      port_done_cycle[p] = -100;
+      port_started[p]    = 0;
+      last_ready_low[p]  = -100;
+      ready_low_from[p]  = 0;
+      ready_low_until[p] = 0;
+      random_from[p]     = 0;
+      random_until[p]    = 0;
+      ready_percent[p]   = 100;
+      hold_check[p]      = 1'b0;
+      round9_header[p]   = -1;
+      round48_last[p]    = -1;
+    end
+    for (int c = 0; c < CHANNELS; c++) invalid_after_header[c] = -1;
+  endfunction
+
+  function automatic logic port_ready_now(int port);
+    if (cycle >= ready_low_from[port] && cycle < ready_low_until[port]) return 1'b0;
+    if (cycle >= random_from[port] && cycle < random_until[port]) begin
+      return (random_next() % 100) < ready_percent[port];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int arrival_class(int band, int arrival, trigger_t entry);
+    if (arrival >= cycle) return CLASS_FUTURE;
+    if (arrival < entry.run_low - RUN_MARGIN) return entry.run_prior_unsure ? CLASS_UNSURE : CLASS_GAP;
+    if (arrival <= cycle - HISTORY) return CLASS_UNSURE;
+    if (!valid_history[band][arrival % HISTORY]) return CLASS_GAP;
+    if (arrival <= entry.run_high + RUN_MARGIN) return CLASS_UNSURE;
+    return CLASS_DATA;
+  endfunction
+
+  // Expected content of ring word `position` of `band` for a record, and
+  // whether it must hold data, must be a gap word, or may be either.
+  function automatic int expect_word(int band, int position, trigger_t entry, output logic [511:0] value);
+    int delay      = (band % 2 == 0) ? entry.delay_low : entry.delay_high;
+    int word_class = CLASS_DATA;
+    int address;
+    int sample;
+    int arrival;
+    int sample_class;
+    value = '0;
+    for (int i = 0; i < 32; i++) begin
+      address = modulo(32 * position + i, 32768);
+      sample  = modulo(address + delay, 32768);
+      arrival = cycle_of_beat(sample / 16, entry.cycle);
+      value[16*i +: 16] = sample_value(band, arrival, sample % 16);
+      sample_class = arrival_class(band, arrival, entry);
+      if (sample_class > word_class) word_class = sample_class;
+    end
+    return word_class;
+  endfunction
+
+  // Cycle in which the last beat of ring word `position` arrives.
+  function automatic int word_arrival(int position, int delay, int reference);
+    int sample = modulo(32 * position + 31 + delay, 32768);
+    return cycle_of_beat(sample / 16, reference);
+  endfunction
+
+  function automatic string describe_sample(logic [15:0] value);
+    return $sformatf("%04h (band %0d index %0d)", value, value[15:13], value[12:0]);
+  endfunction
+
+  function automatic void report_word(int port, int band, int position, int index,
+                                      logic [511:0] seen, logic [511:0] expected, string what);
+    int first = -1;
+    for (int i = 0; i < 32; i++) begin
+      if (first < 0 && seen[16*i +: 16] != expected[16*i +: 16]) first = i;
+    end
+    if (first < 0) first = 0;
+    fail($sformatf("port %0d ch %0d seq %0d trig %0d: %s, band %0d word %0d (beat %0d), sample %0d expected %s seen %s",
+                   port, rx_entry[port].channel, rx_seq[port], rx_entry[port].cycle, what, band, position,
+                   index + 1, first, describe_sample(expected[16*first +: 16]),
+                   describe_sample(seen[16*first +: 16])));
+  endfunction
+
+  function automatic bit maybe_refusal_waiting(int channel);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < port_queue[p].size(); i++) begin
+        if (port_queue[p][i].channel == channel && port_queue[p][i].decision == DECIDE_MAYBE &&
+            port_queue[p][i].cycle < cycle) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void resolve_refused(trigger_t entry);
+    accepted_count[entry.channel]--;
+    note_refusal(entry.channel);
+    $display("TRIG cycle=%0d ch=%0d pos=%0d refused (no record)", entry.cycle, entry.channel, entry.pos);
+  endfunction
+
+  function automatic void check_field(int port, string name, logic [63:0] seen, logic [63:0] expected);
+    if (seen != expected) begin
+      fail($sformatf("port %0d header of ch %0d trig %0d: %s expected %0d seen %0d",
+                     port, rx_entry[port].channel, rx_entry[port].cycle, name, expected, seen));
+    end
+  endfunction
+
+  function automatic void open_record(int port, logic [511:0] data);
+    int           channel = int'(data[1:0]);
+    int           found   = -1;
+    int           beat;
+    int           instant;
+    int           offset;
+    int           first_word;
+    int           relative;
+    trigger_t     entry;
+    logic [511:0] reserved;
+
+    while (port_queue[port].size() > 0) begin
+      entry = port_queue[port][0];
+      if (entry.channel == channel &&
+          (!k_known || modulo(entry.cycle + k_value, 2048) == int'(data[138:128]) || entry.decision != DECIDE_MAYBE)) begin
+        found = 0;
+        break;
+      end
+      if (entry.decision == DECIDE_MAYBE) begin
+        resolve_refused(entry);
+        void'(port_queue[port].pop_front());
+        continue;
+      end
+      break;
+    end
+
+    if (found < 0) begin
+      for (int i = 0; i < port_queue[port].size(); i++) begin
+        if (found < 0 && port_queue[port][i].channel == channel) found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("port %0d: record of ch %0d with no trigger waiting for it (header beat %0d)",
+                       port, channel, int'(data[138:128])));
+        rx_busy[port]       = !rec_last[port];
+        rx_unexpected[port] = 1'b1;
+        return;
+      end
+      fail($sformatf("port %0d: record order, ch %0d of trig cycle %0d left before ch %0d of trig cycle %0d",
+                     port, channel, port_queue[port][found].cycle, port_queue[port][0].channel,
+                     port_queue[port][0].cycle));
+    end
+    entry = port_queue[port][found];
+    port_queue[port].delete(found);
+
+    // instant offset, learned once per core reset
+    if (!k_known) begin
+      k_value  = modulo(int'(data[138:128]) - entry.cycle, 2048);
+      k_known  = 1'b1;
+      relative = modulo(k_value + epoch_release, 2048);
+      if (relative >= 1024) relative -= 2048;
+      $display("NOTE instant B(t) = t %s %0d, counting from %0d cycles after the reset release",
+               k_value >= 1024 ? "-" : "+", k_value >= 1024 ? 2048 - k_value : k_value, -relative);
+      if (relative > 4 || relative < -32) begin
+        fail($sformatf("instant counter is %0d beats off the core reset release", relative));
+      end
+    end
+
+    rx_entry[port]           = entry;
+    rx_busy[port]            = 1'b1;
+    rx_unexpected[port]      = 1'b0;
+    rx_index[port]           = 0;
+    rx_words[port]           = entry.length + 1;
+    rx_seq[port]             = int'(data[15:8]);
+    rx_header_cycle[port]    = cycle;
+    rx_first_cycle[port]     = -1;
+    rx_zero_safe[port]       = 1'b0;
+    rx_maybe_overrun[port]   = 1'b0;
+    rx_certain_overrun[port] = 1'b0;
+    for (int part = 0; part < 2; part++) begin
+      rx_band_maybe[port][part]   = 1'b0;
+      rx_band_certain[port][part] = 1'b0;
+    end
+    port_started[port]++;
+
+    beat       = modulo(entry.cycle + k_value, 2048);
+    instant    = 16 * beat + entry.pos;
+    offset     = instant % 32;
+    first_word = modulo(instant / 32 - entry.pretrig, 1024);
+    rx_w0[port] = first_word;
+
+    check_field(port, "channel", data[1:0], channel);
+    check_field(port, "sequence", data[15:8], seq_next[channel]);
+    if (entry.ts_known) check_field(port, "timestamp", data[63:16], entry.ts);
+    check_field(port, "trigger position", data[67:64], entry.pos);
+    check_field(port, "offset", data[72:68], offset);
+    check_field(port, "LENGTH", data[84:80], entry.length);
+    check_field(port, "PRETRIG", data[94:88], entry.pretrig);
+    check_field(port, "trigger beat", data[138:128], beat);
+    check_field(port, "first word", data[159:144], first_word);
+    reserved = data;
+    reserved[1:0]     = '0;
+    reserved[15:8]    = '0;
+    reserved[63:16]   = '0;
+    reserved[67:64]   = '0;
+    reserved[72:68]   = '0;
+    reserved[84:80]   = '0;
+    reserved[94:88]   = '0;
+    reserved[96]      = 1'b0;
+    reserved[138:128] = '0;
+    reserved[159:144] = '0;
+    if (reserved != '0) fail($sformatf("port %0d header of ch %0d: bits outside the fields are set (%h)",
+                                       port, channel, reserved));
+    seq_next[channel] = (int'(data[15:8]) + 1) % 256;
+
+    // DROPPED flag
+    if (data[96]) begin
+      if (refusal_pending[channel] == 0 && !maybe_refusal_waiting(channel)) begin
+        fail($sformatf("port %0d header of ch %0d trig %0d: DROPPED set with no refused trigger",
+                       port, channel, entry.cycle));
+      end
+      refusal_pending[channel] = 0;
+      refusal_headers[channel] = 0;
+    end else if (refusal_pending[channel] > 0) begin
+      refusal_headers[channel]++;
+      if (refusal_headers[channel] > DROPPED_LAG) begin
+        fail($sformatf("ch %0d: refused trigger not flagged by DROPPED within %0d headers",
+                       channel, DROPPED_LAG));
+        refusal_pending[channel] = 0;
+      end
+    end
+
+    // latency qualification
+    rx_in_ring[port] =
+      word_arrival(first_word, entry.delay_low, entry.cycle) + WRITE_MARGIN <= entry.cycle &&
+      word_arrival(first_word, entry.delay_high, entry.cycle) + WRITE_MARGIN <= entry.cycle;
+    rx_all_in_ring[port] =
+      word_arrival(first_word + entry.length, entry.delay_low, entry.cycle) + WRITE_MARGIN <= entry.cycle &&
+      word_arrival(first_word + entry.length, entry.delay_high, entry.cycle) + WRITE_MARGIN <= entry.cycle;
+
+    if (entry.round == 9 && round9_header[port] < 0) round9_header[port] = cycle;
+
+    // gap after the header has left
+    if (invalid_after_header[channel] >= 0) begin
+      invalid_beats[(cycle + 2) * BANDS + invalid_after_header[channel]] = 1'b1;
+      invalid_after_header[channel] = -1;
+    end
+  endfunction
+
+  function automatic void close_record(int port, logic [1:0] status);
+    trigger_t entry   = rx_entry[port];
+    int       channel = entry.channel;
+    int       words   = rx_words[port];
+    int       latency;
+    bit       gap_expected;
+
+    if (rx_certain_overrun[port] && !status[1]) begin
+      fail($sformatf("port %0d ch %0d trig %0d: overrun status missing, the writer lapped unread words",
+                     port, channel, entry.cycle));
+    end
+    if (!rx_maybe_overrun[port] && status[1]) begin
+      fail($sformatf("port %0d ch %0d trig %0d: overrun status set although every word left before it was overwritten",
+                     port, channel, entry.cycle));
+    end
+    gap_expected = rx_zero_safe[port];
+    if (rx_maybe_overrun[port]) begin
+      if (gap_expected && !status[0]) fail($sformatf("port %0d ch %0d trig %0d: gap status missing",
+                                                     port, channel, entry.cycle));
+    end else if (gap_expected != status[0]) begin
+      fail($sformatf("port %0d ch %0d trig %0d: gap status %0d, expected %0d from the words sent",
+                     port, channel, entry.cycle, status[0], gap_expected));
+    end
+
+    for (int part = 0; part < 2; part++) begin
+      if (rx_band_certain[port][part]) overrun_min[2 * channel + part]++;
+      if (rx_band_maybe[port][part])   overrun_max[2 * channel + part]++;
+    end
+    if (status[1]) begin
+      overrun_records++;
+      irq_overrun[channel] = 1'b1;
+    end
+    irq_done[channel] = 1'b1;
+    completed_count[channel]++;
+    records_total++;
+    port_done_cycle[port] = cycle;
+    rx_busy[port]         = 1'b0;
+    status_by_trigger[entry.cycle * CHANNELS + channel] = status;
+
+    $display("REC port=%0d ch=%0d seq=%0d trig_cycle=%0d hdr_cycle=%0d first_cycle=%0d last_cycle=%0d words=%0d status=%0d",
+             port, channel, rx_seq[port], entry.cycle, rx_header_cycle[port], rx_first_cycle[port], cycle,
+             words, status);
+
+    latency = rx_first_cycle[port] - entry.cycle;
+    if (entry.uncontended && rx_in_ring[port] && last_ready_low[port] < entry.cycle) begin
+      latency_records++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("port %0d ch %0d trig %0d: latency %0d cycles, limit %0d",
+                       port, channel, entry.cycle, latency, LATENCY_LIMIT));
+      end
+    end
+    if (require_streaming && rx_all_in_ring[port] && last_ready_low[port] < rx_first_cycle[port] &&
+        cycle - rx_first_cycle[port] != 2 * words - 1) begin
+      fail($sformatf("port %0d ch %0d trig %0d: %0d data words took %0d cycles, a sequential read must not stall",
+                     port, channel, entry.cycle, 2 * words, cycle - rx_first_cycle[port] + 1));
+    end
+    if (entry.round == 48 && cycle > round48_last[port]) round48_last[port] = cycle;
+  endfunction
+
+  function automatic void record_word(int port, logic [511:0] data, logic last, logic [1:0] status);
+    trigger_t     entry = rx_entry[port];
+    int           words = rx_words[port];
+    int           index = rx_index[port];
+    int           part  = (index < words) ? 0 : 1;
+    int           word  = index - part * words;
+    int           band  = 2 * entry.channel + part;
+    int           delay = (part != 0) ? entry.delay_high : entry.delay_low;
+    int           position = modulo(rx_w0[port] + word, 1024);
+    int           word_class;
+    int           overwrite;
+    bit           safe;
+    bit           certain;
+    logic [511:0] expected;
+
+    word_class = expect_word(band, position, entry, expected);
+    overwrite  = word_arrival(position + 256, delay, entry.cycle + 512);
+    safe       = cycle <= overwrite;
+    certain    = (word >= BUFFER_BOUND) && (rx_cycles[port][index - BUFFER_BOUND] > overwrite + OVERWRITE_SLACK);
+    rx_cycles[port][index] = cycle;
+    if (index == 0) rx_first_cycle[port] = cycle;
+
+    if (!safe) begin
+      rx_maybe_overrun[port]    = 1'b1;
+      rx_band_maybe[port][part] = 1'b1;
+      if (certain) begin
+        rx_certain_overrun[port]    = 1'b1;
+        rx_band_certain[port][part] = 1'b1;
+      end
+      gap_max[band]++;
+    end else begin
+      case (word_class)
+        CLASS_FUTURE: report_word(port, band, position, index, data, expected, "word left before its samples arrived");
+        CLASS_GAP:    if (data != '0) report_word(port, band, position, index, data, '0, "gap word not zero");
+        CLASS_UNSURE: if (data != '0 && data != expected) report_word(port, band, position, index, data, expected, "wrong data");
+        default:      if (data != expected) report_word(port, band, position, index, data, expected, "wrong data");
+      endcase
+      if (data == '0) begin
+        rx_zero_safe[port] = 1'b1;
+        gap_min[band]++;
+        gap_max[band]++;
+      end
+    end
+
+    if (index == 2 * words - 1) begin
+      if (!last) fail($sformatf("port %0d ch %0d trig %0d: last missing on beat %0d",
+                                port, entry.channel, entry.cycle, index + 1));
+      rx_index[port]++;
+      close_record(port, status);
+    end else begin
+      if (last) begin
+        fail($sformatf("port %0d ch %0d trig %0d: last on beat %0d of %0d",
+                       port, entry.channel, entry.cycle, index + 1, 2 * words));
+        rx_busy[port] = 1'b0;
+        completed_count[entry.channel]++;
+      end
+      if (status != 2'b00) fail($sformatf("port %0d ch %0d trig %0d: status %0d before the last beat",
+                                          port, entry.channel, entry.cycle, status));
+      rx_index[port]++;
+    end
+  endfunction
+
+  function automatic void port_beat(int port);
+    logic [511:0] data   = rec_data[port];
+    logic         last   = rec_last[port];
+    logic         header = rec_header[port];
+    logic [1:0]   status = rec_status[port];
+    int           key;
+
+    if (!rx_busy[port]) begin
+      if (!header) begin
+        fail($sformatf("port %0d: data beat with no record open", port));
+        return;
+      end
+      if (last || status != 2'b00) fail($sformatf("port %0d: header beat with last or status set", port));
+      open_record(port, data);
+    end else if (rx_unexpected[port]) begin
+      if (last) rx_busy[port] = 1'b0;
+    end else begin
+      if (header) fail($sformatf("port %0d ch %0d trig %0d: header flag on data beat %0d",
+                                 port, rx_entry[port].channel, rx_entry[port].cycle, rx_index[port] + 1));
+      record_word(port, data, last, status);
+    end
+
+    // planned stalls, keyed by record and beat
+    key = port * 1000000 + (port_started[port] - 1) * 1000 + (rx_busy[port] ? rx_index[port] : 999);
+    if (stall_plan.exists(key)) begin
+      ready_low_from[port]  = cycle + 1;
+      ready_low_until[port] = cycle + 1 + stall_plan[key];
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    logic ready;
+    if (counting && cycle == flush_cycle) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_busy[p] && !rx_unexpected[p]) begin
+          $display("NOTE port %0d: record of ch %0d trig %0d cut by the core reset after %0d beats",
+                   p, rx_entry[p].channel, rx_entry[p].cycle, rx_index[p] + 1);
+        end
+        rx_busy[p] = 1'b0;
+        port_queue[p].delete();
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ready = counting ? port_ready_now(p) : 1'b1;
+      rec_ready[p] = ready;
+      if (!ready) last_ready_low[p] = cycle;
+      if (counting) begin
+        if (hold_check[p] && rst_n) begin
+          if (!rec_valid[p]) begin
+            fail($sformatf("port %0d: valid dropped while ready was low", p));
+          end else if (rec_data[p] != hold_data[p] ||
+                       {rec_last[p], rec_header[p], rec_status[p]} != hold_side[p]) begin
+            fail($sformatf("port %0d: beat changed while ready was low", p));
+          end
+        end
+        hold_check[p] = rec_valid[p] && !ready;
+        hold_data[p]  = rec_data[p];
+        hold_side[p]  = {rec_last[p], rec_header[p], rec_status[p]};
+        if (rec_valid[p] && ready) port_beat(p);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // AXI4-Lite master
+  // ------------------------------------------------------------
+
+  typedef struct {
+    int          kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          id;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  int           axi_issued        = 0;
+  int           axi_accepted      = -1;
+  int           axi_completed     = -1;
+  bit           axi_hold          = 1'b0;
+  bit           axi_ready_low     = 1'b0;
+  logic [31:0]  axi_result_data   [int];
+  logic [1:0]   axi_result_resp   [int];
+
+  // Requests run one at a time. Valids change at the falling clk edge
+  // before a reg_clk edge, and handshakes are judged a quarter period
+  // before that edge.
+  initial begin : axi_engine
+    axi_request_t current;
+    bit           busy;
+    bit           is_write;
+    bit           is_read;
+    bit           aw_done;
+    bit           w_done;
+    bit           ar_done;
+    bit           b_done;
+    bit           r_done;
+    bit           aw_started;
+    bit           w_started;
+    bit           expect_b;
+    bit           expect_r;
+    int           age;
+    int           grace;
+    bit           in_reset_seen;
+
+    busy          = 1'b0;
+    grace         = 0;
+    in_reset_seen = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr  = '0;
+    axi_wvalid  = 1'b0;
+    axi_wdata   = '0;
+    axi_wstrb   = 4'hF;
+    axi_bready  = 1'b1;
+    axi_arvalid = 1'b0;
+    axi_araddr  = '0;
+    axi_rready  = 1'b1;
+    current     = '{default: 0};
+    is_write    = 1'b0;
+    is_read     = 1'b0;
+    aw_done     = 1'b0;
+    w_done      = 1'b0;
+    ar_done     = 1'b0;
+    b_done      = 1'b0;
+    r_done      = 1'b0;
+    aw_started  = 1'b0;
+    w_started   = 1'b0;
+    age         = 0;
+
+    forever begin
+      @(negedge clk);
+      if (reg_clk) continue;
+
+      // register reset: the master drops its valids and forgets the access
+      if (!reg_rst_n) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        if (busy) begin
+          $display("NOTE AXI access %0d to %03h abandoned by the register reset", current.id, current.address);
+          axi_result_resp[current.id] = 2'bxx;
+          axi_result_data[current.id] = '0;
+          if (current.id > axi_accepted) axi_accepted = current.id;
+          axi_completed = current.id;
+          busy = 1'b0;
+        end
+        if (!in_reset_seen) grace = 3;
+        in_reset_seen = 1'b1;
+        #(period_ns * 0.25 * 1ns);
+        if (counting && grace == 0) begin
+          if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during the register reset");
+          if (axi_bvalid || axi_rvalid) fail("AXI response valid during the register reset");
+        end
+        if (grace > 0) grace--;
+        continue;
+      end
+      in_reset_seen = 1'b0;
+
+      // drive
+      if (busy) begin
+        age++;
+        if (aw_done) axi_awvalid = 1'b0;
+        if (w_done)  axi_wvalid  = 1'b0;
+        if (ar_done) axi_arvalid = 1'b0;
+        if (current.kind == AXI_WRITE_W_FIRST && !aw_started && age >= 2) begin
+          axi_awvalid = 1'b1;
+          aw_started  = 1'b1;
+        end
+        if (current.kind == AXI_WRITE_AW_FIRST && !w_started && age >= 2) begin
+          axi_wvalid = 1'b1;
+          w_started  = 1'b1;
+        end
+        if ((!is_write || b_done) && (!is_read || r_done)) begin
+          axi_completed = current.id;
+          busy = 1'b0;
+        end else if (age > 400) begin
+          fail($sformatf("AXI access %0d to %03h got no response", current.id, current.address));
+          axi_awvalid = 1'b0;
+          axi_wvalid  = 1'b0;
+          axi_arvalid = 1'b0;
+          axi_result_resp[current.id] = 2'bxx;
+          if (current.id > axi_accepted) axi_accepted = current.id;
+          axi_completed = current.id;
+          busy = 1'b0;
+        end
+      end
+      if (!busy && !axi_hold && axi_requests.size() > 0) begin
+        current    = axi_requests.pop_front();
+        busy       = 1'b1;
+        age        = 0;
+        is_write   = current.kind != AXI_READ;
+        is_read    = current.kind == AXI_READ || current.kind == AXI_PAIR;
+        aw_done    = !is_write;
+        w_done     = !is_write;
+        ar_done    = !is_read;
+        b_done     = 1'b0;
+        r_done     = 1'b0;
+        aw_started = current.kind != AXI_WRITE_W_FIRST;
+        w_started  = current.kind != AXI_WRITE_AW_FIRST;
+        axi_awaddr = current.address;
+        axi_araddr = current.address;
+        axi_wdata  = current.data;
+        axi_awvalid = is_write && aw_started;
+        axi_wvalid  = is_write && w_started;
+        axi_arvalid = is_read;
+      end
+
+      // sample
+      #(period_ns * 0.25 * 1ns);
+      expect_b = busy && is_write && aw_done && w_done && !b_done;
+      expect_r = busy && is_read && ar_done && !r_done;
+      if (axi_bvalid && !expect_b && counting) fail("AXI write response with no write open");
+      if (axi_rvalid && !expect_r && counting) fail("AXI read response with no read open");
+      if (busy) begin
+        if (current.kind == AXI_PAIR && axi_arvalid && axi_arready && !b_done) begin
+          fail("AXI read accepted before the response of the write offered with it");
+        end
+        if (axi_awvalid && axi_awready) aw_done = 1'b1;
+        if (axi_wvalid && axi_wready)   w_done  = 1'b1;
+        if (axi_arvalid && axi_arready) ar_done = 1'b1;
+        if (expect_b && axi_bvalid && axi_bready) begin
+          b_done = 1'b1;
+          if (current.kind == AXI_PAIR && axi_bresp != RESP_OKAY) fail("AXI write of a pair not OKAY");
+          if (current.kind != AXI_PAIR && axi_bresp != current.response) begin
+            fail($sformatf("AXI write %03h: response %0d, expected %0d", current.address, axi_bresp, current.response));
+          end
+          axi_result_resp[current.id] = axi_bresp;
+        end
+        if (expect_r && axi_rvalid && axi_rready) begin
+          r_done = 1'b1;
+          if (axi_rresp != current.response) begin
+            fail($sformatf("AXI read %03h: response %0d, expected %0d", current.address, axi_rresp, current.response));
+          end
+          axi_result_resp[current.id] = axi_rresp;
+          axi_result_data[current.id] = axi_rdata;
+        end
+        if (aw_done && w_done && ar_done && current.id > axi_accepted) axi_accepted = current.id;
+      end
+      if (axi_ready_low && (axi_awready || axi_wready || axi_arready)) begin
+        fail("AXI ready high while the core reset is in progress");
+      end
+    end
+  end
+
+  function automatic int axi_submit(int kind, logic [11:0] address, logic [31:0] data, logic [1:0] response);
+    axi_request_t request;
+    request.kind     = kind;
+    request.address  = address;
+    request.data     = data;
+    request.response = response;
+    request.id       = axi_issued++;
+    axi_requests.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait(input int id);
+    wait (axi_completed >= id);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    int id = axi_submit(AXI_WRITE, address, data, RESP_OKAY);
+    axi_wait(id);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int id = axi_submit(AXI_READ, address, '0, RESP_OKAY);
+    axi_wait(id);
+    data = axi_result_data.exists(id) ? axi_result_data[id] : '0;
+  endtask
+
+  task automatic axi_check(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected) fail($sformatf("register %s (%03h) reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  // ------------------------------------------------------------
+  // Stimulus helpers
+  // ------------------------------------------------------------
+
+  task automatic initial_reset();
+    reset_model();
+    clear_monitor();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    while (!reg_clk) @(negedge clk);
+    rst_n         = 1'b1;
+    reg_rst_n     = 1'b1;
+    cycle         = 0;
+    counting      = 1'b1;
+    epoch_release = 0;
+  endtask
+
+  // Holds rst_n low for `hold` cycles from the next falling edge and rebuilds
+  // the model at the release.
+  task automatic core_reset(input int hold);
+    int start;
+    @(negedge clk);
+    rst_n       = 1'b0;
+    start       = cycle;
+    flush_cycle = start + RESET_GRACE;
+    begin
+      int later [$];
+      foreach (trig_mask_at[key]) if (key > start) later.push_back(key);
+      foreach (later[i]) trig_mask_at.delete(later[i]);
+    end
+    for (int c = 0; c < CHANNELS; c++) ch_mode[c] = MODE_OFF;
+    $display("NOTE core reset from cycle %0d", start);
+    wait_cycles(4);
+    axi_ready_low = 1'b1;
+    wait_until(start + hold);
+    while (!reg_clk) @(negedge clk);
+    axi_ready_low = 1'b0;
+    rst_n         = 1'b1;
+    reset_model();
+    epoch_release = cycle;
+    $display("NOTE core reset released at cycle %0d", cycle);
+  endtask
+
+  task automatic reg_reset(input int hold);
+    @(negedge clk);
+    reg_rst_n = 1'b0;
+    $display("NOTE register reset from cycle %0d", cycle);
+    wait_cycles(2 * hold);
+    while (!reg_clk) @(negedge clk);
+    reg_rst_n = 1'b1;
+    $display("NOTE register reset released at cycle %0d", cycle);
+  endtask
+
+  task automatic trigger_at(input int at, input logic [3:0] mask, input logic [15:0] pos,
+                            input int round = 0, input logic [7:0] outcome = 8'h00);
+    if (at <= cycle) fail($sformatf("bench: trigger planned for past cycle %0d", at));
+    trig_mask_at[at]   = mask;
+    trig_pos_at[at]    = pos;
+    trig_expect_at[at] = outcome;
+    if (round != 0) trig_round_at[at] = round;
+  endtask
+
+  function automatic logic [15:0] random_positions();
+    return 16'(random_next());
+  endfunction
+
+  task automatic load_timestamp();
+    logic [47:0] value = {16'(random_next()), 32'(random_next())};
+    ts_value_at[cycle + 1] = value;
+    wait_cycles(4);
+  endtask
+
+  task automatic configure(input int channel, input int length, input int pretrig);
+    axi_write(addr_config(channel), {17'd0, 7'(pretrig), 3'd0, 5'(length)});
+    cfg_length[channel]  = length;
+    cfg_pretrig[channel] = pretrig;
+  endtask
+
+  task automatic set_delay(input int band, input int delay);
+    axi_write(addr_band(band, 0), 32'(delay));
+    band_delay[band] = delay;
+  endtask
+
+  task automatic random_delays();
+    for (int b = 0; b < BANDS; b++) set_delay(b, random_range(0, 511));
+  endtask
+
+  // Writes CONTROL. A channel that leaves IDLE starts its run somewhere
+  // between the write and its response.
+  task automatic set_run(input logic [3:0] mask);
+    int low;
+    for (int c = 0; c < CHANNELS; c++) if (mask[c] != run_bits[c]) ch_mode[c] = MODE_UNSURE;
+    low = cycle;
+    axi_write(ADDR_CONTROL, {28'd0, mask});
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c] && !run_bits[c]) begin
+        ch_mode[c]          = MODE_RUN;
+        run_low[c]          = low;
+        run_high[c]         = cycle;
+        run_prior_unsure[c] = 1'b0;
+      end else if (!mask[c] && run_bits[c]) begin
+        ch_mode[c] = MODE_OFF;
+      end
+      run_bits[c] = mask[c];
+    end
+  endtask
+
+  // Polls STATE until the channels in `mask` are IDLE. After a stop a
+  // channel passes DRAIN_WRITE and DRAIN_READ in that order.
+  task automatic wait_idle(input logic [3:0] mask);
+    logic [31:0] state;
+    int          order [4] = '{2, 0, 0, 1};
+    int          last  [CHANNELS];
+    bit          done;
+    for (int c = 0; c < CHANNELS; c++) last[c] = 0;
+    do begin
+      axi_read(ADDR_STATE, state);
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c]) begin
+          if (order[state[2*c +: 2]] < last[c]) begin
+            fail($sformatf("ch %0d: STATE went back to %0d after a stop", c, state[2*c +: 2]));
+          end
+          if (state[2*c +: 2] == 2'd1) fail($sformatf("ch %0d: STATE is RUN after a stop", c));
+          last[c] = order[state[2*c +: 2]];
+          if (state[2*c +: 2] != 2'd0) done = 1'b0;
+        end
+      end
+      if (!done) wait_cycles(16);
+    end while (!done);
+  endtask
+
+  // Waits until every accepted trigger has its record and both ports are idle.
+  task automatic wait_drain(input int limit = 2000);
+    int deadline = cycle + limit;
+    bit busy;
+    foreach (trig_mask_at[key]) if (key + limit > deadline) deadline = key + limit;
+    do begin
+      @(negedge clk);
+      busy = trig_pending_after(cycle);
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_busy[p]) busy = 1'b1;
+        for (int i = 0; i < port_queue[p].size(); i++) if (port_queue[p][i].decision != DECIDE_MAYBE) busy = 1'b1;
+      end
+    end while (busy && cycle < deadline);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_busy[p]) fail($sformatf("port %0d: record of ch %0d trig %0d not finished", p,
+                                     rx_entry[p].channel, rx_entry[p].cycle));
+      while (port_queue[p].size() > 0) begin
+        if (port_queue[p][0].decision == DECIDE_MAYBE) begin
+          resolve_refused(port_queue[p][0]);
+        end else begin
+          fail($sformatf("port %0d: no record for the trigger of ch %0d at cycle %0d", p,
+                         port_queue[p][0].channel, port_queue[p][0].cycle));
+          accepted_count[port_queue[p][0].channel]--;
+        end
+        void'(port_queue[p].pop_front());
+      end
+    end
+  endtask
+
+  function automatic bit trig_pending_after(int now);
+    foreach (trig_mask_at[key]) if (key >= now) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Counters, occupancy, state and interrupt status against the model.
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [31:0] expected_irq = '0;
+    logic [3:0]  stopped = '0;
+    for (int c = 0; c < CHANNELS; c++) if (!run_bits[c]) stopped[c] = 1'b1;
+    wait_idle(stopped);
+    axi_read(ADDR_STATE, data);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (data[2*c +: 2] != (run_bits[c] ? 2'd1 : 2'd0)) begin
+        fail($sformatf("ch %0d: STATE %0d, expected %0d", c, data[2*c +: 2], run_bits[c]));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      axi_check(addr_records(c), 32'(completed_count[c] % 65536), $sformatf("CH_RECORDS(%0d)", c));
+      axi_check(addr_dropped(c), 32'(refused_count[c] % 65536), $sformatf("CH_DROPPED(%0d)", c));
+      axi_check(addr_occupancy(c), 32'd0, $sformatf("CH_OCCUPANCY(%0d)", c));
+      expected_irq[c]     = irq_done[c];
+      expected_irq[4 + c] = irq_overrun[c];
+      expected_irq[8 + c] = irq_refused[c];
+    end
+    axi_check(ADDR_IRQ_STATUS, expected_irq, "IRQ_STATUS");
+    if (irq !== |(expected_irq & 32'(irq_enable_bits))) begin
+      fail($sformatf("irq is %0b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, expected_irq, irq_enable_bits));
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      axi_read(addr_band(b, 3), data);
+      if (data[31:16] != 0 || int'(data[15:0]) < gap_min[b] || int'(data[15:0]) > gap_max[b]) begin
+        fail($sformatf("band %0d: GAPS reads %0d, expected %0d to %0d", b, data, gap_min[b], gap_max[b]));
+      end
+      gap_min[b] = 0;
+      gap_max[b] = 0;
+      axi_read(addr_band(b, 2), data);
+      if (data[31:16] != 0 || int'(data[15:0]) < overrun_min[b] || int'(data[15:0]) > overrun_max[b]) begin
+        fail($sformatf("band %0d: OVERRUNS reads %0d, expected %0d to %0d", b, data, overrun_min[b], overrun_max[b]));
+      end
+      overrun_min[b] = 0;
+      overrun_max[b] = 0;
+      axi_check(addr_band(b, 1), 32'd0, $sformatf("band %0d STATUS", b));
+    end
+  endtask
+
+  // Common start: reset, timestamp, configuration of the listed channels.
+  task automatic start_test(input int limit);
+    watchdog = limit;
+    initial_reset();
+    $display("TEST %s seed %0d", test_name, seed);
+    wait_cycles(16);
+    load_timestamp();
+  endtask
+
+  // ------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------
+
+  task automatic test_workload();
+    int   first;
+    real  figure;
+    real  port_figure;
+    start_test(9000);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 31, 64);
+    random_delays();
+    set_run(4'hF);
+    first = cycle + 180;
+    for (int k = 0; k < 48; k++) trigger_at(first + 130 * k, 4'hF, random_positions(), k + 1);
+    wait_drain();
+    figure = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (round9_header[p] < 0 || round48_last[p] < 0) begin
+        fail($sformatf("port %0d: segment 9 or 48 missing, no throughput figure", p));
+      end else begin
+        port_figure = real'(round48_last[p] - round9_header[p] + 1) / 40.0;
+        $display("NOTE port %0d: %0.3f cycles per segment", p, port_figure);
+        if (port_figure > figure) figure = port_figure;
+      end
+    end
+    $display("FIGURE segment_cycles %0.3f", figure);
+    $display("FIGURE overruns %0d", overrun_records);
+    check_registers();
+  endtask
+
+  task automatic test_idle();
+    start_test(4000);
+    axi_check(ADDR_ID, ID_VALUE, "ID");
+    wait_until(2400);
+    axi_check(ADDR_STATE, 32'd0, "STATE");
+    check_registers();
+    if (records_total != 0) fail("records left while acquisition was stopped");
+  endtask
+
+  task automatic test_partial();
+    int first;
+    start_test(4200);
+    configure(0, 31, 64);
+    configure(1, 31, 64);
+    for (int b = 0; b < 4; b++) set_delay(b, random_range(0, 511));
+    set_run(4'b0011);
+    first = cycle + 180;
+    for (int k = 0; k < 12; k++) trigger_at(first + 260 * k, 4'b0011, random_positions());
+    wait_drain();
+    check_registers();
+  endtask
+
+  task automatic test_latency();
+    int first;
+    start_test(2000);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 7, 60);
+    random_delays();
+    set_run(4'hF);
+    first = cycle + 160;
+    trigger_at(first,       4'b0001, random_positions());
+    trigger_at(first + 60,  4'b0010, random_positions());
+    trigger_at(first + 120, 4'b0100, random_positions());
+    trigger_at(first + 180, 4'b1000, random_positions());
+    trigger_at(first + 240, 4'b0101, random_positions());
+    trigger_at(first + 300, 4'b1010, random_positions());
+    wait_drain();
+    if (latency_records == 0) fail("no record qualified for the latency figure");
+    $display("NOTE %0d records measured for latency", latency_records);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    check_registers();
+  endtask
+
+  task automatic test_core_reset();
+    int          first;
+    int          id;
+    logic [31:0] data;
+    start_test(3000);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 7, 16);
+    for (int b = 0; b < BANDS; b++) set_delay(b, 40 + 50 * b);
+    set_run(4'hF);
+    first = cycle + 100;
+    for (int k = 0; k < 5; k++) trigger_at(first + 40 * k, 4'hF, random_positions());
+
+    // partition read in flight when the reset starts
+    wait_until(first + 4 * 40 + 8);
+    id = axi_submit(AXI_READ, addr_band(5, 0), '0, RESP_SLVERR);
+    wait (axi_accepted >= id);
+    axi_hold = 1'b1;
+    fork
+      core_reset(16);
+    join_none
+    wait (rst_n == 1'b0);
+    axi_wait(id);
+    wait (rst_n == 1'b1);
+
+    // first access after the reset sees reset values
+    id = axi_submit(AXI_READ, addr_config(1), '0, RESP_OKAY);
+    axi_hold = 1'b0;
+    axi_wait(id);
+    if (axi_result_data[id] !== 32'h0000_001F) begin
+      fail($sformatf("first read after the core reset: CH_CONFIG(1) reads %h, expected 0000001f", axi_result_data[id]));
+    end
+    axi_check(addr_band(5, 0), 32'd0, "band 5 DELAY after core reset");
+    axi_check(ADDR_STATE, 32'd0, "STATE after core reset");
+    axi_check(addr_records(0), 32'd0, "CH_RECORDS(0) after core reset");
+
+    // acquisition again
+    load_timestamp();
+    for (int c = 0; c < CHANNELS; c++) configure(c, 7, 16);
+    random_delays();
+    set_run(4'hF);
+    first = cycle + 100;
+    for (int k = 0; k < 6; k++) trigger_at(first + 40 * k, 4'hF, random_positions());
+    wait_drain();
+    check_registers();
+  endtask
+
+  task automatic test_reg_reset();
+    int          first;
+    int          id;
+    logic [31:0] data;
+    start_test(2600);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 7, 16 + c);
+    for (int b = 0; b < BANDS; b++) set_delay(b, 17 + 61 * b);
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_000F);
+    irq_enable_bits = 32'h0000_000F;
+    set_run(4'hF);
+    first = cycle + 100;
+    for (int k = 0; k < 16; k++) trigger_at(first + 40 * k, 4'hF, random_positions());
+
+    // partition read in flight when the reset starts
+    wait_until(first + 6 * 40 + 10);
+    id = axi_submit(AXI_READ, addr_band(6, 0), '0, RESP_OKAY);
+    wait (axi_accepted >= id);
+    fork
+      reg_reset(8);
+    join_none
+    wait (reg_rst_n == 1'b0);
+
+    // offered in the first register cycle after the release
+    id = axi_submit(AXI_READ, addr_config(2), '0, RESP_OKAY);
+    axi_wait(id);
+    if (axi_result_data[id] !== 32'h0000_1207) begin
+      fail($sformatf("first read after the register reset: CH_CONFIG(2) reads %h, expected 00001207", axi_result_data[id]));
+    end
+    axi_check(addr_band(6, 0), 32'(band_delay[6]), "band 6 DELAY after register reset");
+    axi_check(ADDR_STATE, 32'h0000_0055, "STATE after register reset");
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
+    irq_enable_bits = 32'h0000_0003;
+    axi_check(ADDR_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE");
+    wait_drain();
+    check_registers();
+  endtask
+
+  task automatic test_backpressure();
+    int first;
+    start_test(3200);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 31, 64);
+    random_delays();
+    set_run(4'hF);
+    first = cycle + 180;
+    for (int k = 0; k < 6; k++) trigger_at(first + 170 * k, 4'hF, random_positions());
+
+    // record n of a port is stalled after beat b (0 is the header)
+    stall_plan[0 * 1000000 + 0 * 1000 + 10] = 1;
+    stall_plan[0 * 1000000 + 1 * 1000 + 0]  = 3;
+    stall_plan[0 * 1000000 + 2 * 1000 + 32] = 3;
+    stall_plan[0 * 1000000 + 3 * 1000 + 20] = 50;
+    stall_plan[0 * 1000000 + 5 * 1000 + 33] = 1;
+    stall_plan[0 * 1000000 + 6 * 1000 + 63] = 50;
+    stall_plan[1 * 1000000 + 0 * 1000 + 5]  = 3;
+    stall_plan[1 * 1000000 + 1 * 1000 + 31] = 1;
+    stall_plan[1 * 1000000 + 2 * 1000 + 40] = 50;
+    stall_plan[1 * 1000000 + 4 * 1000 + 1]  = 1;
+    stall_plan[1 * 1000000 + 5 * 1000 + 62] = 3;
+    stall_plan[1 * 1000000 + 7 * 1000 + 12] = 50;
+
+    // random ready for the last two rounds
+    for (int p = 0; p < PORTS; p++) begin
+      random_from[p]   = first + 170 * 4;
+      random_until[p]  = first + 170 * 6 + 100;
+      ready_percent[p] = 65;
+    end
+    wait_drain();
+    check_registers();
+  endtask
+
+  // Checks that a scenario produced the status it was built for.
+  function automatic void expect_status(int at, int channel, logic [1:0] status, string what);
+    int key = at * CHANNELS + channel;
+    if (!status_by_trigger.exists(key)) begin
+      fail($sformatf("%s: no record of ch %0d trig %0d", what, channel, at));
+    end else if (status_by_trigger[key] != status) begin
+      fail($sformatf("%s: ch %0d trig %0d left with status %0d, expected %0d",
+                     what, channel, at, status_by_trigger[key], status));
+    end
+  endfunction
+
+  task automatic test_status();
+    int first;
+    int at;
+    start_test(3400);
+    configure(0, 31, 4);
+    configure(1, 15, 40);
+    configure(2, 15, 32);
+    configure(3, 31, 32);
+    random_delays();
+    set_delay(1, 21);
+    set_delay(4, 325);
+    set_run(4'hF);
+    first = cycle + 150;
+
+    // gap after the header on rec0, invalid beat inside the pre-trigger window on rec1
+    invalid_after_header[0] = 1;
+    trigger_at(first, 4'b0001, random_positions());
+    invalid_beats[(first + 20) * BANDS + 4] = 1'b1;
+    trigger_at(first + 40, 4'b0100, random_positions());
+    trigger_at(first + 150, 4'b0011, random_positions());
+    wait_drain();
+    expect_status(first, 0, 2'b01, "band_valid low after the header");
+    expect_status(first + 40, 2, 2'b01, "band_valid low before the trigger");
+    expect_status(first + 150, 0, 2'b00, "clean record");
+
+    // overrun under long back-pressure
+    at = cycle + 20;
+    ready_low_from[1]  = at - 2;
+    ready_low_until[1] = at + 720;
+    trigger_at(at, 4'b1000, random_positions());
+    trigger_at(at + 100, 4'b0001, random_positions());
+    wait_drain();
+    expect_status(at, 3, 2'b10, "back-pressure past a ring lap");
+    at = cycle + 10;
+    trigger_at(at, 4'b1000, random_positions());
+    wait_drain();
+    expect_status(at, 3, 2'b00, "record after an overrun");
+
+    // trigger just after a run start reaches back before the run
+    set_run(4'b1101);
+    wait_idle(4'b0010);
+    set_run(4'b1111);
+    at = cycle + 1;
+    trigger_at(at, 4'b0010, random_positions());
+    trigger_at(at + 200, 4'b0010, random_positions());
+    wait_drain();
+    expect_status(at, 1, 2'b01, "trigger right after the run start");
+    expect_status(at + 200, 1, 2'b00, "record inside the run");
+    check_registers();
+  endtask
+
+  task automatic test_burst();
+    logic [31:0] data;
+    int          occupancy;
+    int          at;
+    start_test(3000);
+    configure(0, 0, 2);
+    configure(1, 0, 3);
+    configure(2, 0, 4);
+    random_delays();
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_0F00);
+    irq_enable_bits = 32'h0000_0F00;
+    set_run(4'b0111);
+    at = cycle + 80;
+    ready_low_from[0]  = at - 5;
+    ready_low_until[0] = 1 << 30;
+    ready_low_from[1]  = at - 5;
+    ready_low_until[1] = 1 << 30;
+    for (int k = 0; k < PENDING_ENTRIES; k++) begin
+      trigger_at(at + 4 * k, (k % 3 == 0) ? 4'b0111 : 4'b0101, random_positions());
+      if (k % 3 != 0) trigger_at(at + 4 * k + 1 + (k % 2), 4'b0010, random_positions());
+    end
+    wait_until(at + 4 * PENDING_ENTRIES + 60);
+
+    // fill every queue to its limit, then one trigger more is refused
+    for (int c = 0; c < 3; c++) begin
+      axi_read(addr_occupancy(c), data);
+      occupancy = int'(data);
+      if (occupancy > PENDING_ENTRIES || occupancy < PENDING_ENTRIES - 8) begin
+        fail($sformatf("ch %0d: CH_OCCUPANCY %0d with %0d records waiting", c, occupancy, PENDING_ENTRIES));
+      end
+      while (occupancy < PENDING_ENTRIES && occupancy >= 0) begin
+        trigger_at(cycle + 2, 4'(1 << c), random_positions(), 0, 8'(EXPECT_ACCEPT << (2 * c)));
+        wait_cycles(30);
+        axi_read(addr_occupancy(c), data);
+        if (int'(data) != occupancy + 1) fail($sformatf("ch %0d: CH_OCCUPANCY %0d after an accepted trigger, expected %0d",
+                                                        c, data, occupancy + 1));
+        occupancy = int'(data);
+      end
+      trigger_at(cycle + 2, 4'(1 << c), random_positions(), 0, 8'(EXPECT_REFUSE << (2 * c)));
+      wait_cycles(30);
+      axi_check(addr_occupancy(c), 32'(PENDING_ENTRIES), $sformatf("CH_OCCUPANCY(%0d) after a refusal", c));
+      axi_check(addr_dropped(c), 32'd1, $sformatf("CH_DROPPED(%0d)", c));
+    end
+    axi_check(ADDR_IRQ_STATUS, 32'h0000_0700, "IRQ_STATUS after the refusals");
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low after refused triggers with their enables set");
+
+    // ports ready again, every record leaves in order
+    ready_low_until[0] = cycle + 1;
+    ready_low_until[1] = cycle + 1;
+    wait_drain();
+    trigger_at(cycle + 5, 4'b0111, random_positions());
+    wait_drain();
+    check_registers();
+    axi_write(ADDR_IRQ_STATUS, 32'h0000_0FFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      irq_done[c]    = 1'b0;
+      irq_overrun[c] = 1'b0;
+      irq_refused[c] = 1'b0;
+    end
+    axi_check(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+  endtask
+
+  task automatic test_phases();
+    int first;
+    start_test(2400);
+    configure(0, 31, 60);
+    configure(2, 31, 60);
+    for (int b = 0; b < BANDS; b++) set_delay(b, random_range(0, 511));
+    set_run(4'b0101);
+    first = cycle + 200;
+    require_streaming = 1'b1;
+    // 101 cycles apart, so the trigger beat takes every value modulo 8
+    for (int k = 0; k < 8; k++) trigger_at(first + 101 * k, 4'b0101, random_positions());
+    wait_drain();
+    check_registers();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] data;
+    int          id;
+    int          at;
+    start_test(4000);
+
+    // registers while stopped
+    axi_check(ADDR_ID, ID_VALUE, "ID");
+    axi_check(addr_config(3), 32'h0000_001F, "CH_CONFIG(3) reset value");
+    axi_check(addr_band(0, 0), 32'd0, "band 0 DELAY reset value");
+    axi_check(addr_band(2, 5), 32'd0, "band 2 index 5");
+    axi_check(12'h060, 32'd0, "unmapped 060");
+    axi_write(12'h060, 32'hFFFF_FFFF);
+    axi_check(12'h060, 32'd0, "unmapped 060 after a write");
+    axi_write(addr_config(1), 32'hFFFF_FFFF);
+    axi_check(addr_config(1), 32'h0000_7F1F, "CH_CONFIG(1) all ones");
+
+    id = axi_submit(AXI_WRITE_AW_FIRST, addr_config(0), 32'h0000_140F, RESP_OKAY);
+    axi_wait(id);
+    cfg_length[0]  = 15;
+    cfg_pretrig[0] = 20;
+    id = axi_submit(AXI_WRITE_W_FIRST, addr_config(1), 32'h0000_0A0F, RESP_OKAY);
+    axi_wait(id);
+    cfg_length[1]  = 15;
+    cfg_pretrig[1] = 10;
+    id = axi_submit(AXI_PAIR, addr_config(2), 32'h0000_0909, RESP_OKAY);
+    axi_wait(id);
+    if (axi_result_data[id] !== 32'h0000_0909) begin
+      fail($sformatf("read offered with a write returned %h, expected the written 00000909", axi_result_data[id]));
+    end
+    cfg_length[2]  = 9;
+    cfg_pretrig[2] = 9;
+    axi_check(addr_config(0), 32'h0000_140F, "CH_CONFIG(0)");
+    axi_check(addr_config(1), 32'h0000_0A0F, "CH_CONFIG(1)");
+    set_delay(0, 3);
+    set_delay(1, 77);
+    set_delay(2, 200);
+    set_delay(3, 466);
+    axi_write(addr_band(3, 1), 32'hFFFF_FFFF);
+    axi_check(addr_band(3, 0), 32'd466, "band 3 DELAY");
+    axi_check(addr_band(1, 0), 32'd77, "band 1 DELAY");
+    axi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    axi_check(ADDR_IRQ_ENABLE, 32'h0000_0FFF, "IRQ_ENABLE");
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
+
+    // stop in the middle of a record
+    set_run(4'b0011);
+    at = cycle + 120;
+    trigger_at(at, 4'b0001, random_positions());
+    wait (rx_busy[0] && rx_entry[0].channel == 0 && rx_index[0] >= 8);
+    set_run(4'b0010);
+    trigger_at(cycle + 3, 4'b0001, random_positions());
+    wait_idle(4'b0001);
+    wait_drain();
+
+    // stop right after a trigger whose later words are not yet written
+    configure(1, 15, 1);
+    at = cycle + 20;
+    trigger_at(at, 4'b0010, random_positions());
+    wait_until(at + 1);
+    set_run(4'b0000);
+    wait_idle(4'b0010);
+    wait_drain();
+
+    // new configuration while stopped, then a restart
+    configure(0, 7, 30);
+    set_delay(0, 511);
+    set_delay(1, 16);
+    axi_check(addr_config(0), 32'h0000_1E07, "CH_CONFIG(0) while stopped");
+    axi_check(addr_band(0, 0), 32'd511, "band 0 DELAY while stopped");
+    set_run(4'b0011);
+    at = cycle + 120;
+    trigger_at(at, 4'b0011, random_positions());
+    trigger_at(at + 60, 4'b0001, random_positions());
+    trigger_at(at + 61, 4'b0010, random_positions());
+    wait_drain();
+    check_registers();
+  endtask
+
+  task automatic test_restart();
+    int first;
+    int at;
+    int base;
+    start_test(4200);
+    for (int c = 0; c < 3; c++) configure(c, 3, 24);
+    configure(3, 5, 80);
+    random_delays();
+    set_run(4'b0111);
+    first = cycle + 80;
+    for (int k = 0; k < 24; k++) begin
+      base = first + 100 * k;
+      case (k % 4)
+        0: trigger_at(base, 4'b0111, random_positions());
+        1: begin
+          trigger_at(base,     4'b0010, random_positions());
+          trigger_at(base + 1, 4'b0001, random_positions());
+          trigger_at(base + 2, 4'b0100, random_positions());
+        end
+        2: begin
+          trigger_at(base,     4'b0001, random_positions());
+          trigger_at(base + 1, 4'b0011, random_positions());
+        end
+        default: begin
+          trigger_at(base,     4'b0100, random_positions());
+          trigger_at(base + 2, 4'b0011, random_positions());
+          trigger_at(base + 3, 4'b0100, random_positions());
+        end
+      endcase
+    end
+
+    // timestamp reload between triggers
+    wait_until(first + 100 * 12 + 40);
+    load_timestamp();
+    wait_until(first + 100 * 24);
+
+    // channel 3 joins after the instant has wrapped
+    set_run(4'b1111);
+    at = cycle + 1;
+    trigger_at(at,       4'b1000, random_positions());
+    trigger_at(at + 200, 4'b1100, random_positions());
+    trigger_at(at + 300, 4'b1000, random_positions());
+    trigger_at(at + 301, 4'b0100, random_positions());
+    trigger_at(at + 400, 4'b1000, random_positions());
+    wait_drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------
+
+  initial begin : main
+    band_valid = '1;
+    trig_valid = '0;
+    trig_pos   = '0;
+    ts_load    = 1'b0;
+    ts_value   = '0;
+    for (int p = 0; p < PORTS; p++) rec_ready[p] = 1'b1;
+    reset_model();
+    clear_monitor();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = seed * 32'd2654435761 + 32'd12345;
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "partial":      test_partial();
+      "latency":      test_latency();
+      "core_reset":   test_core_reset();
+      "reg_reset":    test_reg_reset();
+      "backpressure": test_backpressure();
+      "status":       test_status();
+      "burst":        test_burst();
+      "phases":       test_phases();
+      "config":       test_config();
+      "restart":      test_restart();
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    $display("NOTE %0d records checked in %0d cycles", records_total, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
