@@ -1,0 +1,54 @@
+# ============================================================
+# pdn.tcl : top power grid from rails to the bump layer
+# ============================================================
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------
+
+# Rails and the M5/M6 mesh serve the spine's cells. M6 straps are
+# sparse because M6 carries half of the spine's buses.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 1.500
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.600 -offset 2.000
+
+# M7 to M9 run over the partitions too. M9 straps lie 2.5 and 7.5 um to
+# either side of each bump column, VSS first, so that every bump covers
+# two straps of its own net.
+lassign $bump_origin bump_x bump_y
+set m9_offset [expr {fmod($bump_x - 2.5, 10.0)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10.000 -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.400 -pitch 10.000 -offset $m9_offset
+
+# Cut pitches keep the stacked vias within the kit's cut spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------
+
+# The partitions' grids end in M6 pins, which the top's M7 straps meet.
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Bumps feed the grid, so the supplies get no pins of their own.
+pdngen -dont_add_pins

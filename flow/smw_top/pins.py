@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ============================================================
+# pins.py : top pin places by edge and group
+# ============================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from floorplan import Floorplan, WEST_BANDS, SOUTH_ROW, NORTH_ROW  # noqa: E402
+
+PIN_LENGTH = 0.4
+LAYER_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+TRACK_STEP = 2
+EDGE_CLEARANCE = 1.0
+
+
+# ------------------------------------------------------------
+# Sites
+# ------------------------------------------------------------
+
+def sites(plan, layers, low, high):
+    # Horizontal edges take vertical layers, whose tracks run in x, and
+    # the other way round.
+    found = []
+    for layer in layers:
+        x_offset, x_pitch, y_offset, y_pitch = plan.tracks[layer]
+        offset, pitch = (x_offset, x_pitch) if layer in ("M5", "M7") else (y_offset, y_pitch)
+        step = pitch * TRACK_STEP
+        first = offset + pitch * max(0, int((low - offset) / pitch) + 1)
+        k = 0
+        while first + k * step <= high:
+            found.append((round(first + k * step, 3), layer))
+            k += 1
+    return sorted(found)
+
+
+def window(found, count, centre, low, high):
+    if count > len(found):
+        raise SystemExit(f"pins: {count} pins, {len(found)} sites between {low:.1f} and {high:.1f}")
+    start = min(range(len(found) - count + 1), key=lambda i: abs((found[i][0] + found[i + count - 1][0]) / 2 - centre))
+    return found[start:start + count]
+
+
+def bits(plan, prefixes):
+    names = []
+    for prefix in prefixes:
+        group = [(name, width) for name, (direction, width) in plan.ports.items()
+                 if name == prefix or (prefix.endswith("_") and name.startswith(prefix))]
+        group.sort(key=lambda item: (item[1] > 1, item[0]))
+        for name, width in group:
+            names += [name] if width == 1 else [f"{name}[{i}]" for i in range(width)]
+    if not names:
+        raise SystemExit(f"pins: no ports for {prefixes}")
+    return names
+
+
+# ------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------
+
+def groups(plan):
+    spine_low, spine_high = plan.spine_low + EDGE_CLEARANCE, plan.spine_high - EDGE_CLEARANCE
+    placed = []
+
+    # Band streams 0, 1 and 4 at the spine's west end, the nearest partition
+    # highest so that the streams turn north without crossing
+    third = (spine_high - spine_low) / len(WEST_BANDS)
+    for k, band in enumerate(sorted(WEST_BANDS, key=lambda b: plan.origin[b][0])):
+        high = spine_high - k * third
+        placed.append((f"band{band}_", "W", ["M4", "M6"], high - third, high, None))
+
+    # Other streams on the south edge below their partition's band pins,
+    # which they reach over the partition on M7
+    for band in SOUTH_ROW:
+        x, _ = plan.group_x(band, ["band_"])
+        low, high = plan.origin[band][0], plan.origin[band][0] + plan.width
+        placed.append((f"band{band}_", "S", ["M7"], low, high, x))
+
+    # Record ports at the spine's east end
+    half = (spine_high - spine_low) / 2
+    placed.append(("rec0_", "E", ["M4", "M6"], spine_low + half, spine_high, None))
+    placed.append(("rec1_", "E", ["M4", "M6"], spine_low, spine_low + half, None))
+
+    # Clock, reset and timestamp on the notch's south inner edge, the clock
+    # at the bend; the trigger on its west inner edge, next to the spine
+    bend = plan.notch_x + EDGE_CLEARANCE
+    placed.append(("clk", "NOTCH_S", ["M5"], bend, bend + 2.0, bend + 1.0))
+    placed.append(("rst_n", "NOTCH_S", ["M5"], bend + 2.0, bend + 4.0, bend + 3.0))
+    placed.append(("ts_", "NOTCH_S", ["M5", "M7"], bend + 4.0, bend + 20.0, None))
+    placed.append(("trig_", "NOTCH_W", ["M4", "M6"], plan.notch_y + EDGE_CLEARANCE, plan.notch_y + 10.0, None))
+
+    # Register port and scan on the north edge over the partition nearest
+    # the bend, which they cross on M7
+    nearest = max(NORTH_ROW, key=lambda b: plan.origin[b][0])
+    low, high = plan.origin[nearest][0] + EDGE_CLEARANCE, plan.origin[nearest][0] + plan.width - EDGE_CLEARANCE
+    middle = (low + high) / 2
+    placed.append((["axi_", "reg_clk", "reg_rst_n", "irq"], "N", ["M7"], middle, high, None))
+    placed.append((["scan_en", "test_mode", "scan_in", "scan_out"], "N", ["M7"], low, middle, None))
+    return placed
+
+
+def place(plan):
+    commands = []
+    used = set()
+    for prefixes, edge, layers, low, high, centre in groups(plan):
+        prefixes = [prefixes] if isinstance(prefixes, str) else prefixes
+        names = bits(plan, prefixes)
+        chosen = window(sites(plan, layers, low, high), len(names), (low + high) / 2 if centre is None else centre, low, high)
+        for name, (position, layer) in zip(names, chosen):
+            width = LAYER_WIDTH[layer]
+            if edge == "S":
+                x, y, size = position, PIN_LENGTH / 2, (width, PIN_LENGTH)
+            elif edge == "N":
+                x, y, size = position, plan.die_height - PIN_LENGTH / 2, (width, PIN_LENGTH)
+            elif edge == "W":
+                x, y, size = PIN_LENGTH / 2, position, (PIN_LENGTH, width)
+            elif edge == "E":
+                x, y, size = plan.die_width - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
+            elif edge == "NOTCH_S":
+                x, y, size = position, plan.notch_y - PIN_LENGTH / 2, (width, PIN_LENGTH)
+            else:
+                x, y, size = plan.notch_x - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
+            commands.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                            f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]:.3f} {size[1]:.3f}}}")
+            used.add(name.split("[")[0])
+    left = sorted(set(plan.ports) - used)
+    if left:
+        raise SystemExit(f"pins: no edge for {', '.join(left)}")
+    return commands
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--tracks", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    plan = Floorplan(args.lef, args.netlist, args.tracks)
+    commands = place(plan)
+    Path(args.tcl).write_text("# Written by flow/smw_top/pins.py\n" + "\n".join(commands) + "\n")
+    print(f"{len(commands)} pins")
+
+
+if __name__ == "__main__":
+    main()
