@@ -41,7 +41,7 @@ endef
 # Kit
 # ------------------------------------------------------------
 
-KIT_LEFS = $(shell printf 'source flow/asap7.tcl\nputs [concat $$tech_lef $$cell_lefs $$sram_lef]\n' | tclsh)
+KIT_LEFS := $(shell printf 'source flow/asap7.tcl\nputs [concat $$tech_lef $$cell_lefs $$sram_lef]\n' | tclsh)
 SDC_HELPER_DIR := /opt/signoff
 
 # ------------------------------------------------------------

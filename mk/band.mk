@@ -4,7 +4,9 @@
 
 BAND          := $(BUILD)/smw_band
 BAND_DESIGN   := designs/smw_band.json
-BAND_RTL      ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_DESIGN))
+ifndef BAND_RTL
+BAND_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_DESIGN))
+endif
 BAND_SDC      ?= constraints/smw_band/func.sdc
 BAND_FLOW_SDC ?= constraints/smw_band/flow.sdc
 BAND_VIEW_SDC ?= constraints/smw_band/views.sdc
