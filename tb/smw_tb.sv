@@ -374,6 +374,7 @@ module smw_tb;
   int          invalid_after_header [CHANNELS];
   int          flush_cycle        = -1;
   logic [1:0]  status_by_trigger  [int];
+  bit          phase_seen         [8];
 
   function automatic void reset_model();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -567,6 +568,7 @@ module smw_tb;
       round48_last[p]    = -1;
     end
     for (int c = 0; c < CHANNELS; c++) invalid_after_header[c] = -1;
+    for (int i = 0; i < 8; i++) phase_seen[i] = 1'b0;
   endfunction
 
   function automatic logic port_ready_now(int port);
@@ -783,6 +785,7 @@ module smw_tb;
       word_arrival(first_word + entry.length, entry.delay_high, entry.cycle) + WRITE_MARGIN <= entry.cycle;
 
     if (entry.round == 9 && round9_header[port] < 0) round9_header[port] = cycle;
+    phase_seen[4 * (beat % 2) + first_word % 4] = 1'b1;
 
     // gap after the header has left
     if (invalid_after_header[channel] >= 0) begin
@@ -1495,21 +1498,20 @@ module smw_tb;
     wait_until(first + 4 * 40 + 8);
     id = axi_submit(AXI_READ, addr_band(5, 0), '0, RESP_SLVERR);
     wait (axi_accepted >= id);
-    axi_hold = 1'b1;
     fork
       core_reset(16);
     join_none
     wait (rst_n == 1'b0);
     axi_wait(id);
-    wait (rst_n == 1'b1);
 
-    // first access after the reset sees reset values
-    id = axi_submit(AXI_READ, addr_config(1), '0, RESP_OKAY);
-    axi_hold = 1'b0;
+    // a write offered during the reset is taken only after it
+    id = axi_submit(AXI_WRITE, addr_config(3), 32'h0000_0505, RESP_OKAY);
+    wait (rst_n == 1'b1);
     axi_wait(id);
-    if (axi_result_data[id] !== 32'h0000_001F) begin
-      fail($sformatf("first read after the core reset: CH_CONFIG(1) reads %h, expected 0000001f", axi_result_data[id]));
-    end
+    cfg_length[3]  = 5;
+    cfg_pretrig[3] = 5;
+    axi_check(addr_config(3), 32'h0000_0505, "CH_CONFIG(3) written across the core reset");
+    axi_check(addr_config(1), 32'h0000_001F, "CH_CONFIG(1) after core reset");
     axi_check(addr_band(5, 0), 32'd0, "band 5 DELAY after core reset");
     axi_check(ADDR_STATE, 32'd0, "STATE after core reset");
     axi_check(addr_records(0), 32'd0, "CH_RECORDS(0) after core reset");
@@ -1734,6 +1736,9 @@ module smw_tb;
     // 101 cycles apart, so the trigger beat takes every value modulo 8
     for (int k = 0; k < 8; k++) trigger_at(first + 101 * k, 4'b0101, random_positions());
     wait_drain();
+    for (int i = 0; i < 8; i++) begin
+      if (!phase_seen[i]) fail($sformatf("no record started at word phase %0d with beat parity %0d", i % 4, i / 4));
+    end
     check_registers();
   endtask
 
@@ -1791,6 +1796,7 @@ module smw_tb;
     trigger_at(cycle + 3, 4'b0001, random_positions());
     wait_idle(4'b0001);
     wait_drain();
+    expect_status(at, 0, 2'b00, "stop in the middle of a record");
 
     // stop right after a trigger whose later words are not yet written
     configure(1, 15, 1);
@@ -1800,6 +1806,7 @@ module smw_tb;
     set_run(4'b0000);
     wait_idle(4'b0010);
     wait_drain();
+    expect_status(at, 1, 2'b00, "stop right after a trigger");
 
     // new configuration while stopped, then a restart
     configure(0, 7, 30);
