@@ -5,6 +5,7 @@
 module smw_axil_slave (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   input  logic        axi_awvalid,
@@ -54,6 +55,9 @@ module smw_axil_slave (
   logic   have_data;
   logic   address_done;
   logic   data_done;
+  logic   awready_q;
+  logic   wready_q;
+  logic   arready_q;
 
   // Unit gate
   assign unit_enable = !reg_rst_n | (state != IDLE) | axi_awvalid | axi_wvalid | axi_arvalid | request_valid;
@@ -69,18 +73,22 @@ module smw_axil_slave (
   // Access sequence
   // ----------------------------------------------------------
 
-  // Every ready is a registered one-cycle pulse raised a cycle after
-  // its valid is seen, and only one access is open at a time. A write
-  // seen in the same cycle as a read goes first.
+  // A ready is raised the cycle after its valid is seen, and only one
+  // access is open at a time. A write seen in the same cycle as a read
+  // goes first. The synchronized core reset masks the readies at once,
+  // because the bridge learns of that reset a cycle later.
+  assign axi_awready  = awready_q & core_rst_n;
+  assign axi_wready   = wready_q & core_rst_n;
+  assign axi_arready  = arready_q & core_rst_n;
   assign address_done = have_address | (axi_awvalid & axi_awready);
   assign data_done    = have_data | (axi_wvalid & axi_wready);
 
   always_ff @(posedge unit_clk) begin
     if (!reg_rst_n) begin
       state         <= IDLE;
-      axi_awready   <= 1'b0;
-      axi_wready    <= 1'b0;
-      axi_arready   <= 1'b0;
+      awready_q     <= 1'b0;
+      wready_q      <= 1'b0;
+      arready_q     <= 1'b0;
       axi_bvalid    <= 1'b0;
       axi_rvalid    <= 1'b0;
       have_address  <= 1'b0;
@@ -91,22 +99,20 @@ module smw_axil_slave (
       case (state)
         IDLE: begin
           if (bridge_idle & (axi_awvalid | axi_wvalid)) begin
-            axi_awready <= axi_awvalid;
-            axi_wready  <= axi_wvalid;
-            state       <= WRITE_COLLECT;
+            awready_q <= axi_awvalid;
+            wready_q  <= axi_wvalid;
+            state     <= WRITE_COLLECT;
           end else if (bridge_idle & axi_arvalid) begin
-            axi_arready <= 1'b1;
-            state       <= READ_ADDRESS;
+            arready_q <= 1'b1;
+            state     <= READ_ADDRESS;
           end
         end
         WRITE_COLLECT: begin
-          axi_awready  <= !address_done & axi_awvalid & !axi_awready;
-          axi_wready   <= !data_done & axi_wvalid & !axi_wready;
+          awready_q    <= !address_done & axi_awvalid;
+          wready_q     <= !data_done & axi_wvalid;
           have_address <= address_done;
           have_data    <= data_done;
           if (address_done & data_done) begin
-            axi_awready   <= 1'b0;
-            axi_wready    <= 1'b0;
             request_valid <= 1'b1;
             state         <= WRITE_WAIT;
           end
@@ -126,9 +132,11 @@ module smw_axil_slave (
           end
         end
         READ_ADDRESS: begin
-          axi_arready   <= 1'b0;
-          request_valid <= 1'b1;
-          state         <= READ_WAIT;
+          if (axi_arvalid & axi_arready) begin
+            arready_q     <= 1'b0;
+            request_valid <= 1'b1;
+            state         <= READ_WAIT;
+          end
         end
         READ_WAIT: begin
           if (response_valid) begin

@@ -788,6 +788,7 @@ module smw_top
   smw_axil_slave u_axil_slave (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .core_rst_n     (core_sync_n),
     .scan_en        (scan_en),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
