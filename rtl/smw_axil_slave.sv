@@ -58,6 +58,7 @@ module smw_axil_slave (
   logic   awready_q;
   logic   wready_q;
   logic   arready_q;
+  logic   core_up;
 
   // Unit gate
   assign unit_enable = !reg_rst_n | (state != IDLE) | axi_awvalid | axi_wvalid | axi_arvalid | request_valid;
@@ -73,13 +74,19 @@ module smw_axil_slave (
   // Access sequence
   // ----------------------------------------------------------
 
+  // The synchronized core reset masks the readies through a register of
+  // its own, ahead of the bridge, which learns of that reset a cycle
+  // later. The register keeps the clk path off the AXI outputs.
+  always_ff @(posedge reg_clk) begin
+    core_up <= core_rst_n;
+  end
+
   // A ready is raised the cycle after its valid is seen, and only one
   // access is open at a time. A write seen in the same cycle as a read
-  // goes first. The synchronized core reset masks the readies at once,
-  // because the bridge learns of that reset a cycle later.
-  assign axi_awready  = awready_q & core_rst_n;
-  assign axi_wready   = wready_q & core_rst_n;
-  assign axi_arready  = arready_q & core_rst_n;
+  // goes first.
+  assign axi_awready  = awready_q & core_up;
+  assign axi_wready   = wready_q & core_up;
+  assign axi_arready  = arready_q & core_up;
   assign address_done = have_address | (axi_awvalid & axi_awready);
   assign data_done    = have_data | (axi_wvalid & axi_wready);
 
