@@ -597,7 +597,8 @@ The top is L-shaped. Its bounding box is about 887 by 502 um, and the notch
 for the trigger processor, about 350 by 199 um, takes the north-east corner
 above the spine and east of the north row. The south row holds five
 partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
-west arm, holds bands 0, 1 and 4, mirrored so that their pin edges face south.
+west arm, holds bands 0, 1 and 4. Each row is oriented so that the
+partitions' pin edges face the spine.
 The spine runs the full width between the rows. It is not a channel but the
 top's own placement region, holding all its logic and its horizontal buses.
 Channels between neighbouring partitions and between a partition and the die
@@ -606,10 +607,10 @@ edge are at most 12 um wide.
 The box follows from the partition outline. Its width is five partitions and
 four 12 um channels plus the die-edge margins (5 x 167 + 4 x 12 + 4 = 887 um),
 and its height is two partitions and the spine plus the margins
-(2 x 195 + 105 + 7 = 502 um).
+(2 x 195 + 104 + 8 = 502 um).
 
-The stitcher for ``rec0`` sits in the spine near x = 265 um and the one for
-``rec1`` near x = 600 um. The descriptor queues, the timestamp, the root gates
+Each stitcher sits at the mean position of its four links' pins, which evens
+out its longest links. The descriptor queues, the timestamp, the root gates
 and the clock entry sit at the bend near x = 540 um. The port buffers are at
 the east edge. The pins are placed by edge as follows.
 
@@ -633,53 +634,53 @@ the spine. Bands 0, 1 and 4 run along the west part of the spine.
 -----------------
 
 The spine's height is set by its busiest vertical cut. The buses that run
-along the spine have the widths below. A net that reaches several partitions
-is counted once.
+along the spine have the widths below. The two partitions of a channel
+receive the same acquisition signals and commands, and a signal that reaches
+every partition runs once along the spine, so each is counted once.
 
 =========================  =====  ===========================================
 Bus                        Wires  Content
 =========================  =====  ===========================================
-record bus                 518    stitcher to port buffer, one word per cycle:
-                                  valid, ready, 512 data, last, header,
-                                  2 status
+record bus                 518    stitcher to the east edge: valid, ready,
+                                  512 data, last, header, 2 status
 link                       517    valid, ready, 512 data, last, overrun, gap
 band stream                257    valid, 256 data
-partition control          78     gated clock, ``acq_write``, ``acq_start``,
-                                  21 ``cmd_``, ``cfg_valid``, 32
+partition's own control    55     gated clock, ``cfg_valid``, 32
                                   ``cfg_rdata``, ``cfg_ack``, 20 scan
+channel control            23     ``acq_write``, ``acq_start``, 21 ``cmd_``
 broadcast control          51     reset, 11 ``acq_beat``, ``cfg_write``,
                                   4 ``cfg_addr``, 32 ``cfg_wdata``,
                                   ``scan_en``, ``test_mode``
-descriptor bus             78     head of a port's descriptor queue toward
-                                  its stitcher
-port control               8      root-gated clock, refusal strobes, busy and
-                                  record events of one record port
+record-port clock          1      root-gated clock of one port, from the bend
+                                  to the east edge
 =========================  =====  ===========================================
 
-The cuts below are taken from west to east. The partitions' control and the
-descriptor queues start at the bend, and each link runs to its port's
-stitcher.
+The cuts below are taken from west to east. The partitions' control starts at
+the bend, and each link runs to its port's stitcher.
 
 ==================================  ==============================================  =====
 Cut                                 Crossing buses                                  Wires
 ==================================  ==============================================  =====
 between bands 0, 2 and 1, 3         band streams 1 and 4, links 0 and 2, control    1,755
                                     of bands 0 and 2
-between bands 1, 3 and 4, 5         ``rec0``, band stream 4, control of bands 0     1,224
-                                    to 3, ``rec0`` descriptors and control
-west of the bend                    ``rec0``, links 4 and 5, control of bands 0     2,157
-                                    to 5, ``rec0`` descriptors and control
-between ``rec1`` stitcher and       ``rec0``, ``rec1``, links 6 and 7, control      2,293
-band 6                              of bands 6 and 7, both ports' control
-over band 7                         ``rec0``, ``rec1``, link 7, control of band     1,698
-                                    7, both ports' control
+between bands 1, 3 and 4, 5         ``rec0``, band stream 4, control of bands 0     1,092
+                                    to 3
+west of the bend                    ``rec0``, links 4 and 5, control of bands 0     2,002
+                                    to 5
+between the ``rec1`` stitcher and   ``rec0``, ``rec1``, links 6 and 7, control      2,256
+band 6                              of bands 6 and 7, both port clocks
+over band 7                         ``rec0``, ``rec1``, link 7, control of band     1,684
+                                    7, both port clocks
 ==================================  ==============================================  =====
 
 The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks
-per um, or 21.9 at 60% use. The busiest cut, 2,293 wires east of the ``rec1``
-stitcher, therefore needs 104.8 um, and the spine is planned at 105 um. The
-floorplan script derives the same table from the netlist and sets the spine
-from it, and global routing of the top confirms it.
+per um, or 21.9 at 60% use. The busiest cut, 2,256 wires east of the ``rec1``
+stitcher, therefore needs 103.1 um, and the spine is planned at 104 um. The
+descriptor buses do not cross that cut. The status wires that the port
+buffers return to the bend add about ten wires to it, which still fits in
+104 um, so the table leaves them out. The floorplan script derives the same table from the partition's
+abstract and the top's ports, sets the spine from it, and global routing of
+the top confirms it.
 
 12.4 Routing layers and bumps
 -----------------------------
