@@ -565,30 +565,34 @@ face the datapath between them. All signal pins lie on one edge, the spine
 edge, and the input stage, the assembler and the link buffer sit next to it,
 with the bank multiplexers beside each column.
 
-The outline is fixed by the rule that cells, taps and macros fill 53% of the
-core at the routed stage. Scan, the clock tree, hold buffers at the SRAM
-inputs and repair grow the synthesized cell area by about a quarter, so the
-core area is (1.25 x synthesized cell area + taps + 12,449 um2) / 0.53. The
-height follows the SRAM column, four macros of 46.8 um with their halos, and
-the width follows from the area. The plan's estimate is derived below, and
-the first synthesis and the first routed run correct it.
+The outline is fixed by the rule that cells and macros fill 53% of the core
+at the routed stage. Scan, the clock tree, hold buffers at the SRAM inputs and
+repair grow the synthesized cell area by about a quarter, so the core area is
+(1.25 x synthesized cell area + 12,449 um2) / 0.53. The core height is four
+SRAM pitches, each the macro height of 46.8 um rounded up to the 2.16 um
+grid of rows and M4 tracks, and the width follows from the area. The plan's
+outline of about 167 by 195 um corresponds to the synthesized cell area
+below, an estimate that the first synthesis and the first routed run correct.
 
-===========================================  ==============  ===============
-Quantity                                     Rule            Estimate
-===========================================  ==============  ===============
-synthesized cell area with taps              synthesis       3,850 um2
-cell area at the routed stage                x 1.25          4,810 um2
-SRAM area                                    8 x 1,556 um2   12,449 um2
-core area                                    / 0.53          32,565 um2
-height                                       SRAM column     195 um
-width                                        area / height   167 um
-===========================================  ==============  ===============
+===============================  ========================  ==================
+Quantity                         Rule                      Estimate
+===============================  ========================  ==================
+synthesized cell area            synthesis                 3,360 um2
+cell area at the routed stage    x 1.25                    4,200 um2
+SRAM area                        8 x 1,556 um2             12,449 um2
+core area                        / 0.53                    31,420 um2
+core height                      4 x 47.52 um              190.1 um
+core width                       area / height             165.3 um
+outline                          core + 0.86 um and        167.0 x 194.4 um
+                                 2.16 um margins
+===============================  ========================  ==================
 
 The spine edge carries 903 signal pins with ten scan chains (257 ``band_``,
-13 ``acq_``, 21 ``cmd_``, 517 ``link_``, 71 ``cfg_``, clock, reset and 22 scan
-and test pins). On a 167 um edge at a spacing of three M5 tracks (0.144 um)
-there are about 1,160 pin sites. The clock pin lies at the same place on every
-partition's spine edge.
+13 ``acq_``, 21 ``cmd_``, 517 ``link_``, 71 ``cfg_``, reset and 22 scan and
+test pins) and the clock. They lie between the two SRAM columns, about 95 um
+of edge, and alternate between M5 and M3, so that neighbouring pins on one
+layer stay about 0.21 um apart, more than two tracks. The clock pin sits at
+the middle of the edge, at the same place on every partition.
 
 12.2 Top
 --------
