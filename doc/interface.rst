@@ -148,8 +148,8 @@ acknowledge. Only one access is open at a time.
 -------------
 
 The slave serves one access at a time, and accepts a new one only after the
-previous response has been accepted. Each ready is a one-cycle pulse raised
-at the earliest in the cycle after its valid is seen. The write address and
+previous response has been accepted. Each ready is raised in the cycle after
+its valid is seen and stays high until the handshake. The write address and
 the write data may arrive in either order or together, and the slave performs
 the write when it holds both. A read and a write offered in the same cycle are
 served write first. Addresses are byte addresses, and bits 1:0 are ignored.
@@ -222,10 +222,12 @@ as listed below.
    * - Case
      - Outcome
    * - A read and a write to one bank in one cycle
-     - The write takes the bank and the read waits. The write is placed in the
-       cycle of its slot that the read does not want, so a sequential read
-       loses no cycle. A word can be read only from the cycle after its write,
-       so a read never meets the write of its own word.
+     - In the first cycle of a write's two-cycle slot the read takes the bank
+       and the write moves to the second cycle. In the second cycle the write
+       takes the bank and the read waits. A sequential read wants a different
+       bank in the second cycle, so it loses no cycle. A word is readable only
+       from the cycle after its write, so a read never meets the write of its
+       own word.
    * - Two triggers in one cycle
      - Only different channels can trigger in one cycle. Each is accepted or
        refused on its own and carries the same count and beat. Channels that
@@ -243,8 +245,9 @@ as listed below.
      - Cannot happen. Tags are issued in turn, records of a channel leave in
        trigger order, and a trigger is accepted only while fewer than 16 of the
        channel's records are open, so the previous record with the same tag
-       has left. Its high-band word crossed the link before the occupancy count
-       fell, and the low band's words before that.
+       has left. Each partition frees its entry on the edge after the entry's
+       last read is issued, which comes before that word crosses the link and
+       so before the occupancy count falls.
    * - Back-pressure at both record ports at once
      - The ports are independent, because they serve disjoint channels and
        partitions. Each stitcher holds its own links, the partitions stop
@@ -298,11 +301,13 @@ the timestamp count, the instant counter, the record sequence numbers and all
 counters to 0, and returns the configuration registers to their reset values.
 The root gates stay open during the reset and for 8 cycles after it.
 
-The AXI4-Lite slave ends an access that it has already accepted with SLVERR.
-A write whose address or data was taken before the reset still takes its
-other half and then ends with SLVERR. The slave accepts no new access
-(``axi_awready``, ``axi_wready`` and ``axi_arready`` low) while the core logic
-is in reset and until the bridge is idle again.
+When the core reset starts, the AXI4-Lite slave ends an access that it has
+fully accepted (a read address, or both halves of a write) with SLVERR. Its
+readies (``axi_awready``, ``axi_wready`` and ``axi_arready``) are low from the
+reset's first synchronized cycle until the core logic has left reset and the
+bridge is idle again. A write of which only one half was taken before the
+reset waits for the other half, takes it after the reset and is then
+performed normally.
 
 6.2 Register reset alone
 ------------------------

@@ -151,8 +151,9 @@ therefore written in order, one every second cycle while writes are on.
 
 Each SRAM is single-ported, so a bank serves either the write or the read in a
 cycle. An assembled word w has a slot of two cycles. It is written in the
-first cycle unless the read of that cycle wants bank w % 4, and otherwise in
-the second cycle, where the read yields if it wants the same bank. Two
+first cycle unless the read of that cycle wants bank w % 4. Otherwise the read
+takes the bank and the write moves to the second cycle, where it always goes
+and a read of the same bank waits. Two
 consecutive words of a sequential read lie in different banks, so at most one
 cycle of a slot can clash with the write, and a sequential read runs at one
 word per cycle whatever its start phase. A read stalls only on a bank held by
@@ -177,14 +178,17 @@ A read command (``cmd_valid``) fills the pending entry named by ``cmd_tag``
 with its start position ``cmd_start`` and length ``cmd_words`` + 1. The head
 entry, the oldest pending segment, reads its words in order. Word r may be
 read when d = (written - r) mod 1,024 lies in 1 to 512, where ``written`` is
-the position of the next word to be written. For d in 257 to 512 the word has
+the position of the next word to be written. It moves only with ring writes,
+and a run start sets it to the first word of the new run, so history of an
+earlier run is neither waited for nor taken as overrun. A word is therefore
+readable from the cycle after its write. For d in 257 to 512 the word has
 been overwritten, the segment's overrun flag is set, and the word is still
 read and sent with unspecified data. Every entry, not only the head, checks
 its next unread word on every cycle, so an overrun is flagged as soon as the
 writer laps the unread part of a segment. The flag is sticky until the entry
 is freed. A segment always sends exactly ``cmd_words`` + 1 words, and the
-last carries ``link_last``. An entry is freed when its last word crosses the
-link.
+last carries ``link_last``. An entry is freed on the edge after its last read
+is issued, and the head then moves to the next tag.
 
 4.6 Link
 --------
@@ -356,26 +360,31 @@ continues from there. A trigger in cycle t carries the count for cycle t.
 The latency runs from a trigger at the pins in cycle t to the first low-band
 data beat valid on its record port, with an idle port whose ready is high and
 the first word already in both rings. The specification's limit is 11 cycles.
-The path has the seven register edges below, so the beat is valid in cycle
-t + 7.
+The path has the seven register edges below, counted from the RTL, so the beat
+is valid in cycle t + 7.
 
-====  ======================================================================
-Edge  Register
-====  ======================================================================
-1     trigger input register
-2     read command register in the issuer, formed from the trigger register,
-      the instant and the channel's configuration
-3     command register in the partition, from which the scheduler drives
-      the SRAM address
-4     SRAM access
-5     capture register after the bank multiplexer, the link output
-6     link input register in the top
-7     port buffer entry at the east edge, fed by the stitcher's multiplexer,
-      whose head drives the port
-====  ======================================================================
+====  ======================  ================================================
+Edge  Unit                    Register
+====  ======================  ================================================
+1     ``smw_trigger_in``      trigger input register
+2     ``smw_read_issuer``     read command register, formed from the trigger
+                              register, its beat and the channel's
+                              configuration, with the descriptor queued on
+                              the same edge
+3     ``smw_pending_table``   pending entry, which is the partition's command
+                              input register and from which the scheduler
+                              drives the SRAM address
+4     ``smw_ring``            SRAM access
+5     ``smw_ring``            capture register after the bank multiplexer,
+                              the link output
+6     ``smw_link_rx``         link input register in the top
+7     ``smw_port_buffer``     head register at the east edge, fed by the
+                              stitcher's multiplexer, which drives the port
+====  ======================  ================================================
 
-The header enters the port buffer ahead of the first data word and adds no
-edge, and no read waits for a write (section 4.3). Four cycles remain for a
+The descriptor reaches the stitcher on edge 3, the stitcher raises the
+link's ready on edge 5, and the header is valid on the port in cycle t + 5,
+so the header adds no edge. No read waits for a write (section 4.3). Four cycles remain for a
 stage that a long wire may need. The testbench asserts the limit on every
 record whose first word was already in the ring.
 
