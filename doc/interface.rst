@@ -95,7 +95,7 @@ Port               Dir  Width  Description
 ``cfg_rdata``      out  32     read data, valid with ``cfg_ack``
 ``cfg_ack``        out  1      one-cycle acknowledge
 ``scan_en``        in   1      scan shift enable
-``test_mode``      in   1      test mode
+``test_mode``      in   1      test mode, unused inside the partition
 ``scan_in``        in   10     scan chain inputs
 ``scan_out``       out  10     scan chain outputs, tied to 0 in the RTL
 =================  ===  =====  =====================================================

@@ -117,12 +117,13 @@ Unit                       Function
                            second cycle
 ``smw_bank_scheduler``     places each write in its two-cycle slot and grants
                            reads to banks that are not being written
-``smw_ring``               four banks of two SRAMs each, the 4:1 bank read
-                           multiplexer and the capture register
+``smw_ring``               four banks of two SRAMs each, the gap bits, the 4:1
+                           bank read multiplexer and the capture register,
+                           which is the link output
 ``smw_pending_table``      ``PENDING_ENTRIES`` pending segments with start word,
                            length, read progress, state and overrun flag
-``smw_link_tx``            link output (the capture register) and the
-                           fall-through prefetch buffer behind it
+``smw_link_tx``            fall-through prefetch buffer of four words behind
+                           the capture register, and the read credit
 ``smw_band_regs``          configuration and status registers on ``cfg_``
 =========================  ====================================================
 
@@ -153,10 +154,10 @@ Each SRAM is single-ported, so a bank serves either the write or the read in a
 cycle. An assembled word w has a slot of two cycles. It is written in the
 first cycle unless the read of that cycle wants bank w % 4. Otherwise the read
 takes the bank and the write moves to the second cycle, where it always goes
-and a read of the same bank waits. Two
-consecutive words of a sequential read lie in different banks, so at most one
-cycle of a slot can clash with the write, and a sequential read runs at one
-word per cycle whatever its start phase. A read stalls only on a bank held by
+and a read of the same bank waits. Two consecutive words of a sequential read
+lie in different banks, so at most one cycle of a slot can clash with the
+write, and a sequential read runs at one word per cycle whatever its start
+phase. A read stalls only on a bank held by
 a write or on lack of room in the link buffer. An SRAM is selected only on a
 cycle in which it is read or written.
 
@@ -199,8 +200,8 @@ at the partition pins. While ``link_valid`` is high and ``link_ready`` low the
 word and its flags are held. The capture register is the link's output
 register and drives ``link_valid``, ``link_data``, ``link_last``,
 ``link_overrun`` (the segment's flag as of this word) and ``link_gap`` (this
-word's gap bit). Words read while it is held wait in a prefetch buffer of at
-least four words. When that buffer is empty, a word passes from the bank
+word's gap bit). Words read while it is held wait in a prefetch buffer of
+four words. When that buffer is empty, a word passes from the bank
 multiplexer straight into the capture register. Reads are issued only when
 the capture register, the buffer and the words in flight leave room for them.
 
@@ -384,9 +385,9 @@ Edge  Unit                    Register
 
 The descriptor reaches the stitcher on edge 3, the stitcher raises the
 link's ready on edge 5, and the header is valid on the port in cycle t + 5,
-so the header adds no edge. No read waits for a write (section 4.3). Four cycles remain for a
-stage that a long wire may need. The testbench asserts the limit on every
-record whose first word was already in the ring.
+so the header adds no edge. No read waits for a write (section 4.3). Four
+cycles remain for a stage that a long wire may need. The testbench asserts the
+limit on every record whose first word was already in the ring.
 
 7 Registers
 ===========
@@ -421,15 +422,16 @@ cycles after the strobe.
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain, both
 active low. Each passes a two-flop synchronizer (``smw_reset_sync``) in the top
 and then acts synchronously, because the ASAP7 scan flip-flop has no reset
-pin. The partitions receive the synchronized core reset and register it again
-before use. Each reset must be held low for at least 8 cycles of its own
+pin. The core reset passes one more register beside the root gates, and the
+partitions register it again before use. Each reset must be held low for at least 8 cycles of its own
 clock, and either can be asserted while the other domain keeps running.
 
 A core reset alone clears the datapath, the rings' state, the descriptor
 queues, the channel states, the timestamp, the instant counter and the
-configuration registers. An AXI4-Lite access already accepted completes with
-SLVERR. While the core reset lasts, and until the bridge is idle again, the
-slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
+configuration registers. An AXI4-Lite access already handed to the bridge
+completes with SLVERR. From the reset's first synchronized cycle until the
+core logic has left reset and the bridge is idle again, the slave holds
+``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
 
 A register reset alone clears only the AXI4-Lite slave and the ``reg_clk``
 side of the bridge. Acquisition continues with its configuration. After the
@@ -473,8 +475,10 @@ within one cycle. A partition's root gate is enabled while any of these holds:
   strobe until ``cfg_ack``,
 * the channel's occupancy count is above 0.
 
-A record port's root gate is enabled while a record or descriptor of its
-channels is present or a core reset is in progress.
+A record port's root gate is enabled while a core reset is in progress, while
+either of its channels has an occupancy count above 0, while its descriptor
+queue, stitcher, link input registers or port buffer hold work, and in the
+cycle in which a trigger of its channels is accepted or refused.
 
 Below the root gates every unit has its own gate, whose enable covers every
 cycle in which any of its registers can change, reset included, and synthesis
@@ -527,10 +531,10 @@ kept below 20% of cells, inside the limit of 25%.
 ------------
 
 For IR analysis each SRAM is taken as 5 mW at one access per cycle, scaled by
-its access rate in the workload, and 0.1 mW over the cycles in which it is deselected.
-From the workload's definition each SRAM is written on 1 cycle in 8 and read on
-about 8 cycles in 130, so it is expected to draw about 1.0 mW. The IR
-analysis takes the rates from the workload's activity.
+its access rate in the workload, and 0.1 mW over the cycles in which it is
+deselected. From the workload's definition each SRAM is written on 1 cycle in
+8 and read on about 8 cycles in 130, so it is expected to draw about 1.0 mW.
+The IR analysis takes the rates from the workload's activity.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. Static
 drop scales with current, so the limit is 3% / 1.25 = 2.4% at the workload's
@@ -611,9 +615,9 @@ for the trigger processor, about 350 by 199 um, takes the north-east corner
 above the spine and east of the north row. The south row holds five
 partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
 west arm, holds bands 0, 1 and 4. Each row is oriented so that the
-partitions' pin edges face the spine.
-The spine runs the full width between the rows. It is not a channel but the
-top's own placement region, holding all its logic and its horizontal buses.
+partitions' pin edges face the spine. The spine runs the full width between
+the rows. It is not a channel but the top's own placement region, holding all
+its logic and its horizontal buses.
 Channels between neighbouring partitions and between a partition and the die
 edge are at most 12 um wide.
 
@@ -691,16 +695,16 @@ per um, or 21.9 at 60% use. The busiest cut, 2,256 wires east of the ``rec1``
 stitcher, therefore needs 103.1 um, and the spine is planned at 104 um. The
 descriptor buses do not cross that cut. The status wires that the port
 buffers return to the bend add about ten wires to it, which still fits in
-104 um, so the table leaves them out. The floorplan script derives the same table from the partition's
-abstract and the top's ports, sets the spine from it, and global routing of
-the top confirms it.
+104 um, so the table leaves them out. The floorplan script derives the same
+table from the partition's abstract and the top's ports, sets the spine from
+it, and global routing of the top confirms it.
 
 12.4 Routing layers and bumps
 -----------------------------
 
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
-power. The partition's power grid ends on M6, where the top's grid connects to
-it.
+Partitions route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry
+only power. The partition's power grid ends in M6 pins, which the top's M7
+straps meet as they run over the partitions.
 
 The bumps lie on a 50 um grid over the outline except the notch, VDD and VSS
 alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
