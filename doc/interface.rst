@@ -114,10 +114,12 @@ as zeros and sets the gap bit of its word (the specification, section 4.4).
 --------------------------
 
 Each cycle with ``trig_valid[c]`` high is one trigger of channel c, with its
-sample position on ``trig_pos[4c+3:4c]``. Triggers in consecutive cycles are
-separate triggers. A trigger is accepted while its channel is in RUN and its
-occupancy count is below 16, and is refused otherwise. ``ts_load`` high in
-cycle t sets the count for cycle t + 2 to ``ts_value`` of cycle t.
+sample position on ``trig_pos[4c+3:4c]``. The position names a sample of the
+beat that is at the band pins in the same cycle. Triggers in consecutive
+cycles are separate triggers. A trigger is accepted while its channel is in
+RUN and its occupancy count is below 16, and is refused otherwise.
+``ts_load`` high in cycle t sets the count for cycle t + 2 to ``ts_value`` of
+cycle t.
 
 3.3 Record ports
 ----------------
@@ -266,13 +268,14 @@ as listed below.
        value. It must not lower LENGTH + 1 - PRETRIG while the channel is in
        RUN or DRAIN_WRITE, because the drain would then end before an earlier,
        longer segment is written (the specification, section 5.3). A DELAY
-       write to a running band applies at once, and the ring
-       words around that instant hold unspecified data. A CONTROL write
-       changes the channel states as in the specification, section 5.3.
+       write to a running band applies at once, and the ring words around
+       that instant hold unspecified data. A CONTROL write changes the
+       channel states as in the specification, section 5.3.
    * - A status update in the cycle of its read
      - The read returns the value held at the start of the cycle in which the
-       register is sampled, and the update appears in the next read. This
-       holds for STATE, CH_RECORDS, CH_DROPPED, CH_OCCUPANCY and STATUS.
+       bridge's strobe reaches the register, and the update appears in the
+       next read. This holds for STATE, IRQ_STATUS, CH_RECORDS, CH_DROPPED,
+       CH_OCCUPANCY and STATUS.
    * - An event in the cycle of a clear-on-read of OVERRUNS or GAPS
      - The read returns the count without the event, and the register keeps
        the event, so it then holds 1.
