@@ -7,7 +7,8 @@ medium severity, each shown by a failing case worked through the plan. A
 second review of the revised design found five more cases. Every fault is
 fixed in the specification, and none is left open. The table gives each
 failing case, its severity, the fix and the testbench run or flow step that
-covers it. Testbench runs are listed in the specification, section 14.
+covers it. Testbench runs are listed in the specification, section 14, and
+the two models in section 15.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ covers it. Testbench runs are listed in the specification, section 14.
      - high
      - Each assembled word is written in whichever cycle of its two-cycle
        slot the read does not want (specification, section 4.3).
-     - ``phases``, ``workload``
+     - ``phases``, ``workload``, scheduler pipeline model
    * - DR-2
      - A one-cycle drop of ``rec0_ready`` reaches the partition two or more
        cycles late, and words already launched are lost or miscounted at a
@@ -34,8 +35,8 @@ covers it. Testbench runs are listed in the specification, section 14.
      - Valid/ready at the partition pins, ``link_ready`` driven from a count
        of free port-buffer entries including words in flight, a buffer of
        about six words per port, and the next link's ready raised ahead of
-       its turn.
-     - ``backpressure``
+       its turn for a word that has a place in the port buffer.
+     - ``backpressure``, ring messages model
    * - DR-3
      - A band's valid drops after the header has left, or the writer laps a
        segment under back-pressure, and the record leaves with clean flags.
@@ -113,9 +114,10 @@ covers it. Testbench runs are listed in the specification, section 14.
      - A stop soon after a trigger turns off the ring writes before the
        segment is written, and the port waits for words that never come.
      - high
-     - The DRAIN_WRITE state keeps writes on until every accepted segment is
-       written, and DRAIN_READ until every record has left.
-     - ``config``
+     - The DRAIN_WRITE state keeps writes on until the latest end of the
+       accepted segments is written, and DRAIN_READ keeps the channel until
+       every record has left.
+     - ``config``, ring messages model
    * - SR-3
      - An invalid beat before the trigger is written into the ring and
        reaches the record without a gap flag.
@@ -129,9 +131,9 @@ covers it. Testbench runs are listed in the specification, section 14.
        entry, so a read command can arrive while every entry is busy and is
        lost.
      - high
-     - The occupancy count falls only when the high band's last word has
-       crossed its link, and triggers are refused at ``PENDING_ENTRIES``.
-     - ``burst``
+     - The occupancy count falls only when the last words of both bands have
+       crossed their links, and triggers are refused at ``PENDING_ENTRIES``.
+     - ``burst``, ring messages model
    * - SR-5
      - A trigger soon after a run start with a long pre-trigger returns ring
        words written by an earlier run.

@@ -244,12 +244,12 @@ as listed below.
      - The trigger carries the count before the load. The loaded value applies
        from two cycles later.
    * - A read command for a tag still in use
-     - Cannot happen. Tags are issued in turn, records of a channel leave in
-       trigger order, and a trigger is accepted only while fewer than 16 of the
-       channel's records are open, so the previous record with the same tag
-       has left. Each partition frees its entry on the edge after the entry's
-       last read is issued, which comes before that word crosses the link and
-       so before the occupancy count falls.
+     - Cannot happen. Tags are issued in turn, and a trigger is accepted only
+       while fewer than 16 of the channel's records are counted. A record is
+       counted until the last words of both its bands have crossed their
+       links, and each partition frees its entry on the edge after the
+       entry's last read is issued, which comes earlier. The previous record
+       with the same tag has therefore left both pending tables.
    * - Back-pressure at both record ports at once
      - The ports are independent, because they serve disjoint channels and
        partitions. Each stitcher holds its own links, the partitions stop
@@ -265,9 +265,9 @@ as listed below.
    * - A configuration write during acquisition
      - A CH_CONFIG write applies to every trigger accepted after its response,
        and a trigger accepted while the write is in flight may use either
-       value. It must not lower LENGTH + 1 - PRETRIG while the channel is in
-       RUN or DRAIN_WRITE, because the drain would then end before an earlier,
-       longer segment is written (the specification, section 5.3). A DELAY
+       value. A write that gives later segments an earlier end does not cut
+       the drain short, because the drain waits for the latest end of the
+       accepted segments (the specification, section 5.3). A DELAY
        write to a running band applies at once, and the ring words around
        that instant hold unspecified data. A CONTROL write changes the
        channel states as in the specification, section 5.3.

@@ -184,7 +184,10 @@ and a run start sets it to the first word of the new run, so history of an
 earlier run is neither waited for nor taken as overrun. A word is therefore
 readable from the cycle after its write. For d in 257 to 512 the word has
 been overwritten, the segment's overrun flag is set, and the word is still
-read and sent with unspecified data. Every entry, not only the head, checks
+read and sent with unspecified data. A segment whose flag is set reads its
+remaining words without the test on d, because a reader lapped twice would
+otherwise take its words for unwritten ones and wait for a whole lap. Every
+entry, not only the head, checks
 its next unread word on every cycle, so an overrun is flagged as soon as the
 writer laps the unread part of a segment. The flag is sticky until the entry
 is freed. A segment always sends exactly ``cmd_words`` + 1 words, and the
@@ -265,18 +268,22 @@ The record covers ring samples 32 W0 to 32 (W0 + N) - 1 of both bands.
 
 A trigger is accepted only while its channel is in RUN and its occupancy
 count is below ``PENDING_ENTRIES``. The count rises with every accepted
-trigger and falls when the last word of the high band's part of that record
-has crossed its link. The high band is always sent after the low band, so at
-that point both partitions have freed the entry. A refused trigger increments
+trigger and falls when the last words of both bands' parts of that record
+have crossed their links, so both partitions have freed the entry by then.
+Waiting for the high band alone is not enough. The stitcher raises the high
+band's ready ahead of its turn, so with a short segment the high band's last
+word can cross first, for example when the low band has the larger group
+delay, and a new command could then reach the low band's entry while it is
+still in use (section 15). A refused trigger increments
 the channel's dropped count, sets the DROPPED flag of its next header and
 sets the channel's refused bit in the interrupt status.
 
 An accepted trigger sends one read command to each of the channel's two
 partitions at edge 2 of the latency table (section 6), with the same start,
 length and tag. Tags are issued round-robin from 0 to ``PENDING_ENTRIES`` - 1
-per channel. Because records leave in trigger order and the occupancy stays
-below the table depth, a tag is issued again only after its previous record
-has left, so ``cmd_`` needs no ready.
+per channel. Because the occupancy stays below the table depth and counts a
+record until both its bands have crossed, a tag is issued again only after
+both partitions have freed its entry, so ``cmd_`` needs no ready.
 
 Several channels may trigger in one cycle, and each is accepted or refused on
 its own. Each channel's descriptor queue and its partitions' pending tables
@@ -298,8 +305,9 @@ RUN            DRAIN_WRITE    ``CONTROL.run[c]`` is 0, after which triggers are
 DRAIN_WRITE    RUN            ``CONTROL.run[c]`` is 1 again, and the run
                               continues without a new run start
 DRAIN_WRITE    DRAIN_READ     every accepted segment is written in both bands,
-                              which holds once the instant has passed the last
-                              segment's end word by 24 words
+                              which holds once the instant has passed the
+                              latest end word of the accepted segments by
+                              24 words
 DRAIN_READ     IDLE           the occupancy count is 0
 =============  =============  ====================================================
 
@@ -308,13 +316,11 @@ write pipeline. Ring writes stay on in RUN and DRAIN_WRITE, so a stop
 applies to new triggers only and every accepted record is written and sent.
 A run request in DRAIN_READ waits until the channel is IDLE.
 
-The drain rule compares the instant with the end of the most recently
-accepted segment only. With a fixed CH_CONFIG no later segment ends before an
-earlier one, but a CH_CONFIG write during a run that lowers LENGTH + 1 -
-PRETRIG can give a later segment an earlier end. DRAIN_WRITE could then end
-before the earlier segment is written, and that record would never complete.
-CH_CONFIG must therefore not lower LENGTH + 1 - PRETRIG while the channel is
-in RUN or DRAIN_WRITE.
+The drain keeps the latest end word, not the end of the most recently
+accepted segment. A CH_CONFIG write during a run that lowers LENGTH + 1 -
+PRETRIG gives a later segment an earlier end, and draining on that end would
+stop the writes before the earlier segment is written, so its record would
+never complete (section 15).
 
 5.4 Record ports
 ----------------
@@ -773,3 +779,53 @@ restart        a channel started while others run, and a trigger soon after star
 
 Throughput is the larger port's cycles from the header of the 9th segment to
 the last beat of the 48th, divided by 40, so the start-up does not count.
+
+15 Model checking
+=================
+
+The ring's write, read and overrun rules and the scheduler's pipeline are
+checked with two Murphi models (``make model``, outside CI), each at the
+smallest size at which requests collide.
+
+=====================  ======================================================
+Model                  Scope
+=====================  ======================================================
+ring messages          one channel with both bands, a ring of 8 words with
+                       two lap bits, 2 pending entries, segments of 1 to 3
+                       words, a port buffer of 3 beats and a ready round trip
+                       of 2, with the channel states, run starts and gap bits
+scheduler pipeline     one partition cycle by cycle, with the write slot, 2
+                       pending entries, the SRAM stage, the capture register
+                       and the prefetch buffer, a ring of 8 words in 4 banks
+=====================  ======================================================
+
+The ring messages model leaves out the second channel of a port, invalid
+band beats (they take the same gap path as history of an earlier run),
+refused triggers and the DROPPED flag, coarse delay offsets between the bands
+and cycle timing. The scheduler model leaves out gap bits and run starts,
+the top and its ordering between bands, invalid beats, the writer's stop and
+reset. Both check ownership of pending entries and port slots, data and word
+order, flagging of every lost word, and deadlock.
+
+Each rule below was decided by a counterexample of the model, which the model
+keeps as a variant and which must still fail when the rule is undone.
+
+==============================================  ===============================================
+Rule                                            Counterexample without it
+==============================================  ===============================================
+occupancy falls only when both bands' last      a read command reaches a pending entry
+words have crossed (section 5.2)                still in use
+link ready only for a word with a free place    a word arrives at a full port buffer
+in the port buffer, by its sequence number
+a flagged segment reads on without waiting      deadlock of a reader lapped twice
+(section 4.5)
+drain waits for the latest end of the           deadlock, a record whose words are never
+accepted segments (section 5.3)                 written
+write in either cycle of its slot (section      a sequential read falls below one word per
+4.3)                                            cycle
+read space counts the word in the SRAM stage    a word arrives at a full prefetch buffer
+==============================================  ===============================================
+
+The link's read credit does not count the capture register as free in a
+cycle in which ``link_ready`` is high. Both choices pass the model, and the
+one without ``link_ready`` keeps the late ready out of the read decision.
