@@ -49,9 +49,11 @@ top, so they may be asserted without regard to the clocks. Each must be held
 for at least 8 cycles of its own clock with the clocks running, because the
 block resets synchronously. Either can be asserted alone and in any order.
 
-After a core reset every channel is IDLE and every configuration register
-holds its reset value. Software then writes each band's DELAY and each
-channel's CH_CONFIG before setting its bit in CONTROL. After a register reset
+The top's core logic leaves reset on the third ``clk`` edge after ``rst_n``
+rises and the partitions one edge later. After a core reset every channel is
+IDLE and every configuration register holds its reset value. Software then
+writes each band's DELAY and each channel's CH_CONFIG before setting its bit
+in CONTROL. After a register reset
 acquisition continues, and the AXI4-Lite slave accepts accesses again once its
 bridge is idle. The interface document gives the port behaviour in detail.
 
@@ -69,6 +71,8 @@ Ports                             Clock        Direction    Delay
 ``rec0_``, ``rec1_``              ``clk``      output       550 ps
 ``rec0_ready``, ``rec1_ready``    ``clk``      input        550 ps
 ``axi_``, ``irq``                 ``reg_clk``  both         900 ps
+``scan_in``, ``scan_out``,        ``clk``      both         200 ps
+``scan_en`` (shift)
 ================================  ===========  ===========  ==========
 
 Inside the top each partition is timed with its own planned budgets of
