@@ -20,7 +20,7 @@ The block has two levels. The partition ``smw_band`` serves one band. It
 aligns the band to a common time base, writes it into a ring of 8,192 samples
 and returns segments over a 512-bit link. It is hardened once and placed
 eight times as ``u_band0`` to ``u_band7``, without parameter overrides, so
-one set of views serves every instance. The top ``smw_top`` timestamps
+one set of views serves all eight instances. The top ``smw_top`` timestamps
 triggers, queues segment descriptors, stitches headers and band data onto two
 512-bit record ports, and holds the register interface and the root clock
 gates.
@@ -79,18 +79,18 @@ A beat is 16 samples of 16 bits. Sample ``k`` of a beat lies in
 ``data[16k+15:16k]``, and sample 0 is the earliest.
 
 The top holds one free-running instant counter of ``BEAT_WIDTH`` bits. Core
-reset clears it, and it then advances on every ``clk`` cycle. It is never
+reset clears it, and it then advances by one per ``clk`` cycle. It is never
 gated and never loaded. B(t) denotes its value for the beats that are at the
 top's band pins in cycle t. The top passes the band streams to the partitions
-without a register, and drives B(t) on every partition's ``acq_beat`` in the
-same cycle. All eight partitions therefore share one instant, whichever
+without a register, and drives B(t) on the ``acq_beat`` of all partitions in
+the same cycle. All eight partitions therefore share one instant, whichever
 channels run, and no partition counts on its own.
 
 The lane ``k`` sample of the beat at the pins in cycle t has the arrival index
 s = 16 B(t) + k, modulo 32,768. Each band has a programmed group delay D of
 9 bits, made of a fine part D[3:0] in samples and a coarse part D[8:4] in
 beats. Ring address a of a band holds its arrival sample a + D, so one ring
-address means the same instant in every band. With D = 0, ring address
+address means the same instant in all bands. With D = 0, ring address
 16 B(t) + k holds lane k of the beat at the pins in cycle t.
 
 Besides ``acq_beat``, each partition receives two signals of its channel:
@@ -127,7 +127,7 @@ Unit                       Function
 ``smw_band_regs``          configuration and status registers on ``cfg_``
 =========================  ====================================================
 
-Every input is registered at the pins (``band_``, ``acq_``, ``cmd_``, ``cfg_``
+All inputs are registered at the pins (``band_``, ``acq_``, ``cmd_``, ``cfg_``
 and ``rst_n``). The only exception is ``link_ready``, which may drive the
 enable of the capture register directly.
 
@@ -165,7 +165,7 @@ cycle in which it is read or written.
 ------------
 
 The partition keeps one gap bit per ring word (256 flops). The ``acq_start``
-pulse of a run start sets all of them, marking every word as not written in
+pulse of a run start sets all of them, marking all words as not written in
 this run. When word w is written, its bit is set if any of its 32 samples
 came from an invalid or unwritten beat, and cleared otherwise. A word read
 with its gap bit set is sent with ``link_gap`` high and its data forced to
@@ -186,10 +186,9 @@ readable from the cycle after its write. For d in 257 to 512 the word has
 been overwritten, the segment's overrun flag is set, and the word is still
 read and sent with unspecified data. A segment whose flag is set reads its
 remaining words without the test on d, because a reader lapped twice would
-otherwise take its words for unwritten ones and wait for a whole lap. Every
-entry, not only the head, checks
-its next unread word on every cycle, so an overrun is flagged as soon as the
-writer laps the unread part of a segment. The flag is sticky until the entry
+otherwise take its words for unwritten ones and wait for a whole lap. All
+entries, not only the head, check their next unread word in each cycle, so an
+overrun is flagged as soon as the writer laps the unread part of a segment. The flag is sticky until the entry
 is freed. A segment always sends exactly ``cmd_words`` + 1 words, and the
 last carries ``link_last``. An entry is freed on the edge after its last read
 is issued, and the head then moves to the next tag.
@@ -267,7 +266,7 @@ first word and is sample 32 PRETRIG + O of the band's part of the record.
 The record covers ring samples 32 W0 to 32 (W0 + N) - 1 of both bands.
 
 A trigger is accepted only while its channel is in RUN and its occupancy
-count is below ``PENDING_ENTRIES``. The count rises with every accepted
+count is below ``PENDING_ENTRIES``. The count rises with each accepted
 trigger and falls when the last words of both bands' parts of that record
 have crossed their links, so both partitions have freed the entry by then.
 Waiting for the high band alone is not enough. The stitcher raises the high
@@ -293,7 +292,7 @@ have the same depth and are reset together.
 ------------------
 
 Each channel has a state in the top, which the STATE register shows. The
-transitions are listed below. Core reset puts every channel in IDLE.
+transitions are listed below. Core reset puts all channels in IDLE.
 
 =============  =============  ====================================================
 From           To             Condition
@@ -313,7 +312,7 @@ DRAIN_READ     IDLE           the occupancy count is 0
 
 The margin of 24 words covers the largest coarse delay of 31 beats and the
 write pipeline. Ring writes stay on in RUN and DRAIN_WRITE, so a stop
-applies to new triggers only and every accepted record is written and sent.
+applies to new triggers only and all accepted records are written and sent.
 A run request in DRAIN_READ waits until the channel is IDLE.
 
 The drain keeps the latest end word, not the end of the most recently
@@ -357,7 +356,7 @@ Bits       Field
 5.5 Timestamp
 -------------
 
-The 48-bit count advances on every cycle. If ``ts_load`` is high at the pins
+The 48-bit count advances by one per cycle. If ``ts_load`` is high at the pins
 in cycle t, the count for cycle t + 2 is ``ts_value`` of cycle t, and counting
 continues from there. A trigger in cycle t carries the count for cycle t.
 
@@ -393,7 +392,7 @@ The descriptor reaches the stitcher on edge 3, the stitcher raises the
 link's ready on edge 5, and the header is valid on the port in cycle t + 5,
 so the header adds no edge. No read waits for a write (section 4.3). Four
 cycles remain for a stage that a long wire may need. The testbench asserts the
-limit on every record whose first word was already in the ring.
+limit on each record whose first word was already in the ring.
 
 7 Registers
 ===========
@@ -456,8 +455,8 @@ its release, so the partitions' synchronous reset sees clock edges.
 
 Both clocks enter as ports and are created there with aligned waveforms.
 ``reg_clk`` is produced outside the block by dividing ``clk``, and its rising
-edges coincide with every second rising edge of ``clk``. Every path between the
-two clocks is therefore a synchronous path of one ``clk`` period and needs no
+edges coincide with every second rising edge of ``clk``. Paths between the
+two clocks are therefore synchronous paths of one ``clk`` period and need no
 exception. No clock is asynchronous.
 
 =============  ========  ==================================================
@@ -472,7 +471,7 @@ Clock          Period    Use
 
 ``clk`` enters at the bend of the L (section 12.2). The root gates for the
 eight partitions and the two record ports sit beside the entry, and the
-control that enables them sits next to them, so every enable reaches its gate
+control that enables them sits next to them, so the enables reach their gates
 within one cycle. A partition's root gate is enabled while any of these holds:
 
 * its channel is not IDLE,
@@ -486,13 +485,13 @@ either of its channels has an occupancy count above 0, while its descriptor
 queue, stitcher, link input registers or port buffer hold work, and in the
 cycle in which a trigger of its channels is accepted or refused.
 
-Below the root gates every unit has its own gate, whose enable covers every
-cycle in which any of its registers can change, reset included, and synthesis
+Below the root gates each unit has a gate of its own, whose enable covers all
+cycles in which any of its registers can change, reset included, and synthesis
 infers register-level gates. All gates use the wrapper ``smw_clock_gate``
 around the ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_R``), with
 ``scan_en`` on its test enable.
 
-A root gate and the partition's own tree precede every partition register, so
+A root gate and the partition's own tree precede each partition register, so
 the top's registers on partition paths are clocked at the same latency. The
 SRAM clock pins are tapped ahead of the partition's register tree, which eases
 the SRAMs' 50 ps hold requirement on their inputs and gives the read path more
@@ -512,7 +511,7 @@ Run        Activity
 =========  ==================================================================
 workload   full load: all four channels trigger every 130 cycles with
            1,024-sample segments, all eight bands write and both ports stream
-idle       acquisition stopped, every channel IDLE, band streams still toggling
+idle       acquisition stopped, all channels IDLE, band streams still toggling
 partial    bands 4 to 7 off, channels 0 and 1 triggering at half the maximum rate
 =========  ==================================================================
 
@@ -611,7 +610,7 @@ The spine edge carries 903 signal pins with ten scan chains (257 ``band_``,
 test pins) and the clock. They lie between the two SRAM columns, about 95 um
 of edge, and alternate between M5 and M3, so that neighbouring pins on one
 layer stay about 0.21 um apart, more than two tracks. The clock pin sits at
-the middle of the edge, at the same place on every partition.
+the middle of the edge, at the same place on all partitions.
 
 12.2 Top
 --------
@@ -659,7 +658,7 @@ the spine. Bands 0, 1 and 4 run along the west part of the spine.
 The spine's height is set by its busiest vertical cut. The buses that run
 along the spine have the widths below. The two partitions of a channel
 receive the same acquisition signals and commands, and a signal that reaches
-every partition runs once along the spine, so each is counted once.
+all partitions runs once along the spine, so each is counted once.
 
 =========================  =====  ===========================================
 Bus                        Wires  Content
@@ -719,7 +718,7 @@ below it.
 13 Targets
 ==========
 
-The block must meet the targets below at every level of the hierarchy.
+The block must meet the targets below at both levels of the hierarchy.
 
 ==================================  ==============================================
 Target                              Value
@@ -752,7 +751,7 @@ edge.
 A Python reference model and a self-checking testbench are written from this
 specification. The testbench drives the eight band streams with samples that
 encode their band and instant (value = {band[2:0], arrival index[12:0]},
-counting from the first beat after reset), and checks every record against the
+counting from the first beat after reset), and checks each record against the
 expected content, the latency limit and the ordering rules. Its runs are
 selected by name.
 
@@ -805,7 +804,7 @@ refused triggers and the DROPPED flag, coarse delay offsets between the bands
 and cycle timing. The scheduler model leaves out gap bits and run starts,
 the top and its ordering between bands, invalid beats, the writer's stop and
 reset. Both check ownership of pending entries and port slots, data and word
-order, flagging of every lost word, and deadlock.
+order, flagging of each lost word, and deadlock.
 
 Each rule below was decided by a counterexample of the model, which the model
 keeps as a variant and which must still fail when the rule is undone.
