@@ -4,7 +4,7 @@ Peacock-SMW Design Review
 
 The design review found ten faults in the plan, five of high and five of
 medium severity, each shown by a failing case worked through the plan. A
-second review of the revised design found five more cases. Every fault is
+second review of the revised design found five more cases. Each fault is
 fixed in the specification, and none is left open. The table gives each
 failing case, its severity, the fix and the testbench run or flow step that
 covers it. Testbench runs are listed in the specification, section 14, and
@@ -70,7 +70,7 @@ the two models in section 15.
      - The capture register is the link's first entry, the prefetch buffer
        falls through, the command is formed from the trigger register and
        the stitcher feeds the port buffer directly, giving seven edges.
-     - ``latency``, and the latency assertion in every run
+     - ``latency``, and the latency assertion in all runs
    * - DR-7
      - The throughput figure counted the start-up, so a design that
        sustains the rate would report more than 130 cycles per segment.
@@ -105,10 +105,10 @@ the two models in section 15.
    * - SR-1
      - A channel enabled while others run starts its partitions' instant
        counters out of step with the running ones, so one ring address no
-       longer means one instant in every band.
+       longer means one instant in all bands.
      - high
      - One free-running instant counter in the top, broadcast on
-       ``acq_beat`` to every partition on every cycle.
+       ``acq_beat`` to all partitions in each cycle.
      - ``restart``
    * - SR-2
      - A stop soon after a trigger turns off the ring writes before the
@@ -128,7 +128,7 @@ the two models in section 15.
    * - SR-4
      - Equal queue and table depths do not guarantee a free pending entry,
        because the top frees a descriptor before the partition frees its
-       entry, so a read command can arrive while every entry is busy and is
+       entry, so a read command can arrive while all entries are busy and is
        lost.
      - high
      - The occupancy count falls only when the last words of both bands have

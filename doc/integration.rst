@@ -6,7 +6,7 @@ Peacock-SMW Integration Notes
 ==========
 
 The block is delivered as the top ``smw_top`` with eight placed instances of
-the hardened partition ``smw_band``. The Makefile builds every view below from
+the hardened partition ``smw_band``. The Makefile builds the views below from
 a checkout of the repository and the installed tools.
 
 ===========================  ==================================================
@@ -24,8 +24,8 @@ SDC                          constraints by mode (func, shift, capture)
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C. Setup and hold are signed off in every
 mode at SS and FF with 5% on-chip variation, and power is reported at TT. The
-SRAM macro has only a typical timing view, so it is derated by 10% at every
-corner, and figures that rest on it are estimates.
+SRAM macro has only a typical timing view, so it is derated by 10% at all
+corners, and figures that rest on it are estimates.
 
 2 Clocks
 ========
@@ -38,7 +38,7 @@ pins. Paths between the two clocks are timed as synchronous paths of one
 the two pins must therefore be covered by the integrator's clock budget.
 The AXI4-Lite master must run on ``reg_clk`` or on ``clk`` in the same phase.
 
-In scan shift every clock runs at 100 MHz. In capture the functional periods
+In scan shift both clocks run at 100 MHz. In capture the functional periods
 apply, with ``scan_en`` low and ``test_mode`` high.
 
 3 Resets
@@ -50,8 +50,8 @@ for at least 8 cycles of its own clock with the clocks running, because the
 block resets synchronously. Either can be asserted alone and in any order.
 
 The top's core logic leaves reset on the third ``clk`` edge after ``rst_n``
-rises and the partitions one edge later. After a core reset every channel is
-IDLE and every configuration register holds its reset value. Software then
+rises and the partitions one edge later. After a core reset all channels are
+IDLE and the configuration registers hold their reset values. Software then
 writes each band's DELAY and each channel's CH_CONFIG before setting its bit
 in CONTROL. After a register reset
 acquisition continues, and the AXI4-Lite slave accepts accesses again once its
@@ -76,7 +76,7 @@ Ports                             Clock        Direction    Delay
 ================================  ===========  ===========  ==========
 
 Inside the top each partition is timed with its own planned budgets of
-0.80 ns input delay on ``band_`` and 0.60 ns on every other input and
+0.80 ns input delay on ``band_`` and 0.60 ns on the other inputs and
 output. The clock uncertainty is 30 ps for setup and 8 ps for hold.
 
 5 Supplies and bumps
@@ -97,8 +97,8 @@ The integrator must supply the following:
 
 * ``clk`` and a divided, aligned ``reg_clk`` as in section 2,
 * both resets, held as in section 3,
-* the eight band streams, every cycle, without back-pressure, on the south
-  and west edges,
+* the eight band streams, one beat per cycle, without back-pressure, on the
+  south and west edges,
 * the trigger processor in the notch, driving ``trig_`` and ``ts_`` on the
   notch's inner edges,
 * a memory controller on the east edge that takes the two record ports and

@@ -5,11 +5,11 @@ Peacock-SMW Interface
 1 Top ports
 ===========
 
-Every port of ``smw_top`` is listed below. Outputs are driven from registers.
-The band, trigger, timestamp and record ports belong to ``clk``, and the
-AXI4-Lite port and ``irq`` to ``reg_clk``. Signals named with ``N`` exist once
-for each band (``band0_`` to ``band7_``) or each record port (``rec0_`` and
-``rec1_``).
+The ports of ``smw_top`` are listed below. Outputs come from registers, the
+AXI readies through one gate with the registered core-reset mask. The band,
+trigger, timestamp and record ports belong to ``clk``, and the AXI4-Lite port
+and ``irq`` to ``reg_clk``. Signals named with ``N`` exist once for each band
+(``band0_`` to ``band7_``) or each record port (``rec0_`` and ``rec1_``).
 
 =====================  ===  =====  ========  ==========================================
 Port                   Dir  Width  Clock     Description
@@ -64,7 +64,7 @@ Port                   Dir  Width  Clock     Description
 2 Partition ports
 =================
 
-Every port of ``smw_band`` is listed below, all on ``clk``, which is the
+The ports of ``smw_band`` are listed below, all on ``clk``, which is the
 partition's root-gated clock. All inputs except ``link_ready`` are registered at
 the pins, and all outputs come from registers.
 
@@ -106,7 +106,7 @@ Port               Dir  Width  Description
 3.1 Band streams
 ----------------
 
-A band stream has no ready. A beat is taken in every cycle, and
+A band stream has no ready. A beat is taken in each cycle, and
 ``bandN_valid`` low marks it invalid. An invalid beat is written to the ring
 as zeros and sets the gap bit of its word (the specification, section 4.4).
 
@@ -155,8 +155,8 @@ its valid is seen and stays high until the handshake. The write address and
 the write data may arrive in either order or together, and the slave performs
 the write when it holds both. A read and a write offered in the same cycle are
 served write first. Addresses are byte addresses, and bits 1:0 are ignored.
-Every write writes the whole register, and ``axi_wstrb`` is not used. The
-response is OKAY for every address, mapped or not, except for an access cut
+A write always writes the whole register, and ``axi_wstrb`` is not used. The
+response is OKAY for all addresses, mapped or not, except for an access cut
 short by a core reset, which ends with SLVERR.
 
 4 Registers
@@ -296,10 +296,10 @@ falls and leaves it on the third edge after ``rst_n`` rises, after two
 synchronizer flops and a register beside the root gates. Each partition
 follows one edge later, because it registers the reset again. While the logic
 is in reset no port of the core domain accepts a transfer. ``recN_valid``,
-every ``link_valid`` and every ``link_ready`` are low, and band beats,
+all ``link_valid`` and ``link_ready`` signals are low, and band beats,
 triggers and ``ts_load`` are ignored. A record in progress is cut short
 without its last beat, and the receiver must discard it. The reset returns
-every channel to IDLE, empties the descriptor queues and pending tables, sets
+all channels to IDLE, empties the descriptor queues and pending tables, sets
 the timestamp count, the instant counter, the record sequence numbers and all
 counters to 0, and returns the configuration registers to their reset values.
 The root gates stay open during the reset and for 8 cycles after it.
@@ -327,7 +327,7 @@ was cleared.
 ---------------------------------
 
 From the third ``clk`` edge after ``rst_n`` rises the top takes triggers
-again. Every channel is IDLE, so a trigger in that first cycle is refused,
+again. All channels are IDLE, so a trigger in that first cycle is refused,
 counted in CH_DROPPED and flagged in IRQ_STATUS, and no band beat is written.
 The first AXI4-Lite access is accepted once the bridge is idle, and it sees
 reset values. The first record leaves only after software has set a CONTROL
