@@ -43,12 +43,12 @@ module smw_band_input (
   // Beat registers
   // ------------------------------------------------------------
 
+  // No register enable: the unit gate already follows acq_write, and a
+  // beat taken while it was low is marked unwritten by beat_write.
   always_ff @(posedge gated_clk) begin
-    if (acq_write) begin
-      beat_valid <= band_valid;
-      beat_data  <= band_data;
-      beat_index <= acq_beat;
-    end
+    beat_valid <= band_valid;
+    beat_data  <= band_data;
+    beat_index <= acq_beat;
   end
 
   // ------------------------------------------------------------

@@ -18,7 +18,6 @@ module smw_link_tx (
 
   input  logic         link_valid,
   input  logic         link_ready,
-  input  logic         link_last,
   input  logic         link_gap,
 
   output logic         link_room,
@@ -30,7 +29,6 @@ module smw_link_tx (
   output logic         buffer_gap,
   output logic         buffer_pending,
 
-  output logic         last_sent,
   output logic         gap_sent
 );
 
@@ -61,7 +59,7 @@ module smw_link_tx (
   // ------------------------------------------------------------
 
   assign unit_enable = read_request | fetch_valid | (words_out != 3'd0)
-                     | last_sent | gap_sent | ~reset_n;
+                     | gap_sent | ~reset_n;
 
   smw_clock_gate u_gate (
     .clk         (clk),
@@ -142,16 +140,14 @@ module smw_link_tx (
   end
 
   // ------------------------------------------------------------
-  // Link events
+  // Gap event
   // ------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      last_sent <= 1'b0;
-      gap_sent  <= 1'b0;
+      gap_sent <= 1'b0;
     end else begin
-      last_sent <= link_move & link_last;
-      gap_sent  <= link_move & link_gap;
+      gap_sent <= link_move & link_gap;
     end
   end
 

@@ -108,7 +108,9 @@ module smw_ring (
   // a read of the previous lap in the same slot still sees its own bit.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < RING_WORDS; i++) begin
-      if (write_now && word_position[7:0] == 8'(i)) begin
+      if (!reset_n) begin
+        gap_bits[i] <= 1'b1;
+      end else if (write_now && word_position[7:0] == 8'(i)) begin
         gap_bits[i] <= word_gap;
       end else if (run_start) begin
         gap_bits[i] <= 1'b1;
