@@ -36,7 +36,8 @@ module smw_band_regs (
 
   logic [15:0] overrun_count;
   logic [15:0] gap_count;
-  logic [31:0] read_value;
+  logic [15:0] read_value;
+  logic [15:0] read_data;
   logic        read_overruns;
   logic        read_gaps;
 
@@ -121,21 +122,24 @@ module smw_band_regs (
 
   always_comb begin
     case (access_index)
-      DELAY_INDEX:    read_value = {23'd0, delay};
-      STATUS_INDEX:   read_value = {27'd0, entries_used};
-      OVERRUNS_INDEX: read_value = {16'd0, overrun_count};
-      GAPS_INDEX:     read_value = {16'd0, gap_count};
-      default:        read_value = 32'd0;
+      DELAY_INDEX:    read_value = {7'd0, delay};
+      STATUS_INDEX:   read_value = {11'd0, entries_used};
+      OVERRUNS_INDEX: read_value = overrun_count;
+      GAPS_INDEX:     read_value = gap_count;
+      default:        read_value = 16'd0;
     endcase
   end
 
+  // Every field lies in bits 15:0, so only those are registers.
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      cfg_rdata <= 32'd0;
+      read_data <= 16'd0;
     end else if (access_valid) begin
-      cfg_rdata <= access_write ? 32'd0 : read_value;
+      read_data <= access_write ? 16'd0 : read_value;
     end
   end
+
+  assign cfg_rdata = {16'd0, read_data};
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
