@@ -19,13 +19,17 @@ SRAM_COUNT    = 8
 SRAM_PER_COL  = 4
 
 ROW_HEIGHT    = 0.27
-# Macro and core edges sit on multiples of these, so that rows, the
-# SRAMs' M4 pins and the top level's tracks all line up.
+# Edges sit on multiples of these, so that rows, the SRAMs' M4 pins
+# and the top level's tracks all line up.
 X_GRID        = 0.432  # sites (0.054), M3 (0.036) and M5 (0.048)
 Y_GRID        = 2.16   # rows (0.27) and M4 (0.048)
+SRAM_Y_GRID   = 0.048  # M4, the SRAMs' pin layer
 CORE_MARGIN_X = 0.864
 CORE_MARGIN_Y = 2.16
 MACRO_HALO    = 2.0
+# Full-width rows below the columns hold the pin registers and let
+# wires from the pins pass under the SRAMs.
+SOUTH_STRIP   = 4.32
 
 PIN_LAYERS    = ("M5", "M3")
 TRACK         = {"M3": (0.009, 0.036), "M5": (0.012, 0.048)}
@@ -111,14 +115,15 @@ def main():
     core_area = (GROWTH * cell_area + sram_area) / UTILIZATION
 
     # Columns of SRAMs set the height
-    stack_pitch = up(sram_h, Y_GRID)
-    core_h = SRAM_PER_COL * stack_pitch
+    stack_pitch = up(sram_h, SRAM_Y_GRID)
+    core_h = up(SOUTH_STRIP + SRAM_PER_COL * stack_pitch, ROW_HEIGHT)
     core_w = up(core_area / core_h, X_GRID)
     die_w = core_w + 2 * CORE_MARGIN_X
     die_h = core_h + 2 * CORE_MARGIN_Y
 
     # Columns: west mirrored, east as drawn, pins facing each other
     core_x0, core_y0 = CORE_MARGIN_X, CORE_MARGIN_Y
+    sram_y = core_y0 + SOUTH_STRIP
     west_x = core_x0
     east_x = down(core_x0 + core_w - sram_w, X_GRID)
     channel = (west_x + sram_w + MACRO_HALO, east_x - MACRO_HALO)
@@ -160,6 +165,7 @@ def main():
             ("core_height", f"{core_h:.3f}"),
             ("sram_west_x", f"{west_x:.3f}"),
             ("sram_east_x", f"{east_x:.3f}"),
+            ("sram_y", f"{sram_y:.3f}"),
             ("sram_pitch", f"{stack_pitch:.3f}"),
             ("sram_per_column", SRAM_PER_COL),
             ("macro_halo", f"{MACRO_HALO:.3f}"),

@@ -45,7 +45,7 @@ if {[llength $west] != $sram_per_column || [llength $east] != $sram_per_column} 
 }
 
 foreach column {west east} x [list $sram_west_x $sram_east_x] orientation {MY R0} {
-  set y $core_y0
+  set y $sram_y
   foreach name [set $column] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
