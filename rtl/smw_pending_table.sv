@@ -40,7 +40,14 @@ module smw_pending_table
   logic [POS_WIDTH-1:0] entry_distance [ENTRIES];
 
   logic [ENTRIES-1:0]   head;
-  logic [4:0]           read_left;
+  logic [ENTRIES-1:0]   head_after;
+  logic [ENTRIES-1:0]   command_entry;
+  logic                 head_busy;
+  logic [POS_WIDTH-1:0] head_next;
+  logic [4:0]           head_left;
+  logic                 after_busy;
+  logic [POS_WIDTH-1:0] after_next;
+  logic [4:0]           after_left;
   logic                 read_lapped;
   logic                 read_done;
 
@@ -74,26 +81,66 @@ module smw_pending_table
   // Head entry
   // ------------------------------------------------------------
 
+  // The head entry's position and length are also kept in registers of
+  // their own, so that the read request reaches the SRAM address without
+  // the entry multiplexer.
   always_comb begin
-    read_request  = 1'b0;
-    read_position = '0;
-    read_left     = '0;
-    read_flagged  = 1'b0;
-    read_lapped   = 1'b0;
+    read_flagged = 1'b0;
+    read_lapped  = 1'b0;
+    after_busy   = 1'b0;
+    after_next   = '0;
+    after_left   = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (head[i]) begin
-        read_request  = entry_busy[i];
-        read_position = entry_next[i];
-        read_left     = entry_left[i];
-        read_flagged  = entry_overrun[i];
-        read_lapped   = entry_lapped[i];
+        read_flagged = entry_overrun[i];
+        read_lapped  = entry_lapped[i];
+      end
+      if (head_after[i]) begin
+        after_busy = entry_busy[i];
+        after_next = entry_next[i];
+        after_left = entry_left[i];
       end
     end
   end
 
-  assign read_last    = (read_left == 5'd0);
-  assign read_overrun = read_flagged | read_lapped;
-  assign read_done    = read_issue & read_last;
+  assign head_after    = {head[ENTRIES-2:0], head[ENTRIES-1]};
+  assign read_request  = head_busy;
+  assign read_position = head_next;
+  assign read_last     = (head_left == 5'd0);
+  assign read_overrun  = read_flagged | read_lapped;
+  assign read_done     = read_issue & read_last;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_command
+    assign command_entry[i] = cmd_valid & (cmd_tag == TAG_WIDTH'(i));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      head_busy <= 1'b0;
+    end else if (read_done) begin
+      head_busy <= after_busy | (|(command_entry & head_after));
+    end else begin
+      head_busy <= head_busy | (|(command_entry & head));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_done) begin
+      if (|(command_entry & head_after)) begin
+        head_next <= cmd_start;
+        head_left <= cmd_words;
+      end else begin
+        head_next <= after_next;
+        head_left <= after_left;
+      end
+    end else if (|(command_entry & head)) begin
+      head_next <= cmd_start;
+      head_left <= cmd_words;
+    end else if (read_issue) begin
+      head_next <= head_next + 1'b1;
+      head_left <= head_left - 5'd1;
+    end
+  end
 
   // ------------------------------------------------------------
   // Entries
@@ -103,7 +150,7 @@ module smw_pending_table
   // that word crosses the link. The head then moves to the next tag.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (cmd_valid && cmd_tag == TAG_WIDTH'(i)) begin
+      if (command_entry[i]) begin
         entry_next[i] <= cmd_start;
         entry_left[i] <= cmd_words;
       end else if (read_issue && head[i]) begin
@@ -119,7 +166,7 @@ module smw_pending_table
       entry_overrun <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (cmd_valid && cmd_tag == TAG_WIDTH'(i)) begin
+        if (command_entry[i]) begin
           entry_busy[i]    <= 1'b1;
           entry_overrun[i] <= 1'b0;
         end else if (read_done && head[i]) begin
@@ -136,7 +183,7 @@ module smw_pending_table
     if (!reset_n) begin
       head <= ENTRIES'(1);
     end else if (read_done) begin
-      head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+      head <= head_after;
     end
   end
 
