@@ -34,8 +34,9 @@ module smw_band
   output logic [31:0]                 cfg_rdata,
   output logic                        cfg_ack,
 
-  // test_mode has no use inside the partition: the reset bypass it
-  // controls sits in the top's reset synchronizer.
+  // test_mode has no use inside the partition, because the reset bypass it
+  // controls sits in the top. scan_in is read only by the chains that are
+  // stitched in the layout.
   input  logic                        scan_en,
   input  logic                        test_mode,
   input  logic [BAND_SCAN_CHAINS-1:0] scan_in,

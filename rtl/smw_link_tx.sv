@@ -88,9 +88,12 @@ module smw_link_tx (
   // Prefetch buffer
   // ------------------------------------------------------------
 
+  // An arriving word is always written at the write pointer, which the read
+  // credit keeps free, and the pointer moves only on a push. The wide
+  // enables then never wait for link_ready.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < BUFFER_WORDS; i++) begin
-      if (push && write_pointer == 2'(i)) begin
+      if (fetch_valid && write_pointer == 2'(i)) begin
         entry_data[i]    <= fetch_data;
         entry_last[i]    <= fetch_last;
         entry_overrun[i] <= fetch_overrun;
