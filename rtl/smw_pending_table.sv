@@ -42,6 +42,10 @@ module smw_pending_table
   logic [ENTRIES-1:0]   head;
   logic [ENTRIES-1:0]   head_after;
   logic [ENTRIES-1:0]   command_entry;
+  logic [TAG_WIDTH-1:0] head_tag;
+  logic [TAG_WIDTH-1:0] after_tag;
+  logic                 command_at_head;
+  logic                 command_after_head;
   logic                 head_busy;
   logic [POS_WIDTH-1:0] head_next;
   logic [4:0]           head_left;
@@ -114,26 +118,32 @@ module smw_pending_table
     assign command_entry[i] = cmd_valid & (cmd_tag == TAG_WIDTH'(i));
   end
 
+  // The head's tag is also kept in binary, so that a command from the pins
+  // meets the head registers through one comparator.
+  assign after_tag          = (head_tag == TAG_WIDTH'(ENTRIES - 1)) ? '0 : head_tag + 1'b1;
+  assign command_at_head    = cmd_valid & (cmd_tag == head_tag);
+  assign command_after_head = cmd_valid & (cmd_tag == after_tag);
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       head_busy <= 1'b0;
     end else if (read_done) begin
-      head_busy <= after_busy | (|(command_entry & head_after));
+      head_busy <= after_busy | command_after_head;
     end else begin
-      head_busy <= head_busy | (|(command_entry & head));
+      head_busy <= head_busy | command_at_head;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (read_done) begin
-      if (|(command_entry & head_after)) begin
+      if (command_after_head) begin
         head_next <= cmd_start;
         head_left <= cmd_words;
       end else begin
         head_next <= after_next;
         head_left <= after_left;
       end
-    end else if (|(command_entry & head)) begin
+    end else if (command_at_head) begin
       head_next <= cmd_start;
       head_left <= cmd_words;
     end else if (read_issue) begin
@@ -181,9 +191,11 @@ module smw_pending_table
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
-      head <= ENTRIES'(1);
+      head     <= ENTRIES'(1);
+      head_tag <= '0;
     end else if (read_done) begin
-      head <= head_after;
+      head     <= head_after;
+      head_tag <= after_tag;
     end
   end
 
