@@ -25,13 +25,13 @@ module smw_aligner (
 
   logic         current_ok;
   logic [255:0] current_data;
-  logic [255:0] previous_data;
+  logic [239:0] previous_data;
   logic         previous_ok;
 
   logic [3:0]   fine_delay;
   logic [4:0]   coarse_delay;
   logic [3:0]   window_select;
-  logic [511:0] window;
+  logic [495:0] window;
   logic [255:0] shifted;
   logic         straddle;
   logic         window_gap;
@@ -63,16 +63,17 @@ module smw_aligner (
   // Sample selector
   // ------------------------------------------------------------
 
-  // Aligned sample i is window sample i + 1 + window_select. A fine delay of
-  // 0 selects the whole current beat (window_select 15), any other fine
-  // delay takes the previous beat's upper samples and the current beat's
-  // lower ones.
+  // Aligned sample i is sample i + 1 + window_select of the two beats, so
+  // sample 0 of the previous beat is never selected and is not kept. A fine
+  // delay of 0 selects the whole current beat (window_select 15), any other
+  // takes the previous beat's upper samples and the current beat's lower
+  // ones.
   assign fine_delay    = delay[3:0];
   assign coarse_delay  = delay[8:4];
   assign window_select = fine_delay - 4'd1;
   assign straddle      = (fine_delay != 4'd0);
   assign window        = {current_data, previous_data};
-  assign shifted       = 256'(window[511:16] >> {window_select, 4'b0000});
+  assign shifted       = 256'(window >> {window_select, 4'b0000});
 
   assign window_gap    = ~current_ok | (straddle & ~previous_ok);
   assign window_index  = beat_index - {6'd0, coarse_delay} - {10'd0, straddle};
@@ -82,7 +83,7 @@ module smw_aligner (
   // ------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    previous_data <= current_data;
+    previous_data <= current_data[255:16];
     aligned_data  <= shifted;
     aligned_gap   <= window_gap;
     aligned_index <= window_index;

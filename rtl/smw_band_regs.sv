@@ -32,7 +32,7 @@ module smw_band_regs (
   logic        access_valid;
   logic        access_write;
   logic [3:0]  access_index;
-  logic [31:0] access_data;
+  logic [8:0]  access_data;
 
   logic [15:0] overrun_count;
   logic [15:0] gap_count;
@@ -63,7 +63,7 @@ module smw_band_regs (
     if (cfg_valid) begin
       access_write <= cfg_write;
       access_index <= cfg_addr;
-      access_data  <= cfg_wdata;
+      access_data  <= cfg_wdata[8:0];
     end
   end
 
@@ -83,7 +83,7 @@ module smw_band_regs (
     if (!reset_n) begin
       delay <= 9'd0;
     end else if (access_valid && access_write && access_index == DELAY_INDEX) begin
-      delay <= access_data[8:0];
+      delay <= access_data;
     end
   end
 
