@@ -15,6 +15,10 @@ set_wire_values
 # Repair
 # ------------------------------------------------------------
 
+# The constraints give the outputs a load but no slew limit. Half the
+# library's limit leaves the top level room for its own wire.
+set_max_transition $output_slew_limit [all_outputs]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
