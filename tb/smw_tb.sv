@@ -1068,6 +1068,7 @@ module smw_tb;
         if (counting && grace == 0) begin
           if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during the register reset");
           if (axi_bvalid || axi_rvalid) fail("AXI response valid during the register reset");
+          if (irq) fail("irq high during the register reset");
         end
         if (grace > 0) grace--;
         continue;
@@ -1259,6 +1260,10 @@ module smw_tb;
     return 16'(random_next());
   endfunction
 
+  function automatic void load_timestamp_at(int at);
+    ts_value_at[at] = {16'(random_next()), 32'(random_next())};
+  endfunction
+
   task automatic load_timestamp();
     logic [47:0] value = {16'(random_next()), 32'(random_next())};
     ts_value_at[cycle + 1] = value;
@@ -1282,13 +1287,15 @@ module smw_tb;
 
   // Writes CONTROL. A channel that leaves IDLE starts its run somewhere
   // between the write and its response.
-  task automatic set_run(input logic [3:0] mask);
+  task automatic set_run(input logic [3:0] mask, input logic [3:0] continuing = 4'b0000);
     int low;
     for (int c = 0; c < CHANNELS; c++) if (mask[c] != run_bits[c]) ch_mode[c] = MODE_UNSURE;
     low = cycle;
     axi_write(ADDR_CONTROL, {28'd0, mask});
     for (int c = 0; c < CHANNELS; c++) begin
-      if (mask[c] && !run_bits[c]) begin
+      if (mask[c] && !run_bits[c] && continuing[c]) begin
+        ch_mode[c] = MODE_RUN;
+      end else if (mask[c] && !run_bits[c]) begin
         ch_mode[c]          = MODE_RUN;
         run_low[c]          = low;
         run_high[c]         = cycle;
@@ -1402,7 +1409,7 @@ module smw_tb;
     end
   endtask
 
-  // Common start: reset, timestamp, configuration of the listed channels.
+  // Reset, then a timestamp load once the synchronized reset has ended.
   task automatic start_test(input int limit);
     watchdog = limit;
     initial_reset();
@@ -1502,6 +1509,7 @@ module smw_tb;
       core_reset(16);
     join_none
     wait (rst_n == 1'b0);
+    trigger_at(cycle + 3, 4'hF, random_positions());
     axi_wait(id);
 
     // a write offered during the reset is taken only after it
@@ -1515,6 +1523,11 @@ module smw_tb;
     axi_check(addr_band(5, 0), 32'd0, "band 5 DELAY after core reset");
     axi_check(ADDR_STATE, 32'd0, "STATE after core reset");
     axi_check(addr_records(0), 32'd0, "CH_RECORDS(0) after core reset");
+    axi_check(addr_dropped(0), 32'd0, "CH_DROPPED(0) after a trigger during the core reset");
+
+    // channels are IDLE after the reset, so a trigger is refused
+    trigger_at(cycle + 2, 4'b0100, random_positions());
+    wait_cycles(10);
 
     // acquisition again
     load_timestamp();
@@ -1676,18 +1689,30 @@ module smw_tb;
     ready_low_until[0] = 1 << 30;
     ready_low_from[1]  = at - 5;
     ready_low_until[1] = 1 << 30;
+    // channel 2 starts one short, so that it can accept in the cycle of a refusal
     for (int k = 0; k < PENDING_ENTRIES; k++) begin
-      trigger_at(at + 4 * k, (k % 3 == 0) ? 4'b0111 : 4'b0101, random_positions());
+      trigger_at(at + 4 * k, (k == 0) ? 4'b0001 : (k % 3 == 0) ? 4'b0111 : 4'b0101, random_positions());
       if (k % 3 != 0) trigger_at(at + 4 * k + 1 + (k % 2), 4'b0010, random_positions());
     end
+    trigger_at(at + 1, 4'b0010, random_positions());
     wait_until(at + 4 * PENDING_ENTRIES + 60);
+
+    // the partitions answer while their links are stalled
+    axi_read(addr_occupancy(0), data);
+    occupancy = int'(data);
+    for (int b = 0; b < 2; b++) begin
+      axi_read(addr_band(b, 1), data);
+      if (int'(data) > occupancy || data == 0) begin
+        fail($sformatf("band %0d STATUS %0d while the port is stalled with occupancy %0d", b, data, occupancy));
+      end
+    end
 
     // fill every queue to its limit, then one trigger more is refused
     for (int c = 0; c < 3; c++) begin
       axi_read(addr_occupancy(c), data);
       occupancy = int'(data);
-      if (occupancy > PENDING_ENTRIES || occupancy < PENDING_ENTRIES - 8) begin
-        fail($sformatf("ch %0d: CH_OCCUPANCY %0d with %0d records waiting", c, occupancy, PENDING_ENTRIES));
+      if (occupancy > PENDING_ENTRIES || occupancy < PENDING_ENTRIES - 9) begin
+        fail($sformatf("ch %0d: CH_OCCUPANCY %0d with up to %0d records waiting", c, occupancy, PENDING_ENTRIES));
       end
       while (occupancy < PENDING_ENTRIES && occupancy >= 0) begin
         trigger_at(cycle + 2, 4'(1 << c), random_positions(), 0, 8'(EXPECT_ACCEPT << (2 * c)));
@@ -1697,8 +1722,16 @@ module smw_tb;
                                                         c, data, occupancy + 1));
         occupancy = int'(data);
       end
-      trigger_at(cycle + 2, 4'(1 << c), random_positions(), 0, 8'(EXPECT_REFUSE << (2 * c)));
-      wait_cycles(30);
+      if (c == 0) begin
+        axi_read(addr_occupancy(2), data);
+        if (int'(data) >= PENDING_ENTRIES) fail("ch 2: queue full before the mixed trigger");
+        trigger_at(cycle + 2, 4'b0101, random_positions(), 0, 8'(EXPECT_REFUSE | (EXPECT_ACCEPT << 4)));
+        wait_cycles(30);
+        axi_check(addr_occupancy(2), data + 1, "CH_OCCUPANCY(2) after accepting beside a refusal");
+      end else begin
+        trigger_at(cycle + 2, 4'(1 << c), random_positions(), 0, 8'(EXPECT_REFUSE << (2 * c)));
+        wait_cycles(30);
+      end
       axi_check(addr_occupancy(c), 32'(PENDING_ENTRIES), $sformatf("CH_OCCUPANCY(%0d) after a refusal", c));
       axi_check(addr_dropped(c), 32'd1, $sformatf("CH_DROPPED(%0d)", c));
     end
@@ -1750,6 +1783,7 @@ module smw_tb;
 
     // registers while stopped
     axi_check(ADDR_ID, ID_VALUE, "ID");
+    axi_check(12'h003, ID_VALUE, "ID at byte address 003");
     axi_check(addr_config(3), 32'h0000_001F, "CH_CONFIG(3) reset value");
     axi_check(addr_band(0, 0), 32'd0, "band 0 DELAY reset value");
     axi_check(addr_band(2, 5), 32'd0, "band 2 index 5");
@@ -1799,10 +1833,23 @@ module smw_tb;
     expect_status(at, 0, 2'b00, "stop in the middle of a record");
 
     // stop right after a trigger whose later words are not yet written
-    configure(1, 15, 1);
+    configure(1, 31, 1);
     at = cycle + 20;
     trigger_at(at, 4'b0010, random_positions());
     wait_until(at + 1);
+    set_run(4'b0000);
+
+    // a run request while still writing continues the run without a new start
+    axi_read(ADDR_STATE, data);
+    if (data[3:2] != 2'd2) begin
+      fail($sformatf("ch 1: STATE %0d %0d cycles after a stop, the segment of trig %0d is not yet written",
+                     data[3:2], cycle - at, at));
+    end
+    set_run(4'b0010, 4'b0010);
+    axi_check(ADDR_STATE, 32'h0000_0004, "STATE after a run request in DRAIN_WRITE");
+    configure(1, 15, 40);
+    trigger_at(cycle + 30, 4'b0010, random_positions());
+    wait_cycles(40);
     set_run(4'b0000);
     wait_idle(4'b0010);
     wait_drain();
@@ -1854,9 +1901,14 @@ module smw_tb;
       endcase
     end
 
-    // timestamp reload between triggers
+    // timestamp reload between triggers, and triggers in the cycles of a load
     wait_until(first + 100 * 12 + 40);
     load_timestamp();
+    base = first + 100 * 16 + 50;
+    load_timestamp_at(base);
+    trigger_at(base,     4'b0001, random_positions());
+    trigger_at(base + 1, 4'b0010, random_positions());
+    trigger_at(base + 2, 4'b0100, random_positions());
     wait_until(first + 100 * 24);
 
     // channel 3 joins after the instant has wrapped
