@@ -24,6 +24,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+
+# V5 cuts come 34 nm apart, which the kit's 33 nm rule allows. Only
+# V6 and above need a wider -cut_pitch, and the top level owns those.
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ------------------------------------------------------------
