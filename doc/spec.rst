@@ -377,9 +377,9 @@ Edge  Unit                    Register
                               register, its beat and the channel's
                               configuration, with the descriptor queued on
                               the same edge
-3     ``smw_pending_table``   pending entry, which is the partition's command
-                              input register and from which the scheduler
-                              drives the SRAM address
+3     ``smw_pending_table``   pending entry and head registers, which are the
+                              partition's command input registers and from
+                              which the scheduler drives the SRAM address
 4     ``smw_ring``            SRAM access
 5     ``smw_ring``            capture register after the bank multiplexer,
                               the link output
