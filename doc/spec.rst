@@ -207,11 +207,13 @@ four words. When that buffer is empty, a word passes from the bank
 multiplexer straight into the capture register. Reads are issued only when
 the capture register, the buffer and the words in flight leave room for them.
 
-In the top, ``link_ready`` comes from a register that counts the free entries
-of the record port's buffer, including words already in flight. The stitcher
-raises the next link's ready ahead of its turn, and the port buffer places
-each word by its sequence number within the record, so a high-band word may
-arrive before the low band's last word.
+In the top, ``link_ready`` comes from a register in the stitcher. It is
+raised only for a word that has a free place in the port buffer, judged by
+the word's sequence number on the port and the words already in flight, and
+only while the segment still owes more words than are in flight. The
+stitcher raises the next link's ready ahead of its turn, and the port buffer
+places each word by its sequence number, so a high-band word may arrive
+before the low band's last word.
 
 5 Top ``smw_top``
 =================
