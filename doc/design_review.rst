@@ -4,8 +4,9 @@ Peacock-SMW Design Review
 
 The design review found ten faults in the plan, five of high and five of
 medium severity, each shown by a failing case worked through the plan. A
-second review of the revised design found five more cases. Each fault is
-fixed in the specification, and none is left open. The table gives each
+second review of the revised design found five more cases. Each fault has
+its fix in the specification, and model checking refined two of the fixes
+(SR-2 and SR-4). The table gives each
 failing case, its severity, the fix and the testbench run or flow step that
 covers it. Testbench runs are listed in the specification, section 14, and
 the two models in section 15.
