@@ -72,7 +72,6 @@ module smw_port_buffer #(
   logic                 from_slot;
   logic                 from_a;
   logic                 from_b;
-  logic                 pick_a;
   logic [SLOTS-1:0]     load_a;
   logic [SLOTS-1:0]     load_b;
   logic                 advance;
@@ -106,21 +105,20 @@ module smw_port_buffer #(
   assign index_b     = write_b_seq[SLOT_BITS-1:0];
   assign from_header = header_valid & (header_seq_q == head_seq);
   assign from_slot   = slot_valid[head_index];
-  assign pick_a      = write_a_expected & (write_a_seq == head_seq);
   assign from_a      = write_a_valid & (write_a_seq == head_seq);
   assign from_b      = write_b_valid & (write_b_seq == head_seq);
 
   // The port's ready steers the head directly.
   assign advance = !rec_valid | rec_ready;
-  assign take    = advance & (from_header | from_slot | from_a | from_b);
+  assign take    = advance & (from_header | from_slot | from_a);
+  assign chosen  = from_slot ? slot[head_index] : word_a;
 
-  always_comb begin
-    if (from_slot) begin
-      chosen = slot[head_index];
-    end else if (pick_a) begin
-      chosen = word_a;
-    end else begin
-      chosen = word_b;
+  // Only the older segment's word can be the next beat as it arrives.
+  // A word of the younger one follows all words of the older one, and
+  // the older segment leaves its entry as its last word arrives.
+  always_ff @(posedge unit_clk) begin
+    if (rst_n) begin
+      assert (!from_b);
     end
   end
 
@@ -135,7 +133,7 @@ module smw_port_buffer #(
         slot_valid[s] <= 1'b0;
       end else if (write_a_valid & (index_a == SLOT_BITS'(s)) & !(take & from_a)) begin
         slot_valid[s] <= 1'b1;
-      end else if (write_b_valid & (index_b == SLOT_BITS'(s)) & !(take & from_b)) begin
+      end else if (write_b_valid & (index_b == SLOT_BITS'(s))) begin
         slot_valid[s] <= 1'b1;
       end else if (take & from_slot & (head_index == SLOT_BITS'(s))) begin
         slot_valid[s] <= 1'b0;
@@ -144,7 +142,9 @@ module smw_port_buffer #(
   end
 
   // The data loads wherever a word may arrive, so that the late valid
-  // only reaches the valid bits. Such a slot holds no word yet.
+  // only reaches the valid bits. Such a slot holds no word yet. Both
+  // segments' next words lie in the window, so they never share a slot,
+  // and the choice between them needs only the older one's index.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       load_a[s] = write_a_expected & (index_a == SLOT_BITS'(s));
@@ -154,10 +154,8 @@ module smw_port_buffer #(
 
   always_ff @(posedge unit_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (load_a[s]) begin
-        slot[s] <= word_a;
-      end else if (load_b[s]) begin
-        slot[s] <= word_b;
+      if (load_a[s] | load_b[s]) begin
+        slot[s] <= (index_a == SLOT_BITS'(s)) ? word_a : word_b;
       end
     end
   end
