@@ -997,6 +997,7 @@ module smw_tb;
   int           axi_completed     = -1;
   bit           axi_hold          = 1'b0;
   bit           axi_ready_low     = 1'b0;
+  int           axi_stall_max     = 0;
   logic [31:0]  axi_result_data   [int];
   logic [1:0]   axi_result_resp   [int];
 
@@ -1020,10 +1021,20 @@ module smw_tb;
     int           age;
     int           grace;
     bit           in_reset_seen;
+    int           stall;
+    bit           b_held;
+    bit           r_held;
+    logic [1:0]   b_held_resp;
+    logic [33:0]  r_held_value;
 
     busy          = 1'b0;
     grace         = 0;
     in_reset_seen = 1'b0;
+    stall         = 0;
+    b_held        = 1'b0;
+    r_held        = 1'b0;
+    b_held_resp   = '0;
+    r_held_value  = '0;
     axi_awvalid = 1'b0;
     axi_awaddr  = '0;
     axi_wvalid  = 1'b0;
@@ -1054,6 +1065,10 @@ module smw_tb;
         axi_awvalid = 1'b0;
         axi_wvalid  = 1'b0;
         axi_arvalid = 1'b0;
+        axi_bready  = 1'b1;
+        axi_rready  = 1'b1;
+        b_held      = 1'b0;
+        r_held      = 1'b0;
         if (busy) begin
           $display("NOTE AXI access %0d to %03h abandoned by the register reset", current.id, current.address);
           axi_result_resp[current.id] = 2'bxx;
@@ -1076,6 +1091,13 @@ module smw_tb;
       in_reset_seen = 1'b0;
 
       // drive
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      if (busy && stall > 0 && ((is_write && aw_done && w_done) || (is_read && ar_done))) begin
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+        stall--;
+      end
       if (busy) begin
         age++;
         if (aw_done) axi_awvalid = 1'b0;
@@ -1122,6 +1144,7 @@ module smw_tb;
         axi_awvalid = is_write && aw_started;
         axi_wvalid  = is_write && w_started;
         axi_arvalid = is_read;
+        stall       = axi_stall_max > 0 ? random_range(0, axi_stall_max) : 0;
       end
 
       // sample
@@ -1130,6 +1153,12 @@ module smw_tb;
       expect_r = busy && is_read && ar_done && !r_done;
       if (axi_bvalid && !expect_b && counting) fail("AXI write response with no write open");
       if (axi_rvalid && !expect_r && counting) fail("AXI read response with no read open");
+      if (b_held && (!axi_bvalid || axi_bresp != b_held_resp)) fail("AXI write response changed before bready");
+      if (r_held && (!axi_rvalid || {axi_rresp, axi_rdata} != r_held_value)) fail("AXI read response changed before rready");
+      b_held       = axi_bvalid && !axi_bready;
+      r_held       = axi_rvalid && !axi_rready;
+      b_held_resp  = axi_bresp;
+      r_held_value = {axi_rresp, axi_rdata};
       if (busy) begin
         if (current.kind == AXI_PAIR && axi_arvalid && axi_arready && !b_done) begin
           fail("AXI read accepted before the response of the write offered with it");
@@ -1258,10 +1287,6 @@ module smw_tb;
 
   function automatic logic [15:0] random_positions();
     return 16'(random_next());
-  endfunction
-
-  function automatic void load_timestamp_at(int at);
-    ts_value_at[at] = {16'(random_next()), 32'(random_next())};
   endfunction
 
   task automatic load_timestamp();
@@ -1494,7 +1519,7 @@ module smw_tb;
     int          first;
     int          id;
     logic [31:0] data;
-    start_test(3000);
+    start_test(3400);
     for (int c = 0; c < CHANNELS; c++) configure(c, 7, 16);
     for (int b = 0; b < BANDS; b++) set_delay(b, 40 + 50 * b);
     set_run(4'hF);
@@ -1528,6 +1553,18 @@ module smw_tb;
     // channels are IDLE after the reset, so a trigger is refused
     trigger_at(cycle + 2, 4'b0100, random_positions());
     wait_cycles(10);
+
+    // partition write in flight when a second reset starts
+    wait_cycles(20);
+    id = axi_submit(AXI_WRITE, addr_band(2, 0), 32'd99, RESP_SLVERR);
+    wait (axi_accepted >= id);
+    fork
+      core_reset(12);
+    join_none
+    wait (rst_n == 1'b0);
+    axi_wait(id);
+    wait (rst_n == 1'b1);
+    axi_check(addr_band(2, 0), 32'd0, "band 2 DELAY after a core reset cut its write");
 
     // acquisition again
     load_timestamp();
@@ -1573,13 +1610,31 @@ module smw_tb;
     axi_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
     irq_enable_bits = 32'h0000_0003;
     axi_check(ADDR_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE");
+
+    // top register write in flight; it rewrites the value held, so either
+    // outcome leaves the register as it was
+    axi_stall_max = 2;
+    id = axi_submit(AXI_WRITE, ADDR_IRQ_ENABLE, 32'h0000_0003, RESP_OKAY);
+    wait (axi_accepted >= id);
+    fork
+      reg_reset(8);
+    join_none
+    wait (reg_rst_n == 1'b0);
+    id = axi_submit(AXI_READ, addr_band(6, 0), '0, RESP_OKAY);
+    axi_wait(id);
+    if (axi_result_data[id] !== 32'(band_delay[6])) begin
+      fail($sformatf("first read after the second register reset: band 6 DELAY reads %h", axi_result_data[id]));
+    end
+    axi_check(ADDR_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE after a write cut by the register reset");
+    axi_stall_max = 0;
     wait_drain();
     check_registers();
   endtask
 
   task automatic test_backpressure();
-    int first;
-    start_test(3200);
+    int         first;
+    logic [3:0] mask;
+    start_test(5000);
     for (int c = 0; c < CHANNELS; c++) configure(c, 31, 64);
     random_delays();
     set_run(4'hF);
@@ -1605,6 +1660,22 @@ module smw_tb;
       random_from[p]   = first + 170 * 4;
       random_until[p]  = first + 170 * 6 + 100;
       ready_percent[p] = 65;
+    end
+    wait_drain();
+
+    // random short records, ready and invalid beats on every channel
+    for (int c = 0; c < CHANNELS; c++) configure(c, random_range(0, 7), random_range(0, 40));
+    first = cycle + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      random_from[p]   = first;
+      random_until[p]  = first + 1600;
+      ready_percent[p] = 85;
+    end
+    for (int at = first; at < first + 1500; at++) begin
+      mask = 4'b0000;
+      for (int c = 0; c < CHANNELS; c++) if (random_range(0, 39) == 0) mask[c] = 1'b1;
+      if (mask != 4'b0000) trigger_at(at, mask, random_positions());
+      for (int b = 0; b < BANDS; b++) if (random_range(0, 699) == 0) invalid_beats[at * BANDS + b] = 1'b1;
     end
     wait_drain();
     check_registers();
@@ -1787,7 +1858,10 @@ module smw_tb;
     axi_check(addr_config(3), 32'h0000_001F, "CH_CONFIG(3) reset value");
     axi_check(addr_band(0, 0), 32'd0, "band 0 DELAY reset value");
     axi_check(addr_band(2, 5), 32'd0, "band 2 index 5");
+    axi_stall_max = 3;
     axi_check(12'h060, 32'd0, "unmapped 060");
+    axi_check(12'h180, 32'd0, "unmapped 180");
+    axi_check(12'hFFC, 32'd0, "unmapped ffc");
     axi_write(12'h060, 32'hFFFF_FFFF);
     axi_check(12'h060, 32'd0, "unmapped 060 after a write");
     axi_write(addr_config(1), 32'hFFFF_FFFF);
@@ -1820,6 +1894,7 @@ module smw_tb;
     axi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
     axi_check(ADDR_IRQ_ENABLE, 32'h0000_0FFF, "IRQ_ENABLE");
     axi_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
+    axi_stall_max = 0;
 
     // stop in the middle of a record
     set_run(4'b0011);
@@ -1903,9 +1978,10 @@ module smw_tb;
 
     // timestamp reload between triggers, and triggers in the cycles of a load
     wait_until(first + 100 * 12 + 40);
-    load_timestamp();
+    ts_value_at[cycle + 1] = {24'(random_next()), 24'hFF_FFE0};
+    wait_cycles(4);
     base = first + 100 * 16 + 50;
-    load_timestamp_at(base);
+    ts_value_at[base] = {24'(random_next()), 24'hFF_FFFF};
     trigger_at(base,     4'b0001, random_positions());
     trigger_at(base + 1, 4'b0010, random_positions());
     trigger_at(base + 2, 4'b0100, random_positions());
