@@ -41,7 +41,7 @@ name      = "*"
 input_ns  = [0.0, 0.20]
 output_ns = [0.0, 0.20]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 5
 
 # ------------------------------------------------------------
 # Modes

@@ -61,7 +61,7 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+set_load 5 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
