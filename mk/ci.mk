@@ -2,7 +2,8 @@
 # ci.mk : checks run on every landing
 # ============================================================
 
-CI_STEPS = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-tests
+SIGNOFF_FLAGS ?=
+CI_STEPS       = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-tests
 
 # Every step runs even when an earlier one fails, so that one run
 # shows all faults. A step whose inputs failed is not run, and
@@ -16,8 +17,8 @@ ci:
 # ------------------------------------------------------------
 
 ci-bench:
-	signoff run signoff/smw_band.toml --only lock,design,bench
-	signoff run signoff/smw_top.toml --only lock,design,bench
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --only lock,design,bench
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --only lock,design,bench
 
 # ------------------------------------------------------------
 # Partition through global placement
@@ -34,15 +35,15 @@ ci-equiv: ci-place
 # ------------------------------------------------------------
 
 ci-early-band: ci-place
-	signoff run signoff/smw_band.toml --early build/smw_band/placed.def
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --early build/smw_band/placed.def
 
 # The top is taken as placed when its flow has got that far, else
 # as synthesized.
 ci-early-top:
 	if [ -f build/smw_top/placed.def ]; then \
-	  signoff run signoff/smw_top.toml --early build/smw_top/placed.def; \
+	  signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --early build/smw_top/placed.def; \
 	else \
-	  $(MAKE) synth-top && signoff run signoff/smw_top.toml --early build/smw_top/synth.v; \
+	  $(MAKE) synth-top && signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --early build/smw_top/synth.v; \
 	fi
 
 # ------------------------------------------------------------
