@@ -5,7 +5,7 @@
 package smw_pkg;
 
   // Pending segments
-  localparam int PENDING_ENTRIES  = 16;
+  localparam int PENDING_ENTRIES  = 24;
   localparam int TAG_WIDTH        = 5;
 
   // Scan chains
