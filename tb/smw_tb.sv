@@ -1710,6 +1710,7 @@ module smw_tb;
     invalid_after_header[0] = 1;
     trigger_at(first, 4'b0001, random_positions());
     invalid_beats[(first + 20) * BANDS + 4] = 1'b1;
+    invalid_beats[(first + 20) * BANDS + 0] = 1'b1;
     trigger_at(first + 40, 4'b0100, random_positions());
     trigger_at(first + 150, 4'b0011, random_positions());
     wait_drain();
@@ -1717,17 +1718,21 @@ module smw_tb;
     expect_status(first + 40, 2, 2'b01, "band_valid low before the trigger");
     expect_status(first + 150, 0, 2'b00, "clean record");
 
-    // overrun under long back-pressure
+    // overrun under long back-pressure on both ports
+    configure(0, 31, 32);
     at = cycle + 20;
-    ready_low_from[1]  = at - 2;
-    ready_low_until[1] = at + 720;
-    trigger_at(at, 4'b1000, random_positions());
-    trigger_at(at + 100, 4'b0001, random_positions());
+    for (int p = 0; p < PORTS; p++) begin
+      ready_low_from[p]  = at - 2;
+      ready_low_until[p] = at + 720;
+    end
+    trigger_at(at, 4'b1001, random_positions());
     wait_drain();
+    expect_status(at, 0, 2'b10, "back-pressure past a ring lap");
     expect_status(at, 3, 2'b10, "back-pressure past a ring lap");
     at = cycle + 10;
-    trigger_at(at, 4'b1000, random_positions());
+    trigger_at(at, 4'b1001, random_positions());
     wait_drain();
+    expect_status(at, 0, 2'b00, "record after an overrun");
     expect_status(at, 3, 2'b00, "record after an overrun");
 
     // trigger just after a run start reaches back before the run
@@ -1850,6 +1855,7 @@ module smw_tb;
     logic [31:0] data;
     int          id;
     int          at;
+    int          expect_gap_at;
     start_test(4000);
 
     // registers while stopped
@@ -1937,11 +1943,14 @@ module smw_tb;
     axi_check(addr_config(0), 32'h0000_1E07, "CH_CONFIG(0) while stopped");
     axi_check(addr_band(0, 0), 32'd511, "band 0 DELAY while stopped");
     set_run(4'b0011);
+    trigger_at(cycle + 1, 4'b0001, random_positions());
+    expect_gap_at = cycle + 1;
     at = cycle + 120;
     trigger_at(at, 4'b0011, random_positions());
     trigger_at(at + 60, 4'b0001, random_positions());
     trigger_at(at + 61, 4'b0010, random_positions());
     wait_drain();
+    expect_status(expect_gap_at, 0, 2'b01, "trigger right after a restart reaches the previous run");
     check_registers();
   endtask
 
