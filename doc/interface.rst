@@ -117,7 +117,8 @@ Each cycle with ``trig_valid[c]`` high is one trigger of channel c, with its
 sample position on ``trig_pos[4c+3:4c]``. The position names a sample of the
 beat that is at the band pins in the same cycle. Triggers in consecutive
 cycles are separate triggers. A trigger is accepted while its channel is in
-RUN and its occupancy count is below 16, and is refused otherwise.
+RUN and its occupancy count is below ``PENDING_ENTRIES`` (24), and is
+refused otherwise.
 ``ts_load`` high in cycle t sets the count for cycle t + 2 to ``ts_value`` of
 cycle t.
 
@@ -245,10 +246,10 @@ as listed below.
        from two cycles later.
    * - A read command for a tag still in use
      - Cannot happen. Tags are issued in turn, and a trigger is accepted only
-       while fewer than 16 of the channel's records are counted. A record is
-       counted until the last words of both its bands have crossed their
-       links, and each partition frees its entry on the edge after the
-       entry's last read is issued, which comes earlier. The previous record
+       while fewer than ``PENDING_ENTRIES`` of the channel's records are
+       counted. A record is counted until the last words of both its bands
+       have crossed their links, and each partition frees its entry earlier,
+       on the edge after the entry's last read is issued. The previous record
        with the same tag has therefore left both pending tables.
    * - Back-pressure at both record ports at once
      - The ports are independent, because they serve disjoint channels and

@@ -57,9 +57,11 @@ All sizes come from one package, ``smw_pkg``, which both levels import.
 ====================  =====  ===================================================
 Name                  Value  Meaning
 ====================  =====  ===================================================
-``PENDING_ENTRIES``   16     pending entries per partition, equal to the
-                             descriptor-queue depth per channel (8 to 24 allowed,
-                             set once from the first synthesis)
+``PENDING_ENTRIES``   24     pending entries per partition, equal to the
+                             descriptor-queue depth per channel (16 planned, 8
+                             to 24 allowed, set from the first synthesis as
+                             the value that brings the partition nearest its
+                             planned size)
 ``TAG_WIDTH``         5      width of ``cmd_tag``
 ``BAND_SCAN_CHAINS``  10     scan chains per partition (section 11)
 ``TOP_SCAN_CHAINS``   32     scan chains of the top's own logic
