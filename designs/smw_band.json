@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/smw_model.py",
   "macros": [
     "fakeram7_64x256"
   ],

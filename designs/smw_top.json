@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/smw_model.py",
   "macros": [
     "fakeram7_64x256",
     "smw_band"
