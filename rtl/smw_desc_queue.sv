@@ -45,8 +45,9 @@ module smw_desc_queue
   logic [1:0][ENTRY_BITS-1:0]    write_ptr;
   logic [1:0][ENTRY_BITS-1:0]    read_ptr;
   logic [1:0]                    order [ORDER_DEPTH];
-  logic [ORDER_BITS:0]           order_write;
-  logic [ORDER_BITS:0]           order_read;
+  logic [ORDER_BITS-1:0]         order_write;
+  logic [ORDER_BITS-1:0]         order_read;
+  logic [ORDER_BITS:0]           order_count;
   logic                          first_served;
   logic                          order_empty;
   logic [1:0]                    order_head;
@@ -54,9 +55,21 @@ module smw_desc_queue
   logic                          both;
   logic                          load;
   descriptor_t                   selected;
+  descriptor_t                   incoming [2];
+  logic                          order_pop;
+
+  function automatic logic [ENTRY_BITS-1:0] wrap_entry(logic [ENTRY_BITS-1:0] ptr);
+    return (ptr == ENTRY_BITS'(PENDING_ENTRIES - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  function automatic logic [ORDER_BITS-1:0] wrap_order(logic [ORDER_BITS-1:0] ptr);
+    return (ptr == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
 
   // Unit gate
-  assign order_empty = (order_write == order_read);
+  // The depths need not be powers of two, so every pointer wraps at
+  // its depth and the order queue keeps a count for its empty flag.
+  assign order_empty = (order_count == '0);
   assign busy        = head_valid | !order_empty;
   assign unit_enable = !rst_n | (|push) | busy;
 
@@ -71,14 +84,22 @@ module smw_desc_queue
   // Descriptor storage, one queue per channel
   // ----------------------------------------------------------
 
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      incoming[c].count   = push_count;
+      incoming[c].beat    = push_beat;
+      incoming[c].pos     = push_pos[c];
+      incoming[c].length  = push_length[c];
+      incoming[c].pretrig = push_pretrig[c];
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (push[c]) begin
-        entry[c][write_ptr[c]].count   <= push_count;
-        entry[c][write_ptr[c]].beat    <= push_beat;
-        entry[c][write_ptr[c]].pos     <= push_pos[c];
-        entry[c][write_ptr[c]].length  <= push_length[c];
-        entry[c][write_ptr[c]].pretrig <= push_pretrig[c];
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        if (push[c] & (write_ptr[c] == ENTRY_BITS'(i))) begin
+          entry[c][i] <= incoming[c];
+        end
       end
     end
   end
@@ -89,15 +110,16 @@ module smw_desc_queue
 
   always_ff @(posedge unit_clk) begin
     if (|push) begin
-      order[order_write[ORDER_BITS-1:0]] <= push;
+      order[order_write] <= push;
     end
   end
 
   // Channel 0 leaves first when both triggered in one cycle.
-  assign order_head = order[order_read[ORDER_BITS-1:0]];
+  assign order_head = order[order_read];
   assign both       = order_head[0] & order_head[1];
   assign channel    = both ? first_served : order_head[1];
   assign load       = !order_empty & (!head_valid | pop);
+  assign order_pop  = load & !(both & !first_served);
   assign selected   = channel ? entry[1][read_ptr[1]] : entry[0][read_ptr[0]];
 
   always_ff @(posedge unit_clk) begin
@@ -106,23 +128,25 @@ module smw_desc_queue
       read_ptr     <= '0;
       order_write  <= '0;
       order_read   <= '0;
+      order_count  <= '0;
       first_served <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (push[c]) begin
-          write_ptr[c] <= write_ptr[c] + 1'b1;
+          write_ptr[c] <= wrap_entry(write_ptr[c]);
         end
       end
       if (|push) begin
-        order_write <= order_write + 1'b1;
+        order_write <= wrap_order(order_write);
       end
+      order_count <= order_count + (ORDER_BITS+1)'(|push) - (ORDER_BITS+1)'(order_pop);
       if (load) begin
-        read_ptr[channel] <= read_ptr[channel] + 1'b1;
+        read_ptr[channel] <= wrap_entry(read_ptr[channel]);
         if (both & !first_served) begin
           first_served <= 1'b1;
         end else begin
           first_served <= 1'b0;
-          order_read   <= order_read + 1'b1;
+          order_read   <= wrap_order(order_read);
         end
       end
     end

@@ -14,7 +14,8 @@ module smw_root_gates
   input  logic [3:0]                 refuse,
   input  logic [3:0][POS_WIDTH-1:0]  segment_end,
   input  logic [BEAT_WIDTH-1:0]      instant,
-  input  logic [3:0]                 retire,
+  input  logic [3:0]                 last_low,
+  input  logic [3:0]                 last_high,
   input  logic [7:0]                 cfg_open,
   input  logic [1:0]                 port_busy,
 
@@ -47,6 +48,10 @@ module smw_root_gates
   logic [3:0]                writing;
   logic [3:0][POS_WIDTH-1:0] end_word;
   logic [3:0][POS_WIDTH-1:0] past_end;
+  logic [3:0][POS_WIDTH-1:0] beyond;
+  logic [3:0]                later;
+  logic [3:0][5:0]           lead;
+  logic [3:0]                retire;
   logic [3:0]                written;
   logic [7:0]                band_enable;
   logic [1:0]                port_enable;
@@ -160,10 +165,42 @@ module smw_root_gates
     end
   end
 
+  // The drain waits for the latest end of the accepted segments, which
+  // is not always the end of the segment accepted last: a CH_CONFIG
+  // write during a run can give a later segment an earlier end.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      beyond[c] = segment_end[c] - end_word[c];
+      later[c]  = !writing[c] | !beyond[c][POS_WIDTH-1];
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (accept[c]) begin
+      if (accept[c] & later[c]) begin
         end_word[c] <= segment_end[c];
+      end
+    end
+  end
+
+  // A record leaves the occupancy once the last words of both bands
+  // have crossed their links. lead counts the band whose last words
+  // are ahead (positive: the low band), so a last word of the band
+  // behind completes the oldest record still open.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      retire[c] = (last_low[c] & last_high[c])
+                | (last_low[c] & lead[c][5])
+                | (last_high[c] & !lead[c][5] & (lead[c] != '0));
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!core_rst_n) begin
+        lead[c] <= '0;
+      end else begin
+        lead[c] <= lead[c] + 6'(last_low[c]) - 6'(last_high[c]);
       end
     end
   end

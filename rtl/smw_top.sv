@@ -88,7 +88,8 @@ module smw_top
   logic [3:0]                      open;
   logic [7:0]                      acq_write;
   logic [7:0]                      acq_start;
-  logic [3:0]                      retire;
+  logic [3:0]                      last_low;
+  logic [3:0]                      last_high;
   logic [1:0]                      port_busy;
 
   logic [47:0]                     count;
@@ -256,8 +257,9 @@ module smw_top
   // Root gates and acquisition control
   // ----------------------------------------------------------
 
-  // The high band's last word retires its record from the occupancy.
-  assign retire    = {word_valid[7] & word_last[7], word_valid[5] & word_last[5], word_valid[3] & word_last[3], word_valid[1] & word_last[1]};
+  // The last words of both bands retire a record from the occupancy.
+  assign last_low  = {word_valid[6] & word_last[6], word_valid[4] & word_last[4], word_valid[2] & word_last[2], word_valid[0] & word_last[0]};
+  assign last_high = {word_valid[7] & word_last[7], word_valid[5] & word_last[5], word_valid[3] & word_last[3], word_valid[1] & word_last[1]};
   assign port_busy = desc_busy | stitcher_busy | buffer_busy | {|word_valid[7:4], |word_valid[3:0]};
 
   smw_root_gates u_root_gates (
@@ -269,7 +271,8 @@ module smw_top
     .refuse      (refuse),
     .segment_end (segment_end),
     .instant     (instant),
-    .retire      (retire),
+    .last_low    (last_low),
+    .last_high   (last_high),
     .cfg_open    (cfg_open),
     .port_busy   (port_busy),
     .core_rst_n  (core_rst_n),
