@@ -340,6 +340,8 @@ module smw_tb;
   int  round48_last      [PORTS];
   bit  require_streaming = 1'b0;
   int  records_total     = 0;
+  int  words_unchecked   = 0;
+  int  words_either      = 0;
 
   // record port state
   bit          rx_busy            [PORTS];
@@ -884,7 +886,9 @@ module smw_tb;
         rx_band_certain[port][part] = 1'b1;
       end
       gap_max[band]++;
+      words_unchecked++;
     end else begin
+      if (word_class == CLASS_UNSURE) words_either++;
       case (word_class)
         CLASS_FUTURE: report_word(port, band, position, index, data, expected, "word left before its samples arrived");
         CLASS_GAP:    if (data != '0) report_word(port, band, position, index, data, '0, "gap word not zero");
@@ -2040,6 +2044,8 @@ module smw_tb;
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("NOTE %0d records checked in %0d cycles", records_total, cycle);
+    if (words_unchecked != 0) $display("NOTE %0d words left after a possible overwrite, data not checked", words_unchecked);
+    if (words_either != 0) $display("NOTE %0d words next to a run start, data or zeros accepted", words_either);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
