@@ -590,24 +590,36 @@ with the bank multiplexers beside each column.
 The outline is fixed by the rule that cells and macros fill 53% of the core
 at the routed stage. Scan, the clock tree, hold buffers at the SRAM inputs and
 repair grow the synthesized cell area by about a quarter, so the core area is
-(1.25 x synthesized cell area + 12,449 um2) / 0.53. The core height is four
-SRAM pitches, each the macro height of 46.8 um rounded up to the 2.16 um
-grid of rows and M4 tracks, and the width follows from the area. The plan's
-outline of about 167 by 195 um corresponds to the synthesized cell area
-below, an estimate that the first synthesis and the first routed run correct.
+(1.25 x synthesized cell area + 12,449 um2) / 0.53. The core height is a
+south strip for the spine-edge logic plus four SRAM pitches, each the macro
+height of 46.8 um rounded up to the grid of rows and M4 tracks, and the width
+follows from the area. The floorplan script derives the outline from the
+synthesized netlist in every run. The table gives the plan's estimate and the
+figures of the synthesis with 24 pending entries (run 2026-12-20-band-place-3).
 
-===============================  ========================  ==================
-Quantity                         Rule                      Estimate
-===============================  ========================  ==================
-synthesized cell area            synthesis                 3,360 um2
-cell area at the routed stage    x 1.25                    4,200 um2
-SRAM area                        8 x 1,556 um2             12,449 um2
-core area                        / 0.53                    31,420 um2
-core height                      4 x 47.52 um              190.1 um
-core width                       area / height             165.3 um
-outline                          core + 0.86 um and        167.0 x 194.4 um
-                                 2.16 um margins
-===============================  ========================  ==================
+===============================  ========================  ============  ===================
+Quantity                         Rule                      Plan          Synthesis
+===============================  ========================  ============  ===================
+synthesized cell area            synthesis                 3,360 um2     2,565 um2
+cell area at the routed stage    x 1.25                    4,200 um2     3,207 um2
+SRAM area                        8 x 1,556 um2             12,449 um2    12,449 um2
+core area                        / 0.53                    31,420 um2    29,565 um2
+core height                      strip and 4 SRAM pitches  190.1 um      191.7 um
+core width                       area / height             165.3 um      154.2 um
+outline                          core and margins          167.0 x       155.95 x
+                                                           194.4 um      196.02 um
+===============================  ========================  ============  ===================
+
+The partition is smaller than the plan's 26,000 cells. Its synthesis gives
+15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest
+value allowed. The ring lies in the SRAMs, and the logic around it is a 512-bit
+datapath of about two words' depth (input and alignment registers, the
+assembler, the capture register and the four-word prefetch buffer) plus the
+pending table. Placed, the partition had 16,558 cells with 16 entries (run
+2026-12-20-band-place-2) and 17,448 with 24 (run 2026-12-20-band-place-3), so eight more entries add about
+900 cells and the planned size cannot be reached within the allowed range.
+The planned size is corrected to about 16,000 cells at synthesis. Nothing is
+padded.
 
 The spine edge carries 903 signal pins with ten scan chains (257 ``band_``,
 13 ``acq_``, 21 ``cmd_``, 517 ``link_``, 71 ``cfg_``, reset and 22 scan and
