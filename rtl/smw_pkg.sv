@@ -10,7 +10,7 @@ package smw_pkg;
 
   // Scan chains
   localparam int BAND_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS  = 32;
+  localparam int TOP_SCAN_CHAINS  = 34;
 
   // Ring and time base
   localparam int RING_WORDS       = 256;
