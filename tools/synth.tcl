@@ -21,6 +21,13 @@ foreach lib [corner_libs slow] {
 }
 read_liberty $sram_lib
 
+# A hardened partition enters by its timing view and abstract alone.
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}]
+set block_lefs [expr {[info exists ::env(SYNTH_BLOCK_LEFS)] ? $::env(SYNTH_BLOCK_LEFS) : ""}]
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
 set_dont_use $dont_use_cells
 unset_dont_use $clock_gate_cell
 
@@ -29,6 +36,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
+foreach lef $block_lefs {
+  read_lef $lef
+}
 
 # ------------------------------------------------------------
 # Sources and settings
