@@ -22,7 +22,11 @@ PARTITION_VIEWS    ?= $(BUILD)/smw_band/views
 PARTITION_LEF      ?= $(PARTITION_VIEWS)/smw_band.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/smw_band_slow.lib
 
-TOP_PNR_ENV = TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_SDC) \
+# Views kept in another folder, such as a copy taken from the placed
+# partition for a trial, are used as they are and not rebuilt.
+TOP_VIEWS_TARGET = $(if $(filter $(BUILD)/smw_band/views,$(PARTITION_VIEWS)),views-band)
+
+TOP_PNR_ENV = FLOW_THREADS=$(THREADS) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_SDC) \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW)
 TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_TRACKS)
 
@@ -46,7 +50,7 @@ TOP_SYNTH_COMMAND  = test -n "$(TOP_RTL)" && \
   SYNTH_BLOCK_LIBS="$(PARTITION_LIB_SLOW)" SYNTH_BLOCK_LEFS="$(PARTITION_LEF)" \
   SYNTH_OUT=$(TOP) SYNTH_PLATFORM=flow/asap7.tcl SYNTH_THREADS=$(THREADS) $(SYNTH)
 
-synth-top: views-band
+synth-top: $(TOP_VIEWS_TARGET)
 	$(call stage,TOP_SYNTH)
 
 # ------------------------------------------------------------
