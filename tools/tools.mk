@@ -29,6 +29,10 @@ SIM           = poppy sim
 SIM_VERILATE  = poppy verilate
 SIM_VERSION   = $(shell poppy --version)
 
+# Netlist runs start from X with the kit's cell models and no timing.
+# The scan and four-state drivers fill in {top} and {files}.
+SIM_GATE      = poppy sim -nospecify --threads 1 --top {top} -f {files}
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
