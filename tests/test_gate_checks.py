@@ -1,0 +1,166 @@
+# ============================================================
+# test_gate_checks.py : scan shift and reset runs on a small netlist
+# ============================================================
+
+import re
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+NETLIST = CASES / "scan_tiny.v"
+CHAINS = CASES / "scan_tiny_chains.txt"
+SCAN_ARGS = "--clock clk --hold scan_en=1 --hold test_mode=1"
+XPROP_ARGS = "--clock clk:1.0 --reset rst_n --data 'data_out scan_out'"
+
+
+def run(target, folder, netlist=NETLIST, chains=CHAINS, extra=""):
+    arguments = SCAN_ARGS if target == "scan-check" else XPROP_ARGS
+    done = subprocess.run(
+        ["make", "-s", "--no-print-directory", "-C", str(ROOT), target, "GATE_TOP=scan_tiny",
+         f"GATE_NETLIST={netlist}", f"GATE_CHAINS={chains}", f"GATE_OUT={folder}",
+         f"GATE_ARGS={arguments} {extra}"],
+        capture_output=True, text=True, timeout=300)
+    return done.returncode, done.stdout + done.stderr
+
+
+def edited(tmp_path, name, text, changes):
+    for old, new in changes:
+        assert old in text, old
+        text = text.replace(old, new)
+    path = tmp_path / name
+    path.write_text(text)
+    return path
+
+
+# ------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------
+
+def test_chains_shift(tmp_path):
+    code, output = run("scan-check", tmp_path / "run")
+    assert code == 0, output
+    assert re.search(r"^chain 0\s+0\s+4\s+4\s+0\s+0\s+0\s+pass", output, re.M), output
+    assert re.search(r"^chain 1\s+1\s+3\s+3\s+0\s+0\s+0\s+pass", output, re.M), output
+    assert "SCAN SHIFT PASS" in output
+
+
+def test_swapped_flops_fail(tmp_path):
+    # data_reg[0] and data_reg[1] trade places; the chain keeps its
+    # length and its output, so only the flops show the fault.
+    netlist = edited(tmp_path, "swapped.v", NETLIST.read_text(), [
+        (".D(data_in[0]), .SE(scan_en), .SI(valid_n)", ".D(data_in[0]), .SE(scan_en), .SI(data1_n)"),
+        (".D(data_in[1]), .SE(scan_en), .SI(data0_n)", ".D(data_in[1]), .SE(scan_en), .SI(valid_n)"),
+        (".SE(scan_en), .SI(data1_n), .QN(spare_n)", ".SE(scan_en), .SI(data0_n), .QN(spare_n)"),
+    ])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert re.search(r"^chain 0\s+0\s+4\s+4\s+2\s+0\s+0\s+FAIL", output, re.M), output
+    assert "position 1 (data_reg[0]$_DFF_P_)" in output
+    assert "SCAN SHIFT FAIL" in output
+
+
+def test_broken_link_fails(tmp_path):
+    netlist = edited(tmp_path, "broken.v", NETLIST.read_text(), [
+        (".SE(scan_en), .SI(gated0_n), .QN(gated1_n)", ".SE(scan_en), .SI(1'b0), .QN(gated1_n)"),
+    ])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert re.search(r"^chain 1\s+1\s+3\s+none\s.*FAIL", output, re.M), output
+
+
+def test_clock_gate_without_scan_enable_fails(tmp_path):
+    netlist = edited(tmp_path, "gated.v", NETLIST.read_text(), [
+        (".ENA(go), .SE(scan_en)", ".ENA(go), .SE(1'b0)"),
+    ])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert re.search(r"^chain 1\s.*FAIL", output, re.M), output
+    assert re.search(r"^chain 0\s.*pass", output, re.M), output
+
+
+def test_missing_chain_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text("".join(line for line in CHAINS.read_text().splitlines(True) if not line.startswith("1 ")))
+    code, output = run("scan-check", tmp_path / "run", chains=chains)
+    assert code != 0, output
+    assert "no chain on [1]" in output
+
+
+def test_wrong_length_in_list_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text(CHAINS.read_text().replace("0 clk 3 inverted spare_reg\n0 clk 4 true scan_out[0]",
+                                                 "0 clk 3 true scan_out[0]"))
+    code, output = run("scan-check", tmp_path / "run", chains=chains)
+    assert code != 0, output
+    assert re.search(r"^chain 0\s+0\s+3\s+4\s.*FAIL", output, re.M), output
+
+
+def test_unread_line_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text(CHAINS.read_text().replace("1 clk 1 inverted gated_reg_1", "1 clk 1 gated_reg_1"))
+    code, output = run("scan-check", tmp_path / "run", chains=chains)
+    assert code != 0, output
+    assert "cannot read '1 clk 1 gated_reg_1'" in output
+
+
+def test_unknown_flop_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text(CHAINS.read_text().replace("gated_reg_1", "gated_reg_9"))
+    code, output = run("scan-check", tmp_path / "run", chains=chains)
+    assert code != 0, output
+    assert "no instance gated_reg_9" in output
+
+
+def test_missing_netlist_fails(tmp_path):
+    code, output = run("scan-check", tmp_path / "run", netlist=tmp_path / "absent.v")
+    assert code != 0, output
+    assert "no netlist" in output and "SCAN SHIFT FAIL" in output
+
+
+def test_time_out_fails(tmp_path):
+    code, output = run("scan-check", tmp_path / "run", extra="--timeout 0.001")
+    assert code != 0, output
+    assert "simulation time-out" in output
+
+
+def test_unread_netlist_fails(tmp_path):
+    netlist = edited(tmp_path, "ordered.v", NETLIST.read_text(), [
+        ("BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_root));", "BUFx2_ASAP7_75t_R clock_buffer (clk_root, clk);"),
+    ])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert "ordered connections" in output
+
+
+# ------------------------------------------------------------
+# Control outputs after reset
+# ------------------------------------------------------------
+
+def test_control_known_after_reset(tmp_path):
+    code, output = run("xprop-check", tmp_path / "run")
+    assert code == 0, output
+    assert "control outputs (1 bits): valid" in output
+    assert "XPROP PASS" in output
+
+
+def test_unreset_control_fails(tmp_path):
+    netlist = edited(tmp_path, "no_reset.v", NETLIST.read_text(), [
+        ("valid_reset (.A(rst_n)", "valid_reset (.A(1'b1)"),
+    ])
+    code, output = run("xprop-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert "valid unknown from cycle 0 after reset" in output
+    assert "XPROP FAIL" in output
+
+
+def test_xprop_missing_netlist_fails(tmp_path):
+    code, output = run("xprop-check", tmp_path / "run", netlist=tmp_path / "absent.v")
+    assert code != 0, output
+    assert "XPROP FAIL" in output
+
+
+def test_xprop_unknown_port_fails(tmp_path):
+    code, output = run("xprop-check", tmp_path / "run", extra="--hold link_ready=1")
+    assert code != 0, output
+    assert "no port link_ready" in output
