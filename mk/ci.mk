@@ -3,7 +3,7 @@
 # ============================================================
 
 SIGNOFF_FLAGS ?=
-CI_STEPS       = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-tests
+CI_STEPS       = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-scan ci-tests
 
 # Every step runs even when an earlier one fails, so that one run
 # shows all faults. A step whose inputs failed is not run, and
@@ -53,6 +53,9 @@ ci-early-top:
 ci-floorplan: ci-place
 	python3 scripts/check_floorplan.py smw_band build/smw_band/placed.def \
 	  --settings flow/smw_band/settings.tcl --settings build/smw_band/floorplan_numbers.tcl
+
+ci-scan: ci-place
+	$(MAKE) scan-band xprop-band
 
 ci-tests:
 	python3 -m pytest -q tests
