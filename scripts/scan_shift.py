@@ -15,6 +15,7 @@ import netlist_sim as ns  # noqa: E402
 
 BENCH = ns.ROOT / "tb" / "scan_shift_tb.sv"
 BENCH_TOP = "scan_shift_tb"
+FLOP = re.compile(r"^(DFF|SDF)")
 
 
 class ChainError(Exception):
@@ -94,6 +95,19 @@ def instance_tables(modules, top, chains):
             module = modules[found[0].master]
         tables[chain.prefix] = {instance.name: instance for instance in module.instances}
     return tables
+
+
+def unchained_flops(chains, tables):
+    """Flops of each chained module that no chain lists."""
+    faults = []
+    for prefix, table in tables.items():
+        listed = {name for chain in chains if chain.prefix == prefix for name in chain.flops}
+        flops = sorted(name for name, instance in table.items() if FLOP.match(instance.master))
+        missing = [name for name in flops if name not in listed]
+        if missing:
+            faults.append(f"{len(missing)} of {len(flops)} flops in {prefix or 'the top module'} are on no chain, "
+                          f"such as {', '.join(missing[:3])}")
+    return faults
 
 
 def probe(chain, instance):
@@ -285,6 +299,7 @@ def main():
         sources = ns.model_files(modules, args.top, args.model, folder) + [Path(n) for n in args.netlist] + [BENCH]
         code, log = ns.run_simulator(args.simulator, BENCH_TOP, sources, folder, folder, args.timeout)
         rows, faults = judge(code, log, chains)
+        faults += unchained_flops(chains, tables)
     except (ChainError, ns.NetlistError, OSError, ValueError) as error:
         faults.append(str(error))
 

@@ -79,6 +79,16 @@ def test_clock_gate_without_scan_enable_fails(tmp_path):
     assert re.search(r"^chain 0\s.*pass", output, re.M), output
 
 
+def test_unchained_flop_fails(tmp_path):
+    netlist = edited(tmp_path, "stray.v", NETLIST.read_text(), [
+        ("endmodule", " SDFHx1_ASAP7_75t_R stray_reg (.CLK(clk), .D(go), .SE(scan_en), .SI(go), .QN());\nendmodule"),
+    ])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert "1 of 8 flops in the top module are on no chain, such as stray_reg" in output
+    assert re.search(r"^chain 0\s.*pass", output, re.M), output
+
+
 def test_missing_chain_fails(tmp_path):
     chains = tmp_path / "chains.txt"
     chains.write_text("".join(line for line in CHAINS.read_text().splitlines(True) if not line.startswith("1 ")))
