@@ -203,6 +203,7 @@ def model_files(modules, top, extra_models, folder):
         own.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
 
     used = set()
+    connected = set()
     pending = [top]
     seen = set()
     while pending:
@@ -215,11 +216,17 @@ def model_files(modules, top, extra_models, folder):
                 pending.append(instance.master)
             else:
                 used.add(instance.master)
+                if instance.pins:
+                    connected.add(instance.master)
 
     wrappers = []
     missing = []
     for master in sorted(used):
         if master in headers or master in own:
+            continue
+        if master not in connected:
+            # Taps, fillers and decaps have no pins and no model.
+            wrappers.append(f"module {master} ();\nendmodule\n")
             continue
         twin = None
         for suffix in OTHER_SUFFIXES:
