@@ -26,6 +26,9 @@ module scan_tiny (clk, rst_n, go, data_in, scan_en, test_mode, scan_in, scan_out
  wire gated1_n;
  wire gated2_n;
 
+ // Physical cell without pins or model
+ TAPCELL_ASAP7_75t_R tap_0 ();
+
  // Clock tree and a gate that only scan_en opens here
  BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_root));
  ICGx1_ASAP7_75t_R clock_gate (.CLK(clk_root), .ENA(go), .SE(scan_en), .GCLK(clk_gated));
