@@ -29,9 +29,9 @@ Band ``b`` belongs to channel ``b / 2``. It is the low band when ``b % 2`` is
 0 and the high band otherwise. Record port ``rec0`` carries channels 0 and 1
 (bands 0 to 3), and ``rec1`` carries channels 2 and 3 (bands 4 to 7).
 
-The main figures are listed below. Cell counts are estimates until the first
-synthesis, which sets them together with the partition outline
-(section 12.1).
+The main figures are listed below. The cell counts are those of the first
+synthesis of each level at 24 pending entries, which corrected the planned
+26,000 and 18,000 cells (sections 5.1 and 12.1).
 
 =============================  ===============================================
 Item                           Value
@@ -39,8 +39,8 @@ Item                           Value
 Process                        ASAP7
 Core clock ``clk``             1.0 GHz at SS, 0.63 V, 100 C
 Register clock ``reg_clk``     500 MHz, derived from ``clk`` and aligned to it
-Cells (estimate)               26,000 per partition, 18,000 in the top,
-                               226,000 in all
+Cells at synthesis             15,655 per partition, 45,317 in the top,
+                               170,557 in all
 SRAMs                          64 ``fakeram7_64x256``, 8 per partition
 Ring per band                  8,192 samples (256 words of 512 bits)
 Segment length                 32 to 1,024 samples in steps of 32
@@ -64,7 +64,7 @@ Name                  Value  Meaning
                              planned size)
 ``TAG_WIDTH``         5      width of ``cmd_tag``
 ``BAND_SCAN_CHAINS``  10     scan chains per partition (section 11)
-``TOP_SCAN_CHAINS``   32     scan chains of the top's own logic
+``TOP_SCAN_CHAINS``   34     scan chains of the top's own logic
 ``RING_WORDS``        256    512-bit words per ring, 4 banks of 64 rows
 ``POS_WIDTH``         10     word position, 8 address bits and 2 lap bits
 ``BEAT_WIDTH``        11     instant counter, in beats of 16 samples
@@ -254,6 +254,15 @@ Unit                    Function
                         the channel states and occupancy counts that enable
                         them, and the core reset register
 ======================  =======================================================
+
+The top's first synthesis gives 45,317 cells, 18,482 of them flops,
+against the plan's 18,000 cells. The flops are mostly storage that the
+plan's estimate left out or undercounted: the two descriptor queues take
+7,626 (48 descriptors of 79 bits each, sized by ``PENDING_ENTRIES``), the
+two port buffers 5,538 and the eight link input registers 4,128. The
+planned size of the top is corrected to about 45,000 cells at synthesis.
+Placement adds about 25,000 buffers and repeaters on the band streams and
+links that cross the spine (run 2026-12-20-top-place).
 
 5.2 Triggers and segments
 -------------------------
