@@ -30,6 +30,9 @@ MACRO_HALO    = 2.0
 # Full-width rows below the columns hold the pin registers and let
 # wires from the pins pass under the SRAMs.
 SOUTH_STRIP   = 4.32
+# Abutted SRAMs left the router no legal way to the pins at their top
+# edge, so the SRAMs of a column stand apart by ten M4 tracks.
+STACK_GAP     = 0.48
 
 PIN_LAYERS    = ("M5", "M3")
 TRACK         = {"M3": (0.009, 0.036), "M5": (0.012, 0.048)}
@@ -115,7 +118,7 @@ def main():
     core_area = (GROWTH * cell_area + sram_area) / UTILIZATION
 
     # Columns of SRAMs set the height
-    stack_pitch = up(sram_h, SRAM_Y_GRID)
+    stack_pitch = up(sram_h + STACK_GAP, SRAM_Y_GRID)
     core_h = up(SOUTH_STRIP + SRAM_PER_COL * stack_pitch, ROW_HEIGHT)
     core_w = up(core_area / core_h, X_GRID)
     die_w = core_w + 2 * CORE_MARGIN_X
