@@ -21,9 +21,12 @@ gds   = "build/smw_band/final.gds"
 # The partition's own budgets. The first entry that names a port
 # binds it, so the catch-all comes last. Scan data moves only at
 # the shift period, and its short budget serves every mode.
+
+# The band streams' earliest arrival is the top's wire to the spine
+# edge, at least 20 ps at the fast corner.
 [[timing.port]]
 name     = "band_*"
-input_ns = [0.0, 0.80]
+input_ns = [0.02, 0.80]
 
 [[timing.port]]
 name      = "scan_*"

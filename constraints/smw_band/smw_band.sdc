@@ -71,8 +71,13 @@ set outside [at_mean_arrival clk]
 # Band stream
 # ------------------------------------------------------------
 
+# Every band stream reaches the partition's spine edge over at least
+# its own height of top-level wire, about 196 um with a repeater,
+# which the top holds to 20 ps or more at the fast corner. Without
+# that share the clock's early and late spread left the band
+# registers no room between hold and setup.
 set_input_delay {*}$outside -max 800 $band_inputs
-set_input_delay {*}$outside -min 0   $band_inputs
+set_input_delay {*}$outside -min 20  $band_inputs
 
 # ------------------------------------------------------------
 # Reset, acquisition, commands and configuration
