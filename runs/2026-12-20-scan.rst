@@ -61,10 +61,12 @@ last flop of its chain outside shift, which need not be reset.
 2. Results
 ==========
 
-The netlists were taken from the build folder as written at 17:56 UTC.
-The top's run holds the partition's placed netlist in all eight
-instances, with the partition's chain list on scan ports 34 to 113.
-Every run passed, as the table shows.
+The netlists were taken from the build folder in two sets, as written
+at 17:56 UTC and at 18:16 UTC. The second set holds the routed
+partition (``final.v``, 20,860 cells). In the top's runs the same
+partition netlist stands in all eight instances, with the partition's
+chain list on scan ports 34 to 113. Every run passed, as the table
+shows.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +94,18 @@ Every run passed, as the table shows.
      - 58,322 (18,482 of the top)
      - top: 27 of 555, 6 of 554 on ``clk``, 1 of 173 on ``reg_clk``;
        partitions: 498
+     - pass
+     - pass
+   * - Partition, routed
+     - 10
+     - 4,980
+     - 498 each
+     - pass
+     - pass
+   * - Top, placed, with eight routed partitions
+     - 114 (34 of the top)
+     - 58,322 (18,482 of the top)
+     - as above
      - pass
      - pass
 
@@ -174,7 +188,6 @@ skew are left to the sign-off's timing in shift mode. No capture cycle
 was simulated, and the chains were not shifted through a capture. The
 reset run holds the inputs idle, asserts both resets together and
 releases them together, so it shows neither a reset of one domain
-alone nor unknowns that traffic could bring out. The top was checked
-with the partition's placed netlist, not with its routed one. No
-routed netlist of the partition had been written when these runs were
-made.
+alone nor unknowns that traffic could bring out. The top's own netlist
+was checked only as placed, before its clock tree and routing, and
+the routed top is still to be run.
