@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -98,10 +99,16 @@ def instance_tables(modules, top, chains):
 
 
 def unchained_flops(chains, tables):
-    """Flops of each chained module that no chain lists."""
+    """Flops of each chained module that no chain lists, or that
+    several positions list."""
     faults = []
     for prefix, table in tables.items():
-        listed = {name for chain in chains if chain.prefix == prefix for name in chain.flops}
+        names = [name for chain in chains if chain.prefix == prefix for name in chain.flops]
+        listed = set(names)
+        if len(listed) != len(names):
+            twice = sorted(name for name, count in Counter(names).items() if count > 1)
+            faults.append(f"{len(twice)} flops in {prefix or 'the top module'} are listed more than once, "
+                          f"such as {', '.join(twice[:3])}")
         flops = sorted(name for name, instance in table.items() if FLOP.match(instance.master))
         missing = [name for name in flops if name not in listed]
         if missing:

@@ -89,6 +89,15 @@ def test_unchained_flop_fails(tmp_path):
     assert re.search(r"^chain 0\s.*pass", output, re.M), output
 
 
+def test_flop_listed_twice_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text(CHAINS.read_text().replace("1 clk 2 true gated_reg_2", "1 clk 2 true gated_reg_0"))
+    code, output = run("scan-check", tmp_path / "run", chains=chains)
+    assert code != 0, output
+    assert "listed more than once, such as gated_reg_0" in output
+    assert "flops in the top module are on no chain, such as gated_reg_2" in output
+
+
 def test_missing_chain_fails(tmp_path):
     chains = tmp_path / "chains.txt"
     chains.write_text("".join(line for line in CHAINS.read_text().splitlines(True) if not line.startswith("1 ")))
