@@ -1,5 +1,5 @@
 # ============================================================
-# band.mk : band partition stages through placement and views
+# band.mk : band partition stages from synthesis to views
 # ============================================================
 
 BAND          := $(BUILD)/smw_band
@@ -12,9 +12,10 @@ BAND_FLOW_SDC ?= constraints/smw_band/flow.sdc
 BAND_VIEW_SDC ?= constraints/smw_band/views.sdc
 BAND_SDC_ALL   = $(wildcard constraints/smw_band/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl
 BAND_FLOW      = flow/asap7.tcl flow/common.tcl flow/smw_band/settings.tcl
+BAND_SESSION   = $(BAND_FLOW) flow/smw_band/session.tcl
 BAND_PNR_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) STAGE_OUT=$(CURDIR)/$(BAND)
 
-.PHONY: synth-band floorplan-band global-place-band place-band views-band equiv-band clean-band
+.PHONY: synth-band floorplan-band global-place-band place-band cts-band views-band equiv-band clean-band
 
 # ------------------------------------------------------------
 # Synthesis
@@ -74,6 +75,19 @@ BAND_PLACE_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw
 
 place-band: global-place-band
 	$(call stage,BAND_PLACE)
+
+# ------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------
+
+BAND_CTS_STAMP    = $(BAND)/cts.sha256
+BAND_CTS_LOG      = $(BAND)/cts.log
+BAND_CTS_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_SESSION) flow/smw_band/cts.tcl
+BAND_CTS_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_CTS_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/cts.tcl
+
+cts-band: place-band
+	$(call stage,BAND_CTS)
 
 # ------------------------------------------------------------
 # Abstract and timing models

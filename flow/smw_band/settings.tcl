@@ -41,3 +41,38 @@ set chain_buffer       BUFx2_ASAP7_75t_R
 set place_density      0.60
 set place_seed         1
 set output_slew_limit  160
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree runs on
+# M5, at 19.
+set clock_wire_layer   M5
+set clock_gate_swap    {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
+set clock_entry_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     20
+set sram_clock_driver  BUFx12f_ASAP7_75t_L
+set sram_clock_leaf    BUFx6f_ASAP7_75t_L
+# How far the SRAM clock may lead the registers' mean (ps, slow)
+set sram_clock_lead    {40 120}
+
+# ------------------------------------------------------------
+# Band inputs
+# ------------------------------------------------------------
+
+set band_input_flop    {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL}
+# Hold buffers, fastest flavour first
+set band_hold_buffers  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set band_hold_cells    6
+set band_hold_target   3
+
+# ------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------
+
+# The margin covers the 4 to 6 ps by which hold inside a partition
+# reads worse in flat timing than alone.
+set hold_margin        10
