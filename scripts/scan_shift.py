@@ -156,7 +156,7 @@ def write_setup(folder, module, chains, clocks, held, tables):
         value = sum(bit << position for position, bit in enumerate(chain.polarity))
         polarities.append(f"{longest + 1}'h{value:x}")
     lines += ["localparam bit [MAX_LENGTH:0] POLARITY [CHAINS] = '{", "  " + ",\n  ".join(polarities), "};", ""]
-    lines += [f"logic [SCAN_PORTS-1:0] scan_in;", f"wire  [SCAN_PORTS-1:0] scan_out;", ""]
+    lines += ["logic [SCAN_PORTS-1:0] scan_in;", "wire  [SCAN_PORTS-1:0] scan_out;", ""]
 
     connections = []
     for port in module.ports.values():

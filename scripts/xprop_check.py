@@ -45,7 +45,7 @@ def write_setup(folder, module, clocks, resets, held, data_outputs, reset_cycles
         "};",
         "",
         "logic reset_active;",
-        f"wire [CONTROL_BITS-1:0] control;",
+        "wire [CONTROL_BITS-1:0] control;",
         "",
     ]
     for number, (name, period) in enumerate(clocks):
