@@ -12,7 +12,8 @@ scan-top`` shift every scan chain, and ``make xprop-band`` and ``make
 xprop-top`` check the control outputs after reset. Each takes the
 placed netlist unless ``BAND_GATE_NETLIST`` or ``TOP_GATE_NETLIST``
 names another, and writes its log and summary to a folder named after
-the netlist (``build/smw_band/scan_placed``, for example).
+the netlist (``build/smw_band/scan_placed``, for example). CI runs both
+checks on the placed partition.
 
 In the shift run ``scan_en`` and ``test_mode`` are held high, and
 every clock port is pulsed at the 100 MHz shift rate. Each chain
@@ -25,9 +26,9 @@ as many cycles earlier as the chain has flops. The delay that fits
 the whole output stream is reported as the measured length. A chain
 fails on a wrong flop, a wrong or unknown output bit, a measured
 length that differs from the list, or a missing result. The run also
-fails on a flop that no chain lists, a scan port without a chain, a
-line of the list or netlist that cannot be read, a missing netlist, a
-simulator error or a time-out. Reading the flops is what finds two
+fails on a flop that no chain lists or that two positions list, a scan
+port without a chain, a line of the list or netlist that cannot be
+read, a missing netlist, a simulator error or a time-out. Reading the flops is what finds two
 flops that trade places, because the chain then keeps its length and
 its output.
 
