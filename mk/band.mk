@@ -15,7 +15,8 @@ BAND_FLOW      = flow/asap7.tcl flow/common.tcl flow/smw_band/settings.tcl
 BAND_SESSION   = $(BAND_FLOW) flow/smw_band/session.tcl
 BAND_PNR_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) STAGE_OUT=$(CURDIR)/$(BAND)
 
-.PHONY: synth-band floorplan-band global-place-band place-band cts-band views-band equiv-band clean-band
+.PHONY: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band \
+  final-band views-band equiv-band clean-band
 
 # ------------------------------------------------------------
 # Synthesis
@@ -90,19 +91,59 @@ cts-band: place-band
 	$(call stage,BAND_CTS)
 
 # ------------------------------------------------------------
+# Global route and repair
+# ------------------------------------------------------------
+
+BAND_GROUTE_STAMP    = $(BAND)/groute.sha256
+BAND_GROUTE_LOG      = $(BAND)/groute.log
+BAND_GROUTE_INPUTS   = $(BAND)/cts.odb $(BAND_SDC_ALL) $(BAND_SESSION) flow/smw_band/global_route.tcl
+BAND_GROUTE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_GROUTE_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/global_route.tcl
+
+global-route-band: cts-band
+	$(call stage,BAND_GROUTE)
+
+# ------------------------------------------------------------
+# Fill and detailed route
+# ------------------------------------------------------------
+
+BAND_ROUTE_STAMP    = $(BAND)/routed.sha256
+BAND_ROUTE_LOG      = $(BAND)/route.log
+BAND_ROUTE_INPUTS   = $(BAND)/groute.odb $(BAND_SDC_ALL) $(BAND_SESSION) flow/smw_band/route.tcl
+BAND_ROUTE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_ROUTE_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/route.tcl
+
+route-band: global-route-band
+	$(call stage,BAND_ROUTE)
+
+# ------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------
+
+BAND_FINAL_STAMP    = $(BAND)/final.sha256
+BAND_FINAL_LOG      = $(BAND)/final.log
+BAND_FINAL_INPUTS   = $(BAND)/routed.odb $(BAND)/routed.spef $(BAND_SDC_ALL) $(BAND_SESSION) \
+  flow/smw_band/eco.tcl
+BAND_FINAL_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
+BAND_FINAL_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/eco.tcl
+
+final-band: route-band
+	$(call stage,BAND_FINAL)
+
+# ------------------------------------------------------------
 # Abstract and timing models
 # ------------------------------------------------------------
 
 # Each corner runs in a session of its own.
 BAND_VIEWS_STAMP    = $(BAND)/views.sha256
 BAND_VIEWS_LOG      = $(BAND)/views.log
-BAND_VIEWS_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/views.tcl
+BAND_VIEWS_INPUTS   = $(BAND)/final.odb $(BAND)/final.spef $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/views.tcl
 BAND_VIEWS_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_VIEW_SDC)
 BAND_VIEWS_COMMAND  = for corner in slow typical fast; do \
     $(BAND_PNR_ENV) STAGE_SDC=$(BAND_VIEW_SDC) VIEW_CORNER=$$corner $(PNR) flow/smw_band/views.tcl || exit 1; \
   done
 
-views-band: place-band
+views-band: final-band
 	$(call stage,BAND_VIEWS)
 
 # ------------------------------------------------------------

@@ -18,6 +18,8 @@ set pin_groups         {rst_n band_ acq_ cmd_ link_ cfg_ test_mode scan_}
 
 set min_routing_layer  M2
 set max_routing_layer  M6
+set min_clock_layer    M4
+set route_adjustment   0.25
 
 # ------------------------------------------------------------
 # Cells
@@ -76,3 +78,17 @@ set band_hold_target   3
 # The margin covers the 4 to 6 ps by which hold inside a partition
 # reads worse in flat timing than alone.
 set hold_margin        10
+set route_setup_margin 10
+
+# ------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------
+
+# The filler placer matches each row's implant, so every flavour of
+# cell needs its own fill.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

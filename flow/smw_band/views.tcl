@@ -12,10 +12,12 @@ file mkdir $views
 # One corner per session: with several loaded, every model takes the
 # slow corner's clock-to-output, which hides hold at the top.
 load_views $corner
-read_db $out_dir/placed.odb
-read_constraints $::env(STAGE_SDC)
+read_db $out_dir/final.odb
 set_wire_values
-estimate_parasitics -placement
+read_spef $out_dir/final.spef
+set ::clock_tree_built 1
+read_constraints $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name smw_band_$corner $views/smw_band_$corner.lib
 if {$corner eq "slow"} {

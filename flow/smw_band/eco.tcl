@@ -1,0 +1,133 @@
+# ============================================================
+# eco.tcl : band partition timing ECO on extracted wires
+# ============================================================
+
+source $::env(FLOW_DIR)/smw_band/session.tcl
+set out_dir $::env(STAGE_OUT)
+set sdc     $::env(STAGE_SDC)
+
+load_corners {slow fast}
+read_db $out_dir/routed.odb
+set_wire_values
+set_routing_layers -clock $min_clock_layer-$max_routing_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/routed.spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+set_max_transition $output_slew_limit [all_outputs]
+report_stage eco_before
+
+# ------------------------------------------------------------
+# Band input trim
+# ------------------------------------------------------------
+
+# The hold buffers of each band input are swapped between flavours
+# of one footprint, so that neither placement nor wires change. A
+# faster flavour gives setup slack at the slow corner and takes hold
+# slack at the fast one, and a slower flavour does the reverse.
+set band_trim_hold  1
+set band_trim_setup 3
+
+proc band_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $::band_hold_buffers [[$inst getMaster] getName]] < 0} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc trim_step {chain step} {
+  foreach inst $chain {
+    set at [lsearch -exact $::band_hold_buffers [[$inst getMaster] getName]]
+    set next [expr {$at + $step}]
+    if {$next >= 0 && $next < [llength $::band_hold_buffers]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::band_hold_buffers $next]]
+      $inst setDoNotTouch 1
+      return 1
+    }
+  }
+  return 0
+}
+
+set trims 0
+foreach pin [get_fanout -from [get_ports {band_valid band_data[*]}] -endpoints_only -flat] {
+  set chain [band_chain $pin]
+  for {set round 0} {$round < 2 * [llength $chain]} {incr round} {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup < 0 && $hold > $band_trim_hold} {
+      set step -1
+    } elseif {$hold < 0 && $setup > $band_trim_setup} {
+      set step 1
+    } else {
+      break
+    }
+    if {![trim_step $chain $step]} {
+      break
+    }
+    incr trims
+  }
+}
+puts "eco: $trims buffer swaps at the band inputs"
+
+# ------------------------------------------------------------
+# Repair of what is left
+# ------------------------------------------------------------
+
+# Any other miss gets a repair round: fillers out, repair on the
+# extracted wires, incremental global route, detailed route of the
+# touched nets and fill again.
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: after the trim, setup %.1f ps and hold %.1f ps" $setup_wns $hold_wns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+  repair_timing -hold
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $out_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer    $max_routing_layer \
+    -verbose              1
+  filler_placement $fill_cells
+  global_connect
+}
+check_placement -verbose
+
+# The database is written before extraction, which drops the
+# router's patches.
+save_stage final
+
+# ------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+set_max_transition $output_slew_limit [all_outputs]
+check_constraints
+check_supplies
+report_stage final
+
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $out_dir/final.v
