@@ -16,7 +16,7 @@ BAND_SESSION   = $(BAND_FLOW) flow/smw_band/session.tcl
 BAND_PNR_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) STAGE_OUT=$(CURDIR)/$(BAND)
 
 .PHONY: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band \
-  final-band views-band equiv-band clean-band
+  final-band gds-band picture-band views-band equiv-band clean-band
 
 # ------------------------------------------------------------
 # Synthesis
@@ -129,6 +129,39 @@ BAND_FINAL_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw
 
 final-band: route-band
 	$(call stage,BAND_FINAL)
+
+# ------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------
+
+# The kit has no layout of the SRAM, whose cell stays empty.
+KIT_DIR           := $(FLOW_HOME)/platforms/asap7
+BAND_CELL_GDS     := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BAND_LAYER_TECH   := $(KIT_DIR)/KLayout/asap7.lyt
+BAND_GDS_STAMP    = $(BAND)/gds.sha256
+BAND_GDS_LOG      = $(BAND)/gds.log
+BAND_GDS_INPUTS   = $(BAND)/final.def flow/smw_band/gds.py
+BAND_GDS_SETTINGS = $(shell klayout -v)
+BAND_GDS_COMMAND  = klayout -zz -r flow/smw_band/gds.py -rd def=$(BAND)/final.def -rd out=$(BAND)/final.gds \
+  -rd lyt=$(BAND_LAYER_TECH) -rd lefs="$(KIT_LEFS)" -rd layouts="$(BAND_CELL_GDS)"
+
+gds-band: final-band
+	$(call stage,BAND_GDS)
+
+# ------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------
+
+# OpenROAD's viewer draws it from the DEF.
+BAND_PICTURE_STAMP    = $(BAND)/picture.sha256
+BAND_PICTURE_LOG      = $(BAND)/picture.log
+BAND_PICTURE_INPUTS   = $(BAND)/final.def flow/smw_band/picture.tcl
+BAND_PICTURE_SETTINGS = width=800
+BAND_PICTURE_COMMAND  = PICTURE_DEF=$(BAND)/final.def PICTURE_PNG=$(BAND)/final.png PICTURE_WIDTH=800 \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/smw_band/picture.tcl
+
+picture-band: final-band
+	$(call stage,BAND_PICTURE)
 
 # ------------------------------------------------------------
 # Abstract and timing models
