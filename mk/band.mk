@@ -180,12 +180,16 @@ views-band: final-band
 	$(call stage,BAND_VIEWS)
 
 # ------------------------------------------------------------
-# Equivalence of the placed netlist
+# Equivalence of a layout netlist
 # ------------------------------------------------------------
 
 # BAND_EQUIV_FROM=global_place proves the netlist of global placement,
-# the last stage that CI runs.
+# the last stage that CI runs, and BAND_EQUIV_FROM=final the routed
+# one after the timing ECO.
 BAND_EQUIV_FROM    ?= placed
+BAND_EQUIV_AFTER_global_place = global-place-band
+BAND_EQUIV_AFTER_placed       = place-band
+BAND_EQUIV_AFTER_final        = final-band
 BAND_EQUIV_STAMP    = $(BAND)/equiv_$(BAND_EQUIV_FROM).sha256
 BAND_EQUIV_LOG      = $(BAND)/equiv_$(BAND_EQUIV_FROM).log
 BAND_EQUIV_INPUTS   = $(BAND)/$(BAND_EQUIV_FROM).v $(BAND)/synth.v $(BAND_RTL) $(TOOLS_DIR)/equiv.sh
@@ -193,7 +197,7 @@ BAND_EQUIV_SETTINGS = $(EQUIV_VERSION) threads=$(THREADS) wall=$(EQUIV_WALL)
 BAND_EQUIV_COMMAND  = $(EQUIV) smw_band $(BAND)/$(BAND_EQUIV_FROM).v $(BAND)/synth_hints \
   $(BAND)/equiv_$(BAND_EQUIV_FROM) $(BAND_RTL)
 
-equiv-band: $(if $(filter global_place,$(BAND_EQUIV_FROM)),global-place-band,place-band)
+equiv-band: $(BAND_EQUIV_AFTER_$(BAND_EQUIV_FROM))
 	$(call stage,BAND_EQUIV)
 
 clean-band:
