@@ -33,6 +33,12 @@ SIM_VERSION   = $(shell poppy --version)
 # The scan and four-state drivers fill in {top} and {files}.
 SIM_GATE      = poppy sim -nospecify --threads 1 --top {top} -f {files}
 
+# Activity runs write SAIF of {scope}, counted from tick {start}, and
+# take the bench's plusargs. Sources without a time unit get the
+# bench's 1 ns, 1 ps. The power scripts fill in the fields.
+SIM_ACTIVITY  = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --top {top} -f {files} {plusargs} \
+  --activity {saif} --activity-scope {scope} --activity-from {start}
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
