@@ -1,0 +1,88 @@
+# ============================================================
+# ir.tcl : static IR drop of one level at full load
+# ============================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+set out_dir $::env(IR_OUT)
+set powers  $::env(IR_POWERS)
+file mkdir $out_dir
+
+# ------------------------------------------------------------
+# Design and activity
+# ------------------------------------------------------------
+
+load_views typical
+if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+  read_lef $::env(PARTITION_LEF)
+  read_liberty $::env(PARTITION_LIB)
+}
+read_def $::env(IR_DEF)
+read_sdc $::env(IR_SDC)
+
+source $platform_dir/setRC.tcl
+if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# The partition is analysed as its copy that draws most.
+if {$::env(IR_LEVEL) eq "band"} {
+  set scope smw_tb/dut/[string trim [read [set file [open $powers/band_scope.txt]]]]
+  close $file
+  set table $powers/band_instances.txt
+} else {
+  set scope smw_tb/dut
+  set table $powers/top_instances.txt
+}
+read_saif -scope $scope $::env(IR_SAIF)
+
+# ------------------------------------------------------------
+# Model powers
+# ------------------------------------------------------------
+
+# SRAMs draw the specification's model power, and each partition
+# copy at the top its own cells and SRAMs, in place of their views.
+set file [open $table]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line name watts
+  if {[sta::find_instance $name] eq "NULL"} {
+    error "ir: no instance $name"
+  }
+  set_pdnsim_inst_power -inst $name -power $watts
+}
+close $file
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance; these are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set supply(VDD) 0.70
+set supply(VSS) 0.00
+
+# The top is fed at its bumps. The bump files carry the slow corner's
+# supply, so copies with the typical one are written here. The
+# partition is fed where the top's grid lands on its M6 straps.
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage $supply($net)
+  if {$::env(IR_LEVEL) eq "top"} {
+    set in  [open $::env(IR_VSRC)/$net.vsrc]
+    set out [open $out_dir/$net.vsrc w]
+    foreach line [split [string trim [read $in]] \n] {
+      lassign [split $line ,] x y size
+      puts $out "[string trim $x], [string trim $y], [string trim $size], $supply($net)"
+    }
+    close $in
+    close $out
+    set sources [list -vsrc $out_dir/$net.vsrc]
+  } else {
+    set sources [list -source_type STRAPS]
+  }
+  analyze_power_grid -net $net {*}$sources -voltage_file $out_dir/$net.csv -error_file $out_dir/$net.errors
+}

@@ -1,0 +1,133 @@
+# ============================================================
+# power.mk : activity, power, cell figures and IR drop
+# ============================================================
+
+# Placed databases by default. A routed run names the stage of each
+# level and its extracted parasitics, for example
+#   make power POWER_STAGE=final POWER_BAND_SPEF=build/smw_band/final.spef
+POWER_STAGE           ?= placed
+POWER_BAND_STAGE      ?= $(POWER_STAGE)
+POWER_TOP_STAGE       ?= $(POWER_STAGE)
+POWER_BAND_SPEF       ?=
+POWER_TOP_SPEF        ?=
+POWER_PARTITION_VIEWS ?= $(PARTITION_VIEWS)
+POWER_RUN             ?= $(BUILD)/power/$(POWER_BAND_STAGE)-$(POWER_TOP_STAGE)
+POWER_TESTS            = workload idle partial
+
+POWER_COPY  = $(POWER_RUN)/inputs
+POWER_BENCH = tb/smw_tb.sv
+POWER_BANDS = $(foreach band,0 1 2 3 4 5 6 7,smw_tb/dut/u_band$(band))
+POWER_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS)
+
+.PHONY: power power-inputs power-activity power-levels power-level power-report power-cells power-ir power-ir-level
+
+# Each step can also run alone on the outputs of the steps before it.
+power:
+	$(MAKE) --no-print-directory power-report
+	$(MAKE) --no-print-directory power-ir
+
+# ------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------
+
+# The layout flows rewrite their outputs in place, so every power
+# step reads a copy, taken once for each run folder.
+power-inputs: $(POWER_RUN)/inputs.sha256
+
+$(POWER_RUN)/inputs.sha256:
+	mkdir -p $(POWER_COPY)
+	cp $(BAND)/$(POWER_BAND_STAGE).v $(POWER_COPY)/band.v
+	cp $(BAND)/$(POWER_BAND_STAGE).def $(POWER_COPY)/band.def
+	cp $(TOP)/$(POWER_TOP_STAGE).v $(POWER_COPY)/top.v
+	cp $(TOP)/$(POWER_TOP_STAGE).def $(POWER_COPY)/top.def
+	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(POWER_BENCH) $(POWER_COPY)/
+	cp $(POWER_PARTITION_VIEWS)/smw_band.lef $(POWER_PARTITION_VIEWS)/smw_band_typical.lib $(POWER_COPY)/
+	$(if $(POWER_BAND_SPEF),cp $(POWER_BAND_SPEF) $(POWER_COPY)/band.spef,rm -f $(POWER_COPY)/band.spef)
+	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_SPEF) $(POWER_COPY)/top.spef,rm -f $(POWER_COPY)/top.spef)
+	sha256sum $(POWER_COPY)/* > $@
+
+# ------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------
+
+POWER_SAIFS = $(foreach test,$(POWER_TESTS),$(POWER_RUN)/activity/$(test)/$(test).saif)
+
+power-activity: $(POWER_SAIFS)
+
+# In the simulator the bench's closing register checks take about 290
+# cycles longer than in Verilator, so the partial run can reach its
+# watchdog after its last record. Such a run is taken, and noted.
+$(POWER_RUN)/activity/%.saif: $(POWER_RUN)/inputs.sha256
+	python3 scripts/power_activity.py --late-watchdog --test $(notdir $*) --design $(TOP_DESIGN) \
+	  $(addprefix --bench $(POWER_COPY)/,$(notdir $(POWER_BENCH))) \
+	  --netlist $(POWER_COPY)/top.v --netlist $(POWER_COPY)/band.v --model sim/fakeram7_64x256.sv \
+	  --rtl-model sim/ICGx1_ASAP7_75t_R.sv --simulator '$(SIM_ACTIVITY)' --out $(dir $@)
+
+# ------------------------------------------------------------
+# Power of each level and run
+# ------------------------------------------------------------
+
+POWER_TEST  ?= workload
+POWER_LEVEL ?= band
+POWER_SAIF   = $(POWER_RUN)/activity/$(POWER_TEST)/$(POWER_TEST).saif
+
+POWER_LEVEL_band = POWER_DEF=$(POWER_COPY)/band.def POWER_SDC=constraints/smw_band/func.sdc \
+  POWER_SPEF=$(wildcard $(POWER_COPY)/band.spef) POWER_SCOPES="$(POWER_BANDS)"
+POWER_LEVEL_top  = POWER_DEF=$(POWER_COPY)/top.def POWER_SDC=constraints/smw_top/func.sdc \
+  POWER_SPEF=$(wildcard $(POWER_COPY)/top.spef) POWER_SCOPES=smw_tb/dut \
+  PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib \
+  POWER_STREAM_CELLS=$(POWER_RUN)/cells/stream_cells.txt
+
+power-levels: power-activity power-cells
+	for test in $(POWER_TESTS); do \
+	  for level in band top; do \
+	    $(MAKE) --no-print-directory power-level POWER_TEST=$$test POWER_LEVEL=$$level || exit 1; \
+	  done; \
+	done
+
+power-level:
+	mkdir -p $(POWER_RUN)/$(POWER_TEST)
+	$(POWER_ENV) POWER_SAIF=$(POWER_SAIF) POWER_OUT=$(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL) $(POWER_LEVEL_$(POWER_LEVEL)) \
+	  $(PNR) flow/power/power.tcl > $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log 2>&1 || \
+	  (tail -n 5 $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log; exit 1)
+
+# The first run is full load, against which the others are measured.
+power-report: power-levels
+	python3 scripts/power_report.py --runs $(POWER_RUN) $(addprefix --test ,$(POWER_TESTS)) \
+	  --band-netlist $(POWER_COPY)/band.v $(addprefix --scope ,$(POWER_BANDS)) --out $(POWER_RUN)/report
+
+# ------------------------------------------------------------
+# Gated flops, SLVT, utilization and channels
+# ------------------------------------------------------------
+
+power-cells: $(POWER_RUN)/inputs.sha256
+	python3 scripts/cell_figures.py --top-netlist $(POWER_COPY)/top.v --band-netlist $(POWER_COPY)/band.v \
+	  --top-clock clk --top-clock reg_clk --band-clock clk \
+	  --root-gate 'u_root_gates.u_band*_gate.*' --root-gate 'u_root_gates.u_port*_gate.*' \
+	  --stream-prefix band --band-def $(POWER_COPY)/band.def --top-def $(POWER_COPY)/top.def \
+	  $(addprefix --lef ,$(KIT_LEFS) $(POWER_COPY)/smw_band.lef) --out $(POWER_RUN)/cells
+
+# ------------------------------------------------------------
+# IR drop
+# ------------------------------------------------------------
+
+IR_LEVEL ?= band
+IR_band   = IR_DEF=$(POWER_COPY)/band.def IR_SDC=constraints/smw_band/func.sdc \
+  IR_SPEF=$(wildcard $(POWER_COPY)/band.spef)
+IR_top    = IR_DEF=$(POWER_COPY)/top.def IR_SDC=constraints/smw_top/func.sdc \
+  IR_SPEF=$(wildcard $(POWER_COPY)/top.spef) IR_VSRC=$(POWER_COPY) \
+  PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib
+
+power-ir:
+	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=band
+	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=top
+	python3 scripts/ir_map.py --level smw_band=$(POWER_RUN)/ir/band:0.5 --level smw_top=$(POWER_RUN)/ir/top:1.9 \
+	  --out $(POWER_RUN)/ir
+
+# Full load, with the SRAM and partition powers of the power report
+power-ir-level:
+	mkdir -p $(POWER_RUN)/ir
+	$(POWER_ENV) IR_LEVEL=$(IR_LEVEL) IR_SAIF=$(POWER_RUN)/activity/workload/workload.saif \
+	  IR_POWERS=$(POWER_RUN)/report IR_OUT=$(POWER_RUN)/ir/$(IR_LEVEL) $(IR_$(IR_LEVEL)) \
+	  $(PNR) flow/power/ir.tcl > $(POWER_RUN)/ir/$(IR_LEVEL).log 2>&1 || \
+	  (tail -n 5 $(POWER_RUN)/ir/$(IR_LEVEL).log; exit 1)

@@ -1,0 +1,276 @@
+# ============================================================
+# test_power.py : activity, power, cell and IR scripts
+# ============================================================
+
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SCRIPTS = ROOT / "scripts"
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+sys.path.insert(0, str(SCRIPTS))
+
+import netlist_sim as ns  # noqa: E402
+import power_activity as pa  # noqa: E402
+import power_report as pr  # noqa: E402
+
+NETLISTS = [CASES / "power_top.v", CASES / "power_band.v"]
+SRAM = "u_ring.g_bank[0].u_low.u_macro"
+
+
+def script(name, *arguments):
+    done = subprocess.run([sys.executable, str(SCRIPTS / name), *map(str, arguments)],
+                          capture_output=True, text=True, cwd=ROOT)
+    return done.returncode, done.stdout + done.stderr
+
+
+def pin_file(tmp_path):
+    modules = ns.read_netlist(NETLISTS)
+    path = tmp_path / "pins.saif"
+    pa.pin_saif(CASES / "power_nets.saif", modules, "smw_top", "smw_tb/dut", path)
+    return path
+
+
+# ------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------
+
+def test_window_difference(tmp_path):
+    later = (CASES / "power_nets.saif").read_text()
+    earlier = later.replace("(DURATION 100000)", "(DURATION 40000)").replace("(TC 200)", "(TC 80)")
+    (tmp_path / "later.saif").write_text(later)
+    (tmp_path / "earlier.saif").write_text(earlier)
+    pa.difference(tmp_path / "later.saif", tmp_path / "earlier.saif", tmp_path / "window.saif")
+    window = (tmp_path / "window.saif").read_text()
+    assert "(DURATION 60000)" in window
+    assert "(clk (T0 0) (T1 0) (TX 0) (TC 120))" in window
+
+
+def test_window_difference_fails_on_other_nets(tmp_path):
+    later = (CASES / "power_nets.saif").read_text()
+    (tmp_path / "later.saif").write_text(later)
+    earlier = later.replace("(DURATION 100000)", "(DURATION 40000)")
+    (tmp_path / "earlier.saif").write_text(earlier.replace("(stream_0 ", "(stream_9 "))
+    with pytest.raises(pa.ActivityError, match="differs"):
+        pa.difference(tmp_path / "later.saif", tmp_path / "earlier.saif", tmp_path / "window.saif")
+
+
+def test_window_difference_fails_on_negative_count(tmp_path):
+    later = (CASES / "power_nets.saif").read_text()
+    (tmp_path / "later.saif").write_text(later)
+    earlier = later.replace("(DURATION 100000)", "(DURATION 40000)")
+    (tmp_path / "earlier.saif").write_text(earlier.replace("(TC 200)", "(TC 201)"))
+    with pytest.raises(pa.ActivityError, match="gives TC -1"):
+        pa.difference(tmp_path / "later.saif", tmp_path / "earlier.saif", tmp_path / "window.saif")
+
+
+def test_window_line():
+    log = "BENCH PASS\nPOWER window release=21.000 first=449.500 last=6689.500 end=7748.000 beats=6240 period=1.000\n"
+    window = pa.read_window(log, 1.0)
+    assert (window["from_ns"], window["to_ns"]) == (449.5, 6690.5)
+    with pytest.raises(pa.ActivityError, match="clock ran at 2"):
+        pa.read_window(log.replace("period=1.000", "period=2.000"), 1.0)
+    with pytest.raises(pa.ActivityError, match="0 window lines"):
+        pa.read_window("BENCH PASS\n", 1.0)
+
+
+def test_failed_bench_is_refused():
+    window = "POWER window release=21.000 first=345.500 last=3335.500 end=4222.000 beats=1560 period=1.000\n"
+    watchdog = "ERROR cycle 4201: watchdog expired in test partial\nBENCH FAIL watchdog\n" + window
+    assert pa.check_passed("BENCH PASS\n" + window, "run") is None
+    with pytest.raises(pa.ActivityError):
+        pa.check_passed(watchdog, "run")
+    assert "watchdog" in pa.check_passed(watchdog, "run", late_watchdog=True)
+    with pytest.raises(pa.ActivityError):
+        pa.check_passed("ERROR cycle 9: word 3 wrong\n" + watchdog, "run", late_watchdog=True)
+
+
+def test_pins_take_their_net_activity(tmp_path):
+    text = pin_file(tmp_path).read_text()
+    assert "(INSTANCE u_ring\\.g_bank\\[0\\]\\.u_low\\.u_macro\n(NET\n(clk " in text
+    assert "(rd_out\\[1\\] (T0 90000) (T1 10000) (TX 0) (TC 4))" in text
+    assert "(ce_in (T0 75000) (T1 25000) (TX 0) (TC 10))" in text
+
+
+def test_pins_need_every_scope(tmp_path):
+    text = (CASES / "power_nets.saif").read_text().replace("(INSTANCE u_band0", "(INSTANCE u_band9")
+    (tmp_path / "nets.saif").write_text(text)
+    with pytest.raises(pa.ActivityError, match="no nets in scope smw_tb/dut/u_band0"):
+        pa.pin_saif(tmp_path / "nets.saif", ns.read_netlist(NETLISTS), "smw_top", "smw_tb/dut", tmp_path / "pins.saif")
+
+
+def test_activity_run_fails_without_netlist(tmp_path):
+    code, output = script("power_activity.py", "--test", "idle", "--design", ROOT / "designs/smw_top.json",
+                          "--netlist", tmp_path / "missing.v", "--simulator", "true", "--out", tmp_path / "run")
+    assert code == 1 and "ACTIVITY FAIL idle: no file" in output, output
+
+
+# ------------------------------------------------------------
+# Power report
+# ------------------------------------------------------------
+
+def groups(cells_mw, macro_mw=0.0):
+    table = {name: {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
+             for name in pr.GROUPS}
+    table["Combinational"]["total"] = cells_mw * 1e-3
+    table["Macro"]["total"] = macro_mw * 1e-3
+    table["Total"]["total"] = (cells_mw + macro_mw) * 1e-3
+    return table
+
+
+def power_runs(tmp_path, milliwatts):
+    pins = pin_file(tmp_path)
+    for test, (top_mw, band_mw) in milliwatts.items():
+        for level, name, value in (("top", "dut", top_mw), ("band", "u_band0", band_mw)):
+            folder = tmp_path / test / level
+            folder.mkdir(parents=True)
+            (folder / f"{name}.json").write_text(json.dumps(groups(value, 20.0)))
+            (folder / f"{name}.annotation").write_text("saif        100\nunannotated     0\n")
+            (folder / "parasitics.txt").write_text("estimated from placement\n")
+        activity = tmp_path / "activity" / test
+        activity.mkdir(parents=True)
+        (activity / f"{test}.saif").write_text(pins.read_text())
+        (activity / f"{test}.json").write_text(json.dumps({"from_ns": 0.0, "to_ns": 100.0, "kind": "hand"}))
+    return tmp_path
+
+
+def report(folder):
+    arguments = ["--runs", folder, "--band-netlist", CASES / "power_band.v", "--scope", "smw_tb/dut/u_band0",
+                 "--out", folder / "report"]
+    for test in ("workload", "idle", "partial"):
+        arguments += ["--test", test]
+    return script("power_report.py", *arguments)
+
+
+def test_report_ratios(tmp_path):
+    code, output = report(power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)}))
+    assert code == 0, output
+    assert "idle/full standard-cell power      12.00%   limit 15%   met" in output
+    assert "partial/full standard-cell power   50.00%   limit 58%   met" in output
+    # Enable high a quarter of the time: 5 x 0.25 + 0.1 x 0.75 mW
+    figures = json.loads((tmp_path / "report" / "power.json").read_text())
+    assert figures["workload"]["srams"]["u_band0"][SRAM]["watts"] == pytest.approx(1.325e-3)
+    assert (tmp_path / "report" / "top_instances.txt").read_text().split() == ["u_band0", "5.325000e-03"]
+
+
+def test_report_fails_over_idle_limit(tmp_path):
+    code, output = report(power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 1.0), "partial": (3.0, 2.0)}))
+    assert code == 1 and "MISSED" in output and "POWER FAIL targets missed" in output
+
+
+def test_report_fails_on_unread_annotation(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    (folder / "idle" / "band" / "u_band0.annotation").write_text("saif        100\nunannotated    many\n")
+    code, output = report(folder)
+    assert code == 2 and "cannot read line 'unannotated    many'" in output
+
+
+def test_report_fails_on_missing_activity(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    (folder / "partial" / "top" / "dut.json").unlink()
+    code, output = report(folder)
+    assert code == 2 and "no power report" in output
+
+
+# ------------------------------------------------------------
+# Gated flops, SLVT and channels
+# ------------------------------------------------------------
+
+def cells(tmp_path, *extra):
+    lefs = [KIT_LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                                        "fakeram7_64x256.lef")] + [CASES / "band_abstract.lef"]
+    arguments = ["--top-netlist", NETLISTS[0], "--band-netlist", NETLISTS[1], "--top-clock", "clk",
+                 "--band-clock", "clk", "--root-gate", "u_root_gates.u_band*_gate.*",
+                 "--root-gate", "u_root_gates.u_port*_gate.*", "--stream-prefix", "band",
+                 "--band-def", CASES / "band_good.def", "--top-def", CASES / "top_good.def", "--out", tmp_path]
+    for lef in lefs:
+        arguments += ["--lef", lef]
+    return script("cell_figures.py", *arguments, *extra)
+
+
+def test_root_gate_alone_does_not_count(tmp_path):
+    code, output = cells(tmp_path)
+    # Each level has one flop behind a unit gate and one behind a root
+    # gate or none, so half the flops are gated.
+    assert code == 1, output
+    assert "gated flops     50.0%   at least 92%   MISSED" in output
+    assert (tmp_path / "stream_cells.txt").read_text().split() == ["stream_buffer", "stream_inverter"]
+    figures = json.loads((tmp_path / "cells.json").read_text())
+    assert figures["top"]["gated"] == 1 and figures["partition"]["gated"] == 1
+    assert figures["top"]["slvt"] == 1 and figures["top"]["cells"] == 8
+
+
+def test_cells_pass_under_limits(tmp_path):
+    code, output = cells(tmp_path, "--gated-limit", "50", "--slvt-limit", "25")
+    assert code == 0 and "CELLS PASS" in output, output
+
+
+def test_cells_fail_on_missing_clock(tmp_path):
+    code, output = cells(tmp_path, "--top-clock", "core_clk")
+    assert code == 2 and "smw_top has no clock port core_clk" in output
+
+
+# ------------------------------------------------------------
+# IR maps
+# ------------------------------------------------------------
+
+def voltages(folder, vdd, vss):
+    folder.mkdir(parents=True, exist_ok=True)
+    for rail, values in (("VDD", vdd), ("VSS", vss)):
+        rows = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+        rows += [f"cell{index},{rail},M1,{index % 4}.0,{index // 4}.0,{value}" for index, value in enumerate(values)]
+        (folder / f"{rail}.csv").write_text("\n".join(rows) + "\n")
+
+
+def test_ir_figures_and_maps(tmp_path):
+    voltages(tmp_path / "band", [0.7, 0.699, 0.6986, 0.6995] * 4, [0.0, 0.0007, 0.0002, 0.0] * 4)
+    code, output = script("ir_map.py", "--level", f"smw_band={tmp_path / 'band'}:0.5", "--out", tmp_path / "maps")
+    assert code == 0, output
+    assert "smw_band  VDD          16      1.40    0.200" in output
+    assert (tmp_path / "maps" / "smw_band_VDD.png").read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
+
+
+def test_ir_limit_missed(tmp_path):
+    voltages(tmp_path / "top", [0.68] * 16, [0.0] * 16)
+    code, output = script("ir_map.py", "--level", f"smw_top={tmp_path / 'top'}:1.9", "--out", tmp_path / "maps")
+    assert code == 1 and "MISSED" in output
+
+
+def test_ir_fails_on_other_file(tmp_path):
+    (tmp_path / "top").mkdir()
+    (tmp_path / "top" / "VDD.csv").write_text("x,y,v\n1,2,0.7\n")
+    code, output = script("ir_map.py", "--level", f"smw_top={tmp_path / 'top'}:1.9", "--out", tmp_path / "maps")
+    assert code == 2 and "header is" in output
+
+
+# ------------------------------------------------------------
+# Router sessions
+# ------------------------------------------------------------
+
+def make(target, folder, *variables):
+    done = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), target, f"POWER_RUN={folder}",
+                           "THREADS=1", *variables], capture_output=True, text=True, timeout=600)
+    return done.returncode, done.stdout + done.stderr
+
+
+def test_power_session_fails_without_activity(tmp_path):
+    (tmp_path / "inputs").mkdir()
+    code, output = make("power-level", tmp_path, "POWER_TEST=idle", "POWER_LEVEL=band",
+                        f"POWER_LEVEL_band=POWER_DEF={CASES / 'band_good.def'} "
+                        f"POWER_SDC={ROOT / 'constraints/smw_band/func.sdc'} POWER_SCOPES=smw_tb/dut/u_band0")
+    assert code != 0 and "idle.saif" in output, output
+    assert not (tmp_path / "idle" / "band" / "u_band0.json").exists()
+
+
+def test_grid_session_fails_without_powers(tmp_path):
+    (tmp_path / "inputs").mkdir()
+    code, output = make("power-ir-level", tmp_path, "IR_LEVEL=band",
+                        f"IR_band=IR_DEF={CASES / 'band_good.def'} IR_SDC={ROOT / 'constraints/smw_band/func.sdc'}")
+    assert code != 0 and "band_scope.txt" in output, output
+    assert not (tmp_path / "ir" / "band" / "VDD.csv").exists()
