@@ -46,6 +46,11 @@ foreach lef $block_lefs {
 
 read_rtl -top $top {*}$sources
 
+# Modules that the layout fences as a whole keep their borders.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 # Registers keep their names and polarity, also constant or equal
 # ones, so that sign-off's RTL check can pair every flop.
 set_register_policy keep
