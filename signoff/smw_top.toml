@@ -2,12 +2,17 @@
 # smw_top.toml : top-level sign-off configuration
 # ============================================================
 
-include = "signoff/smw_top.limits.toml"
+include = ["signoff/smw_top.limits.toml", "signoff/smw_top.bumps.toml"]
 design  = "designs/smw_top.json"
 
 # reg_clk is divided from clk outside the chip, and its rising
 # edges fall on every second rising edge of clk.
 related_clocks = [["clk", "reg_clk"]]
+
+# The partition's views, which a trial may take from elsewhere
+# (-D partition_views=FOLDER)
+[vars]
+partition_views = "build/smw_band/views"
 
 # ------------------------------------------------------------
 # Layout files
@@ -72,9 +77,9 @@ model = ["sim/fakeram7_64x256.sv"]
 # own flow, one timing view for each corner.
 [[macro]]
 name = "smw_band"
-lef  = "build/smw_band/views/smw_band.lef"
+lef  = "$partition_views/smw_band.lef"
 gds  = "build/smw_band/final.gds"
-lib  = { slow = "build/smw_band/views/smw_band_slow.lib", typical = "build/smw_band/views/smw_band_typical.lib", fast = "build/smw_band/views/smw_band_fast.lib" }
+lib  = { slow = "$partition_views/smw_band_slow.lib", typical = "$partition_views/smw_band_typical.lib", fast = "$partition_views/smw_band_fast.lib" }
 
 # ------------------------------------------------------------
 # Resets and scan

@@ -35,6 +35,19 @@ HALO = 1.0
 SPINE_LAYERS = ["M4", "M6"]
 TRACK_USE = 0.6
 
+# Each port buffer is fenced at the east end of the spine, beside its
+# port's pins, since the port's ready steers its head and slots within
+# the cycle. Its stitcher's writes and header cross the spine to it.
+PORT_BUFFER = re.compile(r"^u_port_buffer(\d+)(?:$|[./])")
+PORT_BUFFER_DENSITY = 0.2
+PORT_BUFFER_RTL = Path(__file__).resolve().parents[2] / "rtl" / "smw_port_buffer.sv"
+PORT_SIDE = ("clk", "rst_n", "scan_en", "rec_")
+
+# Scan, the clock tree and repair grow the synthesized cell area by
+# about a quarter, and the spine's rows are then filled to 53% at most.
+AREA_GROWTH = 1.25
+UTILIZATION = 0.53
+
 # Partition pins by who drives them along the spine: each partition's own,
 # one set per channel, or one set for all
 OWN_CONTROL = ["clk", "cfg_valid", "cfg_rdata", "cfg_ack", "scan_in", "scan_out"]
@@ -115,17 +128,76 @@ def read_ports(path):
     return ports
 
 
+def stitcher_side_width(path):
+    # Ports of the port buffer other than its clock, reset, scan and
+    # record port face the stitcher.
+    text = Path(path).read_text()
+    header = re.search(r"module\s+smw_port_buffer\b.*?\)\s*\(\s*(.*?)\);", text, re.S)
+    if not header:
+        raise SystemExit(f"{path}: no ports of smw_port_buffer")
+    width = 0
+    for msb, lsb, name in re.findall(r"(?:input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", header.group(1)):
+        if not name.startswith(PORT_SIDE):
+            width += abs(int(msb) - int(lsb)) + 1 if msb else 1
+    return width
+
+
 def read_instances(path):
+    # Each partition instance with the top's port bits that it takes
+    # straight from a pin, which pins.py places next to it
     text = Path(path).read_text()
     found = {}
-    for master, name in re.findall(r"^\s*(\S+)\s+(\\?\S+)\s*\(", text, re.M):
+    for master, name, body in re.findall(r"^\s*(\S+)\s+(\\?\S+)\s*\((.*?)\);", text, re.M | re.S):
         if master != MASTER:
             continue
         match = INSTANCE.match(name.lstrip("\\"))
         if not match:
             raise SystemExit(f"instance {name} of {MASTER} has no band number")
-        found[int(match.group(1))] = name
+        found[int(match.group(1))] = set(re.findall(r"\b([a-z]\w*\[\d+\])", body))
     return found
+
+
+def read_cell_area(netlist, lefs, pattern=None):
+    # Cell area of the top, with the area of each kept module counted
+    # at every instance. With a pattern, the area of instances of the
+    # top whose names match it is kept apart, keyed by the first group.
+    sizes = {}
+    for path in lefs:
+        for master, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                                Path(path).read_text(), re.S):
+            sizes[master] = float(width) * float(height)
+    text = Path(netlist).read_text()
+    modules = {name: body for name, body in
+               re.findall(r"^module\s+(\S+?)\s*\((.*?)^endmodule", text, re.M | re.S)}
+    if "smw_top" not in modules:
+        raise SystemExit(f"{netlist}: no module smw_top")
+
+    def instances(module):
+        return re.findall(r"^\s*(\S+)\s+\\?(\S+)\s*\(", modules[module], re.M)
+
+    def module_area(module):
+        area = 0.0
+        for master, _ in instances(module):
+            if master in sizes and master != MASTER:
+                area += sizes[master]
+            elif master in modules:
+                area += module_area(master)
+        return area
+
+    area = {}
+    for master, name in instances("smw_top"):
+        if master in sizes and master != MASTER:
+            cell = sizes[master]
+        elif master in modules:
+            cell = module_area(master)
+        else:
+            continue
+        match = pattern.match(name) if pattern else None
+        key = int(match.group(1)) if match else None
+        area[key] = area.get(key, 0.0) + cell
+    if not area:
+        raise SystemExit(f"{netlist}: no cells of the kit's libraries")
+    return area
 
 
 def read_tracks(path):
@@ -142,8 +214,14 @@ def read_tracks(path):
 # ------------------------------------------------------------
 
 class Floorplan:
-    def __init__(self, lef, netlist, tracks):
+    def __init__(self, lef, netlist, tracks, cell_lefs=()):
         self.width, self.height, self.pins = read_abstract(lef)
+        self.cell_area = None
+        self.port_buffer_area = {}
+        if cell_lefs:
+            areas = read_cell_area(netlist, cell_lefs, PORT_BUFFER)
+            self.cell_area = sum(areas.values())
+            self.port_buffer_area = {k: v for k, v in areas.items() if k is not None}
         self.edge = pin_edge(self.width, self.height, self.pins)
         self.ports = read_ports(netlist)
         self.instances = read_instances(netlist)
@@ -170,7 +248,14 @@ class Floorplan:
         self.peak = max(cut["wires"] for cut in self.cuts)
         per_um = sum(1.0 / self.tracks[layer][3] for layer in SPINE_LAYERS)
         self.tracks_per_um = per_um
-        self.spine_height = math.ceil(self.peak / (TRACK_USE * per_um))
+        self.wire_height = math.ceil(self.peak / (TRACK_USE * per_um))
+        # The spine must also hold the grown cell area at the target
+        # utilization, net of the halos along both rows.
+        self.area_height = 0
+        if self.cell_area is not None:
+            needed = self.cell_area * AREA_GROWTH / UTILIZATION
+            self.area_height = math.ceil(needed / self.die_width + 2 * HALO)
+        self.spine_height = max(self.wire_height, self.area_height)
         self.spine_high = snap_up(self.spine_low + self.spine_height)
         for k, band in enumerate(NORTH_ROW):
             self.place(band, self.columns[k], self.spine_high, facing="S")
@@ -221,12 +306,13 @@ class Floorplan:
         # its longest links.
         for port in sorted(set(PORT_OF_BAND.values())):
             bands = [b for b in placed if PORT_OF_BAND[b] == port]
-            record = self.port_width(f"rec{port}_")
+            record = stitcher_side_width(PORT_BUFFER_RTL)
             stitcher = sum(link[b][0] for b in bands) / len(bands)
             setattr(self, f"stitcher{port}", stitcher)
             for b in bands:
                 buses.append(("link", b, link[b][0], stitcher, link[b][1]))
             buses.append(("record", port, stitcher, self.die_width, record))
+            self.record_width = record
             buses.append(("port clock", port, self.bend, self.die_width, 1))
 
         for b in WEST_BANDS:
@@ -274,6 +360,19 @@ class Floorplan:
         return [(0.0, 0.0), (self.die_width, 0.0), (self.die_width, self.notch_y),
                 (self.notch_x, self.notch_y), (self.notch_x, self.die_height), (0.0, self.die_height)]
 
+    def port_buffer_boxes(self):
+        # Each buffer takes the spine's full height, so that the writes
+        # from its stitcher end along a long edge. rec0's lies at the
+        # east end, which its bus reaches last, and rec1's beside it.
+        low, high = self.spine_low + HALO, self.spine_high - HALO
+        boxes = {}
+        x1 = self.die_width - snap_up(MARGIN_X)
+        for port, area in sorted(self.port_buffer_area.items()):
+            width = snap_up(area * AREA_GROWTH / PORT_BUFFER_DENSITY / (high - low))
+            boxes[port] = (round(x1 - width, 3), low, x1, high)
+            x1 = round(x1 - width, 3)
+        return boxes
+
     def write_tcl(self, path):
         flat = " ".join(f"{x:.3f} {y:.3f}" for x, y in self.polygon())
         lines = [
@@ -292,6 +391,9 @@ class Floorplan:
             lines.append(f"set partition_slot({band}) {{{x:.3f} {y:.3f} {self.orient[band]}}}")
         blocks = [(0.0, 0.0, self.die_width, self.spine_low - HALO),
                   (0.0, self.spine_high + HALO, self.notch_x, self.die_height)]
+        for port, box in self.port_buffer_boxes().items():
+            lines.append(f"set port_buffer_box({port}) {{" + " ".join(f"{v:.3f}" for v in box) + "}")
+        lines.append(f"set port_buffer_pattern {{{PORT_BUFFER.pattern}}}")
         lines.append("set placement_blocks {")
         for box in blocks:
             lines.append("  {" + " ".join(f"{v:.3f}" for v in box) + "}")
@@ -325,8 +427,9 @@ class Floorplan:
             "",
             "Every vertical cut through the spine is listed from west to east, with the",
             "buses that cross it, named by band, port or channel. Links run from their",
-            "partition's pins to their port's stitcher, record buses and the port clocks",
-            "to the east edge, band streams 0, 1 and 4 from the west edge, and the",
+            "partition's pins to their port's stitcher, each stitcher's writes to its",
+            f"port buffer at the east edge ({self.record_width:,} wires), the port clocks to that edge,"
+            " the band streams 0, 1 and 4 from the west edge, and the",
             "control of each partition from the bend. Broadcast control is counted once",
             "on each side of the bend.",
             "",
@@ -334,8 +437,14 @@ class Floorplan:
             "",
             f"The busiest cut, {peak['wires']:,} wires between x = {peak['from']:.1f} and {peak['to']:.1f} um,",
             f"sets the spine. {' and '.join(SPINE_LAYERS)} give {self.tracks_per_um:.2f} tracks per um, or",
-            f"{TRACK_USE * self.tracks_per_um:.2f} at {TRACK_USE:.0%} use, so the spine is {self.spine_height} um high.",
+            f"{TRACK_USE * self.tracks_per_um:.2f} at {TRACK_USE:.0%} use, so the wires need a spine {self.wire_height} um high.",
             "",
+            *([] if self.cell_area is None else [
+                f"The synthesized cells of the top cover {self.cell_area:,.0f} um2. Grown by {AREA_GROWTH - 1:.0%} and",
+                f"placed at {UTILIZATION:.0%}, they need {self.cell_area * AREA_GROWTH / UTILIZATION:,.0f} um2, a spine {self.area_height} um high over",
+                f"the die's width. The spine is {self.spine_height} um high, so its rows are filled to",
+                f"{100 * self.cell_area * AREA_GROWTH / (self.die_width * (self.spine_height - 2 * HALO)):.0f}% once the cells have grown.",
+                ""]),
             "The resulting outline is below.",
             "",
         ]
@@ -349,6 +458,8 @@ class Floorplan:
             ("rec0 stitcher", f"x = {self.stitcher0:.1f} um"),
             ("rec1 stitcher", f"x = {self.stitcher1:.1f} um"),
         ]
+        for port, box in self.port_buffer_boxes().items():
+            figures.append((f"rec{port} port buffer", f"x = {box[0]:.1f} to {box[2]:.1f}, y = {box[1]:.1f} to {box[3]:.1f} um"))
         w0 = max(len(a) for a, _ in figures)
         w1 = max(len(b) for _, b in figures)
         rule = "=" * w0 + "  " + "=" * w1
@@ -369,13 +480,15 @@ def main():
     parser.add_argument("--tracks", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--cuts")
+    parser.add_argument("--cell-lefs", nargs="*", default=[])
     args = parser.parse_args()
 
-    plan = Floorplan(args.lef, args.netlist, args.tracks)
+    plan = Floorplan(args.lef, args.netlist, args.tracks, args.cell_lefs)
     plan.write_tcl(args.tcl)
     if args.cuts:
         plan.write_cuts(args.cuts)
-    print(f"box {plan.die_width:.1f} x {plan.die_height:.1f} um, spine {plan.spine_height} um, "
+    print(f"box {plan.die_width:.1f} x {plan.die_height:.1f} um, spine {plan.spine_height} um "
+          f"(wires {plan.wire_height}, cells {plan.area_height}), "
           f"peak cut {plan.peak} wires, notch from x = {plan.notch_x:.1f}")
 
 

@@ -6,7 +6,7 @@ set flow_dir  [file dirname [file normalize [info script]]]
 set build_dir $::env(TOP_BUILD)
 source [file join $flow_dir .. asap7.tcl]
 
-set_thread_count 4
+set_thread_count $::env(FLOW_THREADS)
 
 # ------------------------------------------------------------
 # Design
@@ -36,13 +36,17 @@ source $build_dir/geometry.tcl
 initialize_floorplan -die_area $die_polygon -core_area $die_polygon -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Rows outside the spine would hold nothing but taps.
+# Rows outside the spine would hold nothing but taps. The spine's own
+# rows keep the halo from its edges too, where a rail on the notch's
+# edge would get no strap above it.
 lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set row_low  [expr {round(($spine_y0 + $partition_halo) * $dbu)}]
+set row_high [expr {round(($spine_y1 - $partition_halo) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($spine_y0 * $dbu) || [$box yMax] > round($spine_y1 * $dbu)} {
+  if {[$box yMin] < $row_low || [$box yMax] > $row_high} {
     odb::dbRow_destroy $row
   }
 }
@@ -71,13 +75,17 @@ foreach box $placement_blocks {
 }
 
 # ------------------------------------------------------------
-# Taps, pins and grid
+# Taps and pins
 # ------------------------------------------------------------
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 source $build_dir/pins.tcl
+
+# ------------------------------------------------------------
+# Grid
+# ------------------------------------------------------------
 
 source [file join $flow_dir pdn.tcl]
 

@@ -57,6 +57,10 @@ def bits(plan, prefixes):
     return names
 
 
+def ordered(names):
+    return sorted(names, key=lambda n: (n.split("[")[0], int(n.split("[")[1][:-1]) if "[" in n else -1))
+
+
 # ------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------
@@ -92,24 +96,41 @@ def groups(plan):
     placed.append(("ts_", "NOTCH_S", ["M5", "M7"], bend + 4.0, bend + 20.0, None))
     placed.append(("trig_", "NOTCH_W", ["M4", "M6"], plan.notch_y + EDGE_CLEARANCE, plan.notch_y + 10.0, None))
 
-    # Register port and scan on the north edge over the partition nearest
-    # the bend, which they cross on M7
-    nearest = max(NORTH_ROW, key=lambda b: plan.origin[b][0])
+    # Register port and scan on the north edge, which they reach over
+    # the north row on M7. Each partition's own chains stand over its
+    # column; those of partitions under the notch, the top's own chains
+    # and the scan controls stand at the bend.
+    north = sorted(NORTH_ROW, key=lambda b: plan.origin[b][0])
+    column = {plan.origin[b][0]: b for b in north}
+    partition_scan = set()
+    for host in north:
+        chains = [n for b in plan.instances if plan.origin[b][0] == plan.origin[host][0]
+                  for n in plan.instances[b] if n.startswith("scan_")]
+        partition_scan |= set(chains)
+        x, _ = plan.group_x(host, ["scan_in", "scan_out"])
+        low, high = plan.origin[host][0] + EDGE_CLEARANCE, plan.origin[host][0] + plan.width - EDGE_CLEARANCE
+        placed.append((ordered(chains), "N", ["M7"], low, high, x))
+    nearest = north[-1]
     low, high = plan.origin[nearest][0] + EDGE_CLEARANCE, plan.origin[nearest][0] + plan.width - EDGE_CLEARANCE
-    middle = (low + high) / 2
-    placed.append((["axi_", "reg_clk", "reg_rst_n", "irq"], "N", ["M7"], middle, high, None))
-    placed.append((["scan_en", "test_mode", "scan_in", "scan_out"], "N", ["M7"], low, middle, None))
+    others = [n for b in plan.instances if plan.origin[b][0] not in column
+              for n in plan.instances[b] if n.startswith("scan_")]
+    partition_scan |= set(others)
+    own = [n for n in bits(plan, ["scan_in", "scan_out"]) if n not in partition_scan]
+    placed.append((bits(plan, ["scan_en", "test_mode"]) + ordered(others) + ordered(own), "N", ["M7"], low, high, high))
+    placed.append((bits(plan, ["axi_", "reg_clk", "reg_rst_n", "irq"]), "N", ["M7"], low, high, (low + high) / 2))
     return placed
 
 
 def place(plan):
     commands = []
     used = set()
-    for prefixes, edge, layers, low, high, centre in groups(plan):
-        prefixes = [prefixes] if isinstance(prefixes, str) else prefixes
-        names = bits(plan, prefixes)
-        chosen = window(sites(plan, layers, low, high), len(names), (low + high) / 2 if centre is None else centre, low, high)
+    taken = set()
+    for group, edge, layers, low, high, centre in groups(plan):
+        names = bits(plan, [group]) if isinstance(group, str) else group
+        free = [site for site in sites(plan, layers, low, high) if (edge,) + site not in taken]
+        chosen = window(free, len(names), (low + high) / 2 if centre is None else centre, low, high)
         for name, (position, layer) in zip(names, chosen):
+            taken.add((edge, position, layer))
             width = LAYER_WIDTH[layer]
             if edge == "S":
                 x, y, size = position, PIN_LENGTH / 2, (width, PIN_LENGTH)
@@ -125,10 +146,10 @@ def place(plan):
                 x, y, size = plan.notch_x - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
             commands.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
                             f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]:.3f} {size[1]:.3f}}}")
-            used.add(name.split("[")[0])
-    left = sorted(set(plan.ports) - used)
+            used.add(name)
+    left = sorted(set(bits(plan, sorted(plan.ports))) - used)
     if left:
-        raise SystemExit(f"pins: no edge for {', '.join(left)}")
+        raise SystemExit(f"pins: no edge for {', '.join(left[:5])}")
     return commands
 
 
