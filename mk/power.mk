@@ -71,9 +71,9 @@ POWER_TEST  ?= workload
 POWER_LEVEL ?= band
 POWER_SAIF   = $(POWER_RUN)/activity/$(POWER_TEST)/$(POWER_TEST).saif
 
-POWER_LEVEL_band = POWER_DEF=$(POWER_COPY)/band.def POWER_SDC=constraints/smw_band/func.sdc \
+POWER_LEVEL_band = POWER_DEF=$(POWER_COPY)/band.def \
   POWER_SPEF=$(wildcard $(POWER_COPY)/band.spef) POWER_SCOPES="$(POWER_BANDS)"
-POWER_LEVEL_top  = POWER_DEF=$(POWER_COPY)/top.def POWER_SDC=constraints/smw_top/func.sdc \
+POWER_LEVEL_top  = POWER_DEF=$(POWER_COPY)/top.def \
   POWER_SPEF=$(wildcard $(POWER_COPY)/top.spef) POWER_SCOPES=smw_tb/dut \
   PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib \
   POWER_STREAM_CELLS=$(POWER_RUN)/cells/stream_cells.txt
@@ -112,9 +112,9 @@ power-cells: $(POWER_RUN)/inputs.sha256
 # ------------------------------------------------------------
 
 IR_LEVEL ?= band
-IR_band   = IR_DEF=$(POWER_COPY)/band.def IR_SDC=constraints/smw_band/func.sdc \
+IR_band   = IR_DEF=$(POWER_COPY)/band.def \
   IR_SPEF=$(wildcard $(POWER_COPY)/band.spef)
-IR_top    = IR_DEF=$(POWER_COPY)/top.def IR_SDC=constraints/smw_top/func.sdc \
+IR_top    = IR_DEF=$(POWER_COPY)/top.def \
   IR_SPEF=$(wildcard $(POWER_COPY)/top.spef) IR_VSRC=$(POWER_COPY) \
   PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib
 
@@ -122,7 +122,7 @@ power-ir:
 	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=band
 	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=top
 	python3 scripts/ir_map.py --level smw_band=$(POWER_RUN)/ir/band:0.5 --level smw_top=$(POWER_RUN)/ir/top:1.9 \
-	  --out $(POWER_RUN)/ir
+	  --partitions 'smw_top=u_band*' --out $(POWER_RUN)/ir
 
 # Full load, with the SRAM and partition powers of the power report
 power-ir-level:

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import struct
 import sys
 import zlib
@@ -18,7 +19,7 @@ class MapError(Exception):
     pass
 
 
-def read_voltages(path):
+def read_voltages(path, instances=None):
     path = Path(path)
     if not path.is_file():
         raise MapError(f"no voltage file {path}")
@@ -30,7 +31,8 @@ def read_voltages(path):
             raise MapError(f"{path}: header is {header}, expected {list(COLUMNS)}")
         for number, row in enumerate(rows, 2):
             try:
-                points.append((float(row[3]), float(row[4]), float(row[5])))
+                if instances is None or fnmatch.fnmatchcase(row[0], instances):
+                    points.append((float(row[3]), float(row[4]), float(row[5])))
             except (ValueError, IndexError):
                 raise MapError(f"{path}: cannot read line {number}")
     if not points:
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, metavar="NAME=FOLDER:LIMIT",
                         help="level, the folder of its voltage files and its drop limit in percent")
     parser.add_argument("--supply", type=float, default=0.70, help="supply at the analysed corner, volts")
+    parser.add_argument("--partitions", metavar="LEVEL=PATTERN",
+                        help="also report the level's drop at the supply pins of these instances")
     parser.add_argument("--bins", type=int, default=150, help="bins along the longer side of a map")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -132,6 +136,12 @@ def main():
                              f"{100.0 * high / args.supply:>10.3f}{100.0 * mean / args.supply:>8.3f}{limit:>9.2f}"
                              f"   {'met' if verdict else 'MISSED'}")
                 draw(out / f"{name}_{rail}.png", values, worst, args.bins)
+                if args.partitions and name == args.partitions.split("=")[0]:
+                    pattern = args.partitions.split("=", 1)[1]
+                    pins = drops(read_voltages(Path(folder) / f"{rail}.csv", pattern), rail, args.supply)
+                    feed = max(drop for _, _, drop in pins)
+                    lines.append(f"{'':10}{rail:6} at the partitions' supply pins ({pattern}): worst "
+                                 f"{1e3 * feed:.2f} mV, {100.0 * feed / args.supply:.3f}%")
     except (MapError, ValueError) as error:
         print(f"IR FAIL {error}")
         return 2

@@ -262,8 +262,7 @@ def make(target, folder, *variables):
 def test_power_session_fails_without_activity(tmp_path):
     (tmp_path / "inputs").mkdir()
     code, output = make("power-level", tmp_path, "POWER_TEST=idle", "POWER_LEVEL=band",
-                        f"POWER_LEVEL_band=POWER_DEF={CASES / 'band_good.def'} "
-                        f"POWER_SDC={ROOT / 'constraints/smw_band/func.sdc'} POWER_SCOPES=smw_tb/dut/u_band0")
+                        f"POWER_LEVEL_band=POWER_DEF={CASES / 'band_good.def'} POWER_SCOPES=smw_tb/dut/u_band0")
     assert code != 0 and "idle.saif" in output, output
     assert not (tmp_path / "idle" / "band" / "u_band0.json").exists()
 
@@ -271,6 +270,6 @@ def test_power_session_fails_without_activity(tmp_path):
 def test_grid_session_fails_without_powers(tmp_path):
     (tmp_path / "inputs").mkdir()
     code, output = make("power-ir-level", tmp_path, "IR_LEVEL=band",
-                        f"IR_band=IR_DEF={CASES / 'band_good.def'} IR_SDC={ROOT / 'constraints/smw_band/func.sdc'}")
+                        f"IR_band=IR_DEF={CASES / 'band_good.def'}")
     assert code != 0 and "band_scope.txt" in output, output
     assert not (tmp_path / "ir" / "band" / "VDD.csv").exists()

@@ -18,7 +18,9 @@ if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
   read_liberty $::env(PARTITION_LIB)
 }
 read_def $::env(IR_DEF)
-read_sdc $::env(IR_SDC)
+
+# As for power, no clock is defined, so that the simulation's activity
+# drives clock nets too.
 
 source $platform_dir/setRC.tcl
 if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {

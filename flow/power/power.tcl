@@ -17,7 +17,11 @@ if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
   read_liberty $::env(PARTITION_LIB)
 }
 read_def $::env(POWER_DEF)
-read_sdc $::env(POWER_SDC)
+
+# No clock is defined. With one, the clock's own rate would drive every
+# pin of its network, although the top's root gates stop a partition's
+# clock for most of an idle run. The simulation's activity covers every
+# pin, clock nets included.
 
 # ------------------------------------------------------------
 # Parasitics
