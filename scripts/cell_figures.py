@@ -84,7 +84,8 @@ def gated_flops(modules, level, clocks, root_gates):
                         for bit in connection_bits(instance.pins[output]):
                             if bit is not None:
                                 pending.append((bit, behind_gate or unit_gate))
-    return {"flops": len(flops), "gated": len(gated & flops), "unclocked": len(flops - reached)}
+    ungated = sorted(flops - gated)
+    return {"flops": len(flops), "gated": len(gated & flops), "unclocked": len(flops - reached), "ungated": ungated}
 
 
 # ------------------------------------------------------------
@@ -261,6 +262,10 @@ def main():
                      f"{flop['unclocked']:>11}{cell['cells']:>10}{cell['slvt']:>8}"
                      f"{100.0 * cell['slvt'] / max(cell['cells'], 1):>8.1f}%")
     lines.append(f"overall counts the top and {copies} partition copies")
+    for label, flop in (("top", top_flops), (args.partition, band_flops)):
+        if flop["ungated"]:
+            lines.append(f"ungated in {label}: {', '.join(flop['ungated'][:6])}"
+                         + (f" and {len(flop['ungated']) - 6} more" if len(flop["ungated"]) > 6 else ""))
     lines.append("")
     lines.append(f"gated flops   {figures['gated_pct']:6.1f}%   at least {args.gated_limit:g}%   "
                  f"{'met' if verdicts['gated_pct'] else 'MISSED'}")
