@@ -68,9 +68,41 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set supply(VDD) 0.70
 set supply(VSS) 0.00
 
+# The partition is fed where the top's M7 straps cross its M6 straps.
+# The top's straps of each net are 10 um apart and 0.544 um wide, VDD
+# first and VSS 5 um later. Their offset over a partition depends on
+# its place, so the partition's own origin is taken.
+set feed_pitch  10.0
+set feed_offset(VDD) 2.0
+set feed_offset(VSS) 7.0
+set feed_width  0.544
+
+proc strap_sources {net_name layer pitch offset width volts file} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set out [open $file w]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set x0 [ord::dbu_to_microns [$wire xMin]]
+      set x1 [ord::dbu_to_microns [$wire xMax]]
+      set y  [expr {([ord::dbu_to_microns [$wire yMin]] + [ord::dbu_to_microns [$wire yMax]]) / 2.0}]
+      for {set x [expr {ceil(($x0 - $offset) / $pitch) * $pitch + $offset}]} {$x <= $x1} {set x [expr {$x + $pitch}]} {
+        puts $out [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $volts]
+        incr count
+      }
+    }
+  }
+  close $out
+  if {$count == 0} {
+    error "ir: no $layer straps of $net_name to feed"
+  }
+}
+
 # The top is fed at its bumps. The bump files carry the slow corner's
-# supply, so copies with the typical one are written here. The
-# partition is fed where the top's grid lands on its M6 straps.
+# supply, so copies with the typical one are written here.
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage $supply($net)
   if {$::env(IR_LEVEL) eq "top"} {
@@ -82,9 +114,8 @@ foreach net {VDD VSS} {
     }
     close $in
     close $out
-    set sources [list -vsrc $out_dir/$net.vsrc]
   } else {
-    set sources [list -source_type STRAPS]
+    strap_sources $net M6 $feed_pitch $feed_offset($net) $feed_width $supply($net) $out_dir/$net.vsrc
   }
-  analyze_power_grid -net $net {*}$sources -voltage_file $out_dir/$net.csv -error_file $out_dir/$net.errors
+  analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $out_dir/$net.csv -error_file $out_dir/$net.errors
 }
