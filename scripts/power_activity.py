@@ -9,6 +9,7 @@ import re
 import shlex
 import subprocess
 import sys
+from itertools import zip_longest
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -113,7 +114,9 @@ def difference(later, earlier, out):
     so they list the same nets in the same order, a line each."""
     with open(later) as first, open(earlier) as second, open(out, "w") as result:
         number = 0
-        for number, (line, other) in enumerate(zip(first, second), 1):
+        for number, (line, other) in enumerate(zip_longest(first, second), 1):
+            if line is None or other is None:
+                raise ActivityError(f"SAIF: {later} and {earlier} differ in length")
             if COUNT.sub(r"(\1 #)", line) != COUNT.sub(r"(\1 #)", other):
                 raise ActivityError(f"SAIF: line {number} differs between {later} and {earlier}")
             subtract = [int(value) for _, value in COUNT.findall(other)]
@@ -126,8 +129,6 @@ def difference(later, earlier, out):
                 return f"({match[1]} {value})"
 
             result.write(COUNT.sub(less, line))
-        if next(first, None) is not None or next(second, None) is not None:
-            raise ActivityError(f"SAIF: {later} and {earlier} differ in length")
         if number == 0:
             raise ActivityError(f"SAIF: {later} is empty")
 

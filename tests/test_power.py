@@ -70,6 +70,15 @@ def test_window_difference_fails_on_negative_count(tmp_path):
         pa.difference(tmp_path / "later.saif", tmp_path / "earlier.saif", tmp_path / "window.saif")
 
 
+def test_window_difference_fails_on_short_file(tmp_path):
+    later = (CASES / "power_nets.saif").read_text()
+    earlier = later.replace("(DURATION 100000)", "(DURATION 40000)")
+    (tmp_path / "later.saif").write_text(later)
+    (tmp_path / "earlier.saif").write_text(earlier.rsplit("\n", 3)[0] + "\n")
+    with pytest.raises(pa.ActivityError, match="differ in length"):
+        pa.difference(tmp_path / "later.saif", tmp_path / "earlier.saif", tmp_path / "window.saif")
+
+
 def test_window_line():
     log = "BENCH PASS\nPOWER window release=21.000 first=449.500 last=6689.500 end=7748.000 beats=6240 period=1.000\n"
     window = pa.read_window(log, 1.0)
