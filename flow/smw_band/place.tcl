@@ -19,6 +19,10 @@ set_wire_values
 # library's limit leaves the top level room for its own wire.
 set_max_transition $output_slew_limit [all_outputs]
 
+# Every input gets a buffer at its pin, so that the top level drives
+# one small load and no logic sits right at the edge.
+buffer_ports -inputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

@@ -43,6 +43,7 @@ set chain_buffer       BUFx2_ASAP7_75t_R
 set place_density      0.60
 set place_seed         1
 set output_slew_limit  160
+set port_buffer        BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------
 # Clock tree
