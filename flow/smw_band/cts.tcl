@@ -164,8 +164,8 @@ puts "clock: [llength $band_data_pins] band input registers now [lindex $band_in
 # input gets the shortest chain that reaches the hold target, and in
 # it the fewest buffers swapped from SLVT to slower flavours. Buffers
 # and flops are then held, so that later repair neither removes nor
-# resizes them, and the timing ECO trims each chain with the same
-# swaps.
+# resizes them, and global route and the timing ECO trim each chain
+# with the same swaps.
 proc swap_flavour {inst cell} {
   $inst swapMaster [[ord::get_db] findMaster $cell]
 }

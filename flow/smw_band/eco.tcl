@@ -23,65 +23,7 @@ report_stage eco_before
 # Band input trim
 # ------------------------------------------------------------
 
-# The hold buffers of each band input are swapped between flavours
-# of one footprint, so that neither placement nor wires change. A
-# faster flavour gives setup slack at the slow corner and takes hold
-# slack at the fast one, and a slower flavour does the reverse.
-set band_trim_hold  1
-set band_trim_setup 3
-
-proc band_chain {pin} {
-  set chain {}
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[lsearch -exact $::band_hold_buffers [[$inst getMaster] getName]] < 0} {
-      break
-    }
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
-proc trim_step {chain step} {
-  foreach inst $chain {
-    set at [lsearch -exact $::band_hold_buffers [[$inst getMaster] getName]]
-    set next [expr {$at + $step}]
-    if {$next >= 0 && $next < [llength $::band_hold_buffers]} {
-      $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster [lindex $::band_hold_buffers $next]]
-      $inst setDoNotTouch 1
-      return 1
-    }
-  }
-  return 0
-}
-
-set trims 0
-foreach pin [get_fanout -from [get_ports {band_valid band_data[*]}] -endpoints_only -flat] {
-  set chain [band_chain $pin]
-  for {set round 0} {$round < 2 * [llength $chain]} {incr round} {
-    set setup [get_property $pin slack_max]
-    set hold  [get_property $pin slack_min]
-    if {$setup < 0 && $hold > $band_trim_hold} {
-      set step -1
-    } elseif {$hold < 0 && $setup > $band_trim_setup} {
-      set step 1
-    } else {
-      break
-    }
-    if {![trim_step $chain $step]} {
-      break
-    }
-    incr trims
-  }
-}
-puts "eco: $trims buffer swaps at the band inputs"
+puts "eco: [trim_band_chains] buffer swaps at the band inputs"
 
 # ------------------------------------------------------------
 # Repair of what is left

@@ -44,11 +44,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute/congestion_after_repair.rpt
 check_placement -verbose
 
+estimate_parasitics -global_routing
+puts "route: [trim_band_chains] buffer swaps at the band inputs"
+
 # ------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------
 
-estimate_parasitics -global_routing
 check_constraints
 check_supplies
 report_stage groute

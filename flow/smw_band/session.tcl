@@ -50,3 +50,76 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
   write_figures $reports/figures.rpt
 }
+
+# ------------------------------------------------------------
+# Band input trim
+# ------------------------------------------------------------
+
+# The buffers ahead of each band register are swapped between
+# flavours of one footprint, so that neither placement nor wires
+# change. A faster flavour gives setup slack at the slow corner and
+# takes hold slack at the fast one, and a slower flavour does the
+# reverse. Each chain moves one way only, until the short side
+# reaches its floor or the other side would drop below its own.
+proc band_chain {pin} {
+  global band_hold_buffers
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $band_hold_buffers [[$inst getMaster] getName]] < 0} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc trim_step {chain step} {
+  global band_hold_buffers
+  foreach inst $chain {
+    set next [expr {[lsearch -exact $band_hold_buffers [[$inst getMaster] getName]] + $step}]
+    if {$next >= 0 && $next < [llength $band_hold_buffers]} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $band_hold_buffers $next]]
+      $inst setDoNotTouch $held
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trim_band_chains {} {
+  global band_trim_setup band_trim_hold
+  set swaps 0
+  foreach pin [get_fanout -from [get_ports {band_valid band_data[*]}] -endpoints_only -flat] {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup < $band_trim_setup && $hold > $band_trim_hold} {
+      set step -1
+    } elseif {$hold < $band_trim_hold && $setup > $band_trim_setup} {
+      set step 1
+    } else {
+      continue
+    }
+    set chain [band_chain $pin]
+    while {[trim_step $chain $step]} {
+      incr swaps
+      set setup [get_property $pin slack_max]
+      set hold  [get_property $pin slack_min]
+      if {$step < 0 && ($setup >= $band_trim_setup || $hold <= $band_trim_hold)} {
+        break
+      }
+      if {$step > 0 && ($hold >= $band_trim_hold || $setup <= $band_trim_setup)} {
+        break
+      }
+    }
+  }
+  return $swaps
+}
