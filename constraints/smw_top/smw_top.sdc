@@ -145,6 +145,15 @@ set_input_delay  {*}$core_side -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core_side -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0   [get_ports {scan_out[*]}]
 
+if {$sdc_mode in {func capture}} {
+  # With scan_en held low no register takes scan data. The partitions'
+  # timing views keep their scan pins' checks, which would otherwise
+  # time the chains through the top at the core period.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # The chains' last flops reach scan_out only as scan data.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
 if {$sdc_mode in {shift flow}} {
   set_input_delay {*}$core_side -max 200 [get_ports scan_en]
   set_input_delay {*}$core_side -min 0   [get_ports scan_en]
