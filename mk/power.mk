@@ -31,17 +31,24 @@ power:
 # ------------------------------------------------------------
 
 # The layout flows rewrite their outputs in place, so every power
-# step reads a copy, taken once for each run folder.
+# step reads a copy, taken once for each run folder. A stage that
+# writes no netlist, such as the clock tree, gets one from its DEF.
 power-inputs: $(POWER_RUN)/inputs.sha256
+
+POWER_NETLIST = if [ -f $(1)/$(2).v ]; then cp $(1)/$(2).v $(POWER_COPY)/$(3).v; else \
+  $(POWER_ENV) NETLIST_DEF=$(POWER_COPY)/$(3).def NETLIST_OUT=$(POWER_COPY)/$(3).v \
+  $(if $(filter top,$(3)),PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib) \
+  $(PNR) flow/power/netlist.tcl > $(POWER_RUN)/netlist_$(3).log 2>&1 || \
+  (tail -n 5 $(POWER_RUN)/netlist_$(3).log; rm -f $(POWER_COPY)/$(3).v; exit 1); fi
 
 $(POWER_RUN)/inputs.sha256:
 	mkdir -p $(POWER_COPY)
-	cp $(BAND)/$(POWER_BAND_STAGE).v $(POWER_COPY)/band.v
-	cp $(BAND)/$(POWER_BAND_STAGE).def $(POWER_COPY)/band.def
-	cp $(TOP)/$(POWER_TOP_STAGE).v $(POWER_COPY)/top.v
-	cp $(TOP)/$(POWER_TOP_STAGE).def $(POWER_COPY)/top.def
-	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(POWER_BENCH) $(POWER_COPY)/
 	cp $(POWER_PARTITION_VIEWS)/smw_band.lef $(POWER_PARTITION_VIEWS)/smw_band_typical.lib $(POWER_COPY)/
+	cp $(BAND)/$(POWER_BAND_STAGE).def $(POWER_COPY)/band.def
+	cp $(TOP)/$(POWER_TOP_STAGE).def $(POWER_COPY)/top.def
+	$(call POWER_NETLIST,$(BAND),$(POWER_BAND_STAGE),band)
+	$(call POWER_NETLIST,$(TOP),$(POWER_TOP_STAGE),top)
+	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(POWER_BENCH) $(POWER_COPY)/
 	$(if $(POWER_BAND_SPEF),cp $(POWER_BAND_SPEF) $(POWER_COPY)/band.spef,rm -f $(POWER_COPY)/band.spef)
 	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_SPEF) $(POWER_COPY)/top.spef,rm -f $(POWER_COPY)/top.spef)
 	sha256sum $(POWER_COPY)/* > $@

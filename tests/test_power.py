@@ -282,3 +282,17 @@ def test_grid_session_fails_without_powers(tmp_path):
                         f"IR_band=IR_DEF={CASES / 'band_good.def'}")
     assert code != 0 and "band_scope.txt" in output, output
     assert not (tmp_path / "ir" / "band" / "VDD.csv").exists()
+
+
+def test_netlist_from_broken_layout_fails(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    (views / "smw_band.lef").write_text("")
+    (views / "smw_band_typical.lib").write_text("")
+    (tmp_path / "broken.def").write_text("VERSION 5.8 ;\nDESIGN smw_band ;\nCOMPONENTS 1 ;\n- a NO_SUCH_CELL ;\n")
+    code, output = make("power-inputs", tmp_path / "run", f"BAND={tmp_path}", "POWER_BAND_STAGE=broken",
+                        f"POWER_PARTITION_VIEWS={views}")
+    assert code != 0, output
+    assert (tmp_path / "run" / "netlist_band.log").exists()
+    assert not (tmp_path / "run" / "inputs" / "band.v").exists()
+    assert not (tmp_path / "run" / "inputs.sha256").exists()
