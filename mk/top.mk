@@ -6,8 +6,10 @@ TOP            := $(BUILD)/smw_top
 TOP_DESIGN     := designs/smw_top.json
 TOP_SDC        ?= constraints/smw_top/func.sdc
 TOP_SYNTH_SDC  ?= constraints/smw_top/flow.sdc
+TOP_FLOW_SDC   ?= constraints/smw_top/flow.sdc
 TOP_SDC_ALL     = $(wildcard constraints/smw_top/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl
 TOP_TRACKS      = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+TOP_FLOW        = flow/asap7.tcl flow/common.tcl flow/smw_top/settings.tcl flow/smw_top/session.tcl
 
 # The partition enters as its abstract and timing views, so the top's
 # sources leave out the partition's own units. The package and the
@@ -21,20 +23,22 @@ TOP_RTL ?= $(shell python3 -c 'import json, sys; \
 PARTITION_VIEWS    ?= $(BUILD)/smw_band/views
 PARTITION_LEF      ?= $(PARTITION_VIEWS)/smw_band.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/smw_band_slow.lib
+PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/smw_band_fast.lib
+PARTITION_GDS      ?= $(BUILD)/smw_band/final.gds
 
 # Views kept in another folder, such as a copy taken from the placed
 # partition for a trial, are used as they are and not rebuilt.
 TOP_VIEWS_TARGET = $(if $(filter $(BUILD)/smw_band/views,$(PARTITION_VIEWS)),views-band)
 
 TOP_PNR_ENV = FLOW_THREADS=$(THREADS) TOP_BUILD=$(TOP) TOP_NETLIST=$(TOP)/synth.v TOP_SDC=$(TOP_SDC) \
-  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW)
+  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
 TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_TRACKS)
 
 # Pictures come from OpenROAD's viewer, which reads the DEF.
 TOP_PICTURE = PARTITION_LEF=$(PARTITION_LEF) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init flow/smw_top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clean-top
 
 # ------------------------------------------------------------
 # Synthesis
@@ -44,11 +48,15 @@ TOP_SYNTH_STAMP    = $(TOP)/synth.sha256
 TOP_SYNTH_LOG      = $(TOP)/synth.log
 TOP_SYNTH_INPUTS   = $(TOP_RTL) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(TOP_SDC_ALL) \
   $(TOOLS_DIR)/synth.tcl flow/asap7.tcl
-TOP_SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) sdc=$(TOP_SYNTH_SDC)
+TOP_SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) sdc=$(TOP_SYNTH_SDC) keep=$(TOP_KEEP_MODULES)
 TOP_SYNTH_COMMAND  = test -n "$(TOP_RTL)" && \
   SYNTH_TOP=smw_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
-  SYNTH_BLOCK_LIBS="$(PARTITION_LIB_SLOW)" SYNTH_BLOCK_LEFS="$(PARTITION_LEF)" \
+  SYNTH_BLOCK_LIBS="$(PARTITION_LIB_SLOW)" SYNTH_BLOCK_LEFS="$(PARTITION_LEF)" SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
   SYNTH_OUT=$(TOP) SYNTH_PLATFORM=flow/asap7.tcl SYNTH_THREADS=$(THREADS) $(SYNTH)
+
+# The port buffers keep their borders, so that the floorplan can fence
+# each one whole at the east edge, its slot and head multiplexers too.
+TOP_KEEP_MODULES ?= smw_port_buffer
 
 synth-top: $(TOP_VIEWS_TARGET)
 	$(call stage,TOP_SYNTH)
@@ -65,7 +73,8 @@ TOP_FLOORPLAN_INPUTS   = $(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $
   $(addprefix flow/smw_top/,floorplan.py pins.py bumps.py floorplan.tcl pdn.tcl picture.tcl)
 TOP_FLOORPLAN_SETTINGS = $(PNR_VERSION) sdc=$(TOP_SDC)
 TOP_FLOORPLAN_COMMAND  = \
-  python3 flow/smw_top/floorplan.py $(TOP_PLAN_ARGS) --tcl $(TOP)/geometry.tcl --cuts flow/smw_top/spine_cuts.rst && \
+  python3 flow/smw_top/floorplan.py $(TOP_PLAN_ARGS) --tcl $(TOP)/geometry.tcl --cuts flow/smw_top/spine_cuts.rst \
+    --cell-lefs $(KIT_LEFS) && \
   python3 flow/smw_top/pins.py $(TOP_PLAN_ARGS) --tcl $(TOP)/pins.tcl && \
   $(TOP_PNR_ENV) $(PNR) flow/smw_top/floorplan.tcl && \
   python3 flow/smw_top/bumps.py --def $(TOP)/floorplan.def --toml signoff/smw_top.bumps.toml --sources $(TOP) && \
@@ -80,14 +89,75 @@ floorplan-top: synth-top
 
 TOP_PLACE_STAMP    = $(TOP)/placed.sha256
 TOP_PLACE_LOG      = $(TOP)/place.log
-TOP_PLACE_INPUTS   = $(TOP)/floorplan.odb $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(PARTITION_LIB_SLOW) \
-  $(TOP_SDC_ALL) flow/asap7.tcl flow/smw_top/place.tcl flow/smw_top/picture.tcl
-TOP_PLACE_SETTINGS = $(PNR_VERSION) sdc=$(TOP_SDC)
-TOP_PLACE_COMMAND  = $(TOP_PNR_ENV) $(PNR) flow/smw_top/place.tcl && \
+TOP_PLACE_INPUTS   = $(TOP)/floorplan.odb $(TOP)/geometry.tcl $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(PARTITION_LIB_SLOW) \
+  $(TOP_SDC_ALL) $(TOP_FLOW) flow/smw_band/scan_swap.tcl \
+  $(addprefix flow/smw_top/,scan_stitch.tcl place.tcl picture.tcl)
+TOP_PLACE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(TOP_FLOW_SDC)
+TOP_PLACE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/place.tcl && \
   PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(TOP)/placed.png $(TOP_PICTURE)
 
 place-top: floorplan-top
 	$(call stage,TOP_PLACE)
+
+# ------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------
+
+TOP_LAYOUT_INPUTS = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(TOP_SDC_ALL) $(TOP_FLOW)
+TOP_LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(TOP_FLOW_SDC)
+
+TOP_CTS_STAMP    = $(TOP)/cts.sha256
+TOP_CTS_LOG      = $(TOP)/cts.log
+TOP_CTS_INPUTS   = $(TOP)/placed.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/cts.tcl
+TOP_CTS_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+TOP_CTS_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/cts.tcl
+
+cts-top: place-top
+	$(call stage,TOP_CTS)
+
+# ------------------------------------------------------------
+# Global route and repair
+# ------------------------------------------------------------
+
+TOP_GROUTE_STAMP    = $(TOP)/groute.sha256
+TOP_GROUTE_LOG      = $(TOP)/groute.log
+TOP_GROUTE_INPUTS   = $(TOP)/cts.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/global_route.tcl
+TOP_GROUTE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+TOP_GROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/global_route.tcl
+
+global-route-top: cts-top
+	$(call stage,TOP_GROUTE)
+
+# ------------------------------------------------------------
+# Fill, detailed route and extraction
+# ------------------------------------------------------------
+
+TOP_ROUTE_STAMP    = $(TOP)/final.sha256
+TOP_ROUTE_LOG      = $(TOP)/route.log
+TOP_ROUTE_INPUTS   = $(TOP)/groute.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/route.tcl
+TOP_ROUTE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+TOP_ROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/route.tcl && \
+  PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(TOP_PICTURE)
+
+route-top: global-route-top
+	$(call stage,TOP_ROUTE)
+
+# ------------------------------------------------------------
+# GDS with the partition merged in
+# ------------------------------------------------------------
+
+TOP_KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+TOP_CELL_GDS     := $(foreach vt,R L SL,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_STAMP    = $(TOP)/gds.sha256
+TOP_GDS_LOG      = $(TOP)/gds.log
+TOP_GDS_INPUTS   = $(TOP)/final.def $(PARTITION_LEF) $(PARTITION_GDS) flow/smw_top/gds.py
+TOP_GDS_SETTINGS = $(shell klayout -v)
+TOP_GDS_COMMAND  = klayout -zz -r flow/smw_top/gds.py -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+  -rd lyt=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(PARTITION_LEF)" \
+  -rd layouts="$(TOP_CELL_GDS) $(PARTITION_GDS)"
+
+gds-top: route-top
+	$(call stage,TOP_GDS)
 
 clean-top:
 	rm -rf $(TOP)

@@ -1,84 +1,128 @@
 # ============================================================
-# place.tcl : top placement of the spine logic
+# place.tcl : top scan, placement and repair at the slow corner
 # ============================================================
 
-set flow_dir  [file dirname [file normalize [info script]]]
-set build_dir $::env(TOP_BUILD)
-set reports   $build_dir/reports
-file mkdir $reports
-source [file join $flow_dir .. asap7.tcl]
-
-set_thread_count 4
+source [file join [file dirname [file normalize [info script]]] session.tcl]
 
 # ------------------------------------------------------------
 # Design
 # ------------------------------------------------------------
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $::env(PARTITION_LEF)
-
-foreach lib [corner_libs slow] {
-  read_liberty $lib
-}
-read_liberty $::env(PARTITION_LIB_SLOW)
-
+load_top_views slow
 read_db $build_dir/floorplan.odb
-read_sdc $::env(TOP_SDC)
+read_constraints $::env(TOP_SDC)
 source $build_dir/geometry.tcl
+set_top_wire_values
 
 # ------------------------------------------------------------
-# Wire models
+# Scan flops
 # ------------------------------------------------------------
 
-source $platform_dir/setRC.tcl
-
-# The platform leaves M8 and M9 without resistance, which stops the
-# grid analysis. These are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use $dont_use_cells
+set out_dir $build_dir
+source [file join $flow_dir .. smw_band scan_swap.tcl]
 
 # ------------------------------------------------------------
-# Global placement
+# Port buffers
 # ------------------------------------------------------------
 
-# The spine holds about a tenth of its area in cells, so a moderate
-# target density keeps each unit near the pins it serves.
-global_placement -timing_driven -density 0.6 -random_seed 1
+# Each port buffer, with the clock gates that clock only its registers,
+# must lie in its box beside the port's pins. The port's ready arrives
+# late and steers the head and the slots within the cycle, and the
+# head drives the port with the output budget spent outside.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach port [lsort [array names port_buffer_box]] {
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $port_buffer_pattern [$inst getName] -> number] && $number == $port} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    set own 1
+    foreach sink $sinks {
+      set reader [$sink getInst]
+      if {$reader ne $inst && ![dict exists $members [$reader getName]]} {
+        set own 0
+      }
+    }
+    if {$own && [llength $sinks] > 1} {
+      dict set members [$inst getName] $inst
+    }
+  }
+
+  lassign $port_buffer_box($port) x0 y0 x1 y1
+  set region [odb::dbRegion_create $block port_buffer$port]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region port_buffer$port]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts "region: port_buffer$port holds [dict size $members] cells"
+}
+
+# ------------------------------------------------------------
+# Placement for the chain order
+# ------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed
+source [file join $flow_dir scan_stitch.tcl]
+
+# ------------------------------------------------------------
+# Timing-driven placement
+# ------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+check_grid -floorplanning
+write_db $build_dir/global_place.odb
 
 # ------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------
 
+set_effort $repair_effort
 estimate_parasitics -placement
 repair_design
-global_connect
+repair_timing -setup -repair_tns 100
 
+# Timing repair takes out buffers that design repair put on long
+# wires behind weak cells, such as full adders that drive a port
+# buffer across the spine, so design repair runs again last, on
+# fresh estimates of the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
 detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------
-# Results
+# Checks and results
 # ------------------------------------------------------------
+
+estimate_parasitics -placement
+check_top_constraints
+check_grid
 
 write_db  $build_dir/placed.odb
 write_def $build_dir/placed.def
+write_verilog -remove_cells [list $tap_cell] $build_dir/placed.v
+write_figures $build_dir/place_figures.rpt
 
-estimate_parasitics -placement
-report_worst_slack -max                                 > $reports/place_wns.rpt
-report_tns                                             >> $reports/place_wns.rpt
-report_worst_slack -min                                >> $reports/place_wns.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-                                                        > $reports/place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-                                                        > $reports/place_limits.rpt
-report_design_area                                      > $reports/place_area.rpt
+report_worst_slack -max -digits 3 > $reports/place_setup_wns.rpt
+report_tns -digits 3              > $reports/place_setup_tns.rpt
+report_worst_slack -min -digits 3 > $reports/place_hold_wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 5000 -format end > $reports/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
 # Grid drop from the bumps, with default activity and no partition
 # power, which proves the feed more than it measures the drop

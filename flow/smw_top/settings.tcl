@@ -1,0 +1,77 @@
+# ============================================================
+# settings.tcl : top flow settings by stage
+# ============================================================
+
+# ------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------
+
+# M8 and M9 carry only power.
+set min_routing_layer  M2
+set max_routing_layer  M7
+
+# ------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------
+
+set max_slvt_pct       20
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+set max_chain_flops    600
+set sync_first_stage   *first_stage*
+set chain_buffer       BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# The spine's rows are about an eighth full, so a moderate density
+# keeps each unit near the pins that it serves.
+set place_density      0.60
+set place_seed         1
+
+# Higher effort adds to setup repair and places again on new logic,
+# which the few long paths across the spine need.
+set repair_effort      high
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The trunks run on
+# M5, at 19.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The builder keeps back about 85 ps for legalizing and routing on a
+# tree of this span, so a smaller limit leaves it no room to balance.
+set clock_max_skew     100
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# reg_clk may reach its registers this much earlier or later than
+# clk reaches its own (ps, slow corner) before its root is delayed.
+set register_clock_window 15
+
+# The margin covers the few ps by which hold at the partition pins
+# reads worse in flat timing than by the partitions' views.
+set hold_margin        10
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+set min_clock_layer    M4
+set route_adjustment   0.25
+set route_setup_margin 10
+
+# The filler placer matches each row's implant, so every flavour of
+# cell needs its own fill.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
