@@ -67,38 +67,44 @@ run folder, since the layout flows rewrite theirs in place.
      - routed and extracted (``final.spef``), copied at 18:36 UTC
      - placed on the routed partition's views, estimated, copied at 18:36 UTC
      - ``POWER_BAND_STAGE=final POWER_TOP_STAGE=placed POWER_BAND_SPEF=build/smw_band/final.spef``
+   * - ``final-cts``
+     - routed and extracted (``final.spef``), copied at 19:07 UTC
+     - with its clock tree, estimated from placement, copied at 19:07 UTC
+     - ``POWER_BAND_STAGE=final POWER_TOP_STAGE=cts POWER_BAND_SPEF=build/smw_band/final.spef``
 
 2. Results
 ==========
 
-The figures below come from run ``final-placed``. The windows are
+The figures below come from run ``final-cts``, the latest partition
+under the top with its clock tree. The top's clock-tree stage writes
+no netlist, so its netlist was written from its DEF. The windows are
 6,241 cycles of the workload (449.5 to 6,690.5 ns), 3,375 cycles of
 the idle run and 2,991 cycles of the partial run. In every window all
-961,413 pin activities were annotated, with no pin left out.
+969,497 pin activities were annotated, with no pin left out.
 
 2.1 Power
 ---------
 
 The table gives the typical-corner power of each level in mW
-(``build/power/final-placed/report/power.rpt``).
+(``build/power/final-cts/report/power.rpt``).
 
 ================================  ==========  ========  =========
 Part                              Workload    Idle      Partial
 ================================  ==========  ========  =========
-top standard cells                42.42       1.90      13.80
-partition standard cells, 8       59.52       1.36      25.76
-standard cells                    101.94      3.26      39.56
+top standard cells                27.27       2.45      9.92
+partition standard cells, 8       56.92       1.46      24.71
+standard cells                    84.19       3.91      34.63
 SRAMs by the model, 64            64.86       6.40      31.00
-total                             166.80      9.66      70.56
-band-stream cells of the top      1.40        1.40      1.40
+total                             149.05      10.31     65.63
+band-stream cells of the top      1.43        1.43      1.43
 ================================  ==========  ========  =========
 
-The partition copies draw 6.67 to 8.13 mW of cells at full load,
-``u_band3`` and ``u_band7`` most. Each SRAM is enabled in
-18.6% of the workload's cycles, close to the 19% that the
-specification derives from one write in 8 cycles and 8 reads in 130,
-so each draws 1.01 mW. In the partial run the SRAMs of bands 0 to 3
-are enabled in 15.7% of the cycles, and those of bands 4 to 7 never.
+The partition copies draw 6.38 to 7.77 mW of cells at full load,
+``u_band3`` and ``u_band7`` most. Each SRAM is enabled in 18.6% of
+the workload's cycles, close to the 19% that the specification derives
+from one write in 8 cycles and 8 reads in 130, so each draws 1.01 mW.
+In the partial run the SRAMs of bands 0 to 3 are enabled in 15.7% of
+the cycles, and those of bands 4 to 7 never.
 
 The ratios are measured against the specification's targets as
 follows.
@@ -106,22 +112,22 @@ follows.
 ==============================  ========  ========  ======
 Figure                          Measured  Target    Result
 ==============================  ========  ========  ======
-idle / full, standard cells     3.20%     <= 15%    met
-partial / full, standard cells  38.80%    <= 58%    met
+idle / full, standard cells     4.64%     <= 15%    met
+partial / full, standard cells  41.13%    <= 58%    met
 ==============================  ========  ========  ======
 
 2.2 Gating, cells and floorplan
 -------------------------------
 
 The table gives the cell figures of the same netlists
-(``build/power/final-placed/cells/cells.rpt``).
+(``build/power/final-cts/cells/cells.rpt``).
 
 ====================  ==============  ===============  ========  =======  ======
 Level                 Flops           Gated            Cells     SLVT     Result
 ====================  ==============  ===============  ========  =======  ======
-top                   18,482          18,438 (99.8%)   68,941    8.9%
-``smw_band``          4,980           4,979 (100.0%)   20,860    4.5%
-top and 8 partitions  58,322          58,270 (99.9%)   235,821   5.8%     met
+top                   18,482          18,438 (99.8%)   77,207    4.4%
+``smw_band``          4,980           4,979 (100.0%)   20,288    6.9%
+top and 8 partitions  58,322          58,270 (99.9%)   239,511   6.1%     met
 ====================  ==============  ===============  ========  =======  ======
 
 The ungated flops are the reset synchronizers, the root-gate control
@@ -129,47 +135,54 @@ and the partition's reset register (``reset_n``), which must see every
 clock. The gated share meets the target of 92%, and the SLVT share the
 limit of 25%.
 
-The routed partition fills 54.3% of its core (16,069 of 29,605 um2)
+The routed partition fills 54.0% of its core (15,989 of 29,605 um2)
 against the planned 53%. The top's widest channel is 12.00 um, between
 neighbouring partitions of both rows and between ``u_band4`` and the
 notch, against the limit of 12 um. The channels to the west and east
 die edges are 1.97 um, and those to the south and north edges 3.98 and
-4.00 um.
+4.03 um.
 
 2.3 IR drop
 -----------
 
 The table gives the worst static drop of each rail at the workload's
-power (``build/power/final-placed/ir/ir.rpt``). The maps are
+power (``build/power/final-cts/ir/ir.rpt``). The maps are
 ``smw_band_VDD.png``, ``smw_band_VSS.png``, ``smw_top_VDD.png`` and
-``smw_top_VSS.png`` in the same folder.
+``smw_top_VSS.png`` in the same folder. The partition is analysed as
+``u_band7``, which draws 15.88 mW.
 
 ==========  ====  =========  ==========  ==============  =======  ======
 Level       Rail  Worst      Worst       99.9th pct      Limit    Result
 ==========  ====  =========  ==========  ==============  =======  ======
-smw_band    VDD   3.96 mV    0.566%      0.336%          0.5%     missed
-smw_band    VSS   3.13 mV    0.447%      0.331%          0.5%     met
-smw_top     VDD   76.25 mV   10.89%      3.55%           1.9%     not judged
-smw_top     VSS   80.95 mV   11.56%      3.76%           1.9%     not judged
+smw_band    VDD   2.89 mV    0.413%      0.322%          0.5%     met
+smw_band    VSS   2.99 mV    0.427%      0.326%          0.5%     met
+smw_top     VDD   19.46 mV   2.781%      2.501%          1.9%     missed
+smw_top     VSS   18.67 mV   2.667%      2.427%          1.9%     missed
 ==========  ====  =========  ==========  ==============  =======  ======
 
-The partition's worst VDD drop lies on the clock root buffers
-(``clkbuf_0__07035_``, ``clkbuf_leaf_7_clk``) at 5 um from the spine
-edge, beside the clock pin, and misses its 0.5% share by 0.07 points.
-The top's worst drops lie on the unit gates of the two port buffers
-(``u_port_buffer1``, ``u_port_buffer0``) at the east edge. The placed
-top has no clock tree, so each of these gates drives its thousands of
-flops alone and carries their whole clock power in one cell. Its worst
-figure is therefore not judged until the top has its tree. The top's
-drop at the partitions' supply pins is 0.35% on VDD and 0.34% on VSS,
-so a partition cell sees at most about 0.35% + 0.57% = 0.92% against
+The partition's worst drop lies on its clock root buffers
+(``clkbuf_0__07035_``) at the spine edge beside the clock pin. The
+top's drop exceeds 1.9% on 3,118 pins, all at the east edge: 2,313 in
+and around the two port buffers' fences near x = 700 to 740 um, and
+803 near x = 820 um, where the port buffers' leaf clock buffers
+(``clkbuf_leaf_0_u_port_buffer0__02847_``) reach the worst. The port
+buffers hold about 6,200 flops clocked every cycle at full load, on a
+grid whose M5 and M6 straps are 10.8 and 21.6 um apart. The top's
+drop at the partitions' supply pins is 0.24% on VDD and 0.28% on VSS,
+so a partition cell sees at most about 0.28% + 0.43% = 0.71% against
 the 2.4% that the two levels share.
+
+Run ``final-placed`` gave the same ratios within two points (3.20%
+idle, 38.80% partial). Its top had no clock tree, so each unit gate
+drove its flops alone, and the top's drop reached 10.9% on the port
+buffers' gates. On that partition, routed earlier, the partition's VDD
+drop was 0.566% on the same clock root buffers.
 
 3. Clock nets in the power sessions
 ===================================
 
-The first sessions read the functional constraints. The tool then
-drives every pin of a clock's network at the clock's own rate and
+The first sessions read the functional constraints. The power analysis
+then drives every pin of a clock's network at the clock's own rate and
 ignores the simulated activity there. In a partition session the
 clock port is the clock's source, so the partition's tree ran at the
 full rate in the idle run too, although the top's root gate stops it.
@@ -192,9 +205,9 @@ partial / full, standard cells              43.42%           38.80%
 
 The top's full-load power rose because its clock nets had no wire
 estimate while clocks were ideal. Without clocks their placed wires are
-estimated like the others. Until the top has its tree these nets run
-unbuffered from each gate to its flops, so the top's clock power
-remains an estimate.
+estimated like the others. On the placed top these nets run unbuffered
+from each gate to its flops. With its clock tree (run ``final-cts``)
+the top draws 27.27 mW at full load.
 
 The run on the placed partition (``placed-placed``) gave 1.54% idle
 and 36.86% partial, with 83.84 mW in the eight partitions at full
@@ -204,25 +217,31 @@ routed tree.
 4. Gating of the band streams at the top's ports
 ================================================
 
-The idle ratio is 3.20% against 15%, so the band streams are not
+The idle ratio is 4.64% against 15%, so the band streams are not
 gated at the top's ports. In the idle run the band-stream buffers and
-inverters of the top (3,364 cells) draw 1.40 mW, 1.4% of the full-load
-cell power, and the eight idle partitions 1.36 mW. The bench's samples
-count up, so each data bit toggles only 0.124 times a cycle. Random
-samples toggle 0.5 times a cycle. Scaling the stream cells and the
-idle partitions by that factor gives an idle ratio of at most 11.39%,
-still within 15%, and the full-load power, which would also rise, is
-kept at its measured value in that bound.
+inverters of the top (3,814 cells) draw 1.43 mW and the eight idle
+partitions 1.46 mW, together 3.4% of the full-load cell power. The
+bench's samples count up, so each data bit toggles only 0.124 times a
+cycle, where random samples toggle 0.5 times. Scaling the stream cells
+and the whole idle partitions by that factor, while the full-load
+power stays at its measured value, bounds the idle ratio at 15.02%.
+The bound is loose in two ways. Random samples would also raise the
+full-load power, most of which is the 512-bit datapath, and the
+partitions' idle power includes their leakage and the clock pulses of
+register accesses, which do not follow the samples. A port gate
+(2,056 gates on the band inputs) would remove up to 2.9 mW from the
+idle run, and it remains the remedy if a bench with random samples
+brings the measured ratio near the limit.
 
 5. Not run and open
 ===================
 
-* The top is placed but not routed. Its cell power comes from
-  placement estimates without a clock tree, and its IR hot spots are
-  not judged. The power and drop of the routed, extracted top remain
-  to be measured, which the specification requires.
-* The partition's VDD drop misses its 0.5% share by 0.07 points at
-  the clock root near the spine edge.
+* The top has its clock tree but is not routed. Its cell power and
+  drop come from placement estimates. The power and drop of the
+  routed, extracted top remain to be measured, which the
+  specification requires.
+* The top's drop misses its 1.9% share at the port buffers on the
+  east edge (2.78% VDD, 2.67% VSS).
 * Power is the average of a zero-delay simulation, so glitches are not
   counted.
 * The top's grid analysis draws each partition's power at the
