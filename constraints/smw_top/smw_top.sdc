@@ -140,17 +140,64 @@ set_output_delay {*}$register_side -min 0   $axi_outputs
 # Scan
 # ------------------------------------------------------------
 
-set_input_delay  {*}$core_side -max 200 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_side -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_side -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_side -min 0   [get_ports {scan_out[*]}]
+# Each chain's ports follow the clock of its flops. Before the chains
+# are stitched the top's own ports reach nothing and stay on clk.
+proc chain_clock {pins} {
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"] {
+      foreach clock [get_property $clock_pin clocks] {
+        if {[get_name $clock] eq "reg_clk"} {
+          return reg_clk
+        }
+      }
+    }
+  }
+  return clk
+}
+
+set core_scan_in      {}
+set core_scan_out     {}
+set register_scan_in  {}
+set register_scan_out {}
+# The flow's stages keep every chain on clk, where they time its hold.
+foreach port [get_ports {scan_in[*]}] {
+  if {$sdc_mode ne "flow" && [chain_clock [get_fanout -from $port -endpoints_only -flat]] eq "reg_clk"} {
+    lappend register_scan_in $port
+  } else {
+    lappend core_scan_in $port
+  }
+}
+foreach port [get_ports {scan_out[*]}] {
+  if {$sdc_mode ne "flow" && [chain_clock [get_fanin -to $port -startpoints_only -flat]] eq "reg_clk"} {
+    lappend register_scan_out $port
+  } else {
+    lappend core_scan_out $port
+  }
+}
+
+set_input_delay  {*}$core_side -max 200 $core_scan_in
+set_input_delay  {*}$core_side -min 0   $core_scan_in
+set_output_delay {*}$core_side -max 200 $core_scan_out
+set_output_delay {*}$core_side -min 0   $core_scan_out
+if {[llength $register_scan_in] > 0} {
+  set_input_delay  {*}$register_side -max 200 $register_scan_in
+  set_input_delay  {*}$register_side -min 0   $register_scan_in
+}
+if {[llength $register_scan_out] > 0} {
+  set_output_delay {*}$register_side -max 200 $register_scan_out
+  set_output_delay {*}$register_side -min 0   $register_scan_out
+}
 
 if {$sdc_mode in {func capture}} {
-  # With scan_en held low no register takes scan data. The partitions'
-  # timing views keep their scan pins' checks, which would otherwise
-  # time the chains through the top at the core period.
+  # With scan_en held low no register takes scan data, yet the scan
+  # flops' SI checks and the partitions' views still time the chains
+  # through the top at the core period.
   set_false_path -from [get_ports {scan_in[*]}]
-  # The chains' last flops reach scan_out only as scan data.
+  # The chains' last flops reach these ports only as scan data.
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
