@@ -29,17 +29,34 @@ puts "eco: [trim_band_chains] buffer swaps at the band inputs"
 # Repair of what is left
 # ------------------------------------------------------------
 
-# Any other miss gets a repair round: fillers out, repair on the
-# extracted wires, incremental global route, detailed route of the
-# touched nets and fill again.
+# A miss, or hold slack under the margin anywhere but at the band
+# inputs, gets a repair round: fillers out, repair on the extracted
+# wires, incremental global route, detailed route of the touched
+# nets and fill again. The band inputs keep their chains.
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after the trim, setup %.1f ps and hold %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns < 0 || $hold_wns < 0} {
+
+set band_ends {}
+foreach pin [get_fanout -from [get_ports {band_valid band_data[*]}] -endpoints_only -flat] {
+  dict set band_ends [get_full_name $pin] 1
+}
+set short_hold 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
+    -endpoint_path_count 1] {
+  if {![dict exists $band_ends [get_full_name [get_property $path endpoint]]]} {
+    incr short_hold
+  }
+}
+puts "eco: $short_hold endpoints away from the band inputs under $hold_margin ps of hold slack"
+
+if {$setup_wns < 0 || $hold_wns < 0 || $short_hold > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_pin_swap
-  repair_timing -hold
+  if {$setup_wns < 0} {
+    repair_timing -setup -repair_tns 100 -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route \
