@@ -74,12 +74,16 @@ $(POWER_RUN)/activity/%.saif: $(POWER_RUN)/inputs.sha256
 # Power of each level and run
 # ------------------------------------------------------------
 
+# Random samples toggle each bit every second cycle.
+POWER_STREAM_RATE ?= 0.5
+
 POWER_TEST  ?= workload
 POWER_LEVEL ?= band
 POWER_SAIF   = $(POWER_RUN)/activity/$(POWER_TEST)/$(POWER_TEST).saif
 
 POWER_LEVEL_band = POWER_DEF=$(POWER_COPY)/band.def \
-  POWER_SPEF=$(wildcard $(POWER_COPY)/band.spef) POWER_SCOPES="$(POWER_BANDS)"
+  POWER_SPEF=$(wildcard $(POWER_COPY)/band.spef) POWER_SCOPES="$(POWER_BANDS)" \
+  POWER_STREAM_CELLS=$(POWER_RUN)/cells/partition_stream_cells.txt
 POWER_LEVEL_top  = POWER_DEF=$(POWER_COPY)/top.def \
   POWER_SPEF=$(wildcard $(POWER_COPY)/top.spef) POWER_SCOPES=smw_tb/dut \
   PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib \
@@ -95,6 +99,7 @@ power-levels: power-activity power-cells
 power-level:
 	mkdir -p $(POWER_RUN)/$(POWER_TEST)
 	$(POWER_ENV) POWER_SAIF=$(POWER_SAIF) POWER_OUT=$(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL) $(POWER_LEVEL_$(POWER_LEVEL)) \
+	  POWER_STREAM_RATE=$(POWER_STREAM_RATE) \
 	  $(PNR) flow/power/power.tcl > $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log 2>&1 || \
 	  (tail -n 5 $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log; exit 1)
 
@@ -111,7 +116,7 @@ power-cells: $(POWER_RUN)/inputs.sha256
 	python3 scripts/cell_figures.py --top-netlist $(POWER_COPY)/top.v --band-netlist $(POWER_COPY)/band.v \
 	  --top-clock clk --top-clock reg_clk --band-clock clk \
 	  --root-gate 'u_root_gates.u_band*_gate.*' --root-gate 'u_root_gates.u_port*_gate.*' \
-	  --stream-prefix band --band-def $(POWER_COPY)/band.def --top-def $(POWER_COPY)/top.def \
+	  --stream-prefix band --band-stream-prefix band_ --band-def $(POWER_COPY)/band.def --top-def $(POWER_COPY)/top.def \
 	  $(addprefix --lef ,$(KIT_LEFS) $(POWER_COPY)/smw_band.lef) --out $(POWER_RUN)/cells
 
 # ------------------------------------------------------------

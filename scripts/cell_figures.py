@@ -106,8 +106,9 @@ def cell_counts(modules, level):
 
 
 def band_streams(modules, level, partition, prefixes):
-    """Cells of the top that carry the band streams from its ports to
-    the partitions' pins: buffers and inverters only."""
+    """Cells of a level that carry the band streams from its input
+    ports: buffers, inverters and delay cells, up to the partitions'
+    pins, and the data pins of the first registers, listed as 'NAME D'."""
     module = modules[level]
     loads = loads_by_net(module)
     found = set()
@@ -124,7 +125,10 @@ def band_streams(modules, level, partition, prefixes):
         for instance, pin in loads.get(net, []):
             if instance.master == partition or pin in OUTPUT_PINS:
                 continue
-            if not (instance.master.startswith("BUF") or instance.master.startswith("INV")):
+            if matches(instance.master, FLOP_PATTERNS) and pin == "D":
+                found.add(f"{instance.name} D")
+                continue
+            if not instance.master.startswith(("BUF", "INV", "HB")):
                 continue
             found.add(instance.name)
             pending += [bit for bit in connection_bits(instance.pins.get("Y", "")) if bit is not None]
@@ -198,6 +202,8 @@ def main():
     parser.add_argument("--band-clock", action="append", default=[], help="clock port of the partition")
     parser.add_argument("--root-gate", action="append", default=[], help="instance pattern of a root gate")
     parser.add_argument("--stream-prefix", action="append", default=[], help="top input prefix of a band stream")
+    parser.add_argument("--band-stream-prefix", action="append", default=[],
+                        help="partition input prefix of its band stream")
     parser.add_argument("--band-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -226,6 +232,8 @@ def main():
         top_cells = cell_counts(modules, args.top)
         band_cells = cell_counts(modules, args.partition)
         streams = band_streams(modules, args.top, args.partition, args.stream_prefix) if args.stream_prefix else []
+        band_inputs = (band_streams(modules, args.partition, None, args.band_stream_prefix)
+                       if args.band_stream_prefix else [])
 
         library = Library()
         for path in args.lef:
@@ -280,8 +288,11 @@ def main():
         lines.append(f"  {name:28}{width:8.2f}")
     lines.append(f"widest channel {widest[1]:.2f} um ({widest[0]}), at most {args.channel_limit:g} um   "
                  f"{'met' if verdicts['widest_channel_um'] else 'MISSED'}")
-    if streams:
-        lines.append(f"band-stream buffers and inverters in the top: {len(streams)}")
+    for label, cells in (("the top", streams), (args.partition, band_inputs)):
+        if cells:
+            registers = sum(" " in name for name in cells)
+            lines.append(f"band-stream cells in {label}: {len(cells) - registers} buffers and inverters, "
+                         f"{registers} registers")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -290,6 +301,7 @@ def main():
                                                 "partition": band_flops | band_cells, "copies": copies,
                                                 "utilization": band_use, "channels": gaps}, indent=1) + "\n")
     (out / "stream_cells.txt").write_text("".join(f"{name}\n" for name in streams))
+    (out / "partition_stream_cells.txt").write_text("".join(f"{name}\n" for name in band_inputs))
     print("\n".join(lines))
     met = all(verdicts.values())
     print("CELLS PASS" if met else "CELLS FAIL targets missed")

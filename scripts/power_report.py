@@ -186,10 +186,13 @@ def run_figures(folder, test, scopes, srams, model, tolerance, stream):
         watts = 1e-3 * (model["access_mw"] * rate + model["idle_mw"] * (1.0 - rate))
         sram_power.setdefault(name, {})[sram] = {"rate": rate, "watts": watts}
 
-    streams = None
-    stream_file = run / "top" / "dut_streams.json"
-    if stream_file.is_file():
-        streams = read_instances(stream_file)
+    streams = {}
+    for level, names in (("top", ["dut"]), ("band", list(bands))):
+        files = [run / level / f"{name}_streams{kind}.json" for name in names for kind in ("", "_random")]
+        if all(path.is_file() for path in files):
+            streams[level] = {"watts": sum(read_instances(path)[0] for path in files[0::2]),
+                              "random_watts": sum(read_instances(path)[0] for path in files[1::2]),
+                              "cells": read_instances(files[0])[1]}
 
     band_cells = sum(entry["total"] for entry in bands.values())
     stream_rate = port_rate(activity / f"{test}.saif", stream["scope"], stream["prefix"], stream["period"])
@@ -202,7 +205,7 @@ def run_figures(folder, test, scopes, srams, model, tolerance, stream):
         "top_cells": top,
         "band_cells": bands,
         "srams": sram_power,
-        "stream_cells": None if streams is None else {"watts": streams[0], "cells": streams[1]},
+        "stream_cells": streams,
         "stream_rate": stream_rate,
         "cells_total": top["total"] + band_cells,
         "band_cells_total": band_cells,
@@ -228,9 +231,10 @@ def write_report(figures, limits, out):
     ]
     for label, value in rows:
         lines.append(f"{label:34}" + "".join(f"{milliwatts(value(figures[test])):>12}" for test in tests))
-    if all(figures[test]["stream_cells"] for test in tests):
-        lines.append(f"{'top band-stream cells':34}" +
-                     "".join(f"{milliwatts(figures[test]['stream_cells']['watts']):>12}" for test in tests))
+    for level, label in (("top", "top band-stream cells"), ("band", "partition band-stream cells, 8")):
+        if all(level in figures[test]["stream_cells"] for test in tests):
+            lines.append(f"{label:34}" +
+                         "".join(f"{milliwatts(figures[test]['stream_cells'][level]['watts']):>12}" for test in tests))
     lines.append(f"{'band-stream toggles per bit, cycle':34}" +
                  "".join(f"{figures[test]['stream_rate']:>12.3f}" for test in tests))
     lines.append("")
@@ -260,13 +264,12 @@ def write_report(figures, limits, out):
                 lines.append(f"{test + '/full standard-cell power':34}{ratio:6.2f}%   limit {limit:g}%   "
                              f"{'met' if met else 'MISSED'}")
     idle = figures.get("idle")
-    if full and idle and idle["stream_cells"] and idle["stream_rate"] > 0:
-        # The stream cells and the idle partitions' input stages switch
-        # with the samples, so they scale with the samples' toggle rate.
-        scaled = idle["stream_cells"]["watts"] + idle["band_cells_total"]
-        factor = limits["random_rate"] / idle["stream_rate"]
-        bound = 100.0 * (idle["cells_total"] + scaled * (factor - 1.0)) / full["cells_total"]
-        lines.append(f"idle/full with samples toggling {limits['random_rate']:g} a bit and cycle: at most {bound:.2f}%")
+    if full and idle and len(idle["stream_cells"]) == 2:
+        # The full load keeps the bench's samples, which understates it.
+        added = sum(entry["random_watts"] - entry["watts"] for entry in idle["stream_cells"].values())
+        ratio = 100.0 * (idle["cells_total"] + added) / full["cells_total"]
+        lines.append(f"{'idle/full, random band streams':34}{ratio:6.2f}%   (stream cells "
+                     f"{1e3 * added:+.2f} mW against the bench's samples)")
     lines.append("")
     for test in tests:
         figure = figures[test]
@@ -307,7 +310,6 @@ def main():
     parser.add_argument("--partial-limit", type=float, default=58.0)
     parser.add_argument("--unannotated", type=float, default=0.001, help="largest share of pins without activity")
     parser.add_argument("--stream-prefix", default="band", help="top input prefix of the band streams")
-    parser.add_argument("--random-rate", type=float, default=0.5, help="toggles per bit and cycle of random samples")
     parser.add_argument("--period", type=float, default=1.0, help="core clock period in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -328,7 +330,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    limits = {"idle": args.idle_limit, "partial": args.partial_limit, "random_rate": args.random_rate}
+    limits = {"idle": args.idle_limit, "partial": args.partial_limit}
     met = write_report(figures, limits, out / "power.rpt")
     (out / "power.json").write_text(json.dumps(figures, indent=1) + "\n")
     write_ir_powers(figures[args.test[0]], out)

@@ -168,6 +168,19 @@ def test_report_ratios(tmp_path):
     assert (tmp_path / "report" / "top_instances.txt").read_text().split() == ["u_band0", "5.325000e-03"]
 
 
+def test_report_random_streams(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    for test in ("workload", "idle", "partial"):
+        for level, name, saif, random in (("top", "dut", 0.1, 0.4), ("band", "u_band0", 0.05, 0.2)):
+            for kind, watts in (("", saif), ("_random", random)):
+                rows = [{"name": "cell", "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": watts * 1e-3}]
+                (folder / test / level / f"{name}_streams{kind}.json").write_text(json.dumps(rows))
+    code, output = report(folder)
+    # 1.2 mW idle and 0.45 mW more with random samples, against 10 mW
+    assert code == 0, output
+    assert "idle/full, random band streams     16.50%   (stream cells +0.45 mW" in output
+
+
 def test_report_fails_over_idle_limit(tmp_path):
     code, output = report(power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 1.0), "partial": (3.0, 2.0)}))
     assert code == 1 and "MISSED" in output and "POWER FAIL targets missed" in output
@@ -197,6 +210,7 @@ def cells(tmp_path, *extra):
     arguments = ["--top-netlist", NETLISTS[0], "--band-netlist", NETLISTS[1], "--top-clock", "clk",
                  "--band-clock", "clk", "--root-gate", "u_root_gates.u_band*_gate.*",
                  "--root-gate", "u_root_gates.u_port*_gate.*", "--stream-prefix", "band",
+                 "--band-stream-prefix", "band_",
                  "--band-def", CASES / "band_good.def", "--top-def", CASES / "top_good.def", "--out", tmp_path]
     for lef in lefs:
         arguments += ["--lef", lef]
@@ -210,6 +224,7 @@ def test_root_gate_alone_does_not_count(tmp_path):
     assert code == 1, output
     assert "gated flops     50.0%   at least 92%   MISSED" in output
     assert (tmp_path / "stream_cells.txt").read_text().split() == ["stream_buffer", "stream_inverter"]
+    assert (tmp_path / "partition_stream_cells.txt").read_text() == "u_ring.select_reg D\n"
     figures = json.loads((tmp_path / "cells.json").read_text())
     assert figures["top"]["gated"] == 1 and figures["partition"]["gated"] == 1
     assert figures["top"]["slvt"] == 1 and figures["top"]["cells"] == 8

@@ -42,6 +42,37 @@ puts $note $parasitics
 close $note
 
 # ------------------------------------------------------------
+# Band-stream cells
+# ------------------------------------------------------------
+
+# Buffers, inverters and delay cells between the band-stream inputs
+# and the first register or partition pin, and the data pins of those
+# registers, as the cell figures script lists them. Their power is also
+# reported with the samples toggling at POWER_STREAM_RATE a bit and
+# nanosecond, since the bench's samples toggle far less than sampled
+# signals do.
+set stream_cells {}
+set stream_pins  {}
+if {[info exists ::env(POWER_STREAM_CELLS)] && [file size $::env(POWER_STREAM_CELLS)] > 0} {
+  set list [open $::env(POWER_STREAM_CELLS)]
+  foreach line [split [string trim [read $list]] \n] {
+    lassign $line name pin
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "power: band-stream cell $name is not in the design"
+    }
+    lappend stream_cells $cell
+    if {$pin eq ""} {
+      lappend stream_pins {*}[get_pins -of_objects $cell]
+    } else {
+      lappend stream_pins [get_pins $name/$pin]
+    }
+  }
+  close $list
+}
+set_cmd_units -time ns
+
+# ------------------------------------------------------------
 # Power of each scope
 # ------------------------------------------------------------
 
@@ -52,21 +83,9 @@ foreach scope $::env(POWER_SCOPES) {
   read_saif -scope $scope $::env(POWER_SAIF)
   report_activity_annotation > $out_dir/$name.annotation
   report_power -format json -digits 4 > $out_dir/$name.json
-}
-
-# ------------------------------------------------------------
-# Band-stream cells of the top
-# ------------------------------------------------------------
-
-# Buffers and inverters between the band-stream ports and the
-# partition pins, listed by the cell figures script.
-if {[info exists ::env(POWER_STREAM_CELLS)] && [file size $::env(POWER_STREAM_CELLS)] > 0} {
-  set list [open $::env(POWER_STREAM_CELLS)]
-  set names [split [string trim [read $list]] \n]
-  close $list
-  set cells [get_cells $names]
-  if {[llength $cells] != [llength $names]} {
-    error "power: [expr {[llength $names] - [llength $cells]}] band-stream cells are not in the design"
+  if {[llength $stream_cells] > 0} {
+    report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams.json
+    set_power_activity -pins $stream_pins -density $::env(POWER_STREAM_RATE) -duty 0.5
+    report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams_random.json
   }
-  report_power -instances $cells -format json -digits 4 > $out_dir/[file tail $scope]_streams.json
 }
