@@ -219,18 +219,20 @@ routed tree.
 
 The idle ratio is 4.64% against 15%, so the band streams are not
 gated at the top's ports. In the idle run the band-stream buffers and
-inverters of the top (3,814 cells) draw 1.43 mW and the eight idle
-partitions 1.46 mW, together 3.4% of the full-load cell power. The
-bench's samples count up, so each data bit toggles only 0.124 times a
-cycle, where random samples toggle 0.5 times. Scaling the stream cells
-and the whole idle partitions by that factor, while the full-load
-power stays at its measured value, bounds the idle ratio at 15.02%.
-The bound is loose in two ways. Random samples would also raise the
-full-load power, most of which is the 512-bit datapath, and the
-partitions' idle power includes their leakage and the clock pulses of
-register accesses, which do not follow the samples. A port gate
-(2,056 gates on the band inputs) would remove up to 2.9 mW from the
-idle run, and it remains the remedy if a bench with random samples
+inverters of the top (3,814 cells) draw 1.43 mW, and the partitions'
+band-stream buffers (969 a copy) and input registers (257 a copy)
+1.10 mW, together 3.0% of the full-load cell power.
+
+The bench's samples count up, so each data bit toggles only 0.124
+times a cycle, where sampled signals toggle about 0.5 times. With
+these cells' pins, the input registers' data pins included, set to
+0.5 toggles a cycle, the idle run draws 7.47 mW more, and the idle
+ratio becomes 13.52%. The full-load power in that ratio keeps the
+bench's samples. Random samples would raise it too, since most of it
+is the 512-bit datapath, so the ratio with real samples lies below
+13.52%, within the limit by 1.5 points or more. A gate at each
+stream's port (2,056 gates) would remove most of the 7.47 mW, and it
+remains the remedy if the routed top or a bench with random samples
 brings the measured ratio near the limit.
 
 5. Not run and open
