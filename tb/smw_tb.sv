@@ -302,6 +302,7 @@ module smw_tb;
   int  run_high         [CHANNELS];
   bit  run_prior_unsure [CHANNELS];
   int  cfg_length       [CHANNELS];
+  int  write_stop       [CHANNELS];
   int  cfg_pretrig      [CHANNELS];
   int  band_delay       [BANDS];
 
@@ -311,6 +312,7 @@ module smw_tb;
   int  seq_next         [CHANNELS];
   int  refusal_pending  [CHANNELS];
   int  refusal_headers  [CHANNELS];
+  int  dropped_seen     [CHANNELS];
   bit  irq_done         [CHANNELS];
   bit  irq_overrun      [CHANNELS];
   bit  irq_refused      [CHANNELS];
@@ -361,6 +363,8 @@ module smw_tb;
   bit          rx_band_certain    [PORTS][2];
   bit          rx_in_ring         [PORTS];
   bit          rx_all_in_ring     [PORTS];
+  int          rx_data_words      [PORTS];
+  int          rx_early_gaps      [PORTS];
   int          port_done_cycle    [PORTS];
   int          port_started       [PORTS];
   int          last_ready_low     [PORTS];
@@ -376,6 +380,8 @@ module smw_tb;
   int          invalid_after_header [CHANNELS];
   int          flush_cycle        = -1;
   logic [1:0]  status_by_trigger  [int];
+  int          data_by_trigger    [int];
+  int          early_gap_by_trigger [int];
   bit          phase_seen         [8];
 
   function automatic void reset_model();
@@ -386,6 +392,7 @@ module smw_tb;
       run_high[c]         = 0;
       run_prior_unsure[c] = 1'b0;
       cfg_length[c]       = 31;
+      write_stop[c]       = -1;
       cfg_pretrig[c]      = 0;
       accepted_count[c]   = 0;
       completed_count[c]  = 0;
@@ -393,6 +400,7 @@ module smw_tb;
       seq_next[c]         = 0;
       refusal_pending[c]  = 0;
       refusal_headers[c]  = 0;
+      dropped_seen[c]     = -1;
       irq_done[c]         = 1'b0;
       irq_overrun[c]      = 1'b0;
       irq_refused[c]      = 1'b0;
@@ -500,9 +508,12 @@ module smw_tb;
     return port_queue[port].size() + (rx_busy[port] ? 1 : 0);
   endfunction
 
-  function automatic void note_refusal(int channel);
+  // A refusal that the bench resolves only after a DROPPED header has left
+  // may already be flagged by that header, so it is not awaited again.
+  function automatic void note_refusal(int channel, int at);
     refused_count[channel]++;
     irq_refused[channel] = 1'b1;
+    if (at < dropped_seen[channel]) return;
     if (refusal_pending[channel] == 0) refusal_headers[channel] = 0;
     refusal_pending[channel]++;
   endfunction
@@ -525,7 +536,7 @@ module smw_tb;
       decision = DECIDE_MAYBE;
     end
     if (decision < 0) begin
-      note_refusal(channel);
+      note_refusal(channel, at);
       $display("TRIG cycle=%0d ch=%0d pos=%0d refused", at, channel, pos);
       return;
     end
@@ -646,7 +657,7 @@ module smw_tb;
 
   function automatic void resolve_refused(trigger_t entry);
     accepted_count[entry.channel]--;
-    note_refusal(entry.channel);
+    note_refusal(entry.channel, entry.cycle);
     $display("TRIG cycle=%0d ch=%0d pos=%0d refused (no record)", entry.cycle, entry.channel, entry.pos);
   endfunction
 
@@ -723,6 +734,8 @@ module smw_tb;
     rx_header_cycle[port]    = cycle;
     rx_first_cycle[port]     = -1;
     rx_zero_safe[port]       = 1'b0;
+    rx_data_words[port]      = 0;
+    rx_early_gaps[port]      = 0;
     rx_maybe_overrun[port]   = 1'b0;
     rx_certain_overrun[port] = 1'b0;
     for (int part = 0; part < 2; part++) begin
@@ -769,6 +782,7 @@ module smw_tb;
       end
       refusal_pending[channel] = 0;
       refusal_headers[channel] = 0;
+      dropped_seen[channel]    = cycle;
     end else if (refusal_pending[channel] > 0) begin
       refusal_headers[channel]++;
       if (refusal_headers[channel] > DROPPED_LAG) begin
@@ -833,7 +847,9 @@ module smw_tb;
     records_total++;
     port_done_cycle[port] = cycle;
     rx_busy[port]         = 1'b0;
-    status_by_trigger[entry.cycle * CHANNELS + channel] = status;
+    status_by_trigger[entry.cycle * CHANNELS + channel]    = status;
+    data_by_trigger[entry.cycle * CHANNELS + channel]      = rx_data_words[port];
+    early_gap_by_trigger[entry.cycle * CHANNELS + channel] = rx_early_gaps[port];
 
     $display("REC port=%0d ch=%0d seq=%0d trig_cycle=%0d hdr_cycle=%0d first_cycle=%0d last_cycle=%0d words=%0d status=%0d",
              port, channel, rx_seq[port], entry.cycle, rx_header_cycle[port], rx_first_cycle[port], cycle,
@@ -873,7 +889,7 @@ module smw_tb;
 
     word_class = expect_word(band, position, entry, expected);
     overwrite  = word_arrival(position + 256, delay, entry.cycle + 512);
-    safe       = cycle <= overwrite;
+    safe       = (cycle <= overwrite) || (write_stop[entry.channel] >= 0 && overwrite > write_stop[entry.channel]);
     certain    = (word >= BUFFER_BOUND) && (rx_cycles[port][index - BUFFER_BOUND] > overwrite + OVERWRITE_SLACK);
     rx_cycles[port][index] = cycle;
     if (index == 0) rx_first_cycle[port] = cycle;
@@ -895,6 +911,8 @@ module smw_tb;
         CLASS_UNSURE: if (data != '0 && data != expected) report_word(port, band, position, index, data, expected, "wrong data");
         default:      if (data != expected) report_word(port, band, position, index, data, expected, "wrong data");
       endcase
+      if (word_class == CLASS_DATA) rx_data_words[port]++;
+      if (word_class == CLASS_GAP && data == '0 && word < entry.pretrig) rx_early_gaps[port]++;
       if (data == '0) begin
         rx_zero_safe[port] = 1'b1;
         gap_min[band]++;
@@ -1326,6 +1344,7 @@ module smw_tb;
         ch_mode[c] = MODE_RUN;
       end else if (mask[c] && !run_bits[c]) begin
         ch_mode[c]          = MODE_RUN;
+        write_stop[c]       = -1;
         run_low[c]          = low;
         run_high[c]         = cycle;
         run_prior_unsure[c] = 1'b0;
@@ -1359,6 +1378,22 @@ module smw_tb;
       end
       if (!done) wait_cycles(16);
     end while (!done);
+  endtask
+
+  // Polls STATE until the channels in `mask` have left DRAIN_WRITE, after
+  // which their rings keep every word until the next run start.
+  task automatic wait_writes_off(input logic [3:0] mask);
+    logic [31:0] state;
+    logic [3:0]  left;
+    do begin
+      axi_read(ADDR_STATE, state);
+      left = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c] && (state[2*c +: 2] == 2'd1 || state[2*c +: 2] == 2'd2)) left[c] = 1'b1;
+        if (mask[c] && !left[c] && write_stop[c] < 0) write_stop[c] = cycle;
+      end
+      if (left != '0) wait_cycles(16);
+    end while (left != '0);
   endtask
 
   // Waits until every accepted trigger has its record and both ports are idle.
@@ -1434,6 +1469,8 @@ module smw_tb;
       end
       overrun_min[b] = 0;
       overrun_max[b] = 0;
+      axi_check(addr_band(b, 3), 32'd0, $sformatf("band %0d GAPS after its read", b));
+      axi_check(addr_band(b, 2), 32'd0, $sformatf("band %0d OVERRUNS after its read", b));
       axi_check(addr_band(b, 1), 32'd0, $sformatf("band %0d STATUS", b));
     end
   endtask
@@ -1488,7 +1525,7 @@ module smw_tb;
 
   task automatic test_partial();
     int first;
-    start_test(4200);
+    start_test(4800);
     configure(0, 31, 64);
     configure(1, 31, 64);
     for (int b = 0; b < 4; b++) set_delay(b, random_range(0, 511));
@@ -1696,10 +1733,42 @@ module smw_tb;
     end
   endfunction
 
+  // Checks that a record held words whose data the bench compared.
+  function automatic void expect_data(int at, int channel, string what);
+    int key = at * CHANNELS + channel;
+    if (!data_by_trigger.exists(key)) begin
+      fail($sformatf("%s: no record of ch %0d trig %0d", what, channel, at));
+    end else if (data_by_trigger[key] == 0) begin
+      fail($sformatf("%s: ch %0d trig %0d left with no word of known data", what, channel, at));
+    end else begin
+      $display("NOTE %s: ch %0d trig %0d, %0d words of data checked", what, channel, at, data_by_trigger[key]);
+    end
+  endfunction
+
+  // Checks that a record sent zero gap words ahead of its trigger word.
+  function automatic void expect_early_gaps(int at, int channel, string what);
+    int key = at * CHANNELS + channel;
+    if (!early_gap_by_trigger.exists(key)) begin
+      fail($sformatf("%s: no record of ch %0d trig %0d", what, channel, at));
+    end else if (early_gap_by_trigger[key] == 0) begin
+      fail($sformatf("%s: ch %0d trig %0d sent no gap word before its trigger word", what, channel, at));
+    end else begin
+      $display("NOTE %s: ch %0d trig %0d, %0d gap words of zeros before the trigger word",
+               what, channel, at, early_gap_by_trigger[key]);
+    end
+  endfunction
+
   task automatic test_status();
     int first;
     int at;
-    start_test(3400);
+    int stop_call;
+    int reader_word;
+    int writer_word;
+    int delay_max;
+    int last_at;
+    int lead;
+    int position;
+    start_test(11000);
     configure(0, 31, 4);
     configure(1, 15, 40);
     configure(2, 15, 32);
@@ -1720,6 +1789,7 @@ module smw_tb;
     wait_drain();
     expect_status(first, 0, 2'b01, "band_valid low after the header");
     expect_status(first + 40, 2, 2'b01, "band_valid low before the trigger");
+    expect_early_gaps(first + 40, 2, "band_valid low before the trigger");
     expect_status(first + 150, 0, 2'b00, "clean record");
 
     // overrun under long back-pressure on both ports
@@ -1739,16 +1809,80 @@ module smw_tb;
     expect_status(at, 0, 2'b00, "record after an overrun");
     expect_status(at, 3, 2'b00, "record after an overrun");
 
-    // trigger just after a run start reaches back before the run
-    set_run(4'b1101);
-    wait_idle(4'b0010);
-    set_run(4'b1111);
-    at = cycle + 1;
-    trigger_at(at, 4'b0010, random_positions());
-    trigger_at(at + 200, 4'b0010, random_positions());
+    // an invalid beat in ring row 117 of band 0, which no other scenario
+    // fixes, read back as a gap word
+    position = modulo((16 * modulo(cycle + k_value, 2048) - band_delay[0]) / 32 + 24, 1024);
+    position = position + modulo(117 - position, 256);
+    at = word_arrival(position, band_delay[0], cycle + 300);
+    invalid_beats[at * BANDS + 0] = 1'b1;
+    trigger_at(at + 20, 4'b0001, random_positions());
     wait_drain();
-    expect_status(at, 1, 2'b01, "trigger right after the run start");
-    expect_status(at + 200, 1, 2'b00, "record inside the run");
+    expect_status(at + 20, 0, 2'b01, "band_valid low in ring row 117");
+    expect_early_gaps(at + 20, 0, "band_valid low in ring row 117");
+
+    // every channel stops and restarts with a changed coarse delay, and
+    // triggers right after the start reach back over the end of the run
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < BANDS; b++) set_delay(b, (band_delay[b] + 16) % 512);
+      wait_cycles(150);
+      for (int c = 0; c < CHANNELS; c++) configure(c, 31, 44);
+      stop_call = cycle;
+      set_run(4'b0000);
+      wait_idle(4'hF);
+      set_run(4'hF);
+      at = cycle + 1;
+      trigger_at(at, 4'hF, random_positions());
+      trigger_at(at + 200, 4'hF, random_positions());
+      $display("NOTE all channels stopped at cycle %0d and triggered %0d cycles later, right after the restart",
+               stop_call, at - stop_call);
+      wait_drain();
+      for (int c = 0; c < CHANNELS; c++) begin
+        expect_status(at, c, 2'b01, "trigger right after the run start");
+        expect_early_gaps(at, c, "trigger right after the run start");
+        expect_status(at + 200, c, 2'b00, "record inside the run");
+      end
+    end
+    configure(0, 31, 32);
+
+    // every pending entry of ch 0 is lapped twice behind a stalled port,
+    // then the channel stops and the port resumes
+    at = cycle + 20;
+    ready_low_from[0]  = at - 2;
+    ready_low_until[0] = at + 1350;
+    for (int k = 0; k < PENDING_ENTRIES; k++) trigger_at(at + 4 * k, 4'b0001, random_positions());
+    wait_until(at + 1250);
+    stop_call = cycle;
+    set_run(4'b1110);
+    last_at     = at + 4 * (PENDING_ENTRIES - 1);
+    reader_word = modulo((16 * modulo(last_at + k_value, 2048) + 15) / 32 - 32 + BUFFER_BOUND, 1024);
+    delay_max   = (band_delay[0] > band_delay[1]) ? band_delay[0] : band_delay[1];
+    writer_word = modulo((16 * modulo(stop_call + k_value, 2048) - delay_max) / 32 - 4, 1024);
+    lead        = modulo(writer_word - reader_word, 1024);
+    $display("NOTE writer at least %0d words past every stalled reader of ch 0 at the stop", lead);
+    if (lead <= 512) fail("bench: the writer did not lap the stalled readers twice");
+    wait_idle(4'b0001);
+    wait_drain();
+    for (int k = 0; k < PENDING_ENTRIES; k++) expect_status(at + 4 * k, 0, 2'b10, "reader lapped twice before a stop");
+
+    // records held at the ports after their channels stopped keep their words
+    set_run(4'b1111);
+    configure(0, 31, 0);
+    configure(2, 31, 0);
+    at = cycle + 4;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_low_from[p]  = at - 2;
+      ready_low_until[p] = at + 900;
+    end
+    trigger_at(at, 4'b0101, random_positions());
+    wait_until(at + 1);
+    set_run(4'b1010);
+    wait_writes_off(4'b0101);
+    wait_idle(4'b0101);
+    wait_drain();
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      expect_status(at, c, 2'b00, "record held at the port after a stop");
+      expect_data(at, c, "record held at the port after a stop");
+    end
     check_registers();
   endtask
 
@@ -1756,7 +1890,9 @@ module smw_tb;
     logic [31:0] data;
     int          occupancy;
     int          at;
-    start_test(3000);
+    int          refused;
+    int          accepted;
+    start_test(4200);
     configure(0, 0, 2);
     configure(1, 0, 3);
     configure(2, 0, 4);
@@ -1814,6 +1950,11 @@ module smw_tb;
       end
       axi_check(addr_occupancy(c), 32'(PENDING_ENTRIES), $sformatf("CH_OCCUPANCY(%0d) after a refusal", c));
       axi_check(addr_dropped(c), 32'd1, $sformatf("CH_DROPPED(%0d)", c));
+      $display("NOTE ch %0d: %0d triggers with its port stalled, %0d refused", c,
+               accepted_count[c] + refused_count[c], refused_count[c]);
+      if (accepted_count[c] + refused_count[c] <= PENDING_ENTRIES) begin
+        fail($sformatf("ch %0d: no more triggers than pending entries while the port was stalled", c));
+      end
     end
     axi_check(ADDR_IRQ_STATUS, 32'h0000_0700, "IRQ_STATUS after the refusals");
     wait_cycles(8);
@@ -1835,19 +1976,38 @@ module smw_tb;
     axi_check(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
     wait_cycles(8);
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+
+    // two-word segments at full occupancy, each high-band word crossing
+    // long before its low-band word, which the larger group delay holds back
+    set_run(4'b0110);
+    wait_idle(4'b0001);
+    configure(0, 1, 0);
+    set_delay(0, 511);
+    set_delay(1, 0);
+    set_run(4'b0111);
+    refused  = refused_count[0];
+    accepted = accepted_count[0];
+    at = cycle + 10;
+    for (int k = 0; k < 3 * PENDING_ENTRIES; k++) trigger_at(at + k, 4'b0001, random_positions());
+    wait_drain();
+    refused  = refused_count[0] - refused;
+    accepted = accepted_count[0] - accepted;
+    $display("NOTE ch 0: %0d two-word records and %0d refusals in %0d triggers on consecutive cycles",
+             accepted, refused, 3 * PENDING_ENTRIES);
+    if (refused == 0 || accepted < PENDING_ENTRIES) fail("ch 0: the queue never filled in the burst of two-word records");
+    check_registers();
   endtask
 
   task automatic test_phases();
     int first;
-    start_test(2400);
-    configure(0, 31, 60);
-    configure(2, 31, 60);
+    start_test(3200);
+    for (int c = 0; c < CHANNELS; c++) configure(c, 31, 60);
     for (int b = 0; b < BANDS; b++) set_delay(b, random_range(0, 511));
-    set_run(4'b0101);
+    set_run(4'hF);
     first = cycle + 200;
     require_streaming = 1'b1;
     // 101 cycles apart, so the trigger beat takes every value modulo 8
-    for (int k = 0; k < 8; k++) trigger_at(first + 101 * k, 4'b0101, random_positions());
+    for (int k = 0; k < 8; k++) trigger_at(first + 101 * k, 4'hF, random_positions());
     wait_drain();
     for (int i = 0; i < 8; i++) begin
       if (!phase_seen[i]) fail($sformatf("no record started at word phase %0d with beat parity %0d", i % 4, i / 4));
@@ -1860,7 +2020,8 @@ module smw_tb;
     int          id;
     int          at;
     int          expect_gap_at;
-    start_test(4000);
+    int          later_at;
+    start_test(5000);
 
     // registers while stopped
     axi_check(ADDR_ID, ID_VALUE, "ID");
@@ -1955,6 +2116,50 @@ module smw_tb;
     trigger_at(at + 61, 4'b0010, random_positions());
     wait_drain();
     expect_status(expect_gap_at, 0, 2'b01, "trigger right after a restart reaches the previous run");
+
+    // stop soon after a trigger with no pre-trigger, while the other channel
+    // of the port runs on and the port is stalled until the segment is written
+    configure(1, 31, 0);
+    at = cycle + 4;
+    trigger_at(at, 4'b0010, random_positions());
+    trigger_at(at + 6, 4'b0001, random_positions());
+    ready_low_from[0]  = at - 2;
+    ready_low_until[0] = at + 150;
+    wait_until(at + 1);
+    set_run(4'b0001);
+    axi_read(ADDR_STATE, data);
+    if (data[3:0] != 4'b1001) begin
+      fail($sformatf("STATE %h %0d cycles after stopping ch 1, expected ch 1 DRAIN_WRITE and ch 0 RUN",
+                     data, cycle - at));
+    end
+    later_at = cycle + 2;
+    trigger_at(later_at, 4'b0001, random_positions());
+    wait_idle(4'b0010);
+    wait_drain();
+    expect_status(at, 1, 2'b00, "stop soon after a trigger with no pre-trigger");
+    expect_data(at, 1, "stop soon after a trigger with no pre-trigger");
+    expect_status(at + 6, 0, 2'b00, "other channel behind the stopped one");
+    expect_status(later_at, 0, 2'b00, "other channel after the stop");
+
+    // a configuration that ends later segments earlier, then a stop; the
+    // first word has bit 6 set, so that an end off by 64 words is early
+    configure(0, 31, 0);
+    at = cycle + 4;
+    while (modulo(at + k_value, 2048) % 256 < 128) at++;
+    trigger_at(at, 4'b0001, random_positions());
+    wait_until(at + 1);
+    configure(0, 0, 127);
+    later_at = cycle + 2;
+    trigger_at(later_at, 4'b0001, random_positions());
+    wait_cycles(3);
+    set_run(4'b0000);
+    $display("NOTE ch 0 stopped %0d cycles after a 32-word segment and %0d after a segment ending 126 words earlier",
+             cycle - at, cycle - later_at);
+    wait_idle(4'b0001);
+    wait_drain();
+    expect_status(at, 0, 2'b00, "drain after a configuration that ends later segments earlier");
+    expect_data(at, 0, "drain after a configuration that ends later segments earlier");
+    expect_status(later_at, 0, 2'b00, "segment ending 126 words before the trigger");
     check_registers();
   endtask
 
@@ -1962,7 +2167,7 @@ module smw_tb;
     int first;
     int at;
     int base;
-    start_test(4200);
+    start_test(6400);
     for (int c = 0; c < 3; c++) configure(c, 3, 24);
     configure(3, 5, 80);
     random_delays();
@@ -2008,7 +2213,30 @@ module smw_tb;
     trigger_at(at + 300, 4'b1000, random_positions());
     trigger_at(at + 301, 4'b0100, random_positions());
     trigger_at(at + 400, 4'b1000, random_positions());
+    $display("NOTE ch 3 started at cycle %0d, its partitions idle since the delay writes, channels 0 to 2 running since cycle %0d",
+             at - 1, first - 80);
     wait_drain();
+    expect_status(at, 3, 2'b01, "first run of ch 3 since reset, trigger right after its start");
+    expect_early_gaps(at, 3, "first run of ch 3 since reset, trigger right after its start");
+    expect_data(at + 200, 3, "ch 3 started while channels 0 to 2 run");
+    expect_data(at + 300, 3, "ch 3 started while channels 0 to 2 run");
+    expect_data(at + 400, 3, "ch 3 started while channels 0 to 2 run");
+
+    // records read as their words are written, first on their ports, with
+    // random ready once the readers have caught up with the writers, and
+    // then with both ports ready
+    for (int c = 0; c < CHANNELS; c++) configure(c, 31, 0);
+    for (int round = 0; round < 4; round++) begin
+      at = cycle + 4;
+      trigger_at(at, (round % 2 == 0) ? 4'b1010 : 4'b0101, random_positions());
+      for (int p = 0; p < PORTS; p++) begin
+        random_from[p]   = at + 30;
+        random_until[p]  = (round < 2) ? at + 110 : at;
+        ready_percent[p] = 50;
+      end
+      wait_drain();
+      for (int c = 1 - round % 2; c < CHANNELS; c += 2) expect_data(at, c, "record read as it is written");
+    end
     check_registers();
   endtask
 
