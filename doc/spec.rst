@@ -640,8 +640,8 @@ the middle of the edge, at the same place on all partitions.
 12.2 Top
 --------
 
-The top is L-shaped. Its bounding box is about 887 by 502 um, and the notch
-for the trigger processor, about 350 by 199 um, takes the north-east corner
+The top is L-shaped. Its bounding box is 825.2 by 572.8 um, and the notch
+for the trigger processor, 323.3 by 201.9 um, takes the north-east corner
 above the spine and east of the north row. The south row holds five
 partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
 west arm, holds bands 0, 1 and 4. Each row is oriented so that the
@@ -652,14 +652,17 @@ Channels between neighbouring partitions and between a partition and the die
 edge are at most 12 um wide.
 
 The box follows from the partition outline. Its width is five partitions and
-four 12 um channels plus the die-edge margins (5 x 167 + 4 x 12 + 4 = 887 um),
-and its height is two partitions and the spine plus the margins
-(2 x 195 + 104 + 8 = 502 um).
+four 12 um channels plus the die-edge margins (5 x 154.7 + 4 x 12 + 4 =
+825.2 um), and its height is two partitions and the spine plus the margins
+(2 x 197.9 + 169 + 8 = 572.8 um). The plan's box of about 887 by 502 um was
+drawn for a partition of 167 by 195 um and a spine of 104 um.
 
 Each stitcher sits at the mean position of its four links' pins, which evens
 out its longest links. The descriptor queues, the timestamp, the root gates
-and the clock entry sit at the bend near x = 540 um. The port buffers are at
-the east edge. The pins are placed by edge as follows.
+and the clock entry sit at the bend near x = 500 um. The port buffers are
+fenced at the east end of the spine, each module whole with its multiplexers,
+so that the record outputs meet their 550 ps budget (run
+2026-12-20-top-place). The pins are placed by edge as follows.
 
 ==============================  ==================================================
 Pins                            Edge
@@ -721,13 +724,19 @@ over band 7                         ``rec0``, ``rec1``, link 7, control of band 
 ==================================  ==============================================  =====
 
 The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks
-per um, or 21.9 at 60% use. The busiest cut, 2,256 wires east of the ``rec1``
-stitcher, therefore needs 103.1 um, and the spine is planned at 104 um. The
-descriptor buses do not cross that cut. The status wires that the port
-buffers return to the bend add about ten wires to it, which still fits in
-104 um, so the table leaves them out. The floorplan script derives the same
-table from the partition's abstract and the top's ports, sets the spine from
-it, and global routing of the top confirms it.
+per um, or 21.9 at 60% use. By the table above, the busiest cut, 2,256 wires
+east of the ``rec1`` stitcher, would need 103.1 um, and the plan set the spine
+at 104 um.
+
+The table undercounts the record buses. A stitcher reaches its port buffer
+over the buffer's write side, two words, the header and their sequence
+numbers, 1,235 wires a port, not the 518 of the record port. The floorplan
+script derives the cut table from the partition's abstract and the
+synthesized netlist in every run and sets the spine from its busiest cut. It
+writes the table to ``flow/smw_top/spine_cuts.rst``, where the busiest cut
+carries 3,690 wires between x = 546.7 and 588.4 um and sets the spine at
+169 um. With the 104 um spine, a trial global route overflowed over the
+whole spine's height at x = 675 to 725 um (run 2026-12-20-top-place).
 
 12.4 Routing layers and bumps
 -----------------------------
