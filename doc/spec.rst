@@ -601,10 +601,13 @@ at the routed stage. Scan, the clock tree, hold buffers at the SRAM inputs and
 repair grow the synthesized cell area by about a quarter, so the core area is
 (1.25 x synthesized cell area + 12,449 um2) / 0.53. The core height is a
 south strip for the spine-edge logic plus four SRAM pitches, each the macro
-height of 46.8 um rounded up to the grid of rows and M4 tracks, and the width
+height of 46.8 um and a gap of ten M4 tracks (0.48 um), rounded up to the
+grid of rows and M4 tracks. Abutted SRAMs left the router nine spacing faults
+and three shorts on M4 at their top edges (run 2026-12-20-band-route). The width
 follows from the area. The floorplan script derives the outline from the
 synthesized netlist in every run. The table gives the plan's estimate and the
-figures of the synthesis with 24 pending entries (run 2026-12-20-band-place-3).
+figures of the synthesis with 24 pending entries (runs 2026-12-20-band-place-3
+and 2026-12-20-band-route).
 
 ===============================  ========================  ============  ===================
 Quantity                         Rule                      Plan          Synthesis
@@ -612,12 +615,17 @@ Quantity                         Rule                      Plan          Synthes
 synthesized cell area            synthesis                 3,360 um2     2,565 um2
 cell area at the routed stage    x 1.25                    4,200 um2     3,207 um2
 SRAM area                        8 x 1,556 um2             12,449 um2    12,449 um2
-core area                        / 0.53                    31,420 um2    29,565 um2
-core height                      strip and 4 SRAM pitches  190.1 um      191.7 um
-core width                       area / height             165.3 um      154.2 um
-outline                          core and margins          167.0 x       155.95 x
-                                                           194.4 um      196.02 um
+core area                        / 0.53                    31,420 um2    29,605 um2
+core height                      strip and 4 SRAM pitches  190.1 um      193.6 um
+core width                       area / height             165.3 um      152.9 um
+outline                          core and margins          167.0 x       154.66 x
+                                                           194.4 um      197.91 um
 ===============================  ========================  ============  ===================
+
+The first routed run grew the synthesized cell area 1.35 times, to 3,466 um2
+with 20,288 cells, and filled 54.0% of the core against 53% (run
+2026-12-20-band-route). Most of the growth beyond a quarter is the clock tree
+(797 buffers) and the hold chains of the 257 band inputs (section 4.1).
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
 15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest
