@@ -624,8 +624,9 @@ outline                          core and margins          167.0 x       154.66 
 
 The first routed run grew the synthesized cell area 1.35 times, to 3,466 um2
 with 20,288 cells, and filled 54.0% of the core against 53% (run
-2026-12-20-band-route). Most of the growth beyond a quarter is the clock tree
-(797 buffers) and the hold chains of the 257 band inputs (section 4.1).
+2026-12-20-band-route). Of the 4,633 cells added after synthesis, 1,965 came
+with placement and its repair, and 2,668 with the clock tree (797 buffers),
+the hold chains of the 257 band inputs and the repair after the tree.
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
 15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest
