@@ -62,12 +62,13 @@ last flop of its chain outside shift, which need not be reset.
 2. Results
 ==========
 
-The netlists were taken from the build folder in two sets, as written
-at 17:56 UTC and at 18:16 UTC. The second set holds the routed
-partition (``final.v``, 20,860 cells). In the top's runs the same
-partition netlist stands in all eight instances, with the partition's
-chain list on scan ports 34 to 113. Every run passed, as the table
-shows.
+The netlists were taken from the build folder in three sets, as
+written at 17:56, 18:16 and 19:26 UTC. The second set holds the routed
+partition (``final.v``, 20,860 cells). The top's netlist after its
+clock tree was written from its database (``cts.odb``) for the third
+set. In the top's runs the same partition netlist stands in all eight
+instances, with the partition's chain list on scan ports 34 to 113.
+Every run passed, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,12 @@ shows.
      - pass
      - pass
    * - Top, placed, with eight routed partitions
+     - 114 (34 of the top)
+     - 58,322 (18,482 of the top)
+     - as above
+     - pass
+     - pass
+   * - Top, after its clock tree, with eight routed partitions
      - 114 (34 of the top)
      - 58,322 (18,482 of the top)
      - as above
@@ -190,5 +197,5 @@ was simulated, and the chains were not shifted through a capture. The
 reset run holds the inputs idle, asserts both resets together and
 releases them together, so it shows neither a reset of one domain
 alone nor unknowns that traffic could bring out. The top's own netlist
-was checked only as placed, before its clock tree and routing, and
-the routed top is still to be run.
+was checked as placed and after its clock tree, and the routed top is
+still to be run.
