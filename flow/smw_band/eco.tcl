@@ -32,7 +32,8 @@ puts "eco: [trim_band_chains] buffer swaps at the band inputs"
 # A miss, or hold slack under the margin anywhere but at the band
 # inputs, gets a repair round: fillers out, repair on the extracted
 # wires, incremental global route, detailed route of the touched
-# nets and fill again. The band inputs keep their chains.
+# nets and fill again. The repair pads the band inputs as well, and
+# a second trim gives their setup slack back.
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after the trim, setup %.1f ps and hold %.1f ps" $setup_wns $hold_wns]
@@ -57,6 +58,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $short_hold > 0} {
     repair_timing -setup -repair_tns 100 -skip_pin_swap
   }
   repair_timing -hold -hold_margin $hold_margin
+  puts "eco: [trim_band_chains] buffer swaps at the band inputs after the repair"
   detailed_placement
   global_route -end_incremental
   detailed_route \

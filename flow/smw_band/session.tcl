@@ -61,8 +61,9 @@ proc report_stage {name} {
 # takes hold slack at the fast one, and a slower flavour does the
 # reverse. Each chain moves one way only, until the short side
 # reaches its floor or the other side would drop below its own.
+# Repair may have put its own buffers into a chain, so every buffer
+# between the pin and the register takes part.
 proc band_chain {pin} {
-  global band_hold_buffers
   set chain {}
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {1} {
@@ -71,7 +72,7 @@ proc band_chain {pin} {
       break
     }
     set inst [$driver getInst]
-    if {[lsearch -exact $band_hold_buffers [[$inst getMaster] getName]] < 0} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
     lappend chain $inst
@@ -81,16 +82,24 @@ proc band_chain {pin} {
 }
 
 proc trim_step {chain step} {
-  global band_hold_buffers
+  global band_trim_flavours
   foreach inst $chain {
-    set next [expr {[lsearch -exact $band_hold_buffers [[$inst getMaster] getName]] + $step}]
-    if {$next >= 0 && $next < [llength $band_hold_buffers]} {
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster [lindex $band_hold_buffers $next]]
-      $inst setDoNotTouch $held
-      return 1
+    if {![regexp {^(.*_)([A-Z]+)$} [[$inst getMaster] getName] -> base flavour]} {
+      continue
     }
+    set next [expr {[lsearch -exact $band_trim_flavours $flavour] + $step}]
+    if {$next < 0 || $next >= [llength $band_trim_flavours]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $base[lindex $band_trim_flavours $next]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    return 1
   }
   return 0
 }

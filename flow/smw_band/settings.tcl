@@ -71,7 +71,8 @@ set band_input_flop    {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL}
 set band_hold_buffers  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set band_hold_cells    6
 set band_hold_target   3
-# Floors of the later trims (ps)
+# Later trims: flavours, fastest first, and floors (ps)
+set band_trim_flavours {SL L R}
 set band_trim_setup    4
 set band_trim_hold     2
 
