@@ -25,6 +25,12 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew
 detailed_placement
 
+# The port buffers sit 300 um east of the entry behind three levels
+# of clock gates, and the builder leaves them up to 280 ps later than
+# the rest. Evening out the tree pulls them back.
+repair_clock_tree -max_skew $clock_max_skew -judge_by worst_slack
+detailed_placement
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $sdc

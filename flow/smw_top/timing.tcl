@@ -10,14 +10,21 @@ set corner $::env(TIMING_CORNER)
 
 load_top_views $corner
 read_db $build_dir/$stage.odb
-read_sdc [file join $flow_dir .. .. constraints smw_top $mode.sdc]
 set_top_wire_values
+set ::clock_tree_built [expr {$stage ni {placed global_place}}]
 if {[info exists ::env(TIMING_SPEF)]} {
   read_spef $::env(TIMING_SPEF)
-} elseif {$stage in {placed global_place}} {
+} elseif {$stage in {placed global_place cts}} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
+}
+
+# The constraints follow the parasitics, so that the port budgets
+# count from the built tree's mean arrival.
+read_sdc [file join $flow_dir .. .. constraints smw_top $mode.sdc]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 set prefix $reports/${stage}_${mode}_$corner
