@@ -9,10 +9,11 @@ design  = "designs/smw_top.json"
 # edges fall on every second rising edge of clk.
 related_clocks = [["clk", "reg_clk"]]
 
-# The partition's views, which a trial may take from elsewhere
-# (-D partition_views=FOLDER)
+# The partition's views and layout, which a trial may take from a
+# copy (-D partition_views=FOLDER -D partition_gds=FILE)
 [vars]
 partition_views = "build/smw_band/views"
+partition_gds   = "build/smw_band/final.gds"
 
 # ------------------------------------------------------------
 # Layout files
@@ -78,7 +79,7 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "smw_band"
 lef  = "$partition_views/smw_band.lef"
-gds  = "build/smw_band/final.gds"
+gds  = "$partition_gds"
 lib  = { slow = "$partition_views/smw_band_slow.lib", typical = "$partition_views/smw_band_typical.lib", fast = "$partition_views/smw_band_fast.lib" }
 
 # ------------------------------------------------------------
