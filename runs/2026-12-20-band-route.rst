@@ -7,17 +7,18 @@ Band partition clock tree, route and sign-off
 
 The band partition was taken from its placement through the clock
 tree, global and detailed route, the timing ECO, the GDS and the
-timing views, with eight threads, and then through two whole runs of
-sign-off. The first sign-off run was made at commit ``462a243``, the
-second at ``133cc2b``, after the input buffers and the trims at
-global route. Flow figures come from the stage reports in
-``build/smw_band`` (``STAGE/timing.rpt``, ``route/cells.rpt``) and
+timing views, with eight threads, and then through four whole runs
+of sign-off. The first was made at commit ``462a243``, the second at
+``133cc2b`` after the input buffers and the trims at global route,
+the third at ``d248152`` with a hold margin in the ECO, and the last
+at ``cdd3b52``. Flow figures come from the stage reports in
+``build/smw_band`` (``STAGE/timing.rpt``, ``STAGE/figures.rpt``) and
 sign-off figures from ``report.json`` of each run.
 
 .. figure:: 2026-12-20-band-route.png
    :width: 60%
 
-   The routed partition from the second run, supply nets hidden. The
+   The routed partition of the last run, supply nets hidden. The
    SRAM columns stand at the west and east edges, and every signal
    pin lies on the south edge.
 
@@ -84,11 +85,24 @@ inputs that met logic with no buffer (``acq_start``, ``acq_write``,
 ``cfg_valid``, ``cmd_start[8]`` and others). Placement now buffers
 every input at its pin.
 
-5. Results
+5. Hold margin
+==============
+
+The third run met hold by 10.5 ps but left the band inputs 2.4 ps of
+setup slack, because the ECO's hold repair also padded them, with an
+RVT buffer between a chain and its register that the trim did not
+reach. The trims now take in every buffer between a band pin and its
+register, and the ECO trims again after its repair. The repair round
+runs wherever hold slack away from the band inputs is under the
+10 ps margin, which the 4 to 6 ps between flat and partition timing
+needs.
+
+6. Results
 ==========
 
-The following table gives the stages of the second run in the flow's
+The following table gives the stages of the last run in the flow's
 own timing, with setup at the slow corner and hold at the fast one.
+Cells exclude taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -109,68 +123,101 @@ own timing, with setup at the slow corner and hold at the fast one.
      - 19,718
      - 53.8%
    * - Global route
-     - +0.5 ps
+     - +3.7 ps
      - +6.2 ps
      - 20,288
      - 54.0%
-   * - Detailed route and ECO
-     - +3.1 ps
+   * - Detailed route
+     - +5.4 ps
      - +7.0 ps
      - 20,288
      - 54.0%
+   * - Timing ECO
+     - +5.2 ps
+     - +10.8 ps
+     - 21,105
+     - 54.2%
 
-The two sign-off runs compare as follows. TNS is zero for setup and
-hold in every mode and corner of both.
+The sign-off runs compare as follows. TNS is zero for setup and hold
+in every mode and corner of each.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - First run (``462a243``)
-     - Second run (``133cc2b``)
+     - ``462a243``
+     - ``133cc2b``
+     - ``d248152``
+     - ``cdd3b52``
    * - Setup WNS, SS
      - +11.4 ps
      - +6.0 ps
+     - +2.4 ps
+     - +7.6 ps
    * - Hold WNS, FF
      - +9.2 ps
      - +7.5 ps
+     - +10.5 ps
+     - +10.5 ps
    * - Clock latency, SS / FF
      - 247 / 146 ps
+     - 252 / 150 ps
+     - 252 / 150 ps
      - 252 / 150 ps
    * - Clock skew
      - 14.3 ps
      - 19.6 ps
+     - 19.7 ps
+     - 19.7 ps
    * - Port register skew
      - 10.2 ps
      - 10.6 ps
+     - 10.6 ps
+     - 10.4 ps
    * - Placed cells
      - 20,860
      - 20,288
+     - 21,102
+     - 21,105
    * - Cell area
      - 3,546 um2
      - 3,466 um2
+     - 3,527 um2
+     - 3,527 um2
    * - Utilization
      - 54.3%
      - 54.0%
+     - 54.2%
+     - 54.2%
    * - Router and deck violations
+     - 0 and 0
+     - 0 and 0
      - 0 and 0
      - 0 and 0
    * - Static drop, VDD
      - 0.42%
      - 0.33%
+     - 0.33%
+     - 0.33%
    * - Power, workload
      - 28.2 mW
+     - 27.9 mW
+     - 27.9 mW
      - 27.9 mW
    * - Failed checks
      - structure, electrical, mutants, record
      - structure, record
+     - structure, record
+     - structure, record
 
-The worst setup path of the second run runs from ``band_data[217]``
-to ``u_input.beat_data[217]``, and the worst hold path from
-``band_data[132]`` to ``u_input.beat_data[132]``. The routed netlist
-is proved equal to the RTL with ``scan_en`` held low.
+In the last run the worst setup path runs from ``band_data[59]`` to
+``u_input.beat_data[59]``, and the worst hold path along the scan
+chain from ``u_input.beat_data[95]`` to ``u_input.beat_data[113]``.
+The clock reaches the registers at 186 ps at the typical corner, with
+a slew of 33 ps. The routed netlist is proved equal to the RTL with
+``scan_en`` held low.
 
-6. Failed and unchecked
+7. Failed and unchecked
 =======================
 
 The structure check fails on 16 constant outputs (``cfg_rdata[16]``
@@ -178,11 +225,11 @@ to ``cfg_rdata[31]``) and 23 unread inputs (``cfg_wdata[10]`` and
 above), which the configuration does not yet list as allowed. The
 record check fails because ``runs/signoff.csv`` has no row for the
 partition. The mutant score of the first run, 83.3% against 85%,
-came from the testbench and passed at 90% in the second.
+came from the testbench, and the later runs passed it.
 
-The deck ran on 64 of the die's 320 windows, and 29,427 markers of
-the rules that stock blocks also break were not judged. The SRAM has
-no layout, so the GDS holds an empty cell for it and its paths rest
-on a typical-only timing view. The band inputs keep only 6 ps of
-setup slack at the slow corner, and the 20 ps earliest arrival is
-still to be shown in flat timing of the hierarchy.
+The deck ran on 64 of the die's 320 windows, and about 29,400
+markers of the rules that stock blocks also break were not judged.
+The SRAM has no layout, so the GDS holds an empty cell for it, and
+its paths rest on a typical-only timing view. The band inputs keep
+7.6 ps of setup slack at the slow corner, and the 20 ps earliest
+arrival is still to be shown in flat timing of the hierarchy.
