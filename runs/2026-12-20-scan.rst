@@ -62,13 +62,15 @@ last flop of its chain outside shift, which need not be reset.
 2. Results
 ==========
 
-The netlists were taken from the build folder in three sets, as
-written at 17:56, 18:16 and 19:26 UTC. The second set holds the routed
-partition (``final.v``, 20,860 cells). The top's netlist after its
-clock tree was written from its database (``cts.odb``) for the third
-set. In the top's runs the same partition netlist stands in all eight
-instances, with the partition's chain list on scan ports 34 to 113.
-Every run passed, as the table shows.
+The netlists were taken from the build folder in four sets, as
+written at 17:56, 18:16, 19:26 and 20:11 UTC. The second set holds the
+routed partition (``final.v``, 20,860 cells). The top's netlist after
+its clock tree was written from its database (``cts.odb``) for the
+third set, and the fourth holds the routed top (``final.v``, 93,015
+cells of its own) with the partition routed at 19:50. In the top's
+runs the same partition netlist stands in all eight instances, with
+the partition's chain list on scan ports 34 to 113. Every run passed,
+as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +118,12 @@ Every run passed, as the table shows.
      - as above
      - pass
      - pass
+   * - Top, routed, with eight routed partitions
+     - 114 (34 of the top)
+     - 58,322 (18,482 of the top)
+     - as above
+     - pass
+     - pass
 
 The summary of the top's shift run ends as follows::
 
@@ -124,7 +132,8 @@ The summary of the top's shift run ends as follows::
    114 chains, 58322 flops, longest 555
    SCAN SHIFT PASS
 
-A run of the partition takes about 3 s, and one of the top about 16 s.
+A run of the partition takes about 3 s, and one of the top about 16 s
+on two cores.
 
 3. Unchained flops at the top
 =============================
@@ -196,6 +205,7 @@ skew are left to the sign-off's timing in shift mode. No capture cycle
 was simulated, and the chains were not shifted through a capture. The
 reset run holds the inputs idle, asserts both resets together and
 releases them together, so it shows neither a reset of one domain
-alone nor unknowns that traffic could bring out. The top's own netlist
-was checked as placed and after its clock tree, and the routed top is
-still to be run.
+alone nor unknowns that traffic could bring out. The top's runs hold
+the partition's latest netlist, which need not be the one whose
+abstract the top was laid out against, although both have the same
+ports.
