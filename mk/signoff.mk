@@ -19,7 +19,8 @@ layout: gds-band views-band picture-band gds-top
 # ------------------------------------------------------------
 
 checks: layout
-	$(MAKE) --keep-going scan-band scan-top xprop-band xprop-top
+	$(MAKE) --keep-going scan-band scan-top xprop-band xprop-top \
+	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v
 	$(MAKE) equiv-band BAND_EQUIV_FROM=final
 	$(MAKE) power
 
