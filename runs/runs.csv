@@ -3,3 +3,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20-band-place-2,smw_band,place,0.050,0.000,-0.007,,,3036.3,16101,94b04ce
 2026-12-20-band-place-2,smw_band,place,0.071,0.000,-0.008,,,3055.4,16558,3b4be5e
 2026-12-20-band-place-3,smw_band,place,0.056,0.000,-0.006,,,3169.2,17448,4a7b7ca
+2026-12-20-band-route,smw_band,cts,-0.001,-0.001,0.005,,,3484.2,19718,cdd3b52
+2026-12-20-band-route,smw_band,global_route,0.004,0.000,0.006,0,,3540.0,20288,cdd3b52
+2026-12-20-band-route,smw_band,route,0.005,0.000,0.007,0,0,3540.0,20288,cdd3b52
+2026-12-20-band-route,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,cdd3b52
+2026-12-20-top-place,smw_top,place,0.010,0.000,-0.002,,,12335.0,66286,4b9e210
