@@ -1890,9 +1890,9 @@ module smw_tb;
     logic [31:0] data;
     int          occupancy;
     int          at;
-    int          refused;
-    int          accepted;
-    start_test(4200);
+    int          refused  [CHANNELS];
+    int          accepted [CHANNELS];
+    start_test(4800);
     configure(0, 0, 2);
     configure(1, 0, 3);
     configure(2, 0, 4);
@@ -1979,22 +1979,31 @@ module smw_tb;
 
     // two-word segments at full occupancy, each high-band word crossing
     // long before its low-band word, which the larger group delay holds back
-    set_run(4'b0110);
-    wait_idle(4'b0001);
-    configure(0, 1, 0);
-    set_delay(0, 511);
-    set_delay(1, 0);
-    set_run(4'b0111);
-    refused  = refused_count[0];
-    accepted = accepted_count[0];
+    set_run(4'b0000);
+    wait_idle(4'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure(c, 1, 0);
+      set_delay(2 * c, 511);
+      set_delay(2 * c + 1, 0);
+      refused[c]  = refused_count[c];
+      accepted[c] = accepted_count[c];
+    end
+    set_run(4'hF);
     at = cycle + 10;
-    for (int k = 0; k < 3 * PENDING_ENTRIES; k++) trigger_at(at + k, 4'b0001, random_positions());
+    for (int k = 0; k < 3 * PENDING_ENTRIES; k++) trigger_at(at + k, 4'hF, random_positions());
     wait_drain();
-    refused  = refused_count[0] - refused;
-    accepted = accepted_count[0] - accepted;
-    $display("NOTE ch 0: %0d two-word records and %0d refusals in %0d triggers on consecutive cycles",
-             accepted, refused, 3 * PENDING_ENTRIES);
-    if (refused == 0 || accepted < PENDING_ENTRIES) fail("ch 0: the queue never filled in the burst of two-word records");
+    for (int c = 0; c < CHANNELS; c++) begin
+      refused[c]  = refused_count[c] - refused[c];
+      accepted[c] = accepted_count[c] - accepted[c];
+      $display("NOTE ch %0d: %0d two-word records and %0d refusals in %0d triggers on consecutive cycles",
+               c, accepted[c], refused[c], 3 * PENDING_ENTRIES);
+      if (refused[c] == 0 || accepted[c] < PENDING_ENTRIES) begin
+        fail($sformatf("ch %0d: the queue never filled in the burst of two-word records", c));
+      end
+      for (int k = 0; k < 3 * PENDING_ENTRIES; k++) begin
+        if (status_by_trigger.exists((at + k) * CHANNELS + c)) expect_status(at + k, c, 2'b00, "two-word record at full occupancy");
+      end
+    end
     check_registers();
   endtask
 
@@ -2124,7 +2133,7 @@ module smw_tb;
     trigger_at(at, 4'b0010, random_positions());
     trigger_at(at + 6, 4'b0001, random_positions());
     ready_low_from[0]  = at - 2;
-    ready_low_until[0] = at + 150;
+    ready_low_until[0] = at + 400;
     wait_until(at + 1);
     set_run(4'b0001);
     axi_read(ADDR_STATE, data);
@@ -2167,7 +2176,7 @@ module smw_tb;
     int first;
     int at;
     int base;
-    start_test(6400);
+    start_test(7000);
     for (int c = 0; c < 3; c++) configure(c, 3, 24);
     configure(3, 5, 80);
     random_delays();
@@ -2223,20 +2232,31 @@ module smw_tb;
     expect_data(at + 400, 3, "ch 3 started while channels 0 to 2 run");
 
     // records read as their words are written, first on their ports, with
-    // random ready once the readers have caught up with the writers, and
+    // stalls of 16 cycles while the readers keep pace with the writers, and
     // then with both ports ready
     for (int c = 0; c < CHANNELS; c++) configure(c, 31, 0);
     for (int round = 0; round < 4; round++) begin
       at = cycle + 4;
       trigger_at(at, (round % 2 == 0) ? 4'b1010 : 4'b0101, random_positions());
       for (int p = 0; p < PORTS; p++) begin
-        random_from[p]   = at + 30;
-        random_until[p]  = (round < 2) ? at + 110 : at;
-        ready_percent[p] = 50;
+        for (int beat = 4 + round; beat < 64 && round < 2; beat += 12) begin
+          stall_plan[p * 1000000 + port_started[p] * 1000 + beat] = 16;
+        end
       end
       wait_drain();
       for (int c = 1 - round % 2; c < CHANNELS; c += 2) expect_data(at, c, "record read as it is written");
     end
+
+    // after them, records whose words are all in the ring still stream
+    // without a bubble
+    for (int c = 0; c < CHANNELS; c++) configure(c, 15, 40);
+    require_streaming = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      at = cycle + 4;
+      trigger_at(at, (round == 0) ? 4'b1010 : 4'b0101, random_positions());
+      wait_drain();
+    end
+    require_streaming = 1'b0;
     check_registers();
   endtask
 
