@@ -38,6 +38,12 @@ to 593 um, which at 60% use of M4 and M6 sets the spine at 169 um
 instead of 104. With the old spine, the trial route overflowed at
 x = 675 to 725 um over the whole spine's height.
 
+The last change keeps both boxes 24 um clear of the south row's pin
+edge, the height in which band 7's 517 link wires turn from its pins
+toward the rec1 stitcher. With the boxes down to that edge, the global
+route after the clock tree overflowed there (up to 348% near x = 708,
+y = 200 um) and stopped.
+
 Two repair effects were mended in the place stage. Timing repair took
 out the buffers that design repair had put behind full adders driving
 a port buffer's header register across the spine (959 ps of slew at
@@ -70,47 +76,54 @@ first placement with the last.
      - routed partition
    * - Setup WNS, func
      - -173.9 ps
-     - +10.3 ps
+     - -5.9 ps
    * - Setup TNS, func
      - -55,014 ps
-     - 0 ps
+     - -9.4 ps
    * - Hold WNS, func, ideal clocks
      - +0.5 ps
-     - -2.4 ps
+     - -1.9 ps
    * - Trial global route
      - not judged
      - no congestion reported
    * - Placed cells (no taps)
      - 72,483
-     - 66,286
+     - 66,394
    * - Cell area (cells and taps)
      - 12,775 um2
-     - 12,335 um2
+     - 12,378 um2
    * - SLVT share
      - 4.3%
-     - 6.0%
+     - 7.2%
    * - Utilization (cells, taps and partitions)
      - 61.4%
      - 54.4%
 
-The worst path of the last run gathers the partitions' configuration
-acknowledge into the bridge's read data::
+The three failing paths of the last run carry the rec0 port buffer's
+head sequence across the spine into the stitcher's link ready flags,
+through an 8-bit count of free entries::
 
-   Startpoint: u_band7 (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_reg_bridge.rdata_q[10]$_DFFE_PP_
-                             10.301   slack (MET)
+   Startpoint: u_port_buffer0/head_seq[2]$_DFFE_PP_
+   Endpoint: u_stitcher0.link_ready[2]$_DFF_P_
+                             -5.947   slack (VIOLATED)
+
+With the boxes down to the pin edge the same placement had met setup
+by 10.3 ps, its worst path then gathering the partitions'
+configuration acknowledge into the bridge's read data.
 
 Scan replaced all 18,482 flops and stitched them by place into 34
 chains, 33 on ``clk`` of at most 555 flops and one on ``reg_clk`` of
 173, against 600.
 
-The early sign-off run on the placed DEF, with the partition's routed
-views, ends in SIGNOFF PARTIAL with its five checks passed::
+The early sign-off run on the last placed DEF, with the partition's
+routed views (``-D partition_views``), ends in SIGNOFF PARTIAL with
+its five checks passed, in ``/var/cache/peacock-smw/so/top_early``::
 
-   PASS  exceptions   3 of 3 items passed, 510 s
-   PASS  constrained  26 of 26 items passed, 512 s
+   PASS  placement    2 of 2 items passed, 54 s
+   PASS  exceptions   3 of 3 items passed, 593 s
+   PASS  constrained  26 of 26 items passed, 594 s
            note: timed by set_max_delay alone, with no port budget: reg_rst_n, rst_n
-   PASS  sdc          30 of 30 items passed, 518 s
+   PASS  sdc          30 of 30 items passed, 600 s
 
 Its first try failed ``constrained``, since the false path then taken
 from every ``scan_in`` cut the bound of ``scan_in[33]``, timed on
