@@ -152,9 +152,10 @@ TOP_GDS_STAMP    = $(TOP)/gds.sha256
 TOP_GDS_LOG      = $(TOP)/gds.log
 TOP_GDS_INPUTS   = $(TOP)/final.def $(PARTITION_LEF) $(PARTITION_GDS) flow/smw_top/gds.py
 TOP_GDS_SETTINGS = $(shell klayout -v)
-TOP_GDS_COMMAND  = klayout -zz -r flow/smw_top/gds.py -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
-  -rd lyt=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(PARTITION_LEF)" \
-  -rd layouts="$(TOP_CELL_GDS) $(PARTITION_GDS)"
+TOP_GDS_COMMAND  = rm -f $(TOP)/final.gds && klayout -zz -r flow/smw_top/gds.py -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+  -rd lyt=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PARTITION_LEF))" \
+  -rd layouts="$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS))" && \
+  test -s $(TOP)/final.gds
 
 gds-top: route-top
 	$(call stage,TOP_GDS)

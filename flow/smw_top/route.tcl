@@ -7,8 +7,39 @@ set sdc $::env(TOP_SDC)
 
 load_top_corners {slow fast}
 read_db $build_dir/groute.odb
+source $build_dir/geometry.tcl
 set_top_wire_values
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
+
+# ------------------------------------------------------------
+# Partitions on the tracks
+# ------------------------------------------------------------
+
+# The partition's pins lie on its own M3 and M5 tracks, so its origin
+# must fall on a common multiple of both pitches, or the router finds
+# no access to half of them. A partition that is off by less than a
+# pitch is moved onto that grid here, and one that is off by more
+# stops the stage.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set partition_grid [expr {round(0.144 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set aligned [expr {round(double($x) / $partition_grid) * $partition_grid}]
+  if {abs($aligned - $x) > round(0.048 * $dbu)} {
+    error "partition [$inst getName] lies [expr {abs($aligned - $x)}] units off the track grid"
+  }
+  if {$aligned != $x} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $aligned $y
+    $inst setPlacementStatus $status
+    puts "partition: [$inst getName] moved by [expr {($aligned - $x) / double($dbu)}] um onto the track grid"
+  }
+}
 
 # ------------------------------------------------------------
 # Fill
