@@ -54,9 +54,11 @@ OWN_CONTROL = ["clk", "cfg_valid", "cfg_rdata", "cfg_ack", "scan_in", "scan_out"
 CHANNEL_CONTROL = ["acq_write", "acq_start", "cmd_"]
 BROADCAST_CONTROL = ["rst_n", "acq_beat", "cfg_write", "cfg_addr", "cfg_wdata", "scan_en", "test_mode"]
 
-# Partition origins stay on the M5 track pitch, which their pins use.
-# Gaps are rounded down and edges up, so no channel grows past its width.
-GRID = 0.048
+# Partition origins stay on a common multiple of the track pitches of
+# the layers that the partition's pins use (M3 and M5: 0.144 um), or
+# the router reaches only some of them. Gaps are rounded down and edges
+# up, so no channel grows past its width.
+GRID = 0.144
 
 
 def snap_down(value):
