@@ -38,7 +38,7 @@ TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_T
 TOP_PICTURE = PARTITION_LEF=$(PARTITION_LEF) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init flow/smw_top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top gds-top flat-timing-top clean-top
 
 # ------------------------------------------------------------
 # Synthesis
@@ -159,6 +159,20 @@ TOP_GDS_COMMAND  = rm -f $(TOP)/final.gds && klayout -zz -r flow/smw_top/gds.py 
 
 gds-top: route-top
 	$(call stage,TOP_GDS)
+
+# ------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------
+
+# The partition's routed netlist and parasitics stand in its eight
+# places, at the slow and fast corners.
+flat-timing-top:
+	mkdir -p $(TOP)/flat
+	for corner in slow fast; do \
+	  FLAT_TOP=$(TOP) FLAT_PARTITION=$(BUILD)/smw_band FLAT_MODE=func FLAT_CORNER=$$corner \
+	  FLAT_REPORTS=$(TOP)/flat FLOW_THREADS=$(THREADS) $(PNR) flow/smw_top/flat_timing.tcl \
+	  > $(TOP)/flat/func_$$corner.log 2>&1 || exit 1; \
+	done
 
 clean-top:
 	rm -rf $(TOP)
