@@ -22,9 +22,14 @@ POWER_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS)
 .PHONY: power power-inputs power-activity power-levels power-level power-report power-cells power-ir power-ir-level
 
 # Each step can also run alone on the outputs of the steps before it.
+# A missed target fails the whole run, but only after every step has
+# given its figures.
 power:
-	$(MAKE) --no-print-directory power-report
-	$(MAKE) --no-print-directory power-ir
+	status=0; \
+	$(MAKE) --no-print-directory power-report || status=1; \
+	$(MAKE) --no-print-directory power-cells || status=1; \
+	$(MAKE) --no-print-directory power-ir || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Inputs
@@ -89,7 +94,7 @@ POWER_LEVEL_top  = POWER_DEF=$(POWER_COPY)/top.def \
   PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib \
   POWER_STREAM_CELLS=$(POWER_RUN)/cells/stream_cells.txt
 
-power-levels: power-activity power-cells
+power-levels: power-activity $(POWER_RUN)/cells/cells.json
 	for test in $(POWER_TESTS); do \
 	  for level in band top; do \
 	    $(MAKE) --no-print-directory power-level POWER_TEST=$$test POWER_LEVEL=$$level || exit 1; \
@@ -112,12 +117,19 @@ power-report: power-levels
 # Gated flops, SLVT, utilization and channels
 # ------------------------------------------------------------
 
+POWER_CELLS = python3 scripts/cell_figures.py --top-netlist $(POWER_COPY)/top.v --band-netlist $(POWER_COPY)/band.v \
+  --top-clock clk --top-clock reg_clk --band-clock clk \
+  --root-gate 'u_root_gates.u_band*_gate.*' --root-gate 'u_root_gates.u_port*_gate.*' \
+  --stream-prefix band --band-stream-prefix band_ --band-def $(POWER_COPY)/band.def --top-def $(POWER_COPY)/top.def \
+  $(addprefix --lef ,$(KIT_LEFS) $(POWER_COPY)/smw_band.lef) --out $(POWER_RUN)/cells
+
 power-cells: $(POWER_RUN)/inputs.sha256
-	python3 scripts/cell_figures.py --top-netlist $(POWER_COPY)/top.v --band-netlist $(POWER_COPY)/band.v \
-	  --top-clock clk --top-clock reg_clk --band-clock clk \
-	  --root-gate 'u_root_gates.u_band*_gate.*' --root-gate 'u_root_gates.u_port*_gate.*' \
-	  --stream-prefix band --band-stream-prefix band_ --band-def $(POWER_COPY)/band.def --top-def $(POWER_COPY)/top.def \
-	  $(addprefix --lef ,$(KIT_LEFS) $(POWER_COPY)/smw_band.lef) --out $(POWER_RUN)/cells
+	$(POWER_CELLS)
+
+# The power runs need only the lists of band-stream cells, which a run
+# that misses a target (exit 1) writes too.
+$(POWER_RUN)/cells/cells.json: $(POWER_RUN)/inputs.sha256
+	$(POWER_CELLS) || [ $$? -eq 1 ]
 
 # ------------------------------------------------------------
 # IR drop
