@@ -42,9 +42,8 @@ Static drop is solved per rail at full load, with the workload's
 powers and the SRAM model. The top is fed at its bumps (the bump list
 of the floorplan, at the typical supply), and each partition instance
 draws its own cell and SRAM power at its supply pins. The partition
-is analysed as the copy that draws most (``u_band7``, 16.24 mW), fed
-where the top's M7 straps cross its M6 straps, every 10 um along each
-strap. Each rail gets a map in which every bin shows the worst drop of
+is analysed as the copy that draws most, fed where the top's M7 straps
+cross its M6 straps, every 10 um along each strap. Each rail gets a map in which every bin shows the worst drop of
 the pins inside it, from none (blue) to the rail's worst (red).
 
 The steps run with ``make power`` and the variables below, and each
@@ -71,35 +70,37 @@ run folder, since the layout flows rewrite theirs in place.
      - routed and extracted (``final.spef``), copied at 19:07 UTC
      - with its clock tree, estimated from placement, copied at 19:07 UTC
      - ``POWER_BAND_STAGE=final POWER_TOP_STAGE=cts POWER_BAND_SPEF=build/smw_band/final.spef``
+   * - ``final-final``
+     - routed and extracted (``final.spef``), copied at 20:14 UTC
+     - routed and extracted (``final.spef``), copied at 20:14 UTC
+     - ``POWER_STAGE=final POWER_BAND_SPEF=build/smw_band/final.spef POWER_TOP_SPEF=build/smw_top/final.spef``
 
 2. Results
 ==========
 
-The figures below come from run ``final-cts``, the latest partition
-under the top with its clock tree. The top's clock-tree stage writes
-no netlist, so its netlist was written from its DEF. The windows are
-6,241 cycles of the workload (449.5 to 6,690.5 ns), 3,375 cycles of
-the idle run and 2,991 cycles of the partial run. In every window all
-969,497 pin activities were annotated, with no pin left out.
+The figures below come from run ``final-final``, the routed and
+extracted hierarchy. The windows are 6,241 cycles of the workload
+(449.5 to 6,690.5 ns), 3,375 cycles of the idle run and 2,991 cycles
+of the partial run. In every window all 1,014,143 pin activities were
+annotated, with no pin left out.
 
 2.1 Power
 ---------
 
 The table gives the typical-corner power of each level in mW
-(``build/power/final-cts/report/power.rpt``).
+(``build/power/final-final/report/power.rpt``).
 
 ================================  ==========  ========  =========
 Part                              Workload    Idle      Partial
 ================================  ==========  ========  =========
-top standard cells                27.27       2.45      9.92
-partition standard cells, 8       56.92       1.46      24.71
-standard cells                    84.19       3.91      34.63
+top standard cells                27.99       2.47      10.44
+partition standard cells, 8       57.08       1.47      24.78
+standard cells                    85.06       3.93      35.23
 SRAMs by the model, 64            64.86       6.40      31.00
-total                             149.05      10.31     65.63
-band-stream cells of the top      1.43        1.43      1.43
+total                             149.92      10.33     66.23
 ================================  ==========  ========  =========
 
-The partition copies draw 6.38 to 7.77 mW of cells at full load,
+The partition copies draw 6.40 to 7.79 mW of cells at full load,
 ``u_band3`` and ``u_band7`` most. Each SRAM is enabled in 18.6% of
 the workload's cycles, close to the 19% that the specification derives
 from one write in 8 cycles and 8 reads in 130, so each draws 1.01 mW.
@@ -112,22 +113,25 @@ follows.
 ==============================  ========  ========  ======
 Figure                          Measured  Target    Result
 ==============================  ========  ========  ======
-idle / full, standard cells     4.64%     <= 15%    met
-partial / full, standard cells  41.13%    <= 58%    met
+idle / full, standard cells     4.62%     <= 15%    met
+partial / full, standard cells  41.41%    <= 58%    met
 ==============================  ========  ========  ======
+
+The top with its clock tree but estimated wires (run ``final-cts``)
+gave 4.64% and 41.13%, and 27.27 mW of top cells at full load.
 
 2.2 Gating, cells and floorplan
 -------------------------------
 
 The table gives the cell figures of the same netlists
-(``build/power/final-cts/cells/cells.rpt``).
+(``build/power/final-final/cells/cells.rpt``).
 
 ====================  ==============  ===============  ========  =======  ======
 Level                 Flops           Gated            Cells     SLVT     Result
 ====================  ==============  ===============  ========  =======  ======
-top                   18,482          18,438 (99.8%)   77,207    4.4%
-``smw_band``          4,980           4,979 (100.0%)   20,288    6.9%
-top and 8 partitions  58,322          58,270 (99.9%)   239,511   6.1%     met
+top                   18,482          18,438 (99.8%)   93,015    7.4%
+``smw_band``          4,980           4,979 (100.0%)   21,105    6.6%
+top and 8 partitions  58,322          58,270 (99.9%)   261,855   6.9%     met
 ====================  ==============  ===============  ========  =======  ======
 
 The ungated flops are the reset synchronizers, the root-gate control
@@ -135,48 +139,46 @@ and the partition's reset register (``reset_n``), which must see every
 clock. The gated share meets the target of 92%, and the SLVT share the
 limit of 25%.
 
-The routed partition fills 54.0% of its core (15,989 of 29,605 um2)
-against the planned 53%. The top's widest channel is 12.00 um, between
-neighbouring partitions of both rows and between ``u_band4`` and the
-notch, against the limit of 12 um. The channels to the west and east
-die edges are 1.97 um, and those to the south and north edges 3.98 and
-4.03 um.
+The routed partition fills 54.2% of its core (16,050 of 29,605 um2)
+against the planned 53%. Two of the routed top's channels are wider
+than 12 um: 12.10 um between ``u_band5`` and ``u_band6``, and 12.05 um
+between ``u_band4`` and the notch. The other channels between
+partitions are 11.95 um, those to the west and east die edges 1.97 to
+2.02 um, and those to the south and north edges 3.98 and 4.03 um. The
+earlier placement of the top had 12.00 um in every such channel (run
+``final-cts``).
 
 2.3 IR drop
 -----------
 
 The table gives the worst static drop of each rail at the workload's
-power (``build/power/final-cts/ir/ir.rpt``). The maps are
+power (``build/power/final-final/ir/ir.rpt``). The maps are
 ``smw_band_VDD.png``, ``smw_band_VSS.png``, ``smw_top_VDD.png`` and
-``smw_top_VSS.png`` in the same folder. The partition is analysed as
-``u_band7``, which draws 15.88 mW.
+``smw_top_VSS.png`` in the same folder. The top's maps show its own
+cells and one supply node of each partition. The partition is analysed
+as ``u_band7``, which draws 15.90 mW.
 
 ==========  ====  =========  ==========  ==============  =======  ======
 Level       Rail  Worst      Worst       99.9th pct      Limit    Result
 ==========  ====  =========  ==========  ==============  =======  ======
-smw_band    VDD   2.89 mV    0.413%      0.322%          0.5%     met
-smw_band    VSS   2.99 mV    0.427%      0.326%          0.5%     met
-smw_top     VDD   19.46 mV   2.781%      2.501%          1.9%     missed
-smw_top     VSS   18.67 mV   2.667%      2.427%          1.9%     missed
+smw_band    VDD   2.91 mV    0.416%      0.325%          0.5%     met
+smw_band    VSS   3.00 mV    0.429%      0.327%          0.5%     met
+smw_top     VDD   21.57 mV   3.081%      2.459%          1.9%     missed
+smw_top     VSS   20.54 mV   2.934%      2.353%          1.9%     missed
 ==========  ====  =========  ==========  ==============  =======  ======
 
 The partition's worst drop lies on its clock root buffers
-(``clkbuf_0__07035_``) at the spine edge beside the clock pin. The
-top's drop exceeds 1.9% on 3,118 pins, all at the east edge: 2,313 in
-and around the two port buffers' fences near x = 700 to 740 um, and
-803 near x = 820 um, where the port buffers' leaf clock buffers
-(``clkbuf_leaf_0_u_port_buffer0__02847_``) reach the worst. The port
-buffers hold about 6,200 flops clocked every cycle at full load, on a
-grid whose M5 and M6 straps are 10.8 and 21.6 um apart. The top's
-drop at the partitions' supply pins is 0.24% on VDD and 0.28% on VSS,
-so a partition cell sees at most about 0.28% + 0.43% = 0.71% against
-the 2.4% that the two levels share.
-
-Run ``final-placed`` gave the same ratios within two points (3.20%
-idle, 38.80% partial). Its top had no clock tree, so each unit gate
-drove its flops alone, and the top's drop reached 10.9% on the port
-buffers' gates. On that partition, routed earlier, the partition's VDD
-drop was 0.566% on the same clock root buffers.
+(``clkbuf_leaf_4__07035_``) at the spine edge beside the clock pin.
+The top's VDD drop exceeds 1.9% at 1,326 cells, all in the port
+buffers at the east edge: near x = 720 to 760 um, y = 220 to 240 um,
+where the leaf clock buffers of ``u_port_buffer1`` reach the worst,
+and along the east edge at x = 800 to 825 um, y = 280 to 360 um. Those
+are the leaf clock buffers of both port buffers and their flops,
+about 6,200 flops clocked every cycle at full load, on a grid whose M5
+and M6 straps are 10.8 and 21.6 um apart. The top's drop at the
+partitions' supply pins is 0.21% on each rail, so a partition cell
+sees at most about 0.21% + 0.43% = 0.64% against the 2.4% that the
+two levels share.
 
 3. Clock nets in the power sessions
 ===================================
@@ -217,33 +219,33 @@ routed tree.
 4. Gating of the band streams at the top's ports
 ================================================
 
-The idle ratio is 4.64% against 15%, so the band streams are not
+The idle ratio is 4.62% against 15%, so the band streams are not
 gated at the top's ports. In the idle run the band-stream buffers and
-inverters of the top (3,814 cells) draw 1.43 mW, and the partitions'
+inverters of the top (5,138 cells) draw 1.46 mW, and the partitions'
 band-stream buffers (969 a copy) and input registers (257 a copy)
-1.10 mW, together 3.0% of the full-load cell power.
+1.11 mW, together 3.0% of the full-load cell power.
 
 The bench's samples count up, so each data bit toggles only 0.124
 times a cycle, where sampled signals toggle about 0.5 times. With
 these cells' pins, the input registers' data pins included, set to
-0.5 toggles a cycle, the idle run draws 7.47 mW more, and the idle
-ratio becomes 13.52%. The full-load power in that ratio keeps the
+0.5 toggles a cycle, the idle run draws 7.56 mW more, and the idle
+ratio becomes 13.51%. The full-load power in that ratio keeps the
 bench's samples. Random samples would raise it too, since most of it
 is the 512-bit datapath, so the ratio with real samples lies below
-13.52%, within the limit by 1.5 points or more. A gate at each
-stream's port (2,056 gates) would remove most of the 7.47 mW, and it
-remains the remedy if the routed top or a bench with random samples
-brings the measured ratio near the limit.
+13.51%, within the limit by 1.5 points or more. A gate at each
+stream's port (2,056 gates) would remove most of the 7.56 mW, and it
+remains the remedy if a bench with random samples brings the measured
+ratio near the limit.
 
 5. Not run and open
 ===================
 
-* The top has its clock tree but is not routed. Its cell power and
-  drop come from placement estimates. The power and drop of the
-  routed, extracted top remain to be measured, which the
-  specification requires.
 * The top's drop misses its 1.9% share at the port buffers on the
-  east edge (2.78% VDD, 2.67% VSS).
+  east edge (3.08% VDD, 2.93% VSS).
+* Two of the routed top's channels are 0.10 and 0.05 um wider than
+  12 um.
+* The power sessions read the partition's typical timing view only to
+  link the top. The partitions' power comes from their own sessions.
 * Power is the average of a zero-delay simulation, so glitches are not
   counted.
 * The top's grid analysis draws each partition's power at the
