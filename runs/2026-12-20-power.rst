@@ -246,6 +246,9 @@ ratio near the limit.
   12 um.
 * The power sessions read the partition's typical timing view only to
   link the top. The partitions' power comes from their own sessions.
+* The top was routed on the partition's views of 18:17 UTC, while the
+  partition's netlist and parasitics in run ``final-final`` are those
+  of its routing at 19:50 UTC. Both have the same ports and outline.
 * Power is the average of a zero-delay simulation, so glitches are not
   counted.
 * The top's grid analysis draws each partition's power at the
