@@ -305,8 +305,9 @@ def test_netlist_from_broken_layout_fails(tmp_path):
     (views / "smw_band.lef").write_text("")
     (views / "smw_band_typical.lib").write_text("")
     (tmp_path / "broken.def").write_text("VERSION 5.8 ;\nDESIGN smw_band ;\nCOMPONENTS 1 ;\n- a NO_SUCH_CELL ;\n")
-    code, output = make("power-inputs", tmp_path / "run", f"BAND={tmp_path}", "POWER_BAND_STAGE=broken",
-                        f"POWER_PARTITION_VIEWS={views}")
+    (tmp_path / "placed.def").write_text((CASES / "top_good.def").read_text())
+    code, output = make("power-inputs", tmp_path / "run", f"BAND={tmp_path}", f"TOP={tmp_path}",
+                        "POWER_BAND_STAGE=broken", f"POWER_PARTITION_VIEWS={views}")
     assert code != 0, output
     assert (tmp_path / "run" / "netlist_band.log").exists()
     assert not (tmp_path / "run" / "inputs" / "band.v").exists()
