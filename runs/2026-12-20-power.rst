@@ -43,8 +43,9 @@ powers and the SRAM model. The top is fed at its bumps (the bump list
 of the floorplan, at the typical supply), and each partition instance
 draws its own cell and SRAM power at its supply pins. The partition
 is analysed as the copy that draws most, fed where the top's M7 straps
-cross its M6 straps, every 10 um along each strap. Each rail gets a map in which every bin shows the worst drop of
-the pins inside it, from none (blue) to the rail's worst (red).
+cross its M6 straps, every 10 um along each strap. Each rail gets a
+map in which every bin shows the worst drop of the pins inside it,
+from none (blue) to the rail's worst (red).
 
 The steps run with ``make power`` and the variables below, and each
 run writes its folder under ``build/power``. Every step reads copies of
