@@ -533,10 +533,15 @@ most 58% in the partial run, and at least 92% of the flops must sit behind
 clock gates. A flop counts as gated only when a unit or register gate lies on
 its clock path, so a root gate alone does not count.
 
-The band wires and their repeaters in the top toggle in the idle run too, at
-an expected 4 to 15% of full-load power. If the first measurement places them
-near the idle limit, the top will block each stream at its port with a gate
-under the channel's run enable, before the RTL is frozen.
+The band wires and their repeaters in the top toggle in the idle run too. On
+the routed and extracted hierarchy, idle standard-cell power is 4.6% of full
+load and partial 41.4% (run 2026-12-20-power). The band-stream buffers of the
+top and the partitions' input paths take about 3.0% of full load in idle.
+The testbench's samples count up, so a data bit toggles 0.12 times a cycle,
+and with those paths at 0.5 the idle ratio would reach at most 13.5%, still
+under the limit. The top therefore does not gate the streams at its ports.
+A gate per stream would be added if measurements with realistic sample data
+bring the idle ratio near 15%.
 
 10.2 Supply and cells
 ---------------------
