@@ -1892,7 +1892,8 @@ module smw_tb;
     int          at;
     int          refused  [CHANNELS];
     int          accepted [CHANNELS];
-    start_test(4800);
+    logic [3:0]  mask;
+    start_test(5400);
     configure(0, 0, 2);
     configure(1, 0, 3);
     configure(2, 0, 4);
@@ -1978,30 +1979,37 @@ module smw_tb;
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
 
     // two-word segments at full occupancy, each high-band word crossing
-    // long before its low-band word, which the larger group delay holds back
+    // long before its low-band word, which the larger group delay holds
+    // back: channel 0 alone, then all four
     set_run(4'b0000);
     wait_idle(4'hF);
     for (int c = 0; c < CHANNELS; c++) begin
       configure(c, 1, 0);
       set_delay(2 * c, 511);
       set_delay(2 * c + 1, 0);
-      refused[c]  = refused_count[c];
-      accepted[c] = accepted_count[c];
     end
     set_run(4'hF);
-    at = cycle + 10;
-    for (int k = 0; k < 3 * PENDING_ENTRIES; k++) trigger_at(at + k, 4'hF, random_positions());
-    wait_drain();
-    for (int c = 0; c < CHANNELS; c++) begin
-      refused[c]  = refused_count[c] - refused[c];
-      accepted[c] = accepted_count[c] - accepted[c];
-      $display("NOTE ch %0d: %0d two-word records and %0d refusals in %0d triggers on consecutive cycles",
-               c, accepted[c], refused[c], 3 * PENDING_ENTRIES);
-      if (refused[c] == 0 || accepted[c] < PENDING_ENTRIES) begin
-        fail($sformatf("ch %0d: the queue never filled in the burst of two-word records", c));
+    for (int round = 0; round < 2; round++) begin
+      mask = (round == 0) ? 4'b0001 : 4'hF;
+      for (int c = 0; c < CHANNELS; c++) begin
+        refused[c]  = refused_count[c];
+        accepted[c] = accepted_count[c];
       end
-      for (int k = 0; k < 3 * PENDING_ENTRIES; k++) begin
-        if (status_by_trigger.exists((at + k) * CHANNELS + c)) expect_status(at + k, c, 2'b00, "two-word record at full occupancy");
+      at = cycle + 10;
+      for (int k = 0; k < 3 * PENDING_ENTRIES; k++) trigger_at(at + k, mask, random_positions());
+      wait_drain();
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!mask[c]) continue;
+        refused[c]  = refused_count[c] - refused[c];
+        accepted[c] = accepted_count[c] - accepted[c];
+        $display("NOTE ch %0d: %0d two-word records and %0d refusals in %0d triggers on consecutive cycles",
+                 c, accepted[c], refused[c], 3 * PENDING_ENTRIES);
+        if (refused[c] == 0 || accepted[c] < PENDING_ENTRIES) begin
+          fail($sformatf("ch %0d: the queue never filled in the burst of two-word records", c));
+        end
+        for (int k = 0; k < 3 * PENDING_ENTRIES; k++) begin
+          if (status_by_trigger.exists((at + k) * CHANNELS + c)) expect_status(at + k, c, 2'b00, "two-word record at full occupancy");
+        end
       end
     end
     check_registers();
