@@ -17,8 +17,8 @@ ci:
 # ------------------------------------------------------------
 
 ci-bench:
-	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --only lock,design,bench
-	signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --only lock,design,bench
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------
 # Partition through global placement
