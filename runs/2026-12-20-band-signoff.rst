@@ -32,8 +32,12 @@ hold slack, FF              +10.5 ps
 cell area                   3,527 um2
 die area                    30,608 um2
 power, workload, TT         27.9 mW
-static drop                 0.42% (limit 0.5%)
+static drop                 0.33% (limit 0.5%)
 synthesized cells           15,655
+placed cells                21,105
+utilization                 54.2%
+clock latency, SS           252 ps
+clock skew                  19.7 ps
 ==========================  =================
 
 The run's notes name what it left out. The DRC deck ran on 64 of the
