@@ -1621,8 +1621,10 @@ module smw_tb;
   task automatic test_reg_reset();
     int          first;
     int          id;
+    int          first_id;
+    int          at;
     logic [31:0] data;
-    start_test(2600);
+    start_test(3200);
     for (int c = 0; c < CHANNELS; c++) configure(c, 7, 16 + c);
     for (int b = 0; b < BANDS; b++) set_delay(b, 17 + 61 * b);
     axi_write(ADDR_IRQ_ENABLE, 32'h0000_000F);
@@ -1662,6 +1664,7 @@ module smw_tb;
     join_none
     wait (reg_rst_n == 1'b0);
     id = axi_submit(AXI_READ, addr_band(6, 0), '0, RESP_OKAY);
+    first_id = id;
     axi_wait(id);
     if (axi_result_data[id] !== 32'(band_delay[6])) begin
       fail($sformatf("first read after the second register reset: band 6 DELAY reads %h", axi_result_data[id]));
@@ -1669,6 +1672,20 @@ module smw_tb;
     axi_check(ADDR_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE after a write cut by the register reset");
     axi_stall_max = 0;
     wait_drain();
+
+    // a clearing read just before a register reset is not repeated by it;
+    // the read is the odd access since the last reset, so that its
+    // sequence bit is still set when the reset clears the core side's bit
+    if ((axi_issued - first_id) % 2 == 1) axi_check(ADDR_ID, ID_VALUE, "ID");
+    axi_read(addr_band(0, 3), data);
+    gap_min[0] = 0;
+    gap_max[0] = 0;
+    at = cycle + 40;
+    invalid_beats[(at - 24) * BANDS + 0] = 1'b1;
+    trigger_at(at, 4'b0001, random_positions());
+    wait_drain();
+    expect_status(at, 0, 2'b01, "gap counted after a clearing read");
+    reg_reset(8);
     check_registers();
   endtask
 
