@@ -16,7 +16,7 @@ BAND_SESSION   = $(BAND_FLOW) flow/smw_band/session.tcl
 BAND_PNR_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) STAGE_OUT=$(CURDIR)/$(BAND)
 
 .PHONY: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band \
-  final-band gds-band picture-band views-band equiv-band clean-band
+  final-band gds-band picture-band views-band views-band-placed equiv-band clean-band
 
 # ------------------------------------------------------------
 # Synthesis
@@ -178,6 +178,21 @@ BAND_VIEWS_COMMAND  = for corner in slow typical fast; do \
 
 views-band: final-band
 	$(call stage,BAND_VIEWS)
+
+# Views of the placed partition let the top's early checks run
+# without routing the partition first.
+BAND_PLACED_VIEWS          = $(BAND)/views_placed
+BAND_VIEWS_PLACED_STAMP    = $(BAND)/views_placed.sha256
+BAND_VIEWS_PLACED_LOG      = $(BAND)/views_placed.log
+BAND_VIEWS_PLACED_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/views.tcl
+BAND_VIEWS_PLACED_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_VIEW_SDC)
+BAND_VIEWS_PLACED_COMMAND  = for corner in slow typical fast; do \
+    $(BAND_PNR_ENV) STAGE_SDC=$(BAND_VIEW_SDC) VIEW_CORNER=$$corner VIEW_STAGE=placed \
+      VIEW_DIR=$(CURDIR)/$(BAND_PLACED_VIEWS) $(PNR) flow/smw_band/views.tcl || exit 1; \
+  done
+
+views-band-placed: place-band
+	$(call stage,BAND_VIEWS_PLACED)
 
 # ------------------------------------------------------------
 # Equivalence of a layout netlist

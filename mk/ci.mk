@@ -37,14 +37,15 @@ ci-equiv: ci-place
 ci-early-band: ci-place
 	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --early build/smw_band/placed.def
 
-# The top is taken as placed when its flow has got that far, else
-# as synthesized.
-ci-early-top:
-	if [ -f build/smw_top/placed.def ]; then \
-	  signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --early build/smw_top/placed.def; \
-	else \
-	  $(MAKE) synth-top && signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --early build/smw_top/synth.v; \
-	fi
+# The top is synthesized on views of the placed partition, so that its
+# early checks need no routed partition, in a folder of its own.
+CI_TOP          := $(BUILD)/smw_top_early
+CI_BAND_VIEWS   := $(BUILD)/smw_band/views_placed
+
+ci-early-top: ci-place
+	$(MAKE) views-band-placed
+	$(MAKE) synth-top TOP=$(CI_TOP) PARTITION_VIEWS=$(CI_BAND_VIEWS)
+	signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml -D partition_views=$(CI_BAND_VIEWS) --early $(CI_TOP)/synth.v
 
 # ------------------------------------------------------------
 # Floorplan, scan and the project's own tests
