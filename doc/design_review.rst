@@ -141,7 +141,7 @@ the two models in section 15.
      - medium
      - All gap bits are set at each run start, so words not written in this
        run are sent as zeros with ``link_gap``.
-     - ``restart``
+     - ``status``, ``restart``
 
 Two further changes came from the budgets without a failing case. The
 static IR limit is shared as 0.5% for the partition and 1.9% for the top,

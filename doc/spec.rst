@@ -814,14 +814,24 @@ latency        single triggers with the data in the ring, printing the latency
 core_reset     core reset alone in mid-traffic, then an access and a trigger
                in the first cycles after it
 reg_reset      register reset alone in mid-traffic, then an access in the
-               first cycle after it
+               first cycle after it, and a clearing read just before the
+               reset that the reset must not repeat
 backpressure   ``rec0_ready`` and ``rec1_ready`` low for 1, 3 and 50 cycles
                mid-record
-status         a gap after the header and an overrun under back-pressure
-burst          short segments up to ``PENDING_ENTRIES`` and one refused trigger
-phases         every start-word phase, 32 words in 32 cycles
-config         configuration while stopped, stop mid-record, restart
-restart        a channel started while others run, and a trigger soon after start
+status         an invalid beat before and after the trigger, a trigger soon
+               after each run start on all four channels, 24 pending segments
+               lapped twice by the writer and then a stop, and records held
+               at a stopped channel's port
+burst          more triggers than ``PENDING_ENTRIES`` on a stalled port, and
+               two-word segments on every cycle with the low band delayed
+               by 511 samples, first on channel 0 alone and then on all four
+phases         every start-word phase on all four channels, a record's words
+               in one cycle each
+config         configuration while stopped, a stop soon after a trigger while
+               the other channel runs, and a CH_CONFIG write that gives a
+               later segment an earlier end before a stop
+restart        a channel started about 2,500 cycles after the others with its
+               clocks stopped, and its first run after power-up
 =============  ===============================================================
 
 Throughput is the larger port's cycles from the header of the 9th segment to
@@ -855,23 +865,27 @@ reset. Both check ownership of pending entries and port slots, data and word
 order, flagging of each lost word, and deadlock.
 
 Each rule below was decided by a counterexample of the model, which the model
-keeps as a variant and which must still fail when the rule is undone.
+keeps as a variant and which must still fail when the rule is undone. The
+testbench run named beside each rule checks it. A copy of the RTL with the
+rule undone failed that run for the first five rules. For the last, the run
+catches a mutant of the link's read credit, and the rule itself was not
+undone in the RTL.
 
-==============================================  ===============================================
-Rule                                            Counterexample without it
-==============================================  ===============================================
-occupancy falls only when both bands' last      a read command reaches a pending entry
+==============================================  =========================================  ================
+Rule                                            Counterexample without it                  Testbench run
+==============================================  =========================================  ================
+occupancy falls only when both bands' last      a read command reaches a pending entry     ``burst``
 words have crossed (section 5.2)                still in use
-link ready only for a word with a free place    a word arrives at a full port buffer
+link ready only for a word with a free place    a word arrives at a full port buffer       ``backpressure``
 in the port buffer, by its sequence number
-a flagged segment reads on without waiting      deadlock of a reader lapped twice
+a flagged segment reads on without waiting      deadlock of a reader lapped twice          ``status``
 (section 4.5)
-drain waits for the latest end of the           deadlock, a record whose words are never
+drain waits for the latest end of the           deadlock, a record whose words are never   ``config``
 accepted segments (section 5.3)                 written
-write in either cycle of its slot (section      a sequential read falls below one word per
-4.3)                                            cycle
-read space counts the word in the SRAM stage    a word arrives at a full prefetch buffer
-==============================================  ===============================================
+write in either cycle of its slot (section      a sequential read falls below one word     ``phases``
+4.3)                                            per cycle
+read space counts the word in the SRAM stage    a word arrives at a full prefetch buffer   ``restart``
+==============================================  =========================================  ================
 
 The link's read credit does not count the capture register as free in a
 cycle in which ``link_ready`` is high. Both choices pass the model, and the
