@@ -143,9 +143,44 @@ link registers into the top's link input registers.
 ===========
 
 The whole sign-off run on this layout, with the partition copy given
-by ``-D partition_views`` and ``-D partition_gds``, writes to
-``/var/cache/peacock-smw/so/top_full``. Its verdict was not in when
-this record was written.
+by ``-D partition_views`` and ``-D partition_gds``, wrote to
+``/var/cache/peacock-smw/so/top_full``; a run of slack and electrical
+alone (``so/top_slack``) gave the same timing lines. The table lists
+the checks that had ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - PASS
+     - lock, size, design, placement, grid, rtl, equiv, macros, lvs,
+       parasitics, corners, power
+   * - N/A
+     - rebuilt, frozen, antenna
+   * - FAIL
+     - structure, crossings, bench, electrical, slack
+   * - ERROR
+     - coverage (its bench run fails, as in bench)
+
+The failing items are these::
+
+   fail setup/func/SS: -0.19519 ns (at least 0), rec0_ready to u_port_buffer0/rec_valid$_DFFE_PP_/D; 377 of 42345 endpoints miss, by 19.86 ns in all
+   fail output_setup/func/SS: -0.04167 ns (at least 0), u_port_buffer1/rec_data[498]$_DFFE_PP_/QN to rec1_data[498]; 3 of 1076 endpoints miss
+   fail hold/func/FF: -0.018083 ns (at least 0), u_port_buffer0/header_data_q[48]$_DFFE_PP_/QN to u_port_buffer0/slot[2][54]$_DFFE_PP_/SI; 13 of 42340 endpoints miss
+   fail slew/func/SS: 203 pins over; worst rebuffer2395/A 0.4928 ns (at most 0.32)
+   fail port_buffers: 7 ports meet logic with no buffer or pad between: rec1_ready, rst_n, trig_valid[0], trig_valid[1], trig_valid[2] and 2 more
+   fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1], axi_wstrb[0] and 3 more
+   fail unlisted/func: 208 crossings with no [[crossing]] entry: scan_in[113] (asynchronous) to u_band7.scan_in[9] (clk), u_band0.cfg_rdata[31] (asynchronous) to u_reg_bridge.rdata_q[31] (clk) ...
+   fail reset/rst_n: rst_n to u_axil_slave.core_up: stage 1 of 2 (u_axil_slave.core_up) must feed one flip-flop of its own clock and nothing else ...
+   fail run/test=reg_reset: BENCH FAIL 1 errors, after: ERROR cycle 1278: gap counted after a clearing read
+
+Hold at the slow and typical corners fails on one and two scan links
+by 8 to 10 ps. The crossings that the run lists come from the false
+paths taken from the scan inputs in func and capture, which make
+them asynchronous to the check, and from 16 of the partition's
+``cfg_rdata`` pins, which its timing view leaves without arcs. The
+reset structure and the bench failure lie in the RTL and the testbench.
 
 4. Not checked
 ==============
