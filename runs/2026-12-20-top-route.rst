@@ -159,9 +159,11 @@ the checks that had ended when this record was written.
    * - N/A
      - rebuilt, frozen, antenna
    * - FAIL
-     - structure, crossings, bench, electrical, slack
+     - structure, crossings, bench, electrical, slack, ir, gatesim
    * - ERROR
      - coverage (its bench run fails, as in bench)
+   * - still running at 22:15
+     - routing, drc, clocks, mutants, levels, goals, record
 
 The failing items are these::
 
@@ -174,13 +176,19 @@ The failing items are these::
    fail unlisted/func: 208 crossings with no [[crossing]] entry: scan_in[113] (asynchronous) to u_band7.scan_in[9] (clk), u_band0.cfg_rdata[31] (asynchronous) to u_reg_bridge.rdata_q[31] (clk) ...
    fail reset/rst_n: rst_n to u_axil_slave.core_up: stage 1 of 2 (u_axil_slave.core_up) must feed one flip-flop of its own clock and nothing else ...
    fail run/test=reg_reset: BENCH FAIL 1 errors, after: ERROR cycle 1278: gap counted after a clearing read
+   fail drop/VDD: 2.7174 % (at most 1.9), 19 mV at clkbuf_leaf_62_u_port_buffer1__02769_ (750.384, 224.37)
+   fail drop/VSS: 2.3931 % (at most 1.9), 16.8 mV at clkbuf_leaf_0_u_port_buffer1__02830_ (760.617, 226.26)
 
 Hold at the slow and typical corners fails on one and two scan links
 by 8 to 10 ps. The crossings that the run lists come from the false
 paths taken from the scan inputs in func and capture, which make
 them asynchronous to the check, and from 16 of the partition's
 ``cfg_rdata`` pins, which its timing view leaves without arcs. The
-reset structure and the bench failure lie in the RTL and the testbench.
+reset structure and the bench failure lie in the RTL and the testbench;
+gatesim fails on the same run. The worst drop lies under the port
+buffers' clock buffers at the foot of their boxes, where the M5 and
+M6 straps (10.8 and 21.6 um apart) feed the densest cells of the
+spine. The routing check is expected to report the 142 notch markers.
 
 4. Not checked
 ==============
