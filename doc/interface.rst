@@ -56,9 +56,9 @@ Port                   Dir  Width  Clock     Description
 ``scan_en``            in   1      both      scan shift enable
 ``test_mode``          in   1      static    test mode, bypasses the reset
                                              synchronizers
-``scan_in``            in   112    both      scan chain inputs, 32 of the top and
+``scan_in``            in   114    both      scan chain inputs, 34 of the top and
                                              10 of each partition
-``scan_out``           out  112    both      scan chain outputs, tied to 0 in the RTL
+``scan_out``           out  114    both      scan chain outputs, tied to 0 in the RTL
 =====================  ===  =====  ========  ==========================================
 
 2 Partition ports

@@ -104,6 +104,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the layout, and the RTL ties the scan outputs low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb"]
+reason = "addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored, and a write always writes the whole register, so the strobes are not used"
+
 # ------------------------------------------------------------
 # Power
 # ------------------------------------------------------------
