@@ -8,3 +8,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20-band-route,smw_band,route,0.005,0.000,0.007,0,0,3540.0,20288,cdd3b52
 2026-12-20-band-route,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,cdd3b52
 2026-12-20-top-place,smw_top,place,0.010,0.000,-0.002,,,12335.0,66286,4b9e210
+2026-12-20-top-route,smw_top,cts,-0.065,-2.024,0.004,,,,79668,42d9f5c
+2026-12-20-top-route,smw_top,global_route,-0.176,-28.158,-0.004,0,,,93015,42d9f5c
+2026-12-20-top-route,smw_top,route,-0.203,-25.030,-0.005,0,142,,93015,42d9f5c
+2026-12-20-top-route,smw_top,signoff,-0.195,-19.860,-0.018,,,,93015,42d9f5c
