@@ -198,3 +198,12 @@ grid have not been routed.
 Power, IR drop and the partition's level check are as the sign-off
 run reports them. The partition was rewritten after the top was
 built, so the top's GDS and timing rest on the earlier partition.
+
+The whole sign-off run ended after its gatesim check, so routing, drc
+and clocks gave no verdict in it. A run of those three checks alone on
+the same layout and partition copy (``--only routing,clocks,drc``,
+started at 22:58 UTC) had not ended at 23:28 UTC, so they remain
+unchecked at the top. Coverage and mutants of the top pass in CI on the
+current testbench, which also passes the ``reg_reset`` run that failed
+in the whole run. The structure check now passes on the routed top,
+with the unused AXI address bits and write strobes listed.
