@@ -18,7 +18,9 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # Layout
 # ------------------------------------------------------------
 
-PNR           = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# Steps beyond OpenROAD's commands, which the flow calls by name
+PNR_HOOKS     = $(CURDIR)/$(TOOLS_DIR)/pnr_hooks.tcl
+PNR           = PNR_HOOKS=$(PNR_HOOKS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION   = $(shell laypnr -version)
 
 # ------------------------------------------------------------
