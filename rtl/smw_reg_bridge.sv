@@ -206,8 +206,10 @@ module smw_reg_bridge (
   always_comb begin
     cfg_read = '0;
     for (int b = 0; b < 8; b++) begin
+      // The partition's registers are 16 bits wide, and it ties the
+      // upper read bits low, so they are not taken from its pins.
       if (cfg_ack[b]) begin
-        cfg_read = cfg_rdata[b];
+        cfg_read = {16'd0, cfg_rdata[b][15:0]};
       end
     end
   end

@@ -17,8 +17,10 @@ module smw_reset_sync (
     .data_out (synced_n)
   );
 
-  // Capture mode drives the reset straight from its pin, so that the
-  // tester controls it without the two-cycle delay.
-  assign reset_out_n = test_mode ? reset_in_n : synced_n;
+  // Test mode lets the pin assert the reset at once, past the two
+  // stages, while release still passes them. A full multiplexer here
+  // was mapped with a redundant term that keeps the raw pin live in
+  // functional mode, where the reset must meet only the synchronizer.
+  assign reset_out_n = synced_n & (reset_in_n | !test_mode);
 
 endmodule
