@@ -54,8 +54,8 @@ Port                   Dir  Width  Clock     Description
 ``axi_rresp``          out  2      reg_clk   read response, OKAY or SLVERR
 ``irq``                out  1      reg_clk   interrupt, active high
 ``scan_en``            in   1      both      scan shift enable
-``test_mode``          in   1      static    test mode, bypasses the reset
-                                             synchronizers
+``test_mode``          in   1      static    test mode, resets assert past
+                                             their synchronizers
 ``scan_in``            in   114    both      scan chain inputs, 34 of the top and
                                              10 of each partition
 ``scan_out``           out  114    both      scan chain outputs, tied to 0 in the RTL

@@ -574,8 +574,12 @@ the first synthesis, and is then fixed in the RTL ports as
 ``BAND_SCAN_CHAINS``. The top chains its own flops in the same way
 (``TOP_SCAN_CHAINS``) and passes each partition's chains to its own
 ``scan_in`` and ``scan_out`` ports. Clock gates take ``scan_en`` on their test
-enable, and under ``test_mode`` the reset synchronizers are bypassed. In the
-RTL ``scan_out`` is tied to 0, and the chains are stitched in the layout.
+enable. Under ``test_mode`` a low reset pin asserts its reset at once, past the
+two synchronizer stages, while the release still passes them, and the chains
+load those stages like any other flop. A full bypass multiplexer was mapped
+with a redundant term that left the raw pin live in func mode, where the reset
+must reach only its synchronizer. In the RTL ``scan_out`` is tied to 0, and the
+chains are stitched in the layout.
 
 The block has the three modes below.
 

@@ -96,7 +96,7 @@ reason = "both resets are asynchronous at the pins and pass a two-flop synchroni
 scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds each reset steady while the clocks run"
+reason = "in test mode a low reset pin asserts its reset past the synchronizer, and the tester holds each reset steady while the clocks run"
 
 [[inserted]]
 hold   = { scan_en = 0 }
