@@ -24,6 +24,7 @@ module smw_desc_queue
   output logic [3:0]            head_pos,
   output logic [4:0]            head_length,
   output logic [6:0]            head_pretrig,
+  output logic [BEAT_WIDTH-2:0] head_first_word,
   output logic                  busy
 );
 
@@ -174,6 +175,9 @@ module smw_desc_queue
       head_pos     <= selected.pos;
       head_length  <= selected.length;
       head_pretrig <= selected.pretrig;
+      // The record's first word is formed here, beside the entries, so
+      // that the header path to the port buffer carries no subtraction.
+      head_first_word <= selected.beat[BEAT_WIDTH-1:1] - (BEAT_WIDTH-1)'(selected.pretrig);
     end
   end
 

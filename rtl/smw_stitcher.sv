@@ -19,6 +19,7 @@ module smw_stitcher
   input  logic [3:0]            desc_pos,
   input  logic [4:0]            desc_length,
   input  logic [6:0]            desc_pretrig,
+  input  logic [BEAT_WIDTH-2:0] desc_first_word,
   output logic                  desc_pop,
   input  logic [1:0]            refuse,
 
@@ -96,7 +97,6 @@ module smw_stitcher
   logic [3:0]    owned;
   logic          take_fill;
   logic          open_record;
-  logic [9:0]    first_word;
 
   // ----------------------------------------------------------
   // Unit gate
@@ -285,7 +285,6 @@ module smw_stitcher
     end
   end
 
-  assign first_word   = desc_beat[BEAT_WIDTH-1:1] - 10'(desc_pretrig);
   assign header_write = open_record;
   assign header_seq   = alloc_seq;
 
@@ -300,7 +299,7 @@ module smw_stitcher
     header_data[94:88]   = desc_pretrig;
     header_data[96]      = dropped[desc_channel];
     header_data[138:128] = desc_beat;
-    header_data[153:144] = first_word;
+    header_data[153:144] = desc_first_word;
   end
 
 endmodule

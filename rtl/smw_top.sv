@@ -128,6 +128,7 @@ module smw_top
   logic [1:0][3:0]                 desc_pos;
   logic [1:0][4:0]                 desc_length;
   logic [1:0][6:0]                 desc_pretrig;
+  logic [1:0][BEAT_WIDTH-2:0]      desc_first_word;
   logic [1:0]                      desc_pop;
   logic [1:0]                      desc_busy;
   logic [1:0]                      stitcher_busy;
@@ -555,24 +556,25 @@ module smw_top
   end
 
   smw_desc_queue u_desc_queue0 (
-    .clk          (port_clk[0]),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .push         (accept[1:0]),
-    .push_count   (trigger_count),
-    .push_beat    (trigger_beat),
-    .push_pos     (trigger_pos[7:0]),
-    .push_length  (length[1:0]),
-    .push_pretrig (pretrig[1:0]),
-    .pop          (desc_pop[0]),
-    .head_valid   (desc_valid[0]),
-    .head_channel (desc_channel[0]),
-    .head_count   (desc_count[0]),
-    .head_beat    (desc_beat[0]),
-    .head_pos     (desc_pos[0]),
-    .head_length  (desc_length[0]),
-    .head_pretrig (desc_pretrig[0]),
-    .busy         (desc_busy[0])
+    .clk             (port_clk[0]),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .push            (accept[1:0]),
+    .push_count      (trigger_count),
+    .push_beat       (trigger_beat),
+    .push_pos        (trigger_pos[7:0]),
+    .push_length     (length[1:0]),
+    .push_pretrig    (pretrig[1:0]),
+    .pop             (desc_pop[0]),
+    .head_valid      (desc_valid[0]),
+    .head_channel    (desc_channel[0]),
+    .head_count      (desc_count[0]),
+    .head_beat       (desc_beat[0]),
+    .head_pos        (desc_pos[0]),
+    .head_length     (desc_length[0]),
+    .head_pretrig    (desc_pretrig[0]),
+    .head_first_word (desc_first_word[0]),
+    .busy            (desc_busy[0])
   );
 
   smw_stitcher #(
@@ -589,6 +591,7 @@ module smw_top
     .desc_pos         (desc_pos[0]),
     .desc_length      (desc_length[0]),
     .desc_pretrig     (desc_pretrig[0]),
+    .desc_first_word  (desc_first_word[0]),
     .desc_pop         (desc_pop[0]),
     .refuse           (refuse[1:0]),
     .word_valid       (word_valid[3:0]),
@@ -680,24 +683,25 @@ module smw_top
   end
 
   smw_desc_queue u_desc_queue1 (
-    .clk          (port_clk[1]),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .push         (accept[3:2]),
-    .push_count   (trigger_count),
-    .push_beat    (trigger_beat),
-    .push_pos     (trigger_pos[15:8]),
-    .push_length  (length[3:2]),
-    .push_pretrig (pretrig[3:2]),
-    .pop          (desc_pop[1]),
-    .head_valid   (desc_valid[1]),
-    .head_channel (desc_channel[1]),
-    .head_count   (desc_count[1]),
-    .head_beat    (desc_beat[1]),
-    .head_pos     (desc_pos[1]),
-    .head_length  (desc_length[1]),
-    .head_pretrig (desc_pretrig[1]),
-    .busy         (desc_busy[1])
+    .clk             (port_clk[1]),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .push            (accept[3:2]),
+    .push_count      (trigger_count),
+    .push_beat       (trigger_beat),
+    .push_pos        (trigger_pos[15:8]),
+    .push_length     (length[3:2]),
+    .push_pretrig    (pretrig[3:2]),
+    .pop             (desc_pop[1]),
+    .head_valid      (desc_valid[1]),
+    .head_channel    (desc_channel[1]),
+    .head_count      (desc_count[1]),
+    .head_beat       (desc_beat[1]),
+    .head_pos        (desc_pos[1]),
+    .head_length     (desc_length[1]),
+    .head_pretrig    (desc_pretrig[1]),
+    .head_first_word (desc_first_word[1]),
+    .busy            (desc_busy[1])
   );
 
   smw_stitcher #(
@@ -714,6 +718,7 @@ module smw_top
     .desc_pos         (desc_pos[1]),
     .desc_length      (desc_length[1]),
     .desc_pretrig     (desc_pretrig[1]),
+    .desc_first_word  (desc_first_word[1]),
     .desc_pop         (desc_pop[1]),
     .refuse           (refuse[3:2]),
     .word_valid       (word_valid[7:4]),
