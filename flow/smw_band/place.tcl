@@ -46,7 +46,7 @@ report_tns -digits 3              > $reports/setup_tns.rpt
 report_worst_slack -min -digits 3 > $reports/hold_wns.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 3 > $reports/setup_paths.rpt
-report_failing_paths -format tsv -file $reports/failing_paths.tsv
+report_checks -path_delay max -slack_max 0 -group_path_count 5000 -format end > $reports/failing_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 write_figures $out_dir/place_figures.rpt
 

@@ -7,6 +7,7 @@ set build_dir $::env(TOP_BUILD)
 set reports   $build_dir/reports
 file mkdir $reports
 source [file join $flow_dir .. common.tcl]
+source [file join $flow_dir .. hooks.tcl]
 source [file join $flow_dir settings.tcl]
 
 # ------------------------------------------------------------
