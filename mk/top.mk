@@ -167,15 +167,40 @@ gds-top: route-top
 # Flat timing across the hierarchy
 # ------------------------------------------------------------
 
-# The partition's routed netlist and parasitics stand in its eight
-# places, at the slow and fast corners.
-flat-timing-top:
-	mkdir -p $(TOP)/flat
-	for corner in slow fast; do \
-	  FLAT_TOP=$(TOP) FLAT_PARTITION=$(BUILD)/smw_band FLAT_MODE=func FLAT_CORNER=$$corner \
-	  FLAT_REPORTS=$(TOP)/flat FLOW_THREADS=$(THREADS) $(PNR) flow/smw_top/flat_timing.tcl \
-	  > $(TOP)/flat/func_$$corner.log 2>&1 || exit 1; \
+# The partition's routed netlist stands in its eight places. Its
+# parasitics join the top's in one stitched file, so that each boundary
+# net is one network from driver to loads. A trial may take the
+# routed views from other folders.
+FLAT_TOP_DIR       ?= $(TOP)
+FLAT_PARTITION_DIR ?= $(BUILD)/smw_band
+FLAT_MODES         ?= func shift capture
+FLAT_CORNERS       ?= slow fast
+FLAT                = $(TOP)/flat
+
+$(FLAT)/flat.spef: $(FLAT_TOP_DIR)/final.spef $(FLAT_PARTITION_DIR)/final.spef scripts/stitch_spef.py
+	mkdir -p $(FLAT)
+	python3 scripts/stitch_spef.py --top $(FLAT_TOP_DIR)/final.spef --partition $(FLAT_PARTITION_DIR)/final.spef \
+	  --output $@.part > $(FLAT)/stitch.log 2>&1 || { cat $(FLAT)/stitch.log; exit 1; }
+	mv $@.part $@
+
+# One session per mode and corner. A session that fails, or any
+# driver left without parasitics, fails the target after the table.
+flat-timing-top: $(FLAT)/flat.spef
+	rm -f $(FLAT)/*.summary
+	printf 'mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\tunannotated\tpartial\tunloaded\tseconds\n' > $(FLAT)/summary.tsv
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT) FLAT_SPEF=$(FLAT)/flat.spef \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/final.v \
+	    FLOW_THREADS=$(THREADS) $(PNR) flow/smw_top/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1; \
+	    cat $(FLAT)/$${mode}_$$corner.summary >> $(FLAT)/summary.tsv || \
+	      printf '%s\t%s\tfailed\n' $$mode $$corner >> $(FLAT)/summary.tsv; \
+	  done; \
 	done
+	column -t $(FLAT)/summary.tsv > $(FLAT)/summary.txt
+	cat $(FLAT)/summary.txt
+	awk -v sessions=$(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) 'NR > 1 && (NF != 10 || $$7 + $$8 > 0) { bad = 1 } \
+	  END { exit bad || NR != 1 + sessions }' $(FLAT)/summary.tsv
 
 clean-top:
 	rm -rf $(TOP)

@@ -4,11 +4,10 @@
 
 source [file join [file dirname [file normalize [info script]]] .. asap7.tcl]
 
-set top_dir       $::env(FLAT_TOP)
-set partition_dir $::env(FLAT_PARTITION)
-set mode          $::env(FLAT_MODE)
-set corner        $::env(FLAT_CORNER)
-set reports       $::env(FLAT_REPORTS)
+set started [clock milliseconds]
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 
 set_thread_count $::env(FLOW_THREADS)
@@ -28,29 +27,82 @@ foreach lib [corner_libs $corner] {
 read_liberty $sram_lib
 
 # The partition's netlist defines smw_band, so its eight places are
-# linked as logic rather than as the abstract.
-read_verilog $partition_dir/final.v
-read_verilog $top_dir/final.v
+# linked as logic rather than as the abstract, and flattened.
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
 link_design smw_top
 
-set_wire_rc -signal -layer M5
-read_spef $top_dir/final.spef
-foreach inst [get_cells -filter "ref_name == smw_band"] {
-  read_spef -path [get_full_name $inst] $partition_dir/final.spef
+# The stitched file names every partition net by its place and
+# carries each boundary net as one network from driver to loads.
+read_spef $::env(FLAT_SPEF)
+
+set prefix $reports/${mode}_$corner
+report_parasitic_annotation -report_unannotated > ${prefix}_annotation.rpt
+set channel [open ${prefix}_annotation.rpt]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "no annotation counts in ${prefix}_annotation.rpt"
+}
+
+# A driver with no load, on a net of its own or on none (an open
+# adder carry), has no wire to extract, so it is counted apart from
+# the nets that lost their parasitics.
+set unannotated 0
+set unloaded    0
+set section     none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found} $line]} {
+    set section other
+  } elseif {$section eq "unannotated" && [string trim $line] ne ""} {
+    set pin [get_pins -quiet [string trim $line]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] != 1} {
+      incr unannotated
+    } elseif {$net in {"" NULL}} {
+      incr unloaded
+    } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr unloaded
+    } else {
+      incr unannotated
+    }
+  }
+}
+if {$unannotated + $unloaded != $listed} {
+  error "annotation report lists $listed drivers, $unannotated + $unloaded were read"
 }
 
 # ------------------------------------------------------------
-# Constraints and reports
+# Constraints
 # ------------------------------------------------------------
 
+# Only the top's constraints apply, with their derates on the
+# partition's cells and wires too.
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [file normalize [info script]]] .. .. constraints smw_top $mode.sdc]
 set_propagated_clock [all_clocks]
 
-set prefix $reports/flat_${mode}_$corner
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
 report_worst_slack -max -digits 3  > $prefix.rpt
 report_tns -max -digits 3         >> $prefix.rpt
 report_worst_slack -min -digits 3 >> $prefix.rpt
 report_tns -min -digits 3         >> $prefix.rpt
-report_checks -path_delay max -group_path_count 20 -digits 1 > ${prefix}_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > ${prefix}_hold.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
+
+# One line of the summary table, times in ps
+set figures [list $mode $corner \
+  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+  [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+  [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] \
+  $unannotated $partial $unloaded [expr {([clock milliseconds] - $started) / 1000}]]
+set summary [open $prefix.summary w]
+puts $summary [join $figures "\t"]
+close $summary
