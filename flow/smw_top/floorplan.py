@@ -362,15 +362,19 @@ class Floorplan:
         return [(0.0, 0.0), (self.die_width, 0.0), (self.die_width, self.notch_y),
                 (self.notch_x, self.notch_y), (self.notch_x, self.die_height), (0.0, self.die_height)]
 
+    def port_buffer_span(self):
+        # Both buffers stay clear of a strip above the south row's pin
+        # edge, where band 7's link turns from its pins toward its
+        # stitcher.
+        link = self.group_x(SOUTH_ROW[-1], ["link_"])[1]
+        escape = math.ceil(link / (TRACK_USE * self.tracks_per_um))
+        return self.spine_low + HALO + escape, self.spine_high - HALO
+
     def port_buffer_boxes(self):
         # Each buffer takes the spine's height, so that the writes from
         # its stitcher end along a long edge. rec0's lies at the east
-        # end, which its bus reaches last, and rec1's beside it. Both
-        # stay clear of a strip above the south row's pin edge, where
-        # band 7's link turns from its pins toward its stitcher.
-        link = self.group_x(SOUTH_ROW[-1], ["link_"])[1]
-        escape = math.ceil(link / (TRACK_USE * self.tracks_per_um))
-        low, high = self.spine_low + HALO + escape, self.spine_high - HALO
+        # end, which its bus reaches last, and rec1's beside it.
+        low, high = self.port_buffer_span()
         boxes = {}
         x1 = self.die_width - snap_up(MARGIN_X)
         for port, area in sorted(self.port_buffer_area.items()):

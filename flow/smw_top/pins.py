@@ -14,21 +14,29 @@ from floorplan import Floorplan, WEST_BANDS, SOUTH_ROW, NORTH_ROW  # noqa: E402
 PIN_LENGTH = 0.4
 LAYER_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 TRACK_STEP = 2
+# On every second track the record pins overflowed the global route
+# beside the east edge, so they stand on every fourth, along the port
+# buffers' boxes, which keep clear of band 7's link.
+EDGE_TRACK_STEP = {"E": 4}
 EDGE_CLEARANCE = 1.0
+# The router takes the notch for an obstruction, so a pin that ends on
+# its edge breaks the end-of-line spacing, and one 0.048 um back still
+# broke the metal spacing on M4 and M6.
+NOTCH_SETBACK = 0.2
 
 
 # ------------------------------------------------------------
 # Sites
 # ------------------------------------------------------------
 
-def sites(plan, layers, low, high):
+def sites(plan, layers, low, high, track_step=TRACK_STEP):
     # Horizontal edges take vertical layers, whose tracks run in x, and
     # the other way round.
     found = []
     for layer in layers:
         x_offset, x_pitch, y_offset, y_pitch = plan.tracks[layer]
         offset, pitch = (x_offset, x_pitch) if layer in ("M5", "M7") else (y_offset, y_pitch)
-        step = pitch * TRACK_STEP
+        step = pitch * track_step
         first = offset + pitch * max(0, int((low - offset) / pitch) + 1)
         k = 0
         while first + k * step <= high:
@@ -83,10 +91,11 @@ def groups(plan):
         low, high = plan.origin[band][0], plan.origin[band][0] + plan.width
         placed.append((f"band{band}_", "S", ["M7"], low, high, x))
 
-    # Record ports at the spine's east end
-    half = (spine_high - spine_low) / 2
-    placed.append(("rec0_", "E", ["M4", "M6"], spine_low + half, spine_high, None))
-    placed.append(("rec1_", "E", ["M4", "M6"], spine_low, spine_low + half, None))
+    # Record ports at the spine's east end, beside the port buffers
+    box_low, box_high = plan.port_buffer_span()
+    half = (box_high - box_low) / 2
+    placed.append(("rec0_", "E", ["M4", "M6"], box_low + half, box_high - EDGE_CLEARANCE, None))
+    placed.append(("rec1_", "E", ["M4", "M6"], box_low + EDGE_CLEARANCE, box_low + half, None))
 
     # Clock, reset and timestamp on the notch's south inner edge, the clock
     # at the bend; the trigger on its west inner edge, next to the spine
@@ -127,7 +136,8 @@ def place(plan):
     taken = set()
     for group, edge, layers, low, high, centre in groups(plan):
         names = bits(plan, [group]) if isinstance(group, str) else group
-        free = [site for site in sites(plan, layers, low, high) if (edge,) + site not in taken]
+        step = EDGE_TRACK_STEP.get(edge, TRACK_STEP)
+        free = [site for site in sites(plan, layers, low, high, step) if (edge,) + site not in taken]
         chosen = window(free, len(names), (low + high) / 2 if centre is None else centre, low, high)
         for name, (position, layer) in zip(names, chosen):
             taken.add((edge, position, layer))
@@ -141,9 +151,9 @@ def place(plan):
             elif edge == "E":
                 x, y, size = plan.die_width - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
             elif edge == "NOTCH_S":
-                x, y, size = position, plan.notch_y - PIN_LENGTH / 2, (width, PIN_LENGTH)
+                x, y, size = position, plan.notch_y - NOTCH_SETBACK - PIN_LENGTH / 2, (width, PIN_LENGTH)
             else:
-                x, y, size = plan.notch_x - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
+                x, y, size = plan.notch_x - NOTCH_SETBACK - PIN_LENGTH / 2, position, (PIN_LENGTH, width)
             commands.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
                             f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]:.3f} {size[1]:.3f}}}")
             used.add(name)
