@@ -12,6 +12,40 @@ set_top_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------
+# Gates at the head of subtrees
+# ------------------------------------------------------------
+
+# An ICGx1 that heads a subtree drove it with a 190 ps slew and took
+# 100 ps, which left the rec0 port buffer's registers late. Gates
+# that drive other gates or a wide group of registers get a stronger
+# cell before the builder sizes the tree below them.
+set block       [ord::get_db_block]
+set strong_gate [[ord::get_db] findMaster $clock_gate_strong]
+set swapped     0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks  0
+  set heads  0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    incr sinks
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr heads
+    }
+  }
+  if {$heads > 0 || $sinks >= $clock_gate_fanout} {
+    $inst swapMaster $strong_gate
+    incr swapped
+  }
+}
+puts "clock: $swapped gates swapped for $clock_gate_strong"
+detailed_placement
+
+# ------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------
 
@@ -20,15 +54,39 @@ set_wire_rc -clock -layer $clock_wire_layer
 # delay from its timing view, so the top's registers are clocked at
 # the latency of the partitions' registers.
 clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  -root_buf                     $clock_root_buffer \
+  -buf_list                     $clock_buffers \
+  -max_skew                     $clock_max_skew \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+detailed_placement
+
+# The builder leaves each register gate where placement put it, and
+# 372 of them drove their subtree over long wires with up to 356 ps
+# of slew at the slow corner, which left the rec0 port buffer's slots
+# 170 ps late. Those gates get the strong cell before the tree is
+# evened out.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set swapped 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match ICGx1* [get_property $inst ref_name]]} {
+    continue
+  }
+  set gated [get_pins -of_objects $inst -filter "name == GCLK"]
+  if {[get_property $gated slew_max] > $clock_gate_slew} {
+    replace_cell $inst $clock_gate_strong
+    incr swapped
+  }
+}
+puts "clock: $swapped gates on slow subtrees swapped for $clock_gate_strong"
 detailed_placement
 
 # The port buffers sit 300 um east of the entry behind three levels
 # of clock gates, and the builder leaves them up to 280 ps later than
 # the rest. Evening out the tree pulls them back.
-repair_clock_tree -max_skew $clock_max_skew -judge_by worst_slack
+run_hook balance_clock_tree $clock_max_skew
 detailed_placement
 
 set ::clock_tree_built 1

@@ -32,7 +32,7 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 report_top_stage groute_before_repair
 
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

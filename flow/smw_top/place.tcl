@@ -86,7 +86,11 @@ write_db $build_dir/global_place.odb
 # Repair and legalization
 # ------------------------------------------------------------
 
-set_effort $repair_effort
+# Every input gets a buffer at its pin, so that no logic sits right
+# at the edge and the driver outside sees one small load.
+buffer_ports -inputs -buffer_cell $pin_buffer
+
+run_hook repair_effort $repair_effort
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

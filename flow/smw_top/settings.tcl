@@ -32,6 +32,7 @@ set chain_buffer       BUFx2_ASAP7_75t_R
 # keeps each unit near the pins that it serves.
 set place_density      0.60
 set place_seed         1
+set pin_buffer         BUFx2_ASAP7_75t_L
 
 # Higher effort adds to setup repair and places again on new logic,
 # which the few long paths across the spine need.
@@ -50,6 +51,13 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # tree of this span, so a smaller limit leaves it no room to balance.
 set clock_max_skew     100
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_gate_strong  ICGx4_ASAP7_75t_L
+# With small, tight leaf clusters hold repair met rec0's ready path,
+# which the default clusters left 76 ps short after the tree.
+set clock_cluster_size     16
+set clock_cluster_diameter 40
+set clock_gate_fanout  32
+set clock_gate_slew    80
 
 # reg_clk may reach its registers this much earlier or later than
 # clk reaches its own (ps, slow corner) before its root is delayed.
@@ -66,6 +74,9 @@ set hold_margin        10
 set min_clock_layer    M4
 set route_adjustment   0.25
 set route_setup_margin 10
+# Slew and load are repaired this far (%) inside the library's limits
+# at global route and in the round on extracted wires.
+set eco_slew_margin    10
 
 # The filler placer matches each row's implant, so every flavour of
 # cell needs its own fill.
