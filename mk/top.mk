@@ -9,7 +9,8 @@ TOP_SYNTH_SDC  ?= constraints/smw_top/flow.sdc
 TOP_FLOW_SDC   ?= constraints/smw_top/flow.sdc
 TOP_SDC_ALL     = $(wildcard constraints/smw_top/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl
 TOP_TRACKS      = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-TOP_FLOW        = flow/asap7.tcl flow/common.tcl flow/smw_top/settings.tcl flow/smw_top/session.tcl
+TOP_FLOW        = flow/asap7.tcl flow/common.tcl flow/hooks.tcl flow/smw_top/settings.tcl flow/smw_top/session.tcl \
+  $(TOOLS_DIR)/pnr_hooks.tcl
 
 # The partition enters as its abstract and timing views, so the top's
 # sources leave out the partition's own units. The package and the
@@ -38,7 +39,7 @@ TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_T
 TOP_PICTURE = PARTITION_LEF=$(PARTITION_LEF) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init flow/smw_top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top gds-top flat-timing-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top flat-timing-top clean-top
 
 # ------------------------------------------------------------
 # Synthesis
@@ -135,15 +136,28 @@ global-route-top: cts-top
 # Fill, detailed route and extraction
 # ------------------------------------------------------------
 
-TOP_ROUTE_STAMP    = $(TOP)/final.sha256
+TOP_ROUTE_STAMP    = $(TOP)/routed.sha256
 TOP_ROUTE_LOG      = $(TOP)/route.log
 TOP_ROUTE_INPUTS   = $(TOP)/groute.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/route.tcl
 TOP_ROUTE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
-TOP_ROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/route.tcl && \
-  PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(TOP_PICTURE)
+TOP_ROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/route.tcl
 
 route-top: global-route-top
 	$(call stage,TOP_ROUTE)
+
+# ------------------------------------------------------------
+# Repair round on extracted wires
+# ------------------------------------------------------------
+
+TOP_FINAL_STAMP    = $(TOP)/final.sha256
+TOP_FINAL_LOG      = $(TOP)/final.log
+TOP_FINAL_INPUTS   = $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_LAYOUT_INPUTS) flow/smw_top/eco.tcl
+TOP_FINAL_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+TOP_FINAL_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/eco.tcl && \
+  PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(TOP_PICTURE)
+
+final-top: route-top
+	$(call stage,TOP_FINAL)
 
 # ------------------------------------------------------------
 # GDS with the partition merged in
@@ -160,7 +174,7 @@ TOP_GDS_COMMAND  = rm -f $(TOP)/final.gds && klayout -zz -r flow/smw_top/gds.py 
   -rd layouts="$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS))" && \
   test -s $(TOP)/final.gds
 
-gds-top: route-top
+gds-top: final-top
 	$(call stage,TOP_GDS)
 
 # ------------------------------------------------------------

@@ -65,9 +65,8 @@ detailed_route \
 
 # The database is written before extraction, which drops the
 # router's patches.
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/final.v
+write_db  $build_dir/routed.odb
+write_def $build_dir/routed.def
 
 # ------------------------------------------------------------
 # Checks and reports
@@ -75,9 +74,9 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/fin
 
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/routed.spef
 }
 read_constraints $sdc
 set_propagated_clock [all_clocks]
