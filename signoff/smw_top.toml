@@ -5,6 +5,10 @@
 include = ["signoff/smw_top.limits.toml", "signoff/smw_top.bumps.toml"]
 design  = "designs/smw_top.json"
 
+# The top is timed flat with its eight partitions, so every tool gets
+# four times its usual time.
+patience = 4
+
 # reg_clk is divided from clk outside the chip, and its rising
 # edges fall on every second rising edge of clk.
 related_clocks = [["clk", "reg_clk"]]
