@@ -832,14 +832,75 @@ burst          more triggers than ``PENDING_ENTRIES`` on a stalled port, and
 phases         every start-word phase on all four channels, a record's words
                in one cycle each
 config         configuration while stopped, a stop soon after a trigger while
-               the other channel runs, and a CH_CONFIG write that gives a
-               later segment an earlier end before a stop
+               the other channel runs, a CH_CONFIG write that gives a
+               later segment an earlier end before a stop, and two records
+               whose low-band words wait in the link register and the link
+               buffer behind a stalled port
 restart        a channel started about 2,500 cycles after the others with its
-               clocks stopped, and its first run after power-up
+               clocks stopped, its first run after power-up, and a channel
+               restarted 1,500 cycles after each of three stops with a
+               trigger in each of the first cycles of the run
 =============  ===============================================================
 
 Throughput is the larger port's cycles from the header of the 9th segment to
 the last beat of the 48th, divided by 40, so the start-up does not count.
+
+The restart run fails on the RTL. A trigger in the first cycle in which its
+channel is in RUN reaches the partitions' pending tables one cycle before
+their run start has loaded the write position. The new entry is then checked
+against the position at which the previous run stopped, so it can be flagged
+as overrun and read all its words before they are written, or read its first
+word early. The records leave with zeros and the overrun status (restart run,
+the first record of channel 2 after each restart). The run stays in as an
+open miss until the RTL is mended.
+
+The mutant check of the top left six mutants that the runs did not catch.
+They are listed below with the run that now catches each one, or the reason
+why none can.
+
+==========================  ==============================  ================================
+Unit                        Mutant                          Outcome
+==========================  ==============================  ================================
+``smw_reg_bridge``          bit 2 of the value that clears  not caught, because the mutant
+                            ``cfg_open`` at an acknowledge  keeps band 2's root gate open,
+                            is set                          which only adds clock edges to
+                                                            units whose own gates are
+                                                            closed, and every run prints the
+                                                            same records and registers
+``smw_root_gates``          bit 0 of ``stretch`` inverted   not caught, for the same reason,
+                            before its decrement            since the reset stretch never
+                                                            ends and every root gate stays
+                                                            open
+``smw_top``                 the link term of ``rec0``'s     not caught, for the same reason,
+                            port-busy signal stuck at 1     since the root gate of ``rec0``
+                                                            never closes
+``smw_ring``, band 6        ``link_last`` taken from the    caught by the config run, where
+                            link buffer even when it is     a word that passes the empty
+                            empty                           buffer carries the last flag of
+                                                            the word fetched before it, so
+                                                            CH_OCCUPANCY(3) reads 2 after
+                                                            the two records and channel 3
+                                                            never returns to IDLE
+``smw_aligner``, band 5     ``aligned_write`` stuck at 1    not caught while the restart run
+                                                            fails on the RTL, because its
+                                                            effect lies in the same cycles,
+                                                            where a stale word written with
+                                                            the run start leaves the old
+                                                            write position in place, and
+                                                            caught by that run once pending
+                                                            entries wait for the run start
+``smw_stitcher``, ``rec1``  the second entry's term of      equivalent, because the second
+                            ``link_busy`` stuck at 0        entry always holds the segment
+                                                            after the first and the fill is
+                                                            the one after that, so their
+                                                            bands always differ
+==========================  ==============================  ================================
+
+A partition's root gate can close in the cycle after its channel returns to
+IDLE while the aligner, the assembler and the scheduler still hold the last
+words of the run, which are then written when the gate next opens. The three
+root-gate mutants only let those words be written earlier, and no run shows a
+difference.
 
 15 Model checking
 =================

@@ -301,6 +301,7 @@ module smw_tb;
   int  run_low          [CHANNELS];
   int  run_high         [CHANNELS];
   bit  run_prior_unsure [CHANNELS];
+  int  start_low        [CHANNELS];
   int  cfg_length       [CHANNELS];
   int  write_stop       [CHANNELS];
   int  cfg_pretrig      [CHANNELS];
@@ -391,6 +392,7 @@ module smw_tb;
       run_low[c]          = 0;
       run_high[c]         = 0;
       run_prior_unsure[c] = 1'b0;
+      start_low[c]        = -1;
       cfg_length[c]       = 31;
       write_stop[c]       = -1;
       cfg_pretrig[c]      = 0;
@@ -550,6 +552,13 @@ module smw_tb;
     entry.run_low          = run_low[channel];
     entry.run_high         = run_high[channel];
     entry.run_prior_unsure = run_prior_unsure[channel];
+    // A trigger accepted while its run start is in flight proves that the
+    // run began by the cycle after it.
+    if (start_low[channel] >= 0) begin
+      entry.run_low          = start_low[channel];
+      entry.run_high         = at + 1;
+      entry.run_prior_unsure = 1'b0;
+    end
     entry.delay_low        = band_delay[2 * channel];
     entry.delay_high       = band_delay[2 * channel + 1];
     entry.ts               = timestamp_at(at, entry.ts_known);
@@ -1338,8 +1347,10 @@ module smw_tb;
     int low;
     for (int c = 0; c < CHANNELS; c++) if (mask[c] != run_bits[c]) ch_mode[c] = MODE_UNSURE;
     low = cycle;
+    for (int c = 0; c < CHANNELS; c++) if (mask[c] && !run_bits[c] && !continuing[c]) start_low[c] = low;
     axi_write(ADDR_CONTROL, {28'd0, mask});
     for (int c = 0; c < CHANNELS; c++) begin
+      start_low[c] = -1;
       if (mask[c] && !run_bits[c] && continuing[c]) begin
         ch_mode[c] = MODE_RUN;
       end else if (mask[c] && !run_bits[c]) begin
@@ -2194,6 +2205,29 @@ module smw_tb;
     expect_status(at, 0, 2'b00, "drain after a configuration that ends later segments earlier");
     expect_data(at, 0, "drain after a configuration that ends later segments earlier");
     expect_status(later_at, 0, 2'b00, "segment ending 126 words before the trigger");
+
+    // ch 3, idle until now, behind a stalled port: a five-word record whose
+    // last low-band word waits in the link's output register, then a record
+    // whose first low-band words queue behind it in the link buffer and
+    // whose last one passes the emptied buffer as it is written
+    configure(3, 4, 0);
+    set_delay(6, 0);
+    set_delay(7, 0);
+    set_run(4'b1000);
+    at = cycle + 40;
+    ready_low_from[1]  = at - 2;
+    ready_low_until[1] = 1 << 30;
+    trigger_at(at, 4'b1000, random_positions());
+    wait_until(at + 1);
+    configure(3, 31, 0);
+    later_at = cycle + 2;
+    trigger_at(later_at, 4'b1000, random_positions());
+    ready_low_until[1] = later_at + 12;
+    wait_drain();
+    expect_data(at, 3, "last low-band word held in the link register");
+    expect_data(later_at, 3, "low-band words queued in the link buffer");
+    axi_check(addr_occupancy(3), 32'd0, "CH_OCCUPANCY(3) after records with low-band words held in the link");
+    set_run(4'b0000);
     check_registers();
   endtask
 
@@ -2201,7 +2235,7 @@ module smw_tb;
     int first;
     int at;
     int base;
-    start_test(7000);
+    start_test(13000);
     for (int c = 0; c < 3; c++) configure(c, 3, 24);
     configure(3, 5, 80);
     random_delays();
@@ -2282,6 +2316,25 @@ module smw_tb;
       wait_drain();
     end
     require_streaming = 1'b0;
+
+    // ch 2 restarts 1,500 cycles after each stop, with a trigger in each of
+    // the first cycles of the run, so that the first commands meet the
+    // write position left by the previous run. Band 5's coarse delay of 31
+    // and then 30 beats puts its first words after the run start and
+    // alternates the parity of the beat at which its writes stopped.
+    configure(2, 3, 0);
+    set_delay(4, 0);
+    for (int round = 0; round < 3; round++) begin
+      set_run(4'b1011);
+      wait_writes_off(4'b0100);
+      base = cycle;
+      wait_idle(4'b0100);
+      set_delay(5, (round % 2 == 0) ? 496 : 480);
+      wait_until(base + 1500);
+      for (int k = 1; k <= 20; k++) trigger_at(cycle + k, 4'b0100, random_positions());
+      set_run(4'b1111);
+      wait_drain();
+    end
     check_registers();
   endtask
 
