@@ -56,6 +56,8 @@ module smw_desc_queue
   logic                          both;
   logic                          load;
   descriptor_t                   selected;
+  descriptor_t                   candidate [2];
+  logic [1:0][BEAT_WIDTH-2:0]    candidate_first;
   descriptor_t                   incoming [2];
   logic                          order_pop;
 
@@ -121,7 +123,18 @@ module smw_desc_queue
   assign channel    = both ? first_served : order_head[1];
   assign load       = !order_empty & (!head_valid | pop);
   assign order_pop  = load & !(both & !first_served);
-  assign selected   = channel ? entry[1][read_ptr[1]] : entry[0][read_ptr[0]];
+
+  // Each channel's candidate gets its first word before the trigger
+  // order picks the channel, which keeps the subtraction off the
+  // order path.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      candidate[c]       = entry[c][read_ptr[c]];
+      candidate_first[c] = candidate[c].beat[BEAT_WIDTH-1:1] - (BEAT_WIDTH-1)'(candidate[c].pretrig);
+    end
+  end
+
+  assign selected = channel ? candidate[1] : candidate[0];
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
@@ -177,7 +190,7 @@ module smw_desc_queue
       head_pretrig <= selected.pretrig;
       // The record's first word is formed here, beside the entries, so
       // that the header path to the port buffer carries no subtraction.
-      head_first_word <= selected.beat[BEAT_WIDTH-1:1] - (BEAT_WIDTH-1)'(selected.pretrig);
+      head_first_word <= candidate_first[channel];
     end
   end
 

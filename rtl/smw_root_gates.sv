@@ -55,6 +55,7 @@ module smw_root_gates
   logic [3:0]                written;
   logic [7:0]                band_enable;
   logic [1:0]                port_enable;
+  logic [1:0]                port_busy_q;
 
   // ----------------------------------------------------------
   // Core reset and its stretch
@@ -221,12 +222,21 @@ module smw_root_gates
   // Root gates
   // ----------------------------------------------------------
 
+  // The record ports' busy flags come from units up to 300 um away, so
+  // they reach the port gates through a register. A unit turns busy
+  // only on a clock edge that a direct term (reset, an accepted or
+  // refused trigger, or occupancy) has let through, so the register
+  // only keeps a port's clock running one cycle longer.
+  always_ff @(posedge clk) begin
+    port_busy_q <= port_busy;
+  end
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       band_enable[b] = reset_active | (state[b/2] != IDLE) | cfg_open[b] | (occupancy[b/2] != 5'd0);
     end
     for (int p = 0; p < 2; p++) begin
-      port_enable[p] = reset_active | port_busy[p] | (|accept[2*p +: 2]) | (|refuse[2*p +: 2]) | (occupancy[2*p] != 5'd0) | (occupancy[2*p+1] != 5'd0);
+      port_enable[p] = reset_active | port_busy_q[p] | (|accept[2*p +: 2]) | (|refuse[2*p +: 2]) | (occupancy[2*p] != 5'd0) | (occupancy[2*p+1] != 5'd0);
     end
   end
 
