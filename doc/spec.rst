@@ -496,13 +496,19 @@ within one cycle. A partition's root gate is enabled while any of these holds:
 A record port's root gate is enabled while a core reset is in progress, while
 either of its channels has an occupancy count above 0, while its descriptor
 queue, stitcher, link input registers or port buffer hold work, and in the
-cycle in which a trigger of its channels is accepted or refused.
+cycle in which a trigger of its channels is accepted or refused. The busy
+flags of those units lie up to 300 um from the gate and reach it through a
+register. A unit turns busy only on a clock edge that one of the other terms
+has let through, so the register only keeps the port's clock running for one
+more cycle after its units go idle.
 
 Below the root gates each unit has a gate of its own, whose enable covers all
 cycles in which any of its registers can change, reset included, and synthesis
 infers register-level gates. All gates use the wrapper ``smw_clock_gate``
 around the ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_R``), with
-``scan_en`` on its test enable.
+``scan_en`` on its test enable. The top's layout gives a stronger gate
+(``ICGx4_ASAP7_75t_L``) to each gate that drives other gates, 32 registers or
+more, or a subtree whose slew exceeds 80 ps after the tree is built.
 
 A root gate and the partition's own tree precede each partition register, so
 the top's registers on partition paths are clocked at the same latency. The
