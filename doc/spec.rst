@@ -291,7 +291,7 @@ the channel's dropped count, sets the DROPPED flag of its next header and
 sets the channel's refused bit in the interrupt status.
 
 An accepted trigger sends one read command to each of the channel's two
-partitions at edge 2 of the latency table (section 6), with the same start,
+partitions at edge 3 of the latency table (section 6), with the same start,
 length and tag. Tags are issued round-robin from 0 to ``PENDING_ENTRIES`` - 1
 per channel. Because the occupancy stays below the table depth and counts a
 record until both its bands have crossed, a tag is issued again only after
@@ -379,32 +379,38 @@ continues from there. A trigger in cycle t carries the count for cycle t.
 The latency runs from a trigger at the pins in cycle t to the first low-band
 data beat valid on its record port, with an idle port whose ready is high and
 the first word already in both rings. The specification's limit is 11 cycles.
-The path has the seven register edges below, counted from the RTL, so the beat
-is valid in cycle t + 7.
+The path has the eight register edges below, counted from the RTL, so the beat
+is valid in cycle t + 8.
 
 ====  ======================  ================================================
 Edge  Unit                    Register
 ====  ======================  ================================================
 1     ``smw_trigger_in``      trigger input register
-2     ``smw_read_issuer``     read command register, formed from the trigger
-                              register, its beat and the channel's
+2     ``smw_read_issuer``     first read command register, formed from the
+                              trigger register, its beat and the channel's
                               configuration, with the descriptor queued on
                               the same edge
-3     ``smw_pending_table``   pending entry and head registers, which are the
+3     ``smw_read_issuer``     second read command register, which drives the
+                              partitions' ``cmd_`` pins
+4     ``smw_pending_table``   pending entry and head registers, which are the
                               partition's command input registers and from
                               which the scheduler drives the SRAM address
-4     ``smw_ring``            SRAM access
-5     ``smw_ring``            capture register after the bank multiplexer,
+5     ``smw_ring``            SRAM access
+6     ``smw_ring``            capture register after the bank multiplexer,
                               the link output
-6     ``smw_link_rx``         link input register in the top
-7     ``smw_port_buffer``     head register at the east edge, fed by the
+7     ``smw_link_rx``         link input register in the top
+8     ``smw_port_buffer``     head register at the east edge, fed by the
                               stitcher's multiplexer, which drives the port
 ====  ======================  ================================================
 
-The descriptor reaches the stitcher on edge 3, the stitcher raises the
-link's ready on edge 5, and the header is valid on the port in cycle t + 5,
-so the header adds no edge. No read waits for a write (section 4.3). Four
-cycles remain for a stage that a long wire may need. The testbench asserts the
+The second command register holds the command back one cycle, because a
+trigger taken in the first cycle of a run would otherwise reach the pending
+tables one cycle before the partitions' run start loads the write position,
+and the new entry would be judged against the position at which the earlier
+run stopped. The descriptor reaches the stitcher on edge 3, the stitcher
+raises the link's ready on edge 5, and the header is valid on the port in
+cycle t + 5, so the header adds no edge. No read waits for a write (section
+4.3). Three cycles remain for a stage that a long wire may need. The testbench asserts the
 limit on each record whose first word was already in the ring.
 
 7 Registers
@@ -851,14 +857,14 @@ restart        a channel started about 2,500 cycles after the others with its
 Throughput is the larger port's cycles from the header of the 9th segment to
 the last beat of the 48th, divided by 40, so the start-up does not count.
 
-The restart run fails on the RTL. A trigger in the first cycle in which its
-channel is in RUN reaches the partitions' pending tables one cycle before
-their run start has loaded the write position. The new entry is then checked
-against the position at which the previous run stopped, so it can be flagged
-as overrun and read all its words before they are written, or read its first
-word early. The records leave with zeros and the overrun status (restart run,
-the first record of channel 2 after each restart). The run stays in as an
-open miss until the RTL is mended.
+The restart run found that a trigger in the first cycle in which its channel
+is in RUN reached the partitions' pending tables one cycle before their run
+start had loaded the write position. The new entry was then checked against
+the position at which the previous run stopped, so it could be flagged as
+overrun and read its words before they were written, and the first record of
+channel 2 after each restart left with zeros and the overrun status. The
+second command register (section 6) mends it, and the run passes on the RTL
+(run 2026-12-21-top-signoff).
 
 The mutant check of the top left six mutants that the runs did not catch.
 They are listed below with the run that now catches each one, or the reason

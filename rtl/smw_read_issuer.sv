@@ -29,6 +29,10 @@ module smw_read_issuer
   logic                      unit_clk;
   logic [3:0][POS_WIDTH-1:0] first_word;
   logic [3:0][TAG_WIDTH-1:0] next_tag;
+  logic [7:0]                 issue_valid;
+  logic [7:0][POS_WIDTH-1:0]  issue_start;
+  logic [7:0][4:0]            issue_words;
+  logic [7:0][TAG_WIDTH-1:0]  issue_tag;
 
   // Acceptance
   assign accept = trigger_valid & open;
@@ -43,7 +47,7 @@ module smw_read_issuer
   end
 
   // Unit gate
-  assign unit_enable = !rst_n | (|trigger_valid) | (|cmd_valid);
+  assign unit_enable = !rst_n | (|trigger_valid) | (|issue_valid) | (|cmd_valid);
 
   smw_clock_gate u_gate (
     .clk         (clk),
@@ -67,13 +71,17 @@ module smw_read_issuer
     end
   end
 
-  // Command registers, one set per partition
+  // Command registers, one set per partition, in two stages. A trigger
+  // taken in the first cycle of a run would otherwise reach the pending
+  // tables before the partitions' run start loads the write position.
   always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 8; b++) begin
       if (!rst_n) begin
-        cmd_valid[b] <= 1'b0;
+        issue_valid[b] <= 1'b0;
+        cmd_valid[b]   <= 1'b0;
       end else begin
-        cmd_valid[b] <= accept[b/2];
+        issue_valid[b] <= accept[b/2];
+        cmd_valid[b]   <= issue_valid[b];
       end
     end
   end
@@ -81,9 +89,14 @@ module smw_read_issuer
   always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 8; b++) begin
       if (accept[b/2]) begin
-        cmd_start[b] <= first_word[b/2];
-        cmd_words[b] <= length[b/2];
-        cmd_tag[b]   <= next_tag[b/2];
+        issue_start[b] <= first_word[b/2];
+        issue_words[b] <= length[b/2];
+        issue_tag[b]   <= next_tag[b/2];
+      end
+      if (issue_valid[b]) begin
+        cmd_start[b] <= issue_start[b];
+        cmd_words[b] <= issue_words[b];
+        cmd_tag[b]   <= issue_tag[b];
       end
     end
   end
