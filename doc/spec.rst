@@ -870,9 +870,9 @@ The mutant check of the top left six mutants that the runs did not catch.
 They are listed below with the run that now catches each one, or the reason
 why none can.
 
-==========================  ==============================  ================================
+==========================  ==============================  =================================
 Unit                        Mutant                          Outcome
-==========================  ==============================  ================================
+==========================  ==============================  =================================
 ``smw_reg_bridge``          bit 2 of the value that clears  not caught, because the mutant
                             ``cfg_open`` at an acknowledge  keeps band 2's root gate open,
                             is set                          which only adds clock edges to
@@ -890,23 +890,24 @@ Unit                        Mutant                          Outcome
                             link buffer even when it is     a word that passes the empty
                             empty                           buffer carries the last flag of
                                                             the word fetched before it, so
-                                                            CH_OCCUPANCY(3) reads 2 after
-                                                            the two records and channel 3
-                                                            never returns to IDLE
-``smw_aligner``, band 5     ``aligned_write`` stuck at 1    not caught while the restart run
-                                                            fails on the RTL, because its
-                                                            effect lies in the same cycles,
-                                                            where a stale word written with
-                                                            the run start leaves the old
-                                                            write position in place, and
-                                                            caught by that run once pending
-                                                            entries wait for the run start
+                                                            CH_OCCUPANCY(3) stays above 0
+                                                            after the two records and
+                                                            channel 3 never returns to IDLE
+``smw_aligner``, band 5     ``aligned_write`` stuck at 1    caught by the restart run, where
+                                                            the assembler pairs the held
+                                                            beat again when the band's clock
+                                                            returns, and a stale word written
+                                                            with the run start leaves the
+                                                            write position of the previous
+                                                            run, so the first record of
+                                                            channel 2 reads band 5's words
+                                                            before they are written
 ``smw_stitcher``, ``rec1``  the second entry's term of      equivalent, because the second
                             ``link_busy`` stuck at 0        entry always holds the segment
                                                             after the first and the fill is
                                                             the one after that, so their
                                                             bands always differ
-==========================  ==============================  ================================
+==========================  ==============================  =================================
 
 A partition's root gate can close in the cycle after its channel returns to
 IDLE while the aligner, the assembler and the scheduler still hold the last
