@@ -102,6 +102,14 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift", "capture"]
 reason = "in test mode a low reset pin asserts its reset past the synchronizer, and the tester holds each reset steady while the clocks run"
 
+# The scan inputs have a false path in func and capture, so the check
+# takes them as asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+modes  = ["func", "capture"]
+reason = "scan data moves only in shift; in func and capture scan_en is held low, so no register takes it, as the equivalence proof with scan_en at 0 shows"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -192,10 +192,12 @@ if {[llength $register_scan_out] > 0} {
   set_output_delay {*}$register_side -min 0   $register_scan_out
 }
 
-# The scan inputs stay timed in func and capture at their shift
-# budget, which the core period also meets, so that the crossing
-# check finds them synchronous to their chain's clock.
 if {$sdc_mode in {func capture}} {
+  # With scan_en held low no register takes scan data, which the
+  # equivalence proof with scan_en at 0 shows, yet the scan flops' SI
+  # checks and the partitions' views still time the chains through the
+  # top at the core period.
+  set_false_path -from [get_ports {scan_in[*]}]
   # The chains' last flops reach these ports only as scan data.
   set_false_path -to [get_ports {scan_out[*]}]
 }
