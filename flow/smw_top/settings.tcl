@@ -75,8 +75,9 @@ set min_clock_layer    M4
 set route_adjustment   0.25
 set route_setup_margin 10
 # Slew and load are repaired this far (%) inside the library's limits
-# at global route and in the round on extracted wires.
-set eco_slew_margin    10
+# at global route and in the round on extracted wires. At 10% the
+# detailed route left 55 pins over the limit, most on scan enables.
+set eco_slew_margin    30
 
 # The filler placer matches each row's implant, so every flavour of
 # cell needs its own fill.
