@@ -670,8 +670,8 @@ the middle of the edge, at the same place on all partitions.
 12.2 Top
 --------
 
-The top is L-shaped. Its bounding box is 825.2 by 572.8 um, and the notch
-for the trigger processor, 323.3 by 201.9 um, takes the north-east corner
+The top is L-shaped. Its bounding box is 824.8 by 572.7 um, and the notch
+for the trigger processor, 323.1 by 201.9 um, takes the north-east corner
 above the spine and east of the north row. The south row holds five
 partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
 west arm, holds bands 0, 1 and 4. Each row is oriented so that the
@@ -683,8 +683,11 @@ edge are at most 12 um wide.
 
 The box follows from the partition outline. Its width is five partitions and
 four 12 um channels plus the die-edge margins (5 x 154.7 + 4 x 12 + 4 =
-825.2 um), and its height is two partitions and the spine plus the margins
-(2 x 197.9 + 169 + 8 = 572.8 um). The plan's box of about 887 by 502 um was
+825.3 um), and its height is two partitions and the spine plus the margins
+(2 x 197.9 + 169 + 8 = 572.8 um). Every partition origin and the outline are
+then snapped down to 0.144 um, the common multiple of the M3 and M5 track
+pitches, so that each partition pin lies on a top track, which gives 824.8 by
+572.7 um. The plan's box of about 887 by 502 um was
 drawn for a partition of 167 by 195 um and a spine of 104 um.
 
 Each stitcher sits at the mean position of its four links' pins, which evens
