@@ -70,7 +70,9 @@ the two models in section 15.
      - medium
      - The capture register is the link's first entry, the prefetch buffer
        falls through, the command is formed from the trigger register and
-       the stitcher feeds the port buffer directly, giving seven edges.
+       the stitcher feeds the port buffer directly, giving seven edges. A
+       second command register, which makes a trigger in the first cycle
+       of a run wait for the partitions' run start, adds the eighth.
      - ``latency``, and the latency assertion in all runs
    * - DR-7
      - The throughput figure counted the start-up, so a design that
