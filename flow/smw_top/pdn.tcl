@@ -16,13 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------
 
-# Rails and the M5/M6 mesh serve the spine's cells. M6 straps are
-# sparse because M6 carries half of the spine's buses.
+# Rails and the M5/M6 mesh serve the spine's cells. With M6 straps
+# 21.6 um apart, the port buffers' clock leaf buffers between two of
+# them dropped 16 mV more than their neighbours, so M6 takes a strap
+# pair every 10.8 um although it carries half of the spine's buses.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 1.500
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.600 -offset 2.000
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 2.000
 
 # M7 to M9 run over the partitions too. M9 straps lie 2.5 and 7.5 um to
 # either side of each bump column, VSS first, so that every bump covers
