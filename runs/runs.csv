@@ -12,3 +12,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20-top-route,smw_top,global_route,-0.176,-28.158,-0.004,0,,,93015,42d9f5c
 2026-12-20-top-route,smw_top,route,-0.203,-25.030,-0.005,0,142,,93015,42d9f5c
 2026-12-20-top-route,smw_top,signoff,-0.195,-19.860,-0.018,,,,93015,42d9f5c
+2026-12-21-band-signoff,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,65b992b
