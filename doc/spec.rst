@@ -49,6 +49,10 @@ Throughput                     every channel a 1,024-sample segment every
 Record ports                   2, each 512 bits, one beat per cycle
 =============================  ===============================================
 
+The RTL is frozen at commit ``7598ea7``. A later change to it needs a reason
+from a sign-off report, a design review or a failing test, and its commit
+names that reason.
+
 2 Parameters
 ============
 
