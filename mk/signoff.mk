@@ -22,7 +22,8 @@ checks: layout
 	$(MAKE) --keep-going scan-band scan-top xprop-band xprop-top \
 	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v
 	$(MAKE) equiv-band BAND_EQUIV_FROM=final
-	$(MAKE) power
+	$(MAKE) flat-timing-top
+	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef
 
 # ------------------------------------------------------------
 # Sign-off, one level at a time

@@ -32,9 +32,7 @@ puts [format "eco: before the round, setup %.1f ps and hold %.1f ps" $setup_wns 
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-if {$setup_wns < 0} {
-  repair_timing -setup -repair_tns 100 -skip_pin_swap
-}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt

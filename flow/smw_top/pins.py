@@ -17,7 +17,11 @@ TRACK_STEP = 2
 # On every second track the record pins overflowed the global route
 # beside the east edge, so they stand on every fourth, along the port
 # buffers' boxes, which keep clear of band 7's link.
-EDGE_TRACK_STEP = {"E": 4}
+# Streams that cross a partition on M7 from the south or north edge
+# stand on every sixth track. On every second, about 83% of their
+# 59 fF was coupling to the neighbours, and the slew at the spine
+# reached 504 ps at the slow corner behind the port's driver.
+EDGE_TRACK_STEP = {"E": 4, "S": 6, "N": 6}
 EDGE_CLEARANCE = 1.0
 # The router takes the notch for an obstruction, so a pin that ends on
 # its edge breaks the end-of-line spacing, and one 0.048 um back still

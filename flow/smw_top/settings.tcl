@@ -46,7 +46,10 @@ set repair_effort      high
 # M5, at 19.
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# BUFx4 leaves in the port buffers' crowded boxes drove their
+# detoured nets with up to 250 ps of slew after global routing, so
+# the trees are built of the two larger buffers.
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The builder keeps back about 85 ps for legalizing and routing on a
 # tree of this span, so a smaller limit leaves it no room to balance.
 set clock_max_skew     100
@@ -58,6 +61,11 @@ set clock_cluster_size     16
 set clock_cluster_diameter 40
 set clock_gate_fanout  32
 set clock_gate_slew    80
+# The record ports' ready inputs arrive 550 ps into the cycle and
+# enable the port buffers' clock gates, which sit 260 ps ahead of the
+# mean arrival that the input is timed from. The builder may delay
+# such gates by up to this much (ps).
+set clock_input_wait   100
 
 # reg_clk may reach its registers this much earlier or later than
 # clk reaches its own (ps, slow corner) before its root is delayed.
@@ -78,6 +86,9 @@ set route_setup_margin 10
 # at global route and in the round on extracted wires. At 10% the
 # detailed route left 55 pins over the limit, most on scan enables.
 set eco_slew_margin    30
+# Setup slack aimed for in that round. The sign-off extraction read
+# the routed top 8 ps slower than the flow's own.
+set eco_setup_margin   15
 
 # The filler placer matches each row's implant, so every flavour of
 # cell needs its own fill.
