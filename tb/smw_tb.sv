@@ -344,6 +344,7 @@ module smw_tb;
   bit  require_streaming = 1'b0;
   int  records_total     = 0;
   int  words_unchecked   = 0;
+  int  words_late        = 0;
   int  words_either      = 0;
 
   // record port state
@@ -366,6 +367,8 @@ module smw_tb;
   bit          rx_all_in_ring     [PORTS];
   int          rx_data_words      [PORTS];
   int          rx_early_gaps      [PORTS];
+  int          rx_late_words      [PORTS];
+  string       rx_late_error      [PORTS];
   int          port_done_cycle    [PORTS];
   int          port_started       [PORTS];
   int          last_ready_low     [PORTS];
@@ -374,6 +377,8 @@ module smw_tb;
   int          random_from        [PORTS];
   int          random_until       [PORTS];
   int          ready_percent      [PORTS];
+  int          lap_hold_beat      [PORTS];
+  int          lap_hold_margin    [PORTS];
   bit          hold_check         [PORTS];
   logic [511:0] hold_data         [PORTS];
   logic [3:0]  hold_side          [PORTS];
@@ -381,6 +386,7 @@ module smw_tb;
   int          invalid_after_header [CHANNELS];
   int          flush_cycle        = -1;
   logic [1:0]  status_by_trigger  [int];
+  bit          late_by_trigger    [int];
   int          data_by_trigger    [int];
   int          early_gap_by_trigger [int];
   bit          phase_seen         [8];
@@ -585,6 +591,8 @@ module smw_tb;
       random_from[p]     = 0;
       random_until[p]    = 0;
       ready_percent[p]   = 100;
+      lap_hold_beat[p]   = -1;
+      lap_hold_margin[p] = 0;
       hold_check[p]      = 1'b0;
       round9_header[p]   = -1;
       round48_last[p]    = -1;
@@ -652,6 +660,16 @@ module smw_tb;
                    port, rx_entry[port].channel, rx_seq[port], rx_entry[port].cycle, what, band, position,
                    index + 1, first, describe_sample(expected[16*first +: 16]),
                    describe_sample(seen[16*first +: 16])));
+  endfunction
+
+  // A word that left after its overwrite and still differs was read from the
+  // lapped ring, so its record must carry the overrun status.
+  function automatic string late_word(int band, int position, int index, logic [511:0] seen, logic [511:0] expected);
+    int first = 0;
+    for (int i = 31; i >= 0; i--) if (seen[16*i +: 16] != expected[16*i +: 16]) first = i;
+    return $sformatf("band %0d word %0d (beat %0d), which left after its overwrite, holds sample %0d %s instead of %s",
+                     band, position, index + 1, first, describe_sample(seen[16*first +: 16]),
+                     describe_sample(expected[16*first +: 16]));
   endfunction
 
   function automatic bit maybe_refusal_waiting(int channel);
@@ -745,6 +763,8 @@ module smw_tb;
     rx_zero_safe[port]       = 1'b0;
     rx_data_words[port]      = 0;
     rx_early_gaps[port]      = 0;
+    rx_late_words[port]      = 0;
+    rx_late_error[port]      = "";
     rx_maybe_overrun[port]   = 1'b0;
     rx_certain_overrun[port] = 1'b0;
     for (int part = 0; part < 2; part++) begin
@@ -834,6 +854,12 @@ module smw_tb;
       fail($sformatf("port %0d ch %0d trig %0d: overrun status set although every word left before it was overwritten",
                      port, channel, entry.cycle));
     end
+    if (!status[1] && rx_late_error[port] != "") begin
+      fail($sformatf("port %0d ch %0d trig %0d: overrun status clear, but %s",
+                     port, channel, entry.cycle, rx_late_error[port]));
+    end
+    if (status[1]) words_unchecked += rx_late_words[port];
+    else words_late += rx_late_words[port];
     gap_expected = rx_zero_safe[port];
     if (rx_maybe_overrun[port]) begin
       if (gap_expected && !status[0]) fail($sformatf("port %0d ch %0d trig %0d: gap status missing",
@@ -857,6 +883,7 @@ module smw_tb;
     port_done_cycle[port] = cycle;
     rx_busy[port]         = 1'b0;
     status_by_trigger[entry.cycle * CHANNELS + channel]    = status;
+    late_by_trigger[entry.cycle * CHANNELS + channel]      = rx_maybe_overrun[port];
     data_by_trigger[entry.cycle * CHANNELS + channel]      = rx_data_words[port];
     early_gap_by_trigger[entry.cycle * CHANNELS + channel] = rx_early_gaps[port];
 
@@ -911,7 +938,11 @@ module smw_tb;
         rx_band_certain[port][part] = 1'b1;
       end
       gap_max[band]++;
-      words_unchecked++;
+      rx_late_words[port]++;
+      if (word_class == CLASS_GAP) expected = '0;
+      if (rx_late_error[port] == "" && data != expected && !(word_class == CLASS_UNSURE && data == '0)) begin
+        rx_late_error[port] = late_word(band, position, index, data, expected);
+      end
     end else begin
       if (word_class == CLASS_UNSURE) words_either++;
       case (word_class)
@@ -974,6 +1005,14 @@ module smw_tb;
     if (stall_plan.exists(key)) begin
       ready_low_from[port]  = cycle + 1;
       ready_low_until[port] = cycle + 1 + stall_plan[key];
+    end
+
+    // stall each record after a given beat until its low band's first word
+    // has been overwritten
+    if (lap_hold_beat[port] >= 0 && rx_busy[port] && !rx_unexpected[port] && rx_index[port] == lap_hold_beat[port]) begin
+      ready_low_from[port]  = cycle + 1;
+      ready_low_until[port] = word_arrival(rx_w0[port] + 256, rx_entry[port].delay_low, rx_entry[port].cycle + 512) +
+                              lap_hold_margin[port];
     end
   endfunction
 
@@ -1796,7 +1835,7 @@ module smw_tb;
     int last_at;
     int lead;
     int position;
-    start_test(11000);
+    start_test(26000);
     configure(0, 31, 4);
     configure(1, 15, 40);
     configure(2, 15, 32);
@@ -1910,6 +1949,58 @@ module smw_tb;
     for (int c = 0; c < CHANNELS; c += 2) begin
       expect_status(at, c, 2'b00, "record held at the port after a stop");
       expect_data(at, c, "record held at the port after a stop");
+    end
+
+    // each pending entry of ch 0 in turn stalls after its 12th beat until
+    // the writer overwrites the segment's first word, and no word leaves
+    // after its own overwrite, so no record may carry overrun. Band 1 lags
+    // by 511 samples, so that its words are overwritten 32 cycles later.
+    configure(0, 31, 127);
+    set_delay(0, 0);
+    set_delay(1, 511);
+    set_run(4'b1011);
+    first = cycle + 300;
+    lap_hold_beat[0]   = 12;
+    lap_hold_margin[0] = 8;
+    for (int k = 0; k < PENDING_ENTRIES; k++) trigger_at(first + 70 * k, 4'b0001, random_positions());
+    wait_drain();
+    lap_hold_beat[0] = -1;
+    for (int k = 0; k < PENDING_ENTRIES; k++) begin
+      expect_status(first + 70 * k, 0, 2'b00, "first word overwritten while its entry reads on");
+      if (late_by_trigger.exists((first + 70 * k) * CHANNELS) && late_by_trigger[(first + 70 * k) * CHANNELS]) begin
+        fail("bench: a word left after its overwrite in the stalled entries");
+      end
+    end
+
+    // one-word segments of ch 0, 23 a round behind a port that resumes as
+    // the writer reaches their words. Reads then take one segment every three
+    // cycles and the writer laps one every two, so each round has one read in
+    // the cycle after its word is overwritten, one entry earlier each round.
+    // The samples repeat every lap, so the beats that overwrite the round's
+    // words are invalid and a lapped word reads as zeros.
+    configure(0, 0, 127);
+    for (int round = 0; round < PENDING_ENTRIES; round++) begin
+      int flagged = -1;
+      at = cycle + 10;
+      while (modulo(at + k_value, 8) != 0) at++;
+      position = modulo(modulo(at + k_value, 2048) / 2 - 127 + 256, 1024);
+      for (int c = word_arrival(position, band_delay[0], at + 264) - 1;
+           c <= word_arrival(position + PENDING_ENTRIES - 2, band_delay[0], at + 264); c++) begin
+        invalid_beats[c * BANDS + 0] = 1'b1;
+      end
+      ready_low_from[0]  = at - 2;
+      ready_low_until[0] = at + 268;
+      for (int k = 0; k < PENDING_ENTRIES - 1; k++) trigger_at(at + 2 * k, 4'b0001, random_positions());
+      wait_drain();
+      for (int k = PENDING_ENTRIES - 2; k >= 0; k--) begin
+        if (status_by_trigger.exists((at + 2 * k) * CHANNELS) && status_by_trigger[(at + 2 * k) * CHANNELS][1]) flagged = k;
+      end
+      if (flagged <= 0) begin
+        fail($sformatf("bench: lap round %0d, the writer lapped %s", round, flagged < 0 ? "no segment" : "every segment"));
+      end
+      if (round == 0) begin
+        $display("NOTE lap rounds of ch 0: the first overrun of round 0 is segment %0d of %0d", flagged, PENDING_ENTRIES - 1);
+      end
     end
     check_registers();
   endtask
@@ -2370,7 +2461,8 @@ module smw_tb;
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("NOTE %0d records checked in %0d cycles", records_total, cycle);
-    if (words_unchecked != 0) $display("NOTE %0d words left after a possible overwrite, data not checked", words_unchecked);
+    if (words_unchecked != 0) $display("NOTE %0d words left after a possible overwrite in records flagged overrun, data not checked", words_unchecked);
+    if (words_late != 0) $display("NOTE %0d words left after a possible overwrite in records without overrun, data checked", words_late);
     if (words_either != 0) $display("NOTE %0d words next to a run start, data or zeros accepted", words_either);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
