@@ -20,10 +20,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 21.6 um apart, the port buffers' clock leaf buffers between two of
 # them dropped 16 mV more than their neighbours, so M6 takes a strap
 # pair every 10.8 um although it carries half of the spine's buses.
+# The rails still dropped 22 mV along a row of 40 clock buffers of the
+# rec1 port buffer between two M5 straps, so M5 takes a pair every
+# 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 1.500
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.500
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 2.000
 
 # M7 to M9 run over the partitions too. M9 straps lie 2.5 and 7.5 um to
