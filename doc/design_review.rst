@@ -151,3 +151,10 @@ because the top's estimated drop of 1.3 to 1.5% left little of a 1.6%
 share. The band wires in the top keep toggling in the idle run, and the first
 power run decides whether the top gates the streams at its ports before the
 RTL is frozen (specification, section 10.1).
+
+The first whole sign-off of the top found a fault that the review had not
+shown. The band streams that cross a partition on M7 ran 203 um on
+neighbouring tracks behind the port's driver, and 166 of their pins exceeded
+the slew limit at SS. Their pins now stand on every sixth track
+(specification, section 12.2), and the sign-off's electrical check covers
+them.

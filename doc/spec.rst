@@ -550,14 +550,14 @@ clock gates. A flop counts as gated only when a unit or register gate lies on
 its clock path, so a root gate alone does not count.
 
 The band wires and their repeaters in the top toggle in the idle run too. On
-the routed and extracted hierarchy, idle standard-cell power is 4.6% of full
-load and partial 41.4% (run 2026-12-20-power). The band-stream buffers of the
-top and the partitions' input paths take about 3.0% of full load in idle.
-The testbench's samples count up, so a data bit toggles 0.12 times a cycle,
-and with those paths at 0.5 the idle ratio would reach at most 13.5%, still
-under the limit. The top therefore does not gate the streams at its ports.
-A gate per stream would be added if measurements with realistic sample data
-bring the idle ratio near 15%.
+the routed and extracted hierarchy, idle standard-cell power is 4.8% of full
+load and partial 41.1% (run 2026-12-21-power). The testbench's samples count
+up, so a data bit toggles 0.12 times a cycle. With the stream paths of both
+levels toggling at 0.5, as random samples would, they draw 7.9 mW more in
+idle, and the idle ratio reaches 13.9%. The top therefore does not gate the
+streams at its ports. The margin is small, so a gate per stream is the first
+change if the stream cells grow or realistic sample data bring the idle ratio
+near 15%.
 
 10.2 Supply and cells
 ---------------------
@@ -715,7 +715,13 @@ AXI4-Lite, ``reg_clk``,         north
 ==============================  ==================================================
 
 Bands 2, 3, 5, 6 and 7 cross their own partitions on M7 from the south edge to
-the spine. Bands 0, 1 and 4 run along the west part of the spine.
+the spine. Bands 0, 1 and 4 run along the west part of the spine. A crossing
+wire runs 203 um with no cell on it, driven by the port's ``BUFx4``, so its
+slew is set by its capacitance. On every second track, 49 of its 59 fF was
+coupling to its neighbours and the slew at the spine reached 504 ps at SS
+against the 320 ps limit (run 2026-12-21-top-signoff). The crossing pins on
+the south and north edges therefore stand on every sixth M7 track, which
+spreads a band's 257 pins over 99 um of its partition's width.
 
 12.3 Spine height
 -----------------
@@ -782,6 +788,12 @@ Partitions route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry
 only power. The partition's power grid ends in M6 pins, which the top's M7
 straps meet as they run over the partitions.
 
+In the spine, the M1 and M2 rails reach vertical M5 straps every 5.4 um and
+horizontal M6 straps every 10.8 um (a VDD and a VSS strap each). At twice
+that M5 pitch, the rails dropped 2.7% on VDD and 3.2% on VSS along a row of
+about 40 clock buffers of the ``rec1`` port buffer, against 1.7% and 1.6%
+now (run 2026-12-21-power).
+
 The bumps lie on a 50 um grid over the outline except the notch, VDD and VSS
 alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
 below it.
@@ -843,8 +855,11 @@ backpressure   ``rec0_ready`` and ``rec1_ready`` low for 1, 3 and 50 cycles
                mid-record
 status         an invalid beat before and after the trigger, a trigger soon
                after each run start on all four channels, 24 pending segments
-               lapped twice by the writer and then a stop, and records held
-               at a stopped channel's port
+               lapped twice by the writer and then a stop, records held at a
+               stopped channel's port, each pending entry of channel 0
+               stalled until the writer overwrites its first word, and
+               one-word segments of which one in each entry is read in the
+               cycle after its word is overwritten
 burst          more triggers than ``PENDING_ENTRIES`` on a stalled port, and
                two-word segments on every cycle with the low band delayed
                by 511 samples, first on channel 0 alone and then on all four
@@ -921,6 +936,65 @@ IDLE while the aligner, the assembler and the scheduler still hold the last
 words of the run, which are then written when the gate next opens. The three
 root-gate mutants only let those words be written earlier, and no run shows a
 difference.
+
+The mutant check of the partition, whose mutants sit in ``u_band0``, left the
+five survivors below.
+
+==========================  ==============================  =================================
+Unit                        Mutant                          Outcome
+==========================  ==============================  =================================
+``smw_pending_table``       entry 9's lap term left out of  caught by the status run, where
+                            ``read_lapped``                 each round of one-word segments
+                                                            has one read in the cycle after
+                                                            its word is overwritten, one
+                                                            entry earlier each round, so
+                                                            entry 9's record leaves a zero
+                                                            word from the overwriting beats
+                                                            without the overrun status
+``smw_pending_table``       entry 7's read progress         caught by the status run, where
+                            written to entry 5              each entry in turn stalls until
+                                                            the writer overwrites its first
+                                                            word, so entry 7, still checking
+                                                            that word, flags a record whose
+                                                            words all left in time
+``smw_band_input``          ``~reset_n`` left out of the    equivalent, because the two
+                            unit gate's enable              registers that the reset clears,
+                                                            ``beat_write`` and
+                                                            ``start_delay``, are terms of the
+                                                            enable, so the gate is open
+                                                            whenever they hold anything to
+                                                            clear, and the beat registers no
+                                                            longer loaded in reset are marked
+                                                            unwritten until ``acq_write``
+                                                            opens the gate
+``smw_band_input``          ``reset_n`` stuck at 0 in the   not caught, because the gate then
+                            unit gate's enable              never closes, which only adds
+                                                            clock edges, since the aligner
+                                                            takes the beat registers only
+                                                            after cycles in which
+                                                            ``beat_write`` held the gate open
+``smw_bank_scheduler``      the run start taken as 1 where  not caught, because it acts only
+                            ``lap_edge`` is loaded          in a slot whose first cycle
+                                                            yields to a read, where it loads
+                                                            from the next aligned beat the
+                                                            lap edge that the deferred write
+                                                            loads one cycle later, so the
+                                                            previous lap's word in that slot
+                                                            counts as overwritten one cycle
+                                                            early, while the write holds its
+                                                            bank and no read can take it. A
+                                                            DELAY write that lowers a running
+                                                            band's coarse delay by two beats
+                                                            or more changes a flag, but only
+                                                            for ring words next to that
+                                                            instant, which the interface
+                                                            document leaves unspecified
+==========================  ==============================  =================================
+
+The samples repeat every lap, so a word read after its overwrite shows only
+when the overwriting beats differ. The status run therefore makes those beats
+invalid, and the testbench requires a record without the overrun status to
+hold the data of every word that left after its overwrite.
 
 15 Model checking
 =================
