@@ -984,11 +984,12 @@ Unit                        Mutant                          Outcome
                                                             early, while the write holds its
                                                             bank and no read can take it. A
                                                             DELAY write that lowers a running
-                                                            band's coarse delay by two beats
-                                                            or more changes a flag, but only
-                                                            for ring words next to that
-                                                            instant, which the interface
-                                                            document leaves unspecified
+                                                            band's delay by two beats or more
+                                                            changes the flag only of a
+                                                            segment that reads the ring words
+                                                            next to that instant, which the
+                                                            interface document leaves
+                                                            unspecified
 ==========================  ==============================  =================================
 
 The samples repeat every lap, so a word read after its overwrite shows only
