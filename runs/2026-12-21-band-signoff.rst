@@ -44,12 +44,19 @@ mutants, control            not recorded                18 of 20
 The one uncovered line and branch is the default arm of the partition's
 register read multiplexer, for an address that the testbench never reads.
 
-Five mutants survived, within the check's limits but not yet analysed.
-They are 21 (``entry_lapped`` of pending entry 9 stuck at 0), 29 and 90
-(the reset term of the band input's unit gate enable), 30 (bit 1 of the
-pending table's write address inverted) and 105 (``run_start`` stuck at 1
-in the scheduler's lap edge). Section 14 of the specification gives their
-outcome once each has a test or a reason.
+Five mutants survived, within the check's limits. They are 21
+(``entry_lapped`` of pending entry 9 stuck at 0), 29 and 90 (the reset term
+of the band input's unit gate enable), 30 (bit 1 of the pending table's write
+address inverted) and 105 (``run_start`` stuck at 1 in the scheduler's lap
+edge). The testbench of commit ``b4aa087`` checks the data of every word that
+leaves after its overwrite without the overrun status, and its status run
+walks every pending entry of channel 0 through a stalled record and a read in
+the cycle after the overwrite. A copy of the RTL with mutant 21 or 30 in
+``u_band0`` fails that run, and the real RTL passes it. The partition's
+bench and mutant checks on that testbench (``--only bench,mutants``) then
+caught 29 of 30 drawn mutants and 18 of 20 in control logic. The whole run
+above used the testbench before that change. Section 14 of the
+specification gives the reason why no port shows the other three.
 
 The run's notes name what it left out. The DRC deck ran on 64 of the die's
 320 windows, and 29,419 markers in ten rules that the kit's own blocks also
