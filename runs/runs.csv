@@ -13,3 +13,14 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20-top-route,smw_top,route,-0.203,-25.030,-0.005,0,142,,93015,42d9f5c
 2026-12-20-top-route,smw_top,signoff,-0.195,-19.860,-0.018,,,,93015,42d9f5c
 2026-12-21-band-signoff,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,65b992b
+2026-12-21-top-signoff,smw_top,final,0.002,0.000,0.009,,0,,85098,65b992b
+2026-12-21-top-signoff,smw_top,signoff-slack,-0.006,-0.006,0.008,,,,85098,65b992b
+2026-12-21-top-signoff,smw_top,cts,0.004,0.000,0.010,,,,,bddf69d
+2026-12-21-top-signoff,smw_top,global_route,0.043,0.000,0.010,587,,,,bddf69d
+2026-12-21-top-signoff,smw_top,route,0.020,0.000,0.000,,0,,,bddf69d
+2026-12-21-top-signoff,smw_top,final,0.018,0.000,0.010,,0,,82786,bddf69d
+2026-12-21-top-signoff,smw_top,cts,0.003,0.000,0.010,,,,,fa4b595
+2026-12-21-top-signoff,smw_top,global_route,0.015,0.000,0.011,738,,,,fa4b595
+2026-12-21-top-signoff,smw_top,route,-0.012,-0.096,0.002,,0,,,fa4b595
+2026-12-21-top-signoff,smw_top,final,0.016,0.000,0.010,,0,,84516,fa4b595
+2026-12-21-top-signoff,smw_top,signoff,0.027,0.000,0.008,,0,14422.2,84516,fa4b595
