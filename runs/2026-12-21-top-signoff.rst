@@ -153,6 +153,16 @@ it. The port skew check finds the registers of the ``rec0`` port buffer up
 to 64 ps after the mean arrival of the port registers at SS, against
 50 ps.
 
+The project's own checks ran on the routed netlists of both levels
+(``make scan-band scan-top xprop-band xprop-top`` with the final netlists)::
+
+   10 chains, 4980 flops, longest 498
+   SCAN SHIFT PASS
+   114 chains, 58512 flops, longest 561
+   SCAN SHIFT PASS
+   XPROP PASS
+   XPROP PASS
+
 3. Open and unchecked
 =====================
 
