@@ -38,16 +38,18 @@ partition's 155 um width.
 
 Two trials came first. Keeping the input buffers at their pins changed
 nothing for the crossing inputs, whose buffers cannot stand near their pins,
-and held buffers that repair had sized for the ready paths, so the top
-missed setup by 159 ps after the clock tree; it was dropped. The spread pins
+and the placement it gave missed setup by 159 ps after the clock tree, on
+link words into the rec0 port buffer; it was dropped. The spread pins
 alone moved the placement enough that global routing detoured the rec0 port
 buffer's clock nets through its crowded box, where ``BUFx4`` leaves drove up
 to 253 ps of slew and left the slots 200 ps late against the ready input's
 reference. Hold repair then stopped at -102 ps. The clock trees are now
-built of ``BUFx8`` and ``BUFx12f`` only, and the builder may delay clock
-gates by up to 100 ps for late inputs, since the record ports' ready inputs
-arrive 550 ps into the cycle and enable port-buffer gates that sit 260 ps
-ahead of the mean arrival. The last repair round aims at 15 ps of setup
+built of ``BUFx8`` and ``BUFx12f`` only. The same commit also let the
+builder delay clock gates by up to 100 ps for late inputs, since the record
+ports' ready inputs arrive 550 ps into the cycle and enable port-buffer gates
+that sit 260 ps ahead of the mean arrival. A rebuild with 60 ps and one
+without the option gave the same routed DEF, so the option was
+taken out again. The last repair round aims at 15 ps of setup
 slack, which covers the 8 ps by which the sign-off extraction read the
 routed top slower than the flow's own.
 

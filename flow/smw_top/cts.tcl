@@ -57,7 +57,6 @@ clock_tree_synthesis \
   -root_buf                     $clock_root_buffer \
   -buf_list                     $clock_buffers \
   -max_skew                     $clock_max_skew \
-  -latency_for_inputs           $clock_input_wait \
   -sink_clustering_enable \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter

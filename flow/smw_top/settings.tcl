@@ -61,11 +61,6 @@ set clock_cluster_size     16
 set clock_cluster_diameter 40
 set clock_gate_fanout  32
 set clock_gate_slew    80
-# The record ports' ready inputs arrive 550 ps into the cycle and
-# enable the port buffers' clock gates, which sit 260 ps ahead of the
-# mean arrival that the input is timed from. The builder may delay
-# such gates by up to this much (ps).
-set clock_input_wait   100
 
 # reg_clk may reach its registers this much earlier or later than
 # clk reaches its own (ps, slow corner) before its root is delayed.
