@@ -153,7 +153,12 @@ neighbours have about 10 fF: the router laid ``band7_data[157]`` beside
 some north pins (``scan_in[53]``) stand on an M7 power strap and jog around
 it. The port skew check finds the registers of the ``rec0`` port buffer up
 to 64 ps after the mean arrival of the port registers at SS, against
-50 ps.
+50 ps. In the flow's own timing the head registers of that buffer span
+75 ps at SS. The latest, ``rec_data[156]``, sits behind the buffer's unit
+gate, a ``BUFx8`` leaf (``clkbuf_leaf_0_u_port_buffer0__02769_``) that
+takes 73 ps, a second ``BUFx8`` and a register gate that take 98 ps
+together, so sizing up those cells on the late registers' branches is the
+first step to try as a scripted change on the routed database.
 
 The project's own checks ran on the routed netlists of both levels
 (``make scan-band scan-top xprop-band xprop-top`` with the final netlists)::
