@@ -75,6 +75,12 @@ Ports                             Clock        Direction    Delay
 ``scan_en`` (shift)
 ================================  ===========  ===========  ==========
 
+Each input is signed off with a ``BUFx4`` driving it, and each output with a
+5 fF load. The band streams on the south edge and the register and scan
+inputs on the north edge cross a partition on about 205 um of M7 before their
+first cell, about 24 fF at the slow corner, so a weaker driver raises their
+slew at the spine past the library's 320 ps limit.
+
 Inside the top each partition is timed with its own planned budgets of
 0.80 ns input delay on ``band_`` and 0.60 ns on the other inputs and
 output. The clock uncertainty is 30 ps for setup and 8 ps for hold.
