@@ -55,8 +55,12 @@ the cycle after the overwrite. A copy of the RTL with mutant 21 or 30 in
 ``u_band0`` fails that run, and the real RTL passes it. The partition's
 bench and mutant checks on that testbench (``--only bench,mutants``) then
 caught 29 of 30 drawn mutants and 18 of 20 in control logic. The whole run
-above used the testbench before that change. Section 14 of the
-specification gives the reason why no port shows the other three.
+above used the testbench before that change, so the partition was signed
+off whole again from commit ``323a48b``, on the same layout with that
+testbench. That run also gave SIGNOFF PASS (27 passed), with the same timing,
+drop and coverage figures and 29 of 30 drawn mutants and 18 of 20 in control
+logic caught. Section 14 of the specification gives the reason why no port
+shows the other three.
 
 The run's notes name what it left out. The DRC deck ran on 64 of the die's
 320 windows, and 29,419 markers in ten rules that the kit's own blocks also
