@@ -170,6 +170,11 @@ The project's own checks ran on the routed netlists of both levels
    XPROP PASS
    XPROP PASS
 
+A run of the electrical, routing and clock checks from commit ``323a48b``,
+on the same layout with the rows of ``signoff/pending`` brought up to date,
+gave routing PASS and the slew and port skew misses as OPEN under their
+rows.
+
 3. Open and unchecked
 =====================
 
