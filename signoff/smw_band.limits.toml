@@ -32,3 +32,14 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+# Cells and macros fill 53% of the core at the routed stage. About
+# 16,000 um2 of them, with the core's margins, give an outline of
+# about 31,200 um2; the bound leaves room for 2% more cell growth.
+[[goal]]
+figure = "die_area_um2"
+max    = 31500

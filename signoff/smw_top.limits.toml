@@ -84,3 +84,14 @@ max    = 0
 [[goal]]
 figure = "bench_latency_cycles"   # trigger pins to first band-data beat
 max    = 11
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+# The bounding box of the L: five partitions of at most 158.3 um
+# with four 12 um channels and the edge margins (843.5 um), by two
+# partitions of 197.9 um, the 169 um spine and the margins (572.8 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 485000
