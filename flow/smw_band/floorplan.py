@@ -13,7 +13,14 @@ import sys
 # ------------------------------------------------------------
 
 UTILIZATION   = 0.53
-GROWTH        = 1.25   # scan, clock tree, hold buffers and repair
+# Growth after the scan swap, for the clock tree, hold buffers and
+# repair, as measured on the routed partition (1.205). The swap itself
+# and the taps are counted exactly below, since a flat 1.25 for all of
+# it left the routed partition at 54.2%.
+GROWTH        = 1.21
+TAP_SHARE     = 0.0025  # of the core, at one tap every 25 um
+SCAN_TWIN     = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3",
+                 "DFFLQNx1": "SDFLx1", "DFFLQNx2": "SDFLx2"}
 SRAM_MASTER   = "fakeram7_64x256"
 SRAM_COUNT    = 8
 SRAM_PER_COL  = 4
@@ -115,7 +122,18 @@ def main():
     cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in masters.items() if m != SRAM_MASTER)
     cells = sum(n for m, n in masters.items() if m != SRAM_MASTER)
     sram_area = srams * sram_w * sram_h
-    core_area = (GROWTH * cell_area + sram_area) / UTILIZATION
+
+    # Scan flops in place of the plain ones
+    scan_area = cell_area
+    for master, count in masters.items():
+        flop = re.match(r"^(DFF[HL]QNx\d)_(ASAP7_75t_\w+)$", master)
+        if flop:
+            twin = f"{SCAN_TWIN[flop.group(1)]}_{flop.group(2)}"
+            if twin not in sizes:
+                sys.exit(f"floorplan: no LEF size for {twin}")
+            scan_area += count * (sizes[twin][0] * sizes[twin][1] - sizes[master][0] * sizes[master][1])
+    placed_area = GROWTH * scan_area + sram_area
+    core_area = placed_area / (UTILIZATION - TAP_SHARE)
 
     # Columns of SRAMs set the height
     stack_pitch = up(sram_h + STACK_GAP, SRAM_Y_GRID)
@@ -153,12 +171,13 @@ def main():
         if closest < 2 * TRACK[layer][1] - 1e-6:
             sys.exit(f"floorplan: {signal_pins} pins do not fit {span:.1f} um ({layer} at {closest:.3f} um)")
 
-    utilization = (GROWTH * cell_area + sram_area) / (core_w * core_h)
+    utilization = placed_area / (core_w * core_h) + TAP_SHARE
     with open(args.out, "w") as out:
         out.write("# Written by flow/smw_band/floorplan.py; do not edit.\n")
         rows = [
             ("synth_cells", cells),
             ("synth_cell_area", f"{cell_area:.1f}"),
+            ("scan_cell_area", f"{scan_area:.1f}"),
             ("sram_area", f"{sram_area:.1f}"),
             ("die_width", f"{die_w:.3f}"),
             ("die_height", f"{die_h:.3f}"),
