@@ -6,7 +6,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_JOBS    ?= 4
 HANDOFF         := $(BUILD)/handoff
 
-.PHONY: layout signoff signoff-band signoff-top checks handoff
+.PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power
 
 # ------------------------------------------------------------
 # Both levels to GDS
@@ -44,17 +44,89 @@ signoff: checks
 # Hand-off views
 # ------------------------------------------------------------
 
-# GDS, abstract, timing views, netlists, parasitics and constraints of
-# both levels, copied into one folder for integration.
-HANDOFF_BAND = $(BAND)/final.gds $(BAND)/final.v $(BAND)/final.spef \
-  $(BAND)/views/smw_band.lef $(foreach corner,slow typical fast,$(BAND)/views/smw_band_$(corner).lib)
-HANDOFF_TOP  = $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+# One folder a level, each file under the level's name, and the
+# power and IR figures of the run made on exactly these layouts.
+HANDOFF_POWER_RUN ?= $(BUILD)/power/final-final
+HANDOFF_SCAN_ARGS  = $(addprefix --lef ,$(KIT_LEFS)) --stitch-list smw_band=$(BAND)/scan_chains.txt
+HANDOFF_TOP_GROUPS = --group '^band[0-9]+_' --group '^rec[0-9]+_' --group '^axi_' --group '^trig_' --group '^ts_'
+HANDOFF_BAND_GROUPS = --group '^band_' --group '^link_' --group '^cfg_' --group '^cmd_' --group '^acq_'
 
-handoff: layout
+# The tester holds these in shift beyond the constraints' own case
+# analysis, as the scan shift runs do.
+HANDOFF_SHIFT_HOLDS = --hold shift:scan_en=1 --hold shift:rst_n=1 --hold shift:reg_rst_n=1
+
+# Layout, netlist and parasitics of a level
+HANDOFF_LAYOUT = mkdir -p $(2)/layout $(2)/netlist $(2)/parasitics && \
+  cp $(1)/final.odb $(2)/layout/$(3).odb && cp $(1)/final.def $(2)/layout/$(3).def && \
+  cp $(1)/final.gds $(2)/layout/$(3).gds && cp $(1)/final.v $(2)/netlist/$(3).v && \
+  cp $(1)/final.spef $(2)/parasitics/$(3).spef
+
+# Timing models, with their worst arcs and the check that each faster
+# corner gives shorter clock-to-output
+HANDOFF_TIMING = mkdir -p $(2)/timing && \
+  cp $(foreach corner,slow typical fast,$(1)/views/$(3)_$(corner).lib) $(2)/timing/ && \
+  python3 scripts/model_arcs.py $(foreach corner,slow typical fast,--model $(corner)=$(2)/timing/$(3)_$(corner).lib) \
+    --out $(2)/timing/$(3)_arcs.txt > /dev/null
+
+# The power run's figures, and the activity each came from
+HANDOFF_POWER = mkdir -p $(2)/power && \
+  cp $(HANDOFF_POWER_RUN)/report/power.rpt $(HANDOFF_POWER_RUN)/report/power.json $(HANDOFF_POWER_RUN)/ir/ir.rpt \
+    $(HANDOFF_POWER_RUN)/ir/$(1)_VDD.png $(HANDOFF_POWER_RUN)/ir/$(1)_VSS.png $(2)/power/ && \
+  { printf 'power run   %s\n' $(notdir $(HANDOFF_POWER_RUN)); \
+    printf 'testbench   %s  sha256 %s\n' smw_tb.sv $$(sha256sum < $(HANDOFF_POWER_RUN)/inputs/smw_tb.sv | cut -c1-64); \
+    for test in $(POWER_TESTS); do \
+      folder=$(HANDOFF_POWER_RUN)/activity/$$test; \
+      printf '\n%s\n' $$test; \
+      printf '  plusargs %s\n' "$$(grep -o ' +[a-z_]*=[^ ]*' $$folder/netlist_from.cmd | tr -d '\n')"; \
+      python3 -c 'import json, sys; run = json.load(open(sys.argv[1])); \
+        print("  window   ", run["from_ns"], "to", run["to_ns"], "ns,", run["kind"] + ", scope", run["scope"])' \
+        $$folder/$$test.json; \
+      printf '  activity  %s  sha256 %s\n' $$test.saif $$(sha256sum < $$folder/$$test.saif | cut -c1-64); \
+    done; } > $(2)/power/activity.txt
+
+# The power run copies its inputs once, so a run left from an earlier
+# layout is refused rather than handed off.
+handoff-power: layout
+	test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt || $(MAKE) --no-print-directory power POWER_STAGE=final \
+	  POWER_RUN=$(HANDOFF_POWER_RUN) POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || \
+	  echo "handoff: the power run missed a target, as its report says"
+	test -s $(HANDOFF_POWER_RUN)/report/power.rpt && test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt
+	for pair in top.def:$(TOP)/final.def band.def:$(BAND)/final.def top.spef:$(TOP)/final.spef \
+	    band.spef:$(BAND)/final.spef top.v:$(TOP)/final.v band.v:$(BAND)/final.v; do \
+	  cmp -s $(HANDOFF_POWER_RUN)/inputs/$${pair%%:*} $${pair#*:} || \
+	    { echo "handoff: $(HANDOFF_POWER_RUN) was made on another $${pair#*:}"; exit 1; }; \
+	done
+
+handoff: layout views-top handoff-power
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/smw_band $(HANDOFF)/smw_top
-	cp $(HANDOFF_BAND) $(HANDOFF)/smw_band/
-	cp constraints/smw_band/*.sdc $(HANDOFF)/smw_band/
-	cp $(HANDOFF_TOP) $(HANDOFF)/smw_top/
-	cp constraints/smw_top/*.sdc $(HANDOFF)/smw_top/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	mkdir -p $(HANDOFF)
+
+	$(call HANDOFF_LAYOUT,$(BAND),$(HANDOFF)/smw_band,smw_band)
+	$(call HANDOFF_TIMING,$(BAND),$(HANDOFF)/smw_band,smw_band)
+	mkdir -p $(HANDOFF)/smw_band/abstract $(HANDOFF)/smw_band/constraints $(HANDOFF)/smw_band/test
+	cp $(BAND)/views/smw_band.lef $(HANDOFF)/smw_band/abstract/
+	python3 scripts/port_table.py --lef $(BAND)/views/smw_band.lef --macro smw_band $(HANDOFF_BAND_GROUPS) \
+	  --csv $(HANDOFF)/smw_band/abstract/smw_band_ports.csv --rst $(HANDOFF)/smw_band/abstract/smw_band_ports.rst
+	cp constraints/smw_band/func.sdc constraints/smw_band/shift.sdc constraints/smw_band/capture.sdc \
+	  constraints/smw_band/smw_band.sdc constraints/smw_band/views.sdc $(HANDOFF)/smw_band/constraints/
+	python3 scripts/scan_description.py --top smw_band --netlist $(BAND)/final.v $(HANDOFF_SCAN_ARGS) \
+	  --csv $(HANDOFF)/smw_band/test/smw_band_scan_chains.csv
+	$(call HANDOFF_POWER,smw_band,$(HANDOFF)/smw_band)
+
+	$(call HANDOFF_LAYOUT,$(TOP),$(HANDOFF)/smw_top,smw_top)
+	$(call HANDOFF_TIMING,$(TOP),$(HANDOFF)/smw_top,smw_top)
+	mkdir -p $(HANDOFF)/smw_top/abstract $(HANDOFF)/smw_top/constraints/source $(HANDOFF)/smw_top/test
+	cp $(TOP)/views/smw_top.lef $(HANDOFF)/smw_top/abstract/
+	python3 scripts/port_table.py --lef $(TOP)/views/smw_top.lef --macro smw_top $(HANDOFF_TOP_GROUPS) \
+	  --csv $(HANDOFF)/smw_top/abstract/smw_top_ports.csv --rst $(HANDOFF)/smw_top/abstract/smw_top_ports.rst
+	cp $(foreach mode,$(TOP_VIEW_MODES),$(TOP)/views/smw_top_$(mode).sdc) $(HANDOFF)/smw_top/constraints/
+	cp constraints/smw_top/func.sdc constraints/smw_top/shift.sdc constraints/smw_top/capture.sdc \
+	  constraints/smw_top/smw_top.sdc constraints/smw_top/views.sdc $(HANDOFF)/smw_top/constraints/source/
+	python3 scripts/scan_description.py --top smw_top --partition smw_band --netlist $(TOP)/final.v \
+	  --netlist $(BAND)/final.v $(HANDOFF_SCAN_ARGS) --stitch-list smw_top=$(TOP)/scan_chains.txt \
+	  --csv $(HANDOFF)/smw_top/test/smw_top_scan_chains.csv --settings $(HANDOFF)/smw_top/test/smw_top_test_modes.txt \
+	  $(foreach mode,$(TOP_VIEW_MODES),--mode-sdc $(mode)=$(TOP)/views/smw_top_$(mode).sdc) $(HANDOFF_SHIFT_HOLDS)
+	$(call HANDOFF_POWER,smw_top,$(HANDOFF)/smw_top)
+	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
+
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

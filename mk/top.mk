@@ -7,7 +7,7 @@ TOP_DESIGN     := designs/smw_top.json
 TOP_SDC        ?= constraints/smw_top/func.sdc
 TOP_SYNTH_SDC  ?= constraints/smw_top/flow.sdc
 TOP_FLOW_SDC   ?= constraints/smw_top/flow.sdc
-TOP_SDC_ALL     = $(wildcard constraints/smw_top/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl
+TOP_SDC_ALL     = $(filter-out constraints/smw_top/views.sdc,$(wildcard constraints/smw_top/*.sdc)) $(SDC_HELPER_DIR)/sdc.tcl
 TOP_TRACKS      = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 TOP_FLOW        = flow/asap7.tcl flow/common.tcl flow/hooks.tcl flow/smw_top/settings.tcl flow/smw_top/session.tcl \
   $(TOOLS_DIR)/pnr_hooks.tcl
@@ -39,7 +39,8 @@ TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_T
 TOP_PICTURE = PARTITION_LEF=$(PARTITION_LEF) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init flow/smw_top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top flat-timing-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top views-top flat-timing-top \
+  clean-top
 
 # ------------------------------------------------------------
 # Synthesis
@@ -176,6 +177,40 @@ TOP_GDS_COMMAND  = rm -f $(TOP)/final.gds && klayout -zz -r flow/smw_top/gds.py 
 
 gds-top: final-top
 	$(call stage,TOP_GDS)
+
+# ------------------------------------------------------------
+# Abstract, timing models and mode constraints
+# ------------------------------------------------------------
+
+# Each corner and each mode is written in a session of its own. The
+# views only time the routed layout, whose figures do not depend on
+# the thread count, so they may take fewer threads than its stages.
+TOP_VIEW_SDC          ?= constraints/smw_top/views.sdc
+TOP_VIEW_MODES        ?= func shift capture
+TOP_VIEW_THREADS      ?= $(THREADS)
+PARTITION_LIB_TYPICAL ?= $(PARTITION_VIEWS)/smw_band_typical.lib
+
+TOP_VIEW_PNR       = $(TOP_PNR_ENV) PARTITION_LIB_TYPICAL=$(PARTITION_LIB_TYPICAL) FLOW_THREADS=$(TOP_VIEW_THREADS) \
+  $(subst -threads $(THREADS),-threads $(TOP_VIEW_THREADS),$(PNR))
+TOP_VIEWS_STAMP    = $(TOP)/views.sha256
+TOP_VIEWS_LOG      = $(TOP)/views.log
+TOP_VIEWS_INPUTS   = $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.def $(PARTITION_LEF) $(PARTITION_LIB_SLOW) \
+  $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST) $(TOP_VIEW_SDC) $(TOP_SDC_ALL) $(TOP_FLOW) flow/smw_top/views.tcl \
+  scripts/lef_outline.py
+TOP_VIEWS_SETTINGS = $(PNR_VERSION) threads=$(TOP_VIEW_THREADS) sdc=$(TOP_VIEW_SDC) modes=$(TOP_VIEW_MODES)
+TOP_VIEWS_COMMAND  = rm -rf $(TOP)/views && \
+  for corner in slow typical fast; do \
+    STAGE_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=$$corner $(TOP_VIEW_PNR) flow/smw_top/views.tcl || exit 1; \
+  done && \
+  for mode in $(TOP_VIEW_MODES); do \
+    STAGE_SDC=constraints/smw_top/$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=slow $(TOP_VIEW_PNR) flow/smw_top/views.tcl || exit 1; \
+  done && \
+  python3 scripts/lef_outline.py --lef $(TOP)/views/smw_top_box.lef --def $(TOP)/final.def --macro smw_top \
+    --out $(TOP)/views/smw_top.lef && \
+  rm $(TOP)/views/smw_top_box.lef
+
+views-top: final-top
+	$(call stage,TOP_VIEWS)
 
 # ------------------------------------------------------------
 # Flat timing across the hierarchy
