@@ -622,36 +622,56 @@ edge, and the input stage, the assembler and the link buffer sit next to it,
 with the bank multiplexers beside each column.
 
 The outline is fixed by the rule that cells and macros fill 53% of the core
-at the routed stage. Scan, the clock tree, hold buffers at the SRAM inputs and
-repair grow the synthesized cell area by about a quarter, so the core area is
-(1.25 x synthesized cell area + 12,449 um2) / 0.53. The core height is a
-south strip for the spine-edge logic plus four SRAM pitches, each the macro
-height of 46.8 um and a gap of ten M4 tracks (0.48 um), rounded up to the
-grid of rows and M4 tracks. Abutted SRAMs left the router nine spacing faults
-and three shorts on M4 at their top edges (run 2026-12-20-band-route). The width
-follows from the area. The floorplan script derives the outline from the
-synthesized netlist in every run. The table gives the plan's estimate and the
-figures of the synthesis with 24 pending entries (runs 2026-12-20-band-place-3
-and 2026-12-20-band-route).
+at the routed stage. The core height is a south strip for the spine-edge
+logic plus four SRAM pitches, each the macro height of 46.8 um and a gap of
+ten M4 tracks (0.48 um), rounded up to the row grid.
+Abutted SRAMs left the router nine spacing faults and three shorts on M4 at
+their top edges (run 2026-12-20-band-route). The width follows from the area,
+and the floorplan script derives it from the synthesized netlist in every
+run.
 
-===============================  ========================  ============  ===================
-Quantity                         Rule                      Plan          Synthesis
-===============================  ========================  ============  ===================
-synthesized cell area            synthesis                 3,360 um2     2,565 um2
-cell area at the routed stage    x 1.25                    4,200 um2     3,207 um2
-SRAM area                        8 x 1,556 um2             12,449 um2    12,449 um2
-core area                        / 0.53                    31,420 um2    29,605 um2
-core height                      strip and 4 SRAM pitches  190.1 um      193.6 um
-core width                       area / height             165.3 um      152.9 um
-outline                          core and margins          167.0 x       154.66 x
-                                                           194.4 um      197.91 um
-===============================  ========================  ============  ===================
+The plan grew the synthesized cell area by a flat 1.25 for scan, the clock
+tree, hold buffers and repair. The routed partition then grew 1.375 times and
+filled 54.2% of its core (run 2026-12-21-band-signoff). The scan swap alone
+adds 14%, because each of the 4,980 flops becomes a larger scan flop, and
+the taps, which the rule left out, fill 0.25% of the core. The table shows
+where the cells of that layout came from.
 
-The first routed run grew the synthesized cell area 1.35 times, to 3,466 um2
-with 20,288 cells, and filled 54.0% of the core against 53% (run
-2026-12-20-band-route). Of the 4,633 cells added after synthesis, 1,965 came
-with placement and its repair, and 2,668 with the clock tree (797 buffers),
-the hold chains of the 257 band inputs and the repair after the tree.
+===============================  ============  ============
+Stage                            Cells         Area
+===============================  ============  ============
+synthesis                        15,655        2,565 um2
+scan swap and taps               18,184        3,002 um2
+placement repair and pin cells   20,157        3,209 um2
+clock tree (797 buffers)         22,255        3,484 um2
+repair after the tree, routing  23,642        3,601 um2
+===============================  ============  ============
+
+The floorplan script now counts the scan flops and the taps exactly and
+grows the rest by 1.23. Two routed runs of the same netlist grew 1.184 and
+1.205 after the scan swap (runs 2026-12-20-band-route and
+2026-12-21-band-signoff), and a third, on an outline sized for 1.21, grew
+1.212. The core area is (1.23 x scan-swapped cell area + 12,449 um2) /
+(0.53 - 0.0025). The script stops when the outline exceeds the specification's goal
+of 31,500 um2. At this width the partition could hold 2% more
+synthesized area before the goal or the top's box of 485,000 um2 is
+exceeded. The table gives the plan's estimate, the first layout and the
+present one.
+
+===============================  ============  ============  ============
+Quantity                         Plan          First layout  Present
+===============================  ============  ============  ============
+synthesized cell area            3,360 um2     2,565 um2     2,565 um2
+scan-swapped cell area           not counted   not counted   2,928 um2
+cell area at the routed stage    4,200 um2     3,527 um2     3,548 um2
+core area                        31,420 um2    29,605 um2    30,358 um2
+core height                      190.1 um      193.6 um      193.6 um
+core width                       165.3 um      152.9 um      156.8 um
+outline                          167.0 x       154.66 x      158.54 x
+                                 194.4 um      197.91 um     197.91 um
+die area                         32,465 um2    30,608 um2    31,377 um2
+routed utilization               53%           54.2%         52.9%
+===============================  ============  ============  ============
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
 15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest
@@ -666,16 +686,18 @@ padded.
 
 The spine edge carries 903 signal pins with ten scan chains (257 ``band_``,
 13 ``acq_``, 21 ``cmd_``, 517 ``link_``, 71 ``cfg_``, reset and 22 scan and
-test pins) and the clock. They lie between the two SRAM columns, about 95 um
+test pins) and the clock. They lie between the two SRAM columns, about 87 um
 of edge, and alternate between M5 and M3, so that neighbouring pins on one
-layer stay about 0.21 um apart, more than two tracks. The clock pin sits at
-the middle of the edge, at the same place on all partitions.
+layer stay about 0.19 um apart, more than two tracks. The clock pin takes
+the M5 track nearest the middle of the edge, at the same place on all
+partitions.
 
 12.2 Top
 --------
 
-The top is L-shaped. Its bounding box is 824.8 by 572.7 um, and the notch
-for the trigger processor, 323.1 by 201.9 um, takes the north-east corner
+The top is L-shaped. Its bounding box is 844.3 by 572.7 um (483,500 um2),
+and the notch for the trigger processor, 330.9 by 201.9 um, takes the
+north-east corner
 above the spine and east of the north row. The south row holds five
 partitions, bands 2, 3, 5, 6 and 7 from west to east. The north row, in the
 west arm, holds bands 0, 1 and 4. Each row is oriented so that the
@@ -686,13 +708,15 @@ Channels between neighbouring partitions and between a partition and the die
 edge are at most 12 um wide.
 
 The box follows from the partition outline. Its width is five partitions and
-four 12 um channels plus the die-edge margins (5 x 154.7 + 4 x 12 + 4 =
-825.3 um), and its height is two partitions and the spine plus the margins
+four 12 um channels plus the die-edge margins (5 x 158.54 + 4 x 12 + 4 =
+844.7 um), and its height is two partitions and the spine plus the margins
 (2 x 197.9 + 169 + 8 = 572.8 um). Every partition origin and the outline are
 then snapped down to 0.144 um, the common multiple of the M3 and M5 track
-pitches, so that each partition pin lies on a top track, which gives 824.8 by
-572.7 um. The plan's box of about 887 by 502 um was
-drawn for a partition of 167 by 195 um and a spine of 104 um.
+pitches, so that each partition pin lies on a top track, which gives 844.3 by
+572.7 um and channels of 11.95 um. The specification's goal for the box is
+at most 485,000 um2. The plan's box of about 887 by 502 um was drawn for a
+partition of 167 by 195 um and a spine of 104 um, and the first layout's of
+824.8 by 572.7 um for a partition 154.66 um wide.
 
 Each stitcher sits at the mean position of its four links' pins, which evens
 out its longest links. The descriptor queues, the timestamp, the root gates
@@ -815,6 +839,8 @@ partition, other inputs and         0.60 ns
 outputs
 latency                             at most 11 cycles (section 6)
 utilization                         partition 53%, top channels at most 12 um
+outline                             partition at most 31,500 um2, the top's box
+                                    at most 485,000 um2
 SLVT                                at most 25% of cells
 idle power                          at most 15% of full load, at TT
 partial power                       at most 58% of full load, at TT

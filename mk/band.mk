@@ -40,11 +40,12 @@ synth-band:
 BAND_FLOORPLAN_STAMP    = $(BAND)/floorplan.sha256
 BAND_FLOORPLAN_LOG      = $(BAND)/floorplan.log
 BAND_FLOORPLAN_INPUTS   = $(BAND)/synth.v $(BAND_SDC_ALL) $(BAND_FLOW) \
+  signoff/smw_band.limits.toml \
   flow/smw_band/floorplan.py flow/smw_band/floorplan.tcl flow/smw_band/grid.tcl flow/smw_band/scan_swap.tcl
 BAND_FLOORPLAN_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
 BAND_FLOORPLAN_COMMAND  = \
   python3 flow/smw_band/floorplan.py --netlist $(BAND)/synth.v $(addprefix --lef ,$(KIT_LEFS)) \
-    --out $(BAND)/floorplan_numbers.tcl && \
+    --limits signoff/smw_band.limits.toml --out $(BAND)/floorplan_numbers.tcl && \
   $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/floorplan.tcl
 
 floorplan-band: synth-band

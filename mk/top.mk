@@ -75,11 +75,11 @@ TOP_BUMPS ?= signoff/smw_top.bumps.toml
 TOP_FLOORPLAN_STAMP    = $(TOP)/floorplan.sha256
 TOP_FLOORPLAN_LOG      = $(TOP)/floorplan.log
 TOP_FLOORPLAN_INPUTS   = $(TOP)/synth.v $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(TOP_SDC_ALL) flow/asap7.tcl \
-  $(addprefix flow/smw_top/,floorplan.py pins.py bumps.py floorplan.tcl pdn.tcl picture.tcl)
+  signoff/smw_top.limits.toml $(addprefix flow/smw_top/,floorplan.py pins.py bumps.py floorplan.tcl pdn.tcl picture.tcl)
 TOP_FLOORPLAN_SETTINGS = $(PNR_VERSION) sdc=$(TOP_SDC)
 TOP_FLOORPLAN_COMMAND  = \
   python3 flow/smw_top/floorplan.py $(TOP_PLAN_ARGS) --tcl $(TOP)/geometry.tcl --cuts $(TOP_CUTS) \
-    --cell-lefs $(KIT_LEFS) && \
+    --limits signoff/smw_top.limits.toml --cell-lefs $(KIT_LEFS) && \
   python3 flow/smw_top/pins.py $(TOP_PLAN_ARGS) --tcl $(TOP)/pins.tcl && \
   $(TOP_PNR_ENV) $(PNR) flow/smw_top/floorplan.tcl && \
   python3 flow/smw_top/bumps.py --def $(TOP)/floorplan.def --toml $(TOP_BUMPS) --sources $(TOP) && \

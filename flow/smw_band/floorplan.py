@@ -7,6 +7,7 @@ import argparse
 import math
 import re
 import sys
+import tomllib
 
 # ------------------------------------------------------------
 # Targets and grids (um)
@@ -14,13 +15,13 @@ import sys
 
 UTILIZATION   = 0.53
 # Growth after the scan swap, for the clock tree, hold buffers and
-# repair, as measured on the routed partition (1.205). The swap itself
-# and the taps are counted exactly below, since a flat 1.25 for all of
-# it left the routed partition at 54.2%.
-GROWTH        = 1.21
+# repair. Routed runs of one netlist grew 1.184 to 1.212, so 1.23 is
+# taken. The swap itself and the taps are counted exactly below, since
+# a flat 1.25 for all of it left the routed partition at 54.2%.
+GROWTH        = 1.23
 TAP_SHARE     = 0.0025  # of the core, at one tap every 25 um
 SCAN_TWIN     = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3",
-                 "DFFLQNx1": "SDFLx1", "DFFLQNx2": "SDFLx2"}
+                 "DFFLQNx1": "SDFLx1", "DFFLQNx2": "SDFLx2", "DFFLQNx3": "SDFLx3"}
 SRAM_MASTER   = "fakeram7_64x256"
 SRAM_COUNT    = 8
 SRAM_PER_COL  = 4
@@ -92,6 +93,14 @@ def netlist_port_bits(path):
     return bits
 
 
+def die_area_goal(path):
+    with open(path, "rb") as limits:
+        goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        sys.exit(f"floorplan: {path} has no single die_area_um2 goal with a maximum")
+    return float(goals[0]["max"])
+
+
 def snap(x, layer):
     offset, pitch = TRACK[layer]
     return round(offset + round((x - offset) / pitch) * pitch, 3)
@@ -102,6 +111,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limits", required=True)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -126,12 +136,15 @@ def main():
     # Scan flops in place of the plain ones
     scan_area = cell_area
     for master, count in masters.items():
+        if not master.startswith("DFF"):
+            continue
         flop = re.match(r"^(DFF[HL]QNx\d)_(ASAP7_75t_\w+)$", master)
-        if flop:
-            twin = f"{SCAN_TWIN[flop.group(1)]}_{flop.group(2)}"
-            if twin not in sizes:
-                sys.exit(f"floorplan: no LEF size for {twin}")
-            scan_area += count * (sizes[twin][0] * sizes[twin][1] - sizes[master][0] * sizes[master][1])
+        if not flop or flop.group(1) not in SCAN_TWIN:
+            sys.exit(f"floorplan: {master} has no scan twin")
+        twin = f"{SCAN_TWIN[flop.group(1)]}_{flop.group(2)}"
+        if twin not in sizes:
+            sys.exit(f"floorplan: no LEF size for {twin}")
+        scan_area += count * (sizes[twin][0] * sizes[twin][1] - sizes[master][0] * sizes[master][1])
     placed_area = GROWTH * scan_area + sram_area
     core_area = placed_area / (UTILIZATION - TAP_SHARE)
 
@@ -141,6 +154,10 @@ def main():
     core_w = up(core_area / core_h, X_GRID)
     die_w = core_w + 2 * CORE_MARGIN_X
     die_h = core_h + 2 * CORE_MARGIN_Y
+    area_goal = die_area_goal(args.limits)
+    if die_w * die_h > area_goal:
+        sys.exit(f"floorplan: outline {die_w:.3f} x {die_h:.3f} um is {die_w * die_h:,.0f} um2, "
+                 f"over the goal of {area_goal:,.0f} um2")
 
     # Columns: west mirrored, east as drawn, pins facing each other
     core_x0, core_y0 = CORE_MARGIN_X, CORE_MARGIN_Y

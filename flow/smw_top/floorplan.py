@@ -6,6 +6,8 @@
 import argparse
 import math
 import re
+import sys
+import tomllib
 from pathlib import Path
 
 from bumps import PITCH as BUMP_PITCH, grid as bump_grid
@@ -491,9 +493,18 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--cuts")
     parser.add_argument("--cell-lefs", nargs="*", default=[])
+    parser.add_argument("--limits", required=True)
     args = parser.parse_args()
 
     plan = Floorplan(args.lef, args.netlist, args.tracks, args.cell_lefs)
+    with open(args.limits, "rb") as limits:
+        goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        sys.exit(f"floorplan: {args.limits} has no single die_area_um2 goal with a maximum")
+    box = plan.die_width * plan.die_height
+    if box > goals[0]["max"]:
+        sys.exit(f"floorplan: box {plan.die_width:.3f} x {plan.die_height:.3f} um is {box:,.0f} um2, "
+                 f"over the goal of {goals[0]['max']:,.0f} um2")
     plan.write_tcl(args.tcl)
     if args.cuts:
         plan.write_cuts(args.cuts)
