@@ -127,9 +127,27 @@ foreach domain [lsort [dict keys $domains]] {
     set last  [expr {($strip + 1) * $total / $share - 1}]
     set members [lrange $flops $first $last]
     set half [expr {[llength $members] / 2}]
-    set north [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-    set order [lmap entry [concat $north $south] {lindex $entry 2}]
+    set top_y [tcl::mathfunc::max {*}[lmap entry $members {lindex $entry 1}]]
+
+    # Flops behind one clock gate stay together. A shift path from one
+    # gate's branch to another's sees the skew between the branches,
+    # and chains ordered by place alone took about 7,900 hold buffers.
+    set snake {}
+    set branches [dict create]
+    for {set k 0} {$k < [llength $members]} {incr k} {
+      lassign [lindex $members $k] x y flop
+      set along [expr {$k < $half ? $y : 2 * $top_y - $y}]
+      set branch [[[$flop findITerm CLK] getNet] getName]
+      lappend snake [list $along $branch $flop]
+      dict lappend branches $branch $along
+    }
+    set centre [dict create]
+    dict for {branch places} $branches {
+      dict set centre $branch [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}]
+    }
+    set snake [lmap entry $snake {linsert $entry 0 [dict get $centre [lindex $entry 1]]}]
+    set snake [lsort -real -index 0 [lsort -index 2 [lsort -integer -index 1 $snake]]]
+    set order [lmap entry $snake {lindex $entry 3}]
 
     # No chain ends on the first stage of a synchronizer.
     set end [expr {[llength $order] - 1}]
