@@ -19,7 +19,8 @@ POWER_BENCH = tb/smw_tb.sv
 POWER_BANDS = $(foreach band,0 1 2 3 4 5 6 7,smw_tb/dut/u_band$(band))
 POWER_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS)
 
-.PHONY: power power-inputs power-activity power-levels power-level power-report power-cells power-ir power-ir-level
+.PHONY: power power-inputs power-activity power-levels power-level power-report power-cells power-ir power-ir-level \
+  power-summary
 
 # Each step can also run alone on the outputs of the steps before it.
 # A missed target fails the whole run, but only after every step has
@@ -29,6 +30,7 @@ power:
 	$(MAKE) --no-print-directory power-report || status=1; \
 	$(MAKE) --no-print-directory power-cells || status=1; \
 	$(MAKE) --no-print-directory power-ir || status=1; \
+	$(MAKE) --no-print-directory power-summary || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------
@@ -142,11 +144,18 @@ IR_top    = IR_DEF=$(POWER_COPY)/top.def \
   IR_SPEF=$(wildcard $(POWER_COPY)/top.spef) IR_VSRC=$(POWER_COPY) \
   PARTITION_LEF=$(POWER_COPY)/smw_band.lef PARTITION_LIB=$(POWER_COPY)/smw_band_typical.lib
 
+# Each level is held to its sign-off limit, and the two levels'
+# worst drops together to 3% per rail at 1.25 times full-load power.
+IR_LIMIT  = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(1).limits.toml)
+IR_BUDGET ?= 3.0
+IR_LOAD   ?= 1.25
+
 power-ir:
 	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=band
 	$(MAKE) --no-print-directory power-ir-level IR_LEVEL=top
-	python3 scripts/ir_map.py --level smw_band=$(POWER_RUN)/ir/band:0.5 --level smw_top=$(POWER_RUN)/ir/top:1.9 \
-	  --partitions 'smw_top=u_band*' --out $(POWER_RUN)/ir
+	python3 scripts/ir_map.py --level smw_band=$(POWER_RUN)/ir/band:$(call IR_LIMIT,smw_band) \
+	  --level smw_top=$(POWER_RUN)/ir/top:$(call IR_LIMIT,smw_top) --partitions 'smw_top=u_band*' \
+	  --hierarchy smw_top,smw_band --budget $(IR_BUDGET) --load $(IR_LOAD) --out $(POWER_RUN)/ir
 
 # Full load, with the SRAM and partition powers of the power report
 power-ir-level:
@@ -155,3 +164,12 @@ power-ir-level:
 	  IR_POWERS=$(POWER_RUN)/report IR_OUT=$(POWER_RUN)/ir/$(IR_LEVEL) $(IR_$(IR_LEVEL)) \
 	  $(PNR) flow/power/ir.tcl > $(POWER_RUN)/ir/$(IR_LEVEL).log 2>&1 || \
 	  (tail -n 5 $(POWER_RUN)/ir/$(IR_LEVEL).log; exit 1)
+
+# ------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------
+
+# Power, cell and IR figures of the run with the activity files behind
+# them, as report/summary.txt and report/summary.csv
+power-summary:
+	python3 scripts/power_report.py --runs $(POWER_RUN) --summary --out $(POWER_RUN)/report

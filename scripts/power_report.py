@@ -4,6 +4,8 @@
 # ============================================================
 
 import argparse
+import csv
+import hashlib
 import json
 import re
 import sys
@@ -218,6 +220,25 @@ def milliwatts(value):
     return f"{1e3 * value:8.2f}"
 
 
+def ratios(figures, limits):
+    """Standard-cell power of the idle and partial runs against full
+    load, as (label, percent, limit, added watts)."""
+    found = []
+    full = figures.get("workload")
+    if full:
+        for test in ("idle", "partial"):
+            if test in figures:
+                found.append((f"{test}/full standard-cell power",
+                              100.0 * figures[test]["cells_total"] / full["cells_total"], limits[test], None))
+    idle = figures.get("idle")
+    if full and idle and len(idle["stream_cells"]) == 2:
+        # The full load keeps the bench's samples, which understates it.
+        added = sum(entry["random_watts"] - entry["watts"] for entry in idle["stream_cells"].values())
+        found.append(("idle/full, random band streams", 100.0 * (idle["cells_total"] + added) / full["cells_total"],
+                      None, added))
+    return found
+
+
 def write_report(figures, limits, out):
     lines = ["Power at the typical corner, in mW", ""]
     tests = list(figures)
@@ -254,22 +275,12 @@ def write_report(figures, limits, out):
     lines.append("")
 
     verdicts = []
-    full = figures.get("workload")
-    if full:
-        for test, limit in (("idle", limits["idle"]), ("partial", limits["partial"])):
-            if test in figures:
-                ratio = 100.0 * figures[test]["cells_total"] / full["cells_total"]
-                met = ratio <= limit
-                verdicts.append(met)
-                lines.append(f"{test + '/full standard-cell power':34}{ratio:6.2f}%   limit {limit:g}%   "
-                             f"{'met' if met else 'MISSED'}")
-    idle = figures.get("idle")
-    if full and idle and len(idle["stream_cells"]) == 2:
-        # The full load keeps the bench's samples, which understates it.
-        added = sum(entry["random_watts"] - entry["watts"] for entry in idle["stream_cells"].values())
-        ratio = 100.0 * (idle["cells_total"] + added) / full["cells_total"]
-        lines.append(f"{'idle/full, random band streams':34}{ratio:6.2f}%   (stream cells "
-                     f"{1e3 * added:+.2f} mW against the bench's samples)")
+    for label, ratio, limit, added in ratios(figures, limits):
+        if limit is None:
+            lines.append(f"{label:34}{ratio:6.2f}%   (stream cells {1e3 * added:+.2f} mW against the bench's samples)")
+        else:
+            verdicts.append(ratio <= limit)
+            lines.append(f"{label:34}{ratio:6.2f}%   limit {limit:g}%   {'met' if ratio <= limit else 'MISSED'}")
     lines.append("")
     for test in tests:
         figure = figures[test]
@@ -296,16 +307,158 @@ def write_ir_powers(figure, folder):
     (folder / "band_scope.txt").write_text(heaviest + "\n")
 
 
+# ------------------------------------------------------------
+# Summary for the hand-off
+# ------------------------------------------------------------
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_json(path):
+    path = Path(path)
+    if not path.is_file():
+        raise ReportError(f"no {path}")
+    try:
+        return json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise ReportError(f"{path}: not JSON ({error})")
+
+
+def write_summary(folder, limits, model, out):
+    """One text table and one CSV of the power, cell and IR figures of
+    a run folder, with the activity runs behind them."""
+    folder = Path(folder)
+    figures = read_json(folder / "report" / "power.json")
+    cells = read_json(folder / "cells" / "cells.json")
+    drops = read_json(folder / "ir" / "ir.json")
+    tests = list(figures)
+    if "workload" not in tests or drops.get("hierarchy") is None:
+        raise ReportError(f"{folder}: no workload run or no hierarchy figures")
+    estimate = "estimate, SRAM model"
+    rows = []
+    verdicts = []
+
+    text = ["Power, cells and static drop of the routed, extracted hierarchy",
+            "", f"{'run folder':16}{folder}", f"{'corner':16}TT, typical libraries, {drops['supply_v']:.2f} V"]
+    for test in tests[:1]:
+        parasitics = figures[test]["parasitics"]
+        text.append(f"{'parasitics':16}top {parasitics['top']}, partition {parasitics['band']}")
+    inputs = folder / "inputs.sha256"
+    if inputs.is_file():
+        for line in inputs.read_text().splitlines():
+            digest, name = line.split(None, 1)
+            if Path(name).suffix in (".def", ".spef", ".v"):
+                text.append(f"{'layout input':16}{Path(name).name:12}{digest}")
+                rows.append(("input", Path(name).name, "", digest, "sha256", ""))
+
+    text += ["", "Activity runs of the testbench", "",
+             f"{'test':10}{'window ns':>22}  {'window':28}{'SAIF':36}SHA-256"]
+    for test in tests:
+        window = read_json(folder / "activity" / test / f"{test}.json")
+        saif = folder / "activity" / test / f"{test}.saif"
+        if not saif.is_file():
+            raise ReportError(f"no activity file {saif}")
+        digest = file_hash(saif)
+        span = f"{window['from_ns']:.1f} to {window['to_ns']:.1f}"
+        name = saif.relative_to(folder).as_posix()
+        text.append(f"{test:10}{span:>22}  {window['kind']:28}{name:36}{digest}")
+        if window.get("fault"):
+            text.append(f"{'':10}the bench stopped after the window: {window['fault']}")
+        rows += [("activity", "window from", test, f"{window['from_ns']:.1f}", "ns", window["kind"]),
+                 ("activity", "window to", test, f"{window['to_ns']:.1f}", "ns", window["kind"]),
+                 ("activity", "SAIF", test, name, "file", digest)]
+
+    text += ["", "Power at TT in mW", "", f"{'':34}" + "".join(f"{test:>10}" for test in tests)]
+    for label, key, basis in (("top standard cells", None, "measured"),
+                              ("partition standard cells, 8", "band_cells_total", "measured"),
+                              ("standard cells", "cells_total", "measured"),
+                              ("SRAMs by the model, 64 *", "sram_total", estimate),
+                              ("total *", "total", estimate)):
+        values = [figures[test]["top_cells"]["total"] if key is None else figures[test][key] for test in tests]
+        text.append(f"{label:34}" + "".join(f"{1e3 * value:>10.2f}" for value in values))
+        rows += [("power", label.rstrip(" *"), test, f"{1e3 * value:.2f}", "mW", basis)
+                 for test, value in zip(tests, values)]
+    text.append("")
+    for label, ratio, limit, added in ratios(figures, limits):
+        if limit is None:
+            text.append(f"{label:34}{ratio:>9.2f}%   stream cells {1e3 * added:+.2f} mW at a toggle rate of 0.5")
+            rows.append(("ratio", label, "idle", f"{ratio:.2f}", "%", "measured, streams at 0.5"))
+        else:
+            verdicts.append(ratio <= limit)
+            text.append(f"{label:34}{ratio:>9.2f}%   at most {limit:g}%   {'met' if ratio <= limit else 'MISSED'}")
+            rows.append(("ratio", label, label.split("/")[0], f"{ratio:.2f}", "%", "measured"))
+
+    copies = cells["copies"]
+    counted = {key: cells["top"][key] + copies * cells["partition"][key] for key in ("flops", "gated", "cells", "slvt")}
+    gated = cells["figures"]["gated_pct"]
+    slvt = cells["figures"]["slvt_pct"]
+    judged = {}
+    report = folder / "cells" / "cells.rpt"
+    for label in ("gated flops", "SLVT cells"):
+        found = re.search(rf"^{label}\s+\S+%\s+(at (?:least|most) \S+%)\s+(met|MISSED)$",
+                          report.read_text() if report.is_file() else "", re.M)
+        if not found:
+            raise ReportError(f"{report}: no {label} line")
+        judged[label] = f"{found[1]}   {found[2]}"
+        verdicts.append(found[2] == "met")
+    text += ["", f"Cells of the top and {copies} partition copies", "",
+             f"{'gated flops':34}{gated:>9.1f}%   {judged['gated flops']}   "
+             f"({counted['gated']:,} of {counted['flops']:,} flops)",
+             f"{'SLVT cells':34}{slvt:>9.1f}%   {judged['SLVT cells']}   "
+             f"({counted['slvt']:,} of {counted['cells']:,} cells)"]
+    rows += [("cells", "gated flops", "", f"{gated:.1f}", "%", "measured"),
+             ("cells", "SLVT cells", "", f"{slvt:.1f}", "%", "measured")]
+
+    text += ["", "Static drop at the workload's power *", "",
+             f"{'level':10}{'rail':6}{'worst mV':>10}{'worst %':>10}{'limit %':>10}"]
+    for level, rails in drops["levels"].items():
+        for rail in ("VDD", "VSS"):
+            entry = rails[rail]
+            verdicts.append(entry["met"])
+            text.append(f"{level:10}{rail:6}{entry['worst_mv']:>10.3f}{entry['worst_pct']:>10.3f}"
+                        f"{rails['limit_pct']:>10.2f}   {'met' if entry['met'] else 'MISSED'}")
+            rows.append(("ir", f"{level} {rail} worst", "workload", f"{entry['worst_pct']:.3f}", "%", estimate))
+    load, budget = drops["load"], drops["budget_pct"]
+    text += ["", f"Sum of both levels' worst drops at {load:g} times full-load power *", "",
+             f"{'rail':6}{'sum %':>10}{'x' + format(load, 'g') + ' %':>10}{'limit %':>10}"]
+    for rail, entry in drops["hierarchy"].items():
+        verdicts.append(entry["met"])
+        text.append(f"{rail:6}{entry['sum_pct']:>10.3f}{entry['scaled_pct']:>10.3f}{budget:>10.2f}   "
+                    f"{'met' if entry['met'] else 'MISSED'}")
+        rows.append(("ir", f"hierarchy {rail} at {load:g} x full load", "workload", f"{entry['scaled_pct']:.3f}", "%",
+                     estimate))
+
+    text += ["", f"* An estimate. The SRAMs' power comes from the specification's model ({model['access_mw']:g} mW "
+             f"at one", f"  access per cycle, {model['idle_mw']:g} mW deselected) at their enable rates in each "
+             "run, and every", "  static drop is taken with those SRAM powers. The standard-cell figures, their",
+             "  ratios and the cell shares do not depend on the model."]
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "summary.txt").write_text("\n".join(text) + "\n")
+    with open(out / "summary.csv", "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(("group", "figure", "run", "value", "unit", "basis"))
+        writer.writerows(rows)
+    return all(verdicts)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of the hierarchy for each activity run.")
     parser.add_argument("--runs", required=True, help="folder with a subfolder of each run and activity/")
-    parser.add_argument("--test", action="append", required=True, help="run name; the first is full load")
-    parser.add_argument("--band-netlist", required=True, help="partition netlist, for its SRAM instances")
+    parser.add_argument("--summary", action="store_true",
+                        help="only collect the run folder's power, cell and IR figures into summary files")
+    parser.add_argument("--test", action="append", help="run name; the first is full load")
+    parser.add_argument("--band-netlist", help="partition netlist, for its SRAM instances")
     parser.add_argument("--sram", default="fakeram7_64x256")
     parser.add_argument("--sram-enable", default="ce_in")
     parser.add_argument("--sram-access-mw", type=float, default=5.0, help="SRAM power at one access per cycle")
     parser.add_argument("--sram-idle-mw", type=float, default=0.1, help="SRAM power while deselected")
-    parser.add_argument("--scope", action="append", required=True, help="bench scope of each partition copy")
+    parser.add_argument("--scope", action="append", help="bench scope of each partition copy")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle/full standard-cell power, percent")
     parser.add_argument("--partial-limit", type=float, default=58.0)
     parser.add_argument("--unannotated", type=float, default=0.001, help="largest share of pins without activity")
@@ -313,6 +466,20 @@ def main():
     parser.add_argument("--period", type=float, default=1.0, help="core clock period in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    limits = {"idle": args.idle_limit, "partial": args.partial_limit}
+
+    if args.summary:
+        try:
+            model = {"access_mw": args.sram_access_mw, "idle_mw": args.sram_idle_mw}
+            met = write_summary(args.runs, limits, model, args.out)
+        except (ReportError, KeyError, ValueError, OSError) as error:
+            print(f"SUMMARY FAIL {error}")
+            return 2
+        print((Path(args.out) / "summary.txt").read_text(), end="")
+        print("SUMMARY PASS" if met else "SUMMARY FAIL targets missed")
+        return 0 if met else 1
+    if not (args.test and args.band_netlist and args.scope):
+        parser.error("a power report needs --test, --band-netlist and --scope")
 
     try:
         modules = ns.read_netlist([args.band_netlist])
@@ -330,7 +497,6 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    limits = {"idle": args.idle_limit, "partial": args.partial_limit}
     met = write_report(figures, limits, out / "power.rpt")
     (out / "power.json").write_text(json.dumps(figures, indent=1) + "\n")
     write_ir_powers(figures[args.test[0]], out)

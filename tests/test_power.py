@@ -2,6 +2,8 @@
 # test_power.py : activity, power, cell and IR scripts
 # ============================================================
 
+import csv
+import hashlib
 import json
 import os
 import subprocess
@@ -244,33 +246,129 @@ def test_cells_fail_on_missing_clock(tmp_path):
 # IR maps
 # ------------------------------------------------------------
 
-def voltages(folder, vdd, vss):
+def voltages(folder, vdd, vss, size=0.5):
     folder.mkdir(parents=True, exist_ok=True)
     for rail, values in (("VDD", vdd), ("VSS", vss)):
         rows = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
         rows += [f"cell{index},{rail},M1,{index % 4}.0,{index // 4}.0,{value}" for index, value in enumerate(values)]
+        rows.append(f"u_macro,{rail},M4,3.5,3.5,{values[0]}")
         (folder / f"{rail}.csv").write_text("\n".join(rows) + "\n")
+        (folder / f"{rail}.vsrc").write_text(f"0.0, 0.0, {size}, 0.7\n2.0, 3.0, {size}, 0.7\n")
+    (folder / "layout.txt").write_text("die 0 0 0 4 2 4 2 2 4 2 4 0\nblock u_macro macro 3 3 4 4\n")
+
+
+def png_size(path):
+    data = path.read_bytes()
+    assert data[:8] == b"\x89PNG\r\n\x1a\n"
+    return int.from_bytes(data[16:20], "big"), int.from_bytes(data[20:24], "big")
+
+
+def ir_maps(tmp_path, *extra, top_limit=1.9):
+    return script("ir_map.py", "--level", f"smw_band={tmp_path / 'band'}:0.5",
+                  "--level", f"smw_top={tmp_path / 'top'}:{top_limit}", "--partitions", "smw_top=u_macro",
+                  "--hierarchy", "smw_top,smw_band", "--out", tmp_path / "maps", *extra)
 
 
 def test_ir_figures_and_maps(tmp_path):
     voltages(tmp_path / "band", [0.7, 0.699, 0.6986, 0.6995] * 4, [0.0, 0.0007, 0.0002, 0.0] * 4)
     code, output = script("ir_map.py", "--level", f"smw_band={tmp_path / 'band'}:0.5", "--out", tmp_path / "maps")
     assert code == 0, output
-    assert "smw_band  VDD          16      1.40    0.200" in output
-    assert (tmp_path / "maps" / "smw_band_VDD.png").read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
+    assert "smw_band  VDD          17     1.400    0.200" in output
+    for rail in ("VDD", "VSS"):
+        width, height = png_size(tmp_path / "maps" / f"smw_band_{rail}.png")
+        assert 600 <= width <= 900 and height < 900
+    figures = json.loads((tmp_path / "maps" / "ir.json").read_text())["levels"]["smw_band"]["VDD"]
+    assert figures["worst_at"] == [2.0, 0.0] and figures["worst_instance"] == "cell2"
+
+
+def test_ir_hierarchy_within_budget(tmp_path):
+    # 1.6% at the top and 0.4% in the partition make 2.5% at 1.25 times
+    voltages(tmp_path / "top", [0.6888] + [0.7] * 15, [0.0112] + [0.0] * 15, size=1.0)
+    voltages(tmp_path / "band", [0.6972] + [0.7] * 15, [0.0] * 16)
+    code, output = ir_maps(tmp_path)
+    assert code == 0, output
+    assert "VDD            1.600         0.400     2.000     2.500     3.00   met" in output
+    assert "VDD    at the partitions' supply pins (u_macro): worst 11.20 mV, 1.600%" in output
+    assert "IR PASS" in output
+
+
+def test_ir_hierarchy_over_budget(tmp_path):
+    # Each level within the limit it is given, but 2.0% + 0.45% at 1.25
+    # times is 3.06%
+    voltages(tmp_path / "top", [0.686] + [0.7] * 15, [0.0] * 16)
+    voltages(tmp_path / "band", [0.69685] + [0.7] * 15, [0.0] * 16)
+    code, output = ir_maps(tmp_path, "--budget", "3", "--load", "1.25", top_limit=2.5)
+    assert code == 1, output
+    assert "smw_top   VDD" in output and "MISSED" not in output.split("Hierarchy")[0]
+    assert "VDD            2.000         0.450     2.450     3.062     3.00   MISSED" in output
+    assert "IR FAIL limits missed" in output
+
+
+def test_ir_fails_without_sources(tmp_path):
+    voltages(tmp_path / "band", [0.7] * 16, [0.0] * 16)
+    (tmp_path / "band" / "VSS.vsrc").unlink()
+    code, output = script("ir_map.py", "--level", f"smw_band={tmp_path / 'band'}:0.5", "--out", tmp_path / "maps")
+    assert code == 2 and "no source file" in output
+
+
+def test_ir_fails_on_unknown_hierarchy(tmp_path):
+    voltages(tmp_path / "band", [0.7] * 16, [0.0] * 16)
+    code, output = script("ir_map.py", "--level", f"smw_band={tmp_path / 'band'}:0.5", "--hierarchy",
+                          "smw_top,smw_band", "--out", tmp_path / "maps")
+    assert code == 2 and "does not name two of the levels" in output
 
 
 def test_ir_limit_missed(tmp_path):
-    voltages(tmp_path / "top", [0.68] * 16, [0.0] * 16)
+    voltages(tmp_path / "top", [0.68] * 16, [0.0] * 16, size=16.0)
     code, output = script("ir_map.py", "--level", f"smw_top={tmp_path / 'top'}:1.9", "--out", tmp_path / "maps")
     assert code == 1 and "MISSED" in output
 
 
 def test_ir_fails_on_other_file(tmp_path):
-    (tmp_path / "top").mkdir()
+    voltages(tmp_path / "top", [0.7] * 16, [0.0] * 16)
     (tmp_path / "top" / "VDD.csv").write_text("x,y,v\n1,2,0.7\n")
     code, output = script("ir_map.py", "--level", f"smw_top={tmp_path / 'top'}:1.9", "--out", tmp_path / "maps")
     assert code == 2 and "header is" in output
+
+
+# ------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------
+
+def summary_run(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    assert report(folder)[0] == 0
+    assert cells(folder / "cells", "--gated-limit", "50", "--slvt-limit", "25")[0] == 0
+    voltages(folder / "ir" / "top", [0.69] + [0.7] * 15, [0.0] * 16, size=16.0)
+    voltages(folder / "ir" / "band", [0.698] + [0.7] * 15, [0.0] * 16)
+    code, output = script("ir_map.py", "--level", f"smw_band={folder / 'ir' / 'band'}:0.5",
+                          "--level", f"smw_top={folder / 'ir' / 'top'}:1.9", "--hierarchy", "smw_top,smw_band",
+                          "--out", folder / "ir")
+    assert code == 0, output
+    return folder
+
+
+def test_summary_names_activity_and_estimates(tmp_path):
+    folder = summary_run(tmp_path)
+    code, output = script("power_report.py", "--runs", folder, "--summary", "--out", folder / "report")
+    assert code == 0, output
+    text = (folder / "report" / "summary.txt").read_text()
+    digest = hashlib.sha256((folder / "activity" / "idle" / "idle.saif").read_bytes()).hexdigest()
+    assert f"activity/idle/idle.saif             {digest}" in text
+    assert "SRAMs by the model, 64 *" in text and "total *" in text
+    assert "gated flops                            50.0%   at least 50%   met" in text
+    assert "VDD        1.714     2.143      3.00   met" in text
+    rows = list(csv.reader((folder / "report" / "summary.csv").read_text().splitlines()))
+    # 10 mW of cells and 1.325 mW for the SRAM at a quarter of the cycles
+    assert ["power", "total", "workload", "11.33", "mW", "estimate, SRAM model"] in rows
+    assert ["power", "standard cells", "idle", "1.20", "mW", "measured"] in rows
+
+
+def test_summary_fails_without_ir_figures(tmp_path):
+    folder = summary_run(tmp_path)
+    (folder / "ir" / "ir.json").unlink()
+    code, output = script("power_report.py", "--runs", folder, "--summary", "--out", folder / "report")
+    assert code == 2 and "SUMMARY FAIL no" in output and "ir.json" in output
 
 
 # ------------------------------------------------------------

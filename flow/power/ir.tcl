@@ -19,6 +19,26 @@ if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
 }
 read_def $::env(IR_DEF)
 
+# Outline and macros for the maps
+set block [ord::get_db_block]
+set layout [open $out_dir/layout.txt w]
+set corners {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  foreach value $point {
+    lappend corners [format %.3f [ord::dbu_to_microns $value]]
+  }
+}
+puts $layout "die $corners"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $layout [format "block %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+close $layout
+
 # As for power, no clock is defined, so that the simulation's activity
 # drives clock nets too.
 
