@@ -158,3 +158,72 @@ neighbouring tracks behind the port's driver, and 166 of their pins exceeded
 the slew limit at SS. Their pins now stand on every sixth track
 (specification, section 12.2), and the sign-off's electrical check covers
 them.
+
+Review of the partition outline
+-------------------------------
+
+The partition's outline was re-derived after the first routed layouts grew
+more than planned (finding CR-1 below), and the top's box followed it. A
+review of that change, given only the specification and the change, worked
+the areas, grids and margins through it and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OR-1
+     - The outline and the top's box stood 0.4% and 0.3% under their goals
+       of 31,500 and 485,000 um2, and a netlist 3% larger would have widened
+       the partition to 159.408 um, over both goals, with nothing to stop the
+       flow.
+     - high
+     - Both floorplan scripts read the die-area goal from the limits and
+       stop when the outline exceeds it. The headroom is stated in the
+       specification, section 12.1.
+     - floorplan stage of both levels, seen to stop on a lowered goal
+   * - OR-2
+     - A growth of 1.21 rested on one layout (1.205), while two routed runs
+       of the same netlist had grown 1.184 and 1.205. At 1.227 the partition
+       would fill 53.1%.
+     - medium
+     - Growth after the scan swap is 1.23, which gives a width of
+       158.976 um and a predicted 53.0%.
+     - ``band_utilization`` of the power run on the release layouts
+   * - OR-3
+     - The "present" column of the outline table gave a predicted
+       utilization as if it were measured.
+     - low
+     - The column gives the routed figures with their run.
+     - specification, section 12.1
+   * - OR-4
+     - ``DFFLQNx3`` had no scan twin in the script's map and would have
+       stopped it with a Python error, and flops of other kinds would have
+       been counted unswapped.
+     - low
+     - Every flop is mapped, and one without a scan twin stops the script
+       with a message.
+     - floorplan stage, seen to stop on a planted ``DFFHQx4``
+   * - OR-5
+     - The text said the core height is rounded to the row and M4 grids,
+       but 193.59 um is only a whole number of rows.
+     - low
+     - The text says the row grid. Only vertical pins stand on the south
+       row's edge, so the height needs no other grid.
+     - specification, section 12.1
+   * - OR-6
+     - The clock pin cannot stand both at the middle of the edge and on an
+       M5 track.
+     - low
+     - The clock pin takes the M5 track nearest the middle.
+     - specification, section 12.1
+   * - OR-7
+     - The pins were said to lie on about 95 um of edge, more than the
+       90 um between the SRAM columns.
+     - low
+     - Corrected to 87 um and 0.19 um between pins on one layer.
+     - specification, section 12.1

@@ -2,8 +2,10 @@
 # signoff.mk : full rebuild, sign-off and hand-off views
 # ============================================================
 
-SIGNOFF_OUT     := $(BUILD)/signoff
-SIGNOFF_JOBS    ?= 4
+SIGNOFF_OUT       := $(BUILD)/signoff
+SIGNOFF_JOBS_BAND ?= 4
+SIGNOFF_JOBS_TOP  ?= 12
+SIGNOFF_FLAGS     ?= --record
 HANDOFF         := $(BUILD)/handoff
 
 .PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power
@@ -18,12 +20,16 @@ layout: gds-band views-band picture-band gds-top
 # Project checks on the layout netlists
 # ------------------------------------------------------------
 
+# Every check runs whatever the others give, and the target fails if
+# any of them does.
 checks: layout
+	status=0; \
 	$(MAKE) --keep-going scan-band scan-top xprop-band xprop-top \
-	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v
-	$(MAKE) equiv-band BAND_EQUIV_FROM=final
-	$(MAKE) flat-timing-top
-	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef
+	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v || status=1; \
+	$(MAKE) equiv-band BAND_EQUIV_FROM=final || status=1; \
+	$(MAKE) flat-timing-top || status=1; \
+	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Sign-off, one level at a time
@@ -31,14 +37,19 @@ checks: layout
 
 # Each level is judged whatever the other's verdict, and the target
 # fails if either does not pass.
+# Each run records its figures in runs/signoff.csv. A release passes
+# SIGNOFF_FLAGS='--record --release'.
 signoff-band: layout
-	signoff run -j $(SIGNOFF_JOBS) signoff/smw_band.toml --out $(SIGNOFF_OUT)/smw_band
+	signoff run -j $(SIGNOFF_JOBS_BAND) signoff/smw_band.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_band
 
 signoff-top: layout
-	signoff run -j $(SIGNOFF_JOBS) signoff/smw_top.toml --out $(SIGNOFF_OUT)/smw_top
+	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
-signoff: checks
-	$(MAKE) --keep-going signoff-band signoff-top
+signoff: layout
+	status=0; \
+	$(MAKE) --keep-going checks || status=1; \
+	$(MAKE) --keep-going signoff-band signoff-top || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Hand-off views
