@@ -644,34 +644,39 @@ synthesis                        15,655        2,565 um2
 scan swap and taps               18,184        3,002 um2
 placement repair and pin cells   20,157        3,209 um2
 clock tree (797 buffers)         22,255        3,484 um2
-repair after the tree, routing  23,642        3,601 um2
+repair after the tree, routing   23,642        3,601 um2
 ===============================  ============  ============
 
 The floorplan script now counts the scan flops and the taps exactly and
 grows the rest by 1.23. Two routed runs of the same netlist grew 1.184 and
 1.205 after the scan swap (runs 2026-12-20-band-route and
 2026-12-21-band-signoff), and a third, on an outline sized for 1.21, grew
-1.212. The core area is (1.23 x scan-swapped cell area + 12,449 um2) /
-(0.53 - 0.0025). The script stops when the outline exceeds the specification's goal
-of 31,500 um2. At this width the partition could hold 2% more
-synthesized area before the goal or the top's box of 485,000 um2 is
-exceeded. The table gives the plan's estimate, the first layout and the
-present one.
+1.212 (run 2026-12-21-band-outline). The core area is (1.23 x scan-swapped
+cell area + 12,449 um2) / (0.53 - 0.0025), rounded up to the 0.432 um grid.
+The script stops when the outline exceeds the specification's goal of
+31,500 um2. The next grid step, 159.408 um, would give 31,548 um2, so the
+scan-swapped cell area has 0.2% of room before the floorplan stops, and a
+larger partition needs a taller outline or a new goal. The table gives the
+plan's estimate, the first layout and the present one.
 
 ===============================  ============  ============  ============
 Quantity                         Plan          First layout  Present
 ===============================  ============  ============  ============
 synthesized cell area            3,360 um2     2,565 um2     2,565 um2
-scan-swapped cell area           not counted   not counted   2,928 um2
-cell area at the routed stage    4,200 um2     3,527 um2     3,548 um2
-core area                        31,420 um2    29,605 um2    30,358 um2
+scan-swapped cell area           not counted   2,928 um2     2,928 um2
+cell area at the routed stage    4,200 um2     3,527 um2     3,496 um2
+core area                        31,420 um2    29,605 um2    30,442 um2
 core height                      190.1 um      193.6 um      193.6 um
-core width                       165.3 um      152.9 um      156.8 um
-outline                          167.0 x       154.66 x      158.54 x
+core width                       165.3 um      152.9 um      157.2 um
+outline                          167.0 x       154.66 x      158.98 x
                                  194.4 um      197.91 um     197.91 um
-die area                         32,465 um2    30,608 um2    31,377 um2
-routed utilization               53%           54.2%         52.9%
+die area                         32,465 um2    30,608 um2    31,463 um2
+routed utilization               53%           54.2%         52.6%
 ===============================  ============  ============  ============
+
+The first layout is that of run 2026-12-21-band-signoff and the present one
+that of run 2026-12-21-band-outline, whose cells grew 1.194 after the scan
+swap. Utilization counts cells, taps and SRAMs against the core.
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
 15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest

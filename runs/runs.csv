@@ -25,3 +25,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21-top-signoff,smw_top,final,0.016,0.000,0.010,,0,,84516,fa4b595
 2026-12-21-top-signoff,smw_top,signoff,0.027,0.000,0.008,,0,14422.2,84516,fa4b595
 2026-12-21-band-signoff,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,323a48b
+2026-12-21-band-outline,smw_band,signoff,0.005,0.000,0.010,0,0,3495.5,22994,5ed346a
