@@ -79,6 +79,13 @@ uncertainty is left out of every arc. ``make handoff`` fails unless each
 model's latest clock-to-output falls from SS to TT to FF, and lies at FF below
 0.8 times its SS value.
 
+``make views-check`` compares each level's models with flat timing of the
+routed level at every corner, on the views' constraints, with setup and hold
+taken under the 5% derate and clock-to-output without it. The worst setup,
+hold and clock-to-output of each clock, over all ports and over the
+functional ports, must agree within 3 ps, about 1 ps of table error for each
+model level that a path crosses. The release record gives the table.
+
 The models were checked once against flat timing of the routed level (the
 partition's netlist and parasitics in the top's), with the same constraints,
 on the worst setup, hold and clock-to-output arcs of each corner, with the

@@ -8,7 +8,7 @@ SIGNOFF_JOBS_TOP  ?= 12
 SIGNOFF_FLAGS     ?= --record
 HANDOFF         := $(BUILD)/handoff
 
-.PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power
+.PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power views-check
 
 # ------------------------------------------------------------
 # Both levels to GDS
@@ -141,3 +141,50 @@ handoff: layout views-top handoff-power
 	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
 
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# ------------------------------------------------------------
+# Timing models against flat timing
+# ------------------------------------------------------------
+
+# Each level's models are compared with flat timing of the routed
+# level on the views' constraints, one corner a session. The target
+# reads the routed levels and their views as they stand and never
+# starts a layout stage. Only the stitched parasitics are remade when
+# older than their sources.
+VIEWS_CHECK            = $(BUILD)/views_check
+VIEWS_CHECK_CORNERS    = slow typical fast
+VIEWS_CHECK_TOLERANCE ?= 3
+VIEWS_CHECK_SKIP       = ^(scan_|test_mode)
+VIEWS_CHECK_THREADS   ?= 2
+VIEWS_CHECK_PNR        = FLOW_THREADS=$(VIEWS_CHECK_THREADS) \
+  $(subst -threads $(THREADS),-threads $(VIEWS_CHECK_THREADS),$(PNR))
+VIEWS_CHECK_INPUTS     = $(BAND)/final.v $(BAND)/final.spef $(TOP)/final.v $(TOP)/final.spef \
+  $(foreach corner,$(VIEWS_CHECK_CORNERS),$(BAND)/views/smw_band_$(corner).lib $(TOP)/views/smw_top_$(corner).lib)
+
+views-check:
+	@missing=0; \
+	for file in $(VIEWS_CHECK_INPUTS); do \
+	  test -s $$file || { echo "views-check: $$file is missing"; missing=1; }; \
+	done; \
+	test $$missing = 0 || { echo "views-check: route both levels and write their views first"; exit 1; }
+	$(MAKE) --no-print-directory $(FLAT)/flat.spef
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  CHECK_SKIP='$(VIEWS_CHECK_SKIP)' CHECK_LEVEL=smw_band CHECK_CORNER=$$corner CHECK_NETLISTS="$(BAND)/final.v" CHECK_SPEF=$(BAND)/final.spef \
+	    CHECK_SDC=$(BAND_VIEW_SDC) CHECK_OUT=$(VIEWS_CHECK)/smw_band_$$corner.tsv \
+	    $(VIEWS_CHECK_PNR) flow/model_check.tcl > $(VIEWS_CHECK)/smw_band_$$corner.log 2>&1 || \
+	    { echo "views-check: smw_band $$corner failed, see $(VIEWS_CHECK)/smw_band_$$corner.log"; status=1; }; \
+	  CHECK_SKIP='$(VIEWS_CHECK_SKIP)' CHECK_LEVEL=smw_top CHECK_CORNER=$$corner CHECK_NETLISTS="$(BAND)/final.v $(TOP)/final.v" \
+	    CHECK_SPEF=$(FLAT)/flat.spef CHECK_SDC=$(TOP_VIEW_SDC) CHECK_OUT=$(VIEWS_CHECK)/smw_top_$$corner.tsv \
+	    $(VIEWS_CHECK_PNR) flow/model_check.tcl > $(VIEWS_CHECK)/smw_top_$$corner.log 2>&1 || \
+	    { echo "views-check: smw_top $$corner failed, see $(VIEWS_CHECK)/smw_top_$$corner.log"; status=1; }; \
+	done; \
+	for pair in $(BAND):smw_band $(TOP):smw_top; do \
+	  folder=$${pair%%:*}; level=$${pair#*:}; \
+	  python3 scripts/model_check.py --level $$level --tolerance $(VIEWS_CHECK_TOLERANCE) --skip '$(VIEWS_CHECK_SKIP)' --out $(VIEWS_CHECK)/$$level.txt \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),--model $(corner)=$$folder/views/$${level}_$(corner).lib \
+	      --flat $(corner)=$(VIEWS_CHECK)/$${level}_$(corner).tsv) || status=1; \
+	done; \
+	exit $$status
