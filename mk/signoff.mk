@@ -14,7 +14,7 @@ HANDOFF         := $(BUILD)/handoff
 # Both levels to GDS
 # ------------------------------------------------------------
 
-layout: gds-band views-band picture-band gds-top
+layout: gds-band views-band picture-band gds-top views-top
 
 # ------------------------------------------------------------
 # Project checks on the layout netlists
@@ -28,6 +28,7 @@ checks: layout
 	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v || status=1; \
 	$(MAKE) equiv-band BAND_EQUIV_FROM=final || status=1; \
 	$(MAKE) flat-timing-top || status=1; \
+	$(MAKE) views-check || status=1; \
 	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || status=1; \
 	exit $$status
 
