@@ -126,7 +126,7 @@ cts-top: place-top
 
 TOP_GROUTE_STAMP    = $(TOP)/groute.sha256
 TOP_GROUTE_LOG      = $(TOP)/groute.log
-TOP_GROUTE_INPUTS   = $(TOP)/cts.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/global_route.tcl
+TOP_GROUTE_INPUTS   = $(TOP)/cts.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/global_route.tcl flow/smw_top/crossing_tracks.tcl
 TOP_GROUTE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
 TOP_GROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/global_route.tcl
 
@@ -139,7 +139,7 @@ global-route-top: cts-top
 
 TOP_ROUTE_STAMP    = $(TOP)/routed.sha256
 TOP_ROUTE_LOG      = $(TOP)/route.log
-TOP_ROUTE_INPUTS   = $(TOP)/groute.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/route.tcl
+TOP_ROUTE_INPUTS   = $(TOP)/groute.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/route.tcl flow/smw_top/crossing_tracks.tcl
 TOP_ROUTE_SETTINGS = $(TOP_LAYOUT_SETTINGS)
 TOP_ROUTE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/route.tcl
 

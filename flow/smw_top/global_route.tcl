@@ -18,6 +18,14 @@ set_routing_layers -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # ------------------------------------------------------------
+# Crossing streams
+# ------------------------------------------------------------
+
+source $build_dir/geometry.tcl
+source [file join $flow_dir crossing_tracks.tcl]
+add_crossing_blocks beside
+
+# ------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------
 

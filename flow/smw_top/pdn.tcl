@@ -31,7 +31,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -of
 
 # M7 to M9 run over the partitions too. M9 straps lie 2.5 and 7.5 um to
 # either side of each bump column, VSS first, so that every bump covers
-# two straps of its own net.
+# two straps of its own net. The pin placement reads the M7 numbers
+# from this line to keep the crossing pins off the straps, so they
+# stay plain numbers.
 lassign $bump_origin bump_x bump_y
 set m9_offset [expr {fmod($bump_x - 2.5, 10.0)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10.000 -offset 2.000

@@ -23,6 +23,13 @@ TRACK_STEP = 2
 # reached 504 ps at the slow corner behind the port's driver.
 EDGE_TRACK_STEP = {"E": 4, "S": 6, "N": 6}
 EDGE_CLEARANCE = 1.0
+# A pin on an M7 power strap jogged round it, and a wire beside a strap
+# adds to the load on the port's driver, so a pin on M7 and both of its
+# neighbour tracks keep the kit's spacing to wide metal (0.072 um) from
+# every strap.
+STRAP_LAYERS = ["M7"]
+STRAP_SPACING = 0.072
+PDN_SCRIPT = Path(__file__).resolve().parent / "pdn.tcl"
 # The router takes the notch for an obstruction, so a pin that ends on
 # its edge breaks the end-of-line spacing, and one 0.048 um back still
 # broke the metal spacing on M4 and M6.
@@ -30,22 +37,64 @@ NOTCH_SETBACK = 0.2
 
 
 # ------------------------------------------------------------
+# Power straps
+# ------------------------------------------------------------
+
+def read_straps(path, layers):
+    # Core grid straps as the grid script draws them. Each stripe
+    # command lays one strap per supply, the first centred on the
+    # offset and the next one width and spacing further on.
+    straps = {}
+    text = Path(path).read_text()
+    for line in re.findall(r"^\s*add_pdn_stripe\s+-grid\s+top\s+(.*)$", text, re.M):
+        options = dict(re.findall(r"-(\w+)\s+(\S+)", line))
+        if options.get("layer") not in layers:
+            continue
+        try:
+            width, spacing, pitch, offset = (float(options[k]) for k in ("width", "spacing", "pitch", "offset"))
+        except (KeyError, ValueError):
+            raise SystemExit(f"{path}: no plain numbers for the {options['layer']} straps: {line.strip()}")
+        centres = [offset, offset + width + spacing]
+        straps[options["layer"]] = (width, pitch, centres)
+    missing = sorted(set(layers) - set(straps))
+    if missing:
+        raise SystemExit(f"{path}: no straps on {', '.join(missing)}")
+    return straps
+
+
+def clear_of_straps(straps, layer, position):
+    if layer not in straps:
+        return True
+    width, pitch, centres = straps[layer]
+    reach = (width + LAYER_WIDTH[layer]) / 2 + STRAP_SPACING
+    for centre in centres:
+        distance = (position - centre) % pitch
+        if min(distance, pitch - distance) < reach - 1e-6:
+            return False
+    return True
+
+
+# ------------------------------------------------------------
 # Sites
 # ------------------------------------------------------------
 
-def sites(plan, layers, low, high, track_step=TRACK_STEP):
+def sites(plan, layers, low, high, track_step=TRACK_STEP, straps=None):
     # Horizontal edges take vertical layers, whose tracks run in x, and
-    # the other way round.
+    # the other way round. Beside the straps a site moves up to the
+    # next track that is clear with its neighbours, and the count of
+    # tracks starts again from there.
+    straps = straps or {}
     found = []
     for layer in layers:
         x_offset, x_pitch, y_offset, y_pitch = plan.tracks[layer]
         offset, pitch = (x_offset, x_pitch) if layer in ("M5", "M7") else (y_offset, y_pitch)
-        step = pitch * track_step
-        first = offset + pitch * max(0, int((low - offset) / pitch) + 1)
-        k = 0
-        while first + k * step <= high:
-            found.append((round(first + k * step, 3), layer))
-            k += 1
+        position = offset + pitch * max(0, int((low - offset) / pitch) + 1)
+        while position <= high + 1e-6:
+            if all(clear_of_straps(straps, layer, position + k * pitch) for k in (-1, 0, 1)):
+                found.append((round(position, 3), layer))
+                position += pitch * track_step
+            else:
+                position += pitch
     return sorted(found)
 
 
@@ -138,10 +187,11 @@ def place(plan):
     commands = []
     used = set()
     taken = set()
+    straps = read_straps(PDN_SCRIPT, STRAP_LAYERS)
     for group, edge, layers, low, high, centre in groups(plan):
         names = bits(plan, [group]) if isinstance(group, str) else group
         step = EDGE_TRACK_STEP.get(edge, TRACK_STEP)
-        free = [site for site in sites(plan, layers, low, high, step) if (edge,) + site not in taken]
+        free = [site for site in sites(plan, layers, low, high, step, straps) if (edge,) + site not in taken]
         chosen = window(free, len(names), (low + high) / 2 if centre is None else centre, low, high)
         for name, (position, layer) in zip(names, chosen):
             taken.add((edge, position, layer))

@@ -57,11 +57,18 @@ check_placement -verbose
 # Detailed route
 # ------------------------------------------------------------
 
+source [file join $flow_dir crossing_tracks.tcl]
+add_crossing_blocks rest
+
 detailed_route \
   -output_drc           $reports/route/drc.rpt \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer    $max_routing_layer \
   -verbose              1
+
+# The crossing streams are laid, and the blocks would only stand in
+# the way of later repairs.
+remove_crossing_blocks
 
 # The database is written before extraction, which drops the
 # router's patches.
