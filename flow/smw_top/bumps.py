@@ -70,10 +70,16 @@ def pad_fits(polygon, x, y):
 # Pattern
 # ------------------------------------------------------------
 
+# The port buffers' clock trees at the east end draw the densest
+# current, so the columns keep to the east edge. Centred on a 846 um
+# box, they left 23 um to it and 1.9% of drop at the edge.
+EAST_MARGIN = 12.0
+
+
 def grid(width, height):
     columns = int((width - PAD) // PITCH) + 1
     rows = int((height - PAD) // PITCH) + 1
-    return columns, rows, (width - (columns - 1) * PITCH) / 2, (height - (rows - 1) * PITCH) / 2
+    return columns, rows, width - EAST_MARGIN - (columns - 1) * PITCH, (height - (rows - 1) * PITCH) / 2
 
 
 def bumps(die, straps):
