@@ -9,7 +9,7 @@ STAMP := sh flow/stamp.sh
 .PHONY: help
 help:
 	@echo "Partition stages: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band final-band gds-band views-band equiv-band"
-	@echo "Top stages: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top"
+	@echo "Top stages: synth-top floorplan-top place-top cts-top global-route-top route-top clock-eco-top final-top gds-top views-top"
 	@echo "Whole flow: layout, checks, signoff (both levels to GDS, the project checks and sign-off), handoff"
 	@echo "Each stage reruns only when the content of its inputs or settings changes."
 

@@ -39,8 +39,8 @@ TOP_PLAN_ARGS = --lef $(PARTITION_LEF) --netlist $(TOP)/synth.v --tracks $(TOP_T
 TOP_PICTURE = PARTITION_LEF=$(PARTITION_LEF) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init flow/smw_top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top views-top flat-timing-top \
-  clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top clock-eco-top final-top gds-top views-top \
+  flat-timing-top clean-top
 
 # ------------------------------------------------------------
 # Synthesis
@@ -147,17 +147,30 @@ route-top: global-route-top
 	$(call stage,TOP_ROUTE)
 
 # ------------------------------------------------------------
+# Port register clocks on extracted wires
+# ------------------------------------------------------------
+
+TOP_CLOCK_ECO_STAMP    = $(TOP)/clocked.sha256
+TOP_CLOCK_ECO_LOG      = $(TOP)/clocked.log
+TOP_CLOCK_ECO_INPUTS   = $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_LAYOUT_INPUTS) flow/smw_top/clock_eco.tcl
+TOP_CLOCK_ECO_SETTINGS = $(TOP_LAYOUT_SETTINGS)
+TOP_CLOCK_ECO_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/clock_eco.tcl
+
+clock-eco-top: route-top
+	$(call stage,TOP_CLOCK_ECO)
+
+# ------------------------------------------------------------
 # Repair round on extracted wires
 # ------------------------------------------------------------
 
 TOP_FINAL_STAMP    = $(TOP)/final.sha256
 TOP_FINAL_LOG      = $(TOP)/final.log
-TOP_FINAL_INPUTS   = $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_LAYOUT_INPUTS) flow/smw_top/eco.tcl
+TOP_FINAL_INPUTS   = $(TOP)/clocked.odb $(TOP)/clocked.spef $(TOP_LAYOUT_INPUTS) flow/smw_top/eco.tcl
 TOP_FINAL_SETTINGS = $(TOP_LAYOUT_SETTINGS)
 TOP_FINAL_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/eco.tcl && \
   PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png $(TOP_PICTURE)
 
-final-top: route-top
+final-top: clock-eco-top
 	$(call stage,TOP_FINAL)
 
 # ------------------------------------------------------------

@@ -12,6 +12,26 @@ set_top_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------
+# Port buffer fences
+# ------------------------------------------------------------
+
+# Each port buffer's fence keeps every other cell out of its box,
+# the tree's buffers too. These stood at the fence edges, up to
+# 125 um from the gates that they drove, and the port registers'
+# arrivals spread over 200 ps. Placement is done, so the fences are
+# removed ahead of the tree.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {![string match port_buffer* [$region getName]]} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------
 # Gates at the head of subtrees
 # ------------------------------------------------------------
 

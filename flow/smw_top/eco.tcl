@@ -6,11 +6,11 @@ source [file join [file dirname [file normalize [info script]]] session.tcl]
 set sdc $::env(TOP_SDC)
 
 load_top_corners {slow fast}
-read_db $build_dir/routed.odb
+read_db $build_dir/clocked.odb
 set_top_wire_values
 set_routing_layers -clock $min_clock_layer-$max_routing_layer
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/routed.spef
+  read_spef -corner $corner $build_dir/clocked.spef
 }
 set ::clock_tree_built 1
 read_constraints $sdc

@@ -62,6 +62,15 @@ set clock_cluster_diameter 40
 set clock_gate_fanout  32
 set clock_gate_slew    80
 
+# Sign-off holds each register on a port path within 50 ps of the
+# mean arrival of all its clock's registers. The clock ECO after routing
+# edits the branches of those further than the aim (ps, slow corner),
+# one size or one delay buffer at a time.
+set port_skew_aim      15
+set port_skew_skip     {clk reg_clk rst_n reg_rst_n test_mode}
+set clock_buffer_sizes {BUFx8 BUFx12f BUFx16f}
+set clock_gate_sizes   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
 # reg_clk may reach its registers this much earlier or later than
 # clk reaches its own (ps, slow corner) before its root is delayed.
 set register_clock_window 15
