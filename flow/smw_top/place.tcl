@@ -95,6 +95,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
+# Timing repair can take out a pin buffer, which left 13 AXI address
+# inputs driving logic straight from the pin, so those get one again.
+buffer_ports -inputs -buffer_cell $pin_buffer
+
 # Timing repair takes out buffers that design repair put on long
 # wires behind weak cells, such as full adders that drive a port
 # buffer across the spine, so design repair runs again last, on
