@@ -227,3 +227,62 @@ the areas, grids and margins through it and found the cases below.
      - low
      - Corrected to 87 um and 0.19 um between pins on one layer.
      - specification, section 12.1
+
+Closure findings
+----------------
+
+Reading the first signed-off partition and the first whole sign-off of the
+top gave the five cases below. Each has its fix in the flow or the
+specification, except the ready path, whose trial was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The routed partition filled 54.2% of its core against 53%, because
+       the outline grew the synthesized cells by a flat 1.25 while the scan
+       swap alone adds 14% and the routed cells grew 1.375 times.
+     - medium
+     - The floorplan counts the scan flops and taps exactly and grows the
+       rest by 1.23 (specification, section 12.1).
+     - run 2026-12-21-band-outline
+   * - CR-2
+     - Crossing inputs reached 440 ps of slew at the spine against 320 ps:
+       the router turned streams onto the track beside another stream, and
+       some north pins stood on an M7 power strap.
+     - high
+     - Pins and their neighbour tracks keep clear of the straps, and M7
+       over each crossed partition is reserved for the pins' tracks and one
+       spare between each pair (specification, section 12.2).
+     - sign-off electrical check of the top, run 2026-12-21-top-closure
+   * - CR-3
+     - The ``rec0`` port buffer's registers arrived 64 ps from the mean of
+       the 1,121 port registers against 50 ps, behind a ``BUFx8`` leaf, a
+       second ``BUFx8`` and a register gate.
+     - high
+     - The port registers of both port buffers are built as one balanced
+       group in the clock tree stage.
+     - sign-off clocks check of the top, run 2026-12-21-top-closure
+   * - CR-4
+     - ``recN_ready`` arrives 550 ps into the cycle and enables register
+       gates whose clock comes about 260 ps ahead of the port registers, so
+       the path keeps under 30 ps and moves by 20 ps with placement.
+     - medium
+     - None kept. Ready as a data enable moved the miss into hold
+       (-138 ps) behind the port buffer's deep tree, and was dropped.
+     - run 2026-12-21-ready-trial, sign-off slack of the top
+   * - CR-5
+     - The routed top held 84,516 cells, 38,271 of them buffers, and 7,878
+       of its 12,692 hold buffers sat on shift paths between flops of
+       different register gates, whose branches differed by up to 210 ps
+       at FF.
+     - low
+     - Scan chains keep the flops of one gate together, which removed
+       about 5,500 hold buffers.
+     - run 2026-12-21-top-closure

@@ -46,11 +46,11 @@ signoff-band: layout
 signoff-top: layout
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
+# SIGNOFF_PARALLEL=3 runs the checks and both sign-offs side by side.
+SIGNOFF_PARALLEL ?= 1
+
 signoff: layout
-	status=0; \
-	$(MAKE) --keep-going checks || status=1; \
-	$(MAKE) --keep-going signoff-band signoff-top || status=1; \
-	exit $$status
+	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band signoff-top
 
 # ------------------------------------------------------------
 # Hand-off views
