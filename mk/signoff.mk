@@ -38,8 +38,9 @@ checks: layout
 
 # Each level is judged whatever the other's verdict, and the target
 # fails if either does not pass.
-# Each run records its figures in runs/signoff.csv. A release passes
-# SIGNOFF_FLAGS='--record --release'.
+# Each run records its figures in runs/signoff.csv. A release run
+# (SIGNOFF_FLAGS=--release) compares its figures with that record
+# instead, so the record of the same layout must be committed first.
 signoff-band: layout
 	signoff run -j $(SIGNOFF_JOBS_BAND) signoff/smw_band.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_band
 
