@@ -266,8 +266,11 @@ specification, except the ready path, whose trial was dropped.
        the 1,121 port registers against 50 ps, behind a ``BUFx8`` leaf, a
        second ``BUFx8`` and a register gate.
      - high
-     - The port registers of both port buffers are built as one balanced
-       group in the clock tree stage.
+     - The port buffers' placement fences, which kept the tree's buffers up
+       to 125 um from the register gates, are taken off before the tree,
+       and a clock ECO on the routed top sizes late branches and delays
+       early ones to within 15 ps of the mean. Building the port gates as
+       one group changed nothing once the fences were gone.
      - sign-off clocks check of the top, run 2026-12-21-top-closure
    * - CR-4
      - ``recN_ready`` arrives 550 ps into the cycle and enables register
@@ -278,10 +281,10 @@ specification, except the ready path, whose trial was dropped.
        (-138 ps) behind the port buffer's deep tree, and was dropped.
      - run 2026-12-21-ready-trial, sign-off slack of the top
    * - CR-5
-     - The routed top held 84,516 cells, 38,271 of them buffers, and 7,878
-       of its 12,692 hold buffers sat on shift paths between flops of
-       different register gates, whose branches differed by up to 210 ps
-       at FF.
+     - The routed top held 84,516 cells, 38,271 of them buffers. Rebuilt
+       at the new box it held 12,692 hold buffers, and 7,878 of the 12,011
+       traced sat on shift paths between flops of different register
+       gates, whose branches differed by up to 210 ps at FF.
      - low
      - Scan chains keep the flops of one gate together, which removed
        about 5,500 hold buffers.

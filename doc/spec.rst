@@ -550,11 +550,11 @@ clock gates. A flop counts as gated only when a unit or register gate lies on
 its clock path, so a root gate alone does not count.
 
 The band wires and their repeaters in the top toggle in the idle run too. On
-the routed and extracted hierarchy, idle standard-cell power is 4.8% of full
-load and partial 41.1% (run 2026-12-21-power). The testbench's samples count
+the routed and extracted hierarchy, idle standard-cell power is 5.0% of full
+load and partial 41.8% (run 2026-12-21-release). The testbench's samples count
 up, so a data bit toggles 0.12 times a cycle. With the stream paths of both
-levels toggling at 0.5, as random samples would, they draw 7.9 mW more in
-idle, and the idle ratio reaches 13.9%. The top therefore does not gate the
+levels toggling at 0.5, as random samples would, they draw 7.5 mW more in
+idle, and the idle ratio reaches 14.0%. The top therefore does not gate the
 streams at its ports. The margin is small, so a gate per stream is the first
 change if the stream cells grow or realistic sample data bring the idle ratio
 near 15%.
@@ -595,7 +595,9 @@ two synchronizer stages, while the release still passes them, and the chains
 load those stages like any other flop. A full bypass multiplexer was mapped
 with a redundant term that left the raw pin live in func mode, where the reset
 must reach only its synchronizer. In the RTL ``scan_out`` is tied to 0, and the
-chains are stitched in the layout.
+chains are stitched in the layout. In the top they keep the flops behind one
+clock gate together, since shift paths between gated branches needed hold
+buffers for the skew between them.
 
 The block has the three modes below.
 
@@ -728,7 +730,13 @@ out its longest links. The descriptor queues, the timestamp, the root gates
 and the clock entry sit at the bend near x = 500 um. The port buffers are
 fenced at the east end of the spine, each module whole with its multiplexers,
 so that the record outputs meet their 550 ps budget (run
-2026-12-20-top-place). The pins are placed by edge as follows.
+2026-12-20-top-place). The fences hold only for placement. Kept for the
+clock tree, they also kept its buffers out of the boxes, up to 125 um from
+the port buffers' register gates, and the port registers reached their clock
+up to 163 ps from the mean. The clock tree stage takes them off, and a clock
+ECO on the routed top sizes or delays the port-register branches that lie
+more than 15 ps from the mean (run 2026-12-21-top-closure). The pins are
+placed by edge as follows.
 
 ==============================  ==================================================
 Pins                            Edge
@@ -749,8 +757,18 @@ wire runs 203 um with no cell on it, driven by the port's ``BUFx4``, so its
 slew is set by its capacitance. On every second track, 49 of its 59 fF was
 coupling to its neighbours and the slew at the spine reached 504 ps at SS
 against the 320 ps limit (run 2026-12-21-top-signoff). The crossing pins on
-the south and north edges therefore stand on every sixth M7 track, which
-spreads a band's 257 pins over 99 um of its partition's width.
+the south and north edges therefore stand on every sixth M7 track, and each
+pin and both of its neighbour tracks keep clear of the M7 power straps, which
+spreads a band's 257 pins over about 117 um of its partition's width.
+
+Where the router turned a stream in the strip between the die edge and the
+partition onto the track beside another stream, the coupling still took the
+slew over the limit. Over each crossed partition M7 is therefore reserved for
+the pins' tracks and one spare track between each pair, so every stream keeps
+two empty tracks on either side. The global router sees only the blocks
+beside the pins' tracks, since with all of them it led streams round the
+partitions, and the rest are added for detailed routing and removed after
+it (run 2026-12-21-top-closure).
 
 12.3 Spine height
 -----------------
@@ -820,12 +838,14 @@ straps meet as they run over the partitions.
 In the spine, the M1 and M2 rails reach vertical M5 straps every 5.4 um and
 horizontal M6 straps every 10.8 um (a VDD and a VSS strap each). At twice
 that M5 pitch, the rails dropped 2.7% on VDD and 3.2% on VSS along a row of
-about 40 clock buffers of the ``rec1`` port buffer, against 1.7% and 1.6%
-now (run 2026-12-21-power).
+about 40 clock buffers of the ``rec1`` port buffer.
 
 The bumps lie on a 50 um grid over the outline except the notch, VDD and VSS
 alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
-below it.
+below it. The columns keep 12 um from the east edge, where the port buffers'
+clock trees draw the densest current. Centred on the 846 um box they left
+23 um there and 1.9% of drop. With both changes the top drops 0.85% on VDD
+and 0.80% on VSS in the project's own analysis (run 2026-12-21-release).
 
 13 Targets
 ==========
