@@ -86,22 +86,20 @@ hold and clock-to-output of each clock, over all ports and over the
 functional ports, must agree within 3 ps, about 1 ps of table error for each
 model level that a path crosses. The release record gives the table.
 
-The models were checked once against flat timing of the routed level (the
-partition's netlist and parasitics in the top's), with the same constraints,
-on the worst setup, hold and clock-to-output arcs of each corner, with the
-scan and reset ports left out. The table gives the top's figures at SS and
-FF, in ps (hand-off layout). The partition's model agreed as closely.
+The table gives the check of the release layouts for the top at SS and FF,
+in ps, over all ports (run 2026-12-21-release). The partition's models agreed
+within 0.9 ps.
 
 =================================  ======  ======  ======  ======
 Arc                                Model   Flat    Model   Flat
                                    SS      SS      FF      FF
 =================================  ======  ======  ======  ======
-setup, ``axi_awvalid``             -99.3   -99.3   -72.4   -72.4
-hold, ``axi_wdata[29]``            555.2   555.2   323.2   323.2
-hold, ``rec1_ready``               516.4   516.4   327.5   327.5
-hold, ``band3_data[0]``            481.4   481.3   293.6   293.5
-clock-to-output, latest            990.7   990.0   590.2   589.6
-clock-to-output, earliest          698.2   698.2   419.7   419.7
+setup, ``clk``                     1410.6  1410.5  648.8   648.7
+setup, ``reg_clk``                 631.1   631.1   279.3   279.3
+hold, ``clk``                      522.8   522.8   314.5   314.6
+hold, ``reg_clk``                  525.8   525.8   306.1   306.1
+clock-to-output, latest            1395.2  1393.2  785.9   785.7
+clock-to-output, earliest          677.3   677.3   404.8   404.8
 =================================  ======  ======  ======  ======
 
 The flat figures of clock-to-output are taken without the on-chip variation,
@@ -208,12 +206,13 @@ pins. Paths between the two clocks are timed as synchronous paths of one
 ``clk`` period, and the block holds no synchronizer on them. The AXI4-Lite
 master must run on ``reg_clk`` or on ``clk`` in the same phase.
 
-The timing allows ``reg_clk`` to reach its pin at most 47 ps before or 51 ps
+The timing allows ``reg_clk`` to reach its pin at most 101 ps before or 36 ps
 after ``clk`` reaches its own. These are the worst slacks of the paths between
 the two clocks in flat timing of the routed hierarchy, func mode, at SS and FF
-with the 30 ps setup and 8 ps hold uncertainty included (hand-off layout). The
-hold paths from ``reg_clk`` to ``clk`` set the first limit and those from
-``clk`` to ``reg_clk`` the second, both at FF.
+with the 30 ps setup and 8 ps hold uncertainty included (release layouts). The
+hold paths from ``reg_clk`` to ``clk`` at FF set the first limit, and the
+setup paths from ``reg_clk`` to ``clk`` at SS, inside the register bridge,
+the second.
 
 The chip's clock tree must allow for the block's insertion delay, which the
 models give as the clock tree paths below, in ps from the pin to the earliest
@@ -223,8 +222,8 @@ the root gates and the partitions' own trees.
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      480 to 826  365 to 684  299 to 606
-``reg_clk``  666 to 705  472 to 496  366 to 385
+``clk``      511 to 692  390 to 506  320 to 407
+``reg_clk``  636 to 670  450 to 473  350 to 368
 ===========  ==========  ==========  ==========
 
 In scan shift both clocks run at 100 MHz. In capture the functional periods
@@ -310,9 +309,11 @@ each output with a 5 fF load. The band streams on the south edge cross their
 own partition on M7 from the pin to the first cell at the spine, about 200 um
 with no cell on the way, and the scan and register inputs on the north edge
 cross the north row in the same way. Such an input must be driven by a cell
-at least as strong as ``BUFx4`` placed at the pin. With that driver the
-slowest crossing inputs still reach the spine with up to 440 ps of slew at SS
-against the library's 320 ps limit (run 2026-12-21-top-signoff, section 7).
+at least as strong as ``BUFx4`` placed at the pin. Each crossing pin keeps
+both neighbour tracks free and its wire has M7 to itself over the partition,
+so with that driver the slowest crossing input reaches the spine with about
+180 ps of slew at SS against the library's 320 ps limit (run
+2026-12-21-top-closure).
 
 5.3 Constraint files
 --------------------
@@ -335,7 +336,7 @@ to 33 are the top's own, and chain 34 + 10 b + k is chain k of partition
 clock and polarity from ``scan_in`` to ``scan_out``, with its first and last
 flop. ``scripts/scan_description.py`` traces the chains through the routed
 netlists, and checks their lengths against the stitching step's own list.
-The chains of the hand-off layout are summarized below.
+The chains of the release layouts are summarized below.
 
 =================  ======  ===========  ======================
 Chains             Count   Clock        Flops each
@@ -380,17 +381,20 @@ over the block on them.
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at the workload's own power. The drops of the two levels add, and the
 limit is shared as the table gives, with the worst drop of each level at the
-workload's power (run 2026-12-21-power).
+workload's power in the project's own analysis (run 2026-12-21-release). The
+partition's worst, at its clock root buffer, is 0.002 points over its share
+on VSS, and the sum of both levels at 1.25 times full-load power is 1.60% on
+VDD and 1.62% on VSS against 3%.
 
 ============  ======  ================  ================
 Level         Share   VDD               VSS
 ============  ======  ================  ================
-``smw_band``  0.5%    0.416%            0.429%
-``smw_top``   1.9%    1.714%            1.636%
+``smw_band``  0.5%    0.427%            0.502%
+``smw_top``   1.9%    0.851%            0.795%
 ============  ======  ================  ================
 
-At the partitions' supply pins the top's drop is 0.22% on each rail, so a
-partition cell sees at most about 0.65%. The SRAMs are taken as 5 mW at one
+At the partitions' supply pins the top's drop is 0.22% on VDD and 0.26% on
+VSS, so a partition cell sees at most about 0.76%. The SRAMs are taken as 5 mW at one
 access per cycle, scaled by their access rate, and 0.1 mW when deselected, so
 the totals and the drop are estimates.
 
@@ -399,7 +403,9 @@ the totals and the drop are estimates.
 
 ``power/power.rpt`` gives the power of each level at TT for the testbench's
 workload, idle and partial runs, with each partition apart, and
-``power.json`` the same figures. ``ir.rpt`` and the maps give the static drop
+``power.json`` the same figures, and ``summary.txt`` and ``summary.csv`` the
+ratios, cell shares and drops against their targets. ``ir.rpt`` and the maps
+give the static drop
 of each rail. ``activity.txt`` names the power run, the testbench with its
 SHA-256, and for each run its plusargs, the window over which activity was
 counted, and the activity file's name and SHA-256. ``make handoff`` takes the
@@ -427,11 +433,9 @@ The integrator must supply the following:
 9 Open items and estimates
 ==========================
 
-The top is not signed off. Its sign-off (run 2026-12-21-top-signoff) found 18
-inputs that cross a partition over the slew limit (section 5.2) and the
-``rec0`` port buffer's registers up to 64 ps from the mean arrival of the port
-registers against 50 ps. Both stand as open rows of the sign-off's pending
-list. The partition is signed off (run 2026-12-21-band-signoff).
+Both levels of release 1.0 were signed off whole, and the verdicts stand in
+the release notes. The partition's own drop analysis, fed at the top's strap
+crossings, reads 0.502% on VSS against its 0.5% share (section 7.2).
 
 The following are estimates or were not checked in full:
 
@@ -441,9 +445,14 @@ The following are estimates or were not checked in full:
 * The kit has no layout of the SRAM, so each GDS holds ``fakeram7_64x256``
   as an empty cell of that name, which the SRAM's own layout must replace.
   DRC and LVS did not see the SRAMs' contents.
-* DRC ran on 963 of the top's 4,814 windows, and 613,598 markers in 14 rules
-  that the kit's own blocks also break were not judged.
+* DRC ran on a sample of each level's windows (64 of the partition's 320 and 986 of the top's 4,930), and markers in
+  rules that the kit's own blocks also break were not judged.
 * LVS traced the metal to the cells' pins and took the partitions as their
   pins, since the kit has no LVS deck.
 * Equivalence held ``scan_en`` low, so the scan paths are checked only by the
   scan shift simulation of every chain.
+* ``recN_ready`` is the block's tightest input. It enables the port buffers'
+  register gates, whose clock comes about 260 ps ahead of the port
+  registers, and flat timing of the release layouts keeps +1.2 ps at SS on
+  ``rec0_ready`` within its 550 ps budget. Ready that arrives earlier than
+  the budget gains margin one for one.

@@ -47,11 +47,16 @@ signoff-band: layout
 signoff-top: layout
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
-# SIGNOFF_PARALLEL=3 runs the checks and both sign-offs side by side.
+# The top's sign-off looks for a passing run of the partition on the
+# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=2 runs
+# the project checks beside it.
 SIGNOFF_PARALLEL ?= 1
 
 signoff: layout
-	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band signoff-top
+	status=0; \
+	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Hand-off views
@@ -83,7 +88,8 @@ HANDOFF_TIMING = mkdir -p $(2)/timing && \
 
 # The power run's figures, and the activity each came from
 HANDOFF_POWER = mkdir -p $(2)/power && \
-  cp $(HANDOFF_POWER_RUN)/report/power.rpt $(HANDOFF_POWER_RUN)/report/power.json $(HANDOFF_POWER_RUN)/ir/ir.rpt \
+  cp $(HANDOFF_POWER_RUN)/report/power.rpt $(HANDOFF_POWER_RUN)/report/power.json \
+    $(HANDOFF_POWER_RUN)/report/summary.txt $(HANDOFF_POWER_RUN)/report/summary.csv $(HANDOFF_POWER_RUN)/ir/ir.rpt \
     $(HANDOFF_POWER_RUN)/ir/$(1)_VDD.png $(HANDOFF_POWER_RUN)/ir/$(1)_VSS.png $(2)/power/ && \
   { printf 'power run   %s\n' $(notdir $(HANDOFF_POWER_RUN)); \
     printf 'testbench   %s  sha256 %s\n' smw_tb.sv $$(sha256sum < $(HANDOFF_POWER_RUN)/inputs/smw_tb.sv | cut -c1-64); \

@@ -26,3 +26,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21-top-signoff,smw_top,signoff,0.027,0.000,0.008,,0,14422.2,84516,fa4b595
 2026-12-21-band-signoff,smw_band,signoff,0.008,0.000,0.011,0,0,3527.0,21105,323a48b
 2026-12-21-band-outline,smw_band,signoff,0.005,0.000,0.010,0,0,3495.5,22994,5ed346a
+2026-12-21-top-closure,smw_top,global_route,0.016,0.000,0.011,143,,,,fc29642
+2026-12-21-top-closure,smw_top,route,-0.008,-0.008,0.005,,0,,,fc29642
+2026-12-21-top-closure,smw_top,final,0.016,0.000,0.016,,0,,76320,fc29642
+2026-12-21-release,smw_top,signoff,0.030,0.000,0.015,143,0,13483.0,76320,fc29642
+2026-12-21-release,smw_band,signoff,0.005,0.000,0.010,0,0,3495.5,22994,fc29642

@@ -17,16 +17,16 @@ smw_band,wire_length_um,370090
 smw_top,bench_latency_cycles,8
 smw_top,bench_overruns,0
 smw_top,bench_segment_cycles,130
-smw_top,cell_area_um2,14422.2
-smw_top,core_area_um2,137403
-smw_top,die_area_um2,472371
+smw_top,cell_area_um2,13483.1
+smw_top,core_area_um2,141001
+smw_top,die_area_um2,484741
 smw_top,excepted_endpoints,1138
 smw_top,exceptions,11
-smw_top,hold_slack_ns,0.007865
+smw_top,hold_slack_ns,0.014696
 smw_top,max_delays_ns,3
 smw_top,period_ns,1
-smw_top,power_mw,247.479
-smw_top,setup_slack_ns,0.027453
-smw_top,synth_cells,46084
+smw_top,power_mw,19.7256
+smw_top,setup_slack_ns,0.030317
+smw_top,synth_cells,46125
 smw_top,timed_endpoints,153557
-smw_top,wire_length_um,2.87334e+06
+smw_top,wire_length_um,2.76128e+06
