@@ -550,14 +550,16 @@ clock gates. A flop counts as gated only when a unit or register gate lies on
 its clock path, so a root gate alone does not count.
 
 The band wires and their repeaters in the top toggle in the idle run too. On
-the routed and extracted hierarchy, idle standard-cell power is 5.0% of full
-load and partial 41.8% (run 2026-12-21-release). The testbench's samples count
+the routed and extracted hierarchy, idle standard-cell power is 5.5% of full
+load and partial 42.0% (run 2026-12-21-release). The testbench's samples count
 up, so a data bit toggles 0.12 times a cycle. With the stream paths of both
-levels toggling at 0.5, as random samples would, they draw 7.5 mW more in
-idle, and the idle ratio reaches 14.0%. The top therefore does not gate the
-streams at its ports. The margin is small, so a gate per stream is the first
-change if the stream cells grow or realistic sample data bring the idle ratio
-near 15%.
+levels toggling at 0.5, as random samples would, they draw 8.45 mW more in
+idle, and the idle ratio reaches 15.4%, over the 15% that the target allows
+for the testbench's own idle run (on earlier layouts 7.5 mW and 14.0%). The
+top does not gate the streams at its ports, so with random sample data the
+idle ratio would miss its target; a gate per stream at the top's ports,
+closed while acquisition is stopped, is the change that would cut it.
+It is an RTL change after the freeze and is not made in release 1.0.
 
 10.2 Supply and cells
 ---------------------
@@ -840,12 +842,18 @@ horizontal M6 straps every 10.8 um (a VDD and a VSS strap each). At twice
 that M5 pitch, the rails dropped 2.7% on VDD and 3.2% on VSS along a row of
 about 40 clock buffers of the ``rec1`` port buffer.
 
+In the partition, the rails reach M5 straps every 2.7 um and M6 straps every
+5.4 um. The input stage's registers and clock tree fill the south half of
+the core and draw its densest current. With M5 straps every 5.4 um the rails
+there dropped 0.50% on VSS against the partition's share of 0.5%; every
+2.7 um they drop 0.26% (run 2026-12-21-band-grid).
+
 The bumps lie on a 50 um grid over the outline except the notch, VDD and VSS
 alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
 below it. The columns keep 12 um from the east edge, where the port buffers'
 clock trees draw the densest current. Centred on the 846 um box they left
-23 um there and 1.9% of drop. With both changes the top drops 0.85% on VDD
-and 0.80% on VSS in the project's own analysis (run 2026-12-21-release).
+23 um there and 1.9% of drop. With both changes the top drops 0.82% on VDD
+and 0.89% on VSS in the project's own analysis (run 2026-12-21-release).
 
 13 Targets
 ==========

@@ -153,6 +153,7 @@ runs from ``rec0_ready`` to ``u_port_buffer0/slot_valid[2]``, the ready
 path of finding CR-4, whose slack moves by 20 ps or more between layouts.
 DRC ran on 986 of the top's 4,930 windows. The partition's own drop
 analysis, fed at the top's strap crossings, read 0.502% on VSS against its
-0.5% share, at the partition's clock root buffer near its south edge, and
-stands open.
+0.5% share, at the partition's clock root buffer near its south edge. The
+partition's M5 straps every 2.7 um later closed it (run
+2026-12-21-band-grid).
 

@@ -29,5 +29,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21-top-closure,smw_top,global_route,0.016,0.000,0.011,143,,,,fc29642
 2026-12-21-top-closure,smw_top,route,-0.008,-0.008,0.005,,0,,,fc29642
 2026-12-21-top-closure,smw_top,final,0.016,0.000,0.016,,0,,76320,fc29642
-2026-12-21-release,smw_top,signoff,0.030,0.000,0.015,143,0,13483.0,76320,fc29642
-2026-12-21-release,smw_band,signoff,0.005,0.000,0.010,0,0,3495.5,22994,fc29642
+2026-12-21-first-record,smw_top,signoff,0.030,0.000,0.015,143,0,13483.0,76320,fc29642
+2026-12-21-first-record,smw_band,signoff,0.005,0.000,0.010,0,0,3495.5,22994,fc29642
+2026-12-21-band-grid,smw_band,final,0.010,0.000,0.010,,0,,,4f10197
+2026-12-21-band-grid,smw_top,final,0.016,0.000,0.012,,0,,,4f10197
+2026-12-21-release,smw_band,signoff,0.007,0.000,0.010,0,0,3539.7,23529,4f10197

@@ -1,14 +1,17 @@
-=====================
-Release 1.0 sign-off
-=====================
+=====================================
+First record of the release candidate
+=====================================
 
-Release 1.0 was built from a clean checkout of its commit with an empty
-build folder by ``make signoff``, which rebuilds both levels to GDS, runs
-the project's checks on the routed netlists and signs off each level. The
-record of the top's figures was written first, on the same layouts, by a
-whole run with ``--record`` from commit ``fc29642``, since a release run
-compares its figures with the committed record. Both runs rebuilt the
-layouts bit for bit alike (the routed DEFs of both levels are identical).
+The layouts of commit ``fc29642`` were rebuilt from a clean checkout with an
+empty build folder by ``make signoff`` and signed off whole with
+``--record``. The partition gave SIGNOFF PASS and the top failed only
+``levels`` (section 1), but the project's own drop analysis of the
+partition missed its share (section 2), so these
+layouts were not released: the partition's grid was changed (run
+2026-12-21-band-grid) and release 1.0 was built from the new layouts (run
+2026-12-21-release). Two release runs on these layouts were started: the
+first was cut off when the machine restarted, and the second was stopped
+when the grid change was taken.
 
 1. Record run
 =============
@@ -48,7 +51,7 @@ power, workload, TT             28.1 mW               19.7 mW
 2. Project checks
 =================
 
-The project's own checks on the release layouts gave the results below
+The project's own checks on these layouts gave the results below
 (``make checks`` in the record run's checkout).
 
 ==============================  ==========================================
@@ -85,17 +88,8 @@ The worst setup path of the flat timing runs from ``rec0_ready`` to
 ``u_port_buffer0/slot_valid[2]``. The top's own flow read +16.1 ps for the
 same layout, with the partitions as timing models.
 
-The IR maps of the release layouts, at the workload's power with the bumps
-or feed points of each rail drawn:
-
-.. image:: 2026-12-21-release-ir-top-VDD.png
-   :width: 380
-.. image:: 2026-12-21-release-ir-top-VSS.png
-   :width: 380
-.. image:: 2026-12-21-release-ir-band-VDD.png
-   :width: 300
-.. image:: 2026-12-21-release-ir-band-VSS.png
-   :width: 300
+The IR maps of these layouts were replaced in the repository by those of
+the release layouts.
 
 The power of the routed, extracted hierarchy at TT, from the testbench's
 workload, idle and partial runs (values marked * rest on the SRAM model and
@@ -142,17 +136,3 @@ routed level. The top's rows over all ports, in ps:
    smw_top MODELS MATCH within 3 ps
 
 The partition's models agreed within 0.9 ps at every corner.
-
-4. Release run
-==============
-
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the release commit with an empty build folder, was started
-after this record was committed.
-
-5. Hand-off
-===========
-
-``make handoff`` in the record run's checkout wrote 54 files in
-1.2 GB, one folder a level, as the integration notes list. Its
-``SHA256SUMS`` is given with the release run.
