@@ -88,18 +88,18 @@ model level that a path crosses. The release record gives the table.
 
 The table gives the check of the release layouts for the top at SS and FF,
 in ps, over all ports (run 2026-12-21-release). The partition's models agreed
-within 0.9 ps.
+within 0.8 ps.
 
 =================================  ======  ======  ======  ======
 Arc                                Model   Flat    Model   Flat
                                    SS      SS      FF      FF
 =================================  ======  ======  ======  ======
-setup, ``clk``                     1410.6  1410.5  648.8   648.7
-setup, ``reg_clk``                 631.1   631.1   279.3   279.3
-hold, ``clk``                      522.8   522.8   314.5   314.6
-hold, ``reg_clk``                  525.8   525.8   306.1   306.1
-clock-to-output, latest            1395.2  1393.2  785.9   785.7
-clock-to-output, earliest          677.3   677.3   404.8   404.8
+setup, ``clk``                     1638.4  1638.4  732.6   732.6
+setup, ``reg_clk``                 531.6   531.6   213.2   213.2
+hold, ``clk``                      510.6   510.6   311.0   311.1
+hold, ``reg_clk``                  533.8   533.8   311.0   311.0
+clock-to-output, latest            1338.4  1336.8  760.3   762.3
+clock-to-output, earliest          670.9   670.9   399.9   399.9
 =================================  ======  ======  ======  ======
 
 The flat figures of clock-to-output are taken without the on-chip variation,
@@ -206,13 +206,13 @@ pins. Paths between the two clocks are timed as synchronous paths of one
 ``clk`` period, and the block holds no synchronizer on them. The AXI4-Lite
 master must run on ``reg_clk`` or on ``clk`` in the same phase.
 
-The timing allows ``reg_clk`` to reach its pin at most 101 ps before or 36 ps
+The timing allows ``reg_clk`` to reach its pin at most 66 ps before or 47 ps
 after ``clk`` reaches its own. These are the worst slacks of the paths between
 the two clocks in flat timing of the routed hierarchy, func mode, at SS and FF
-with the 30 ps setup and 8 ps hold uncertainty included (release layouts). The
-hold paths from ``reg_clk`` to ``clk`` at FF set the first limit, and the
-setup paths from ``reg_clk`` to ``clk`` at SS, inside the register bridge,
-the second.
+with the 30 ps setup and 8 ps hold uncertainty included (run
+2026-12-21-release). The hold paths from ``reg_clk`` to ``clk`` at FF set the
+first limit, and the hold paths from ``clk`` to ``reg_clk`` at FF, both
+inside the register bridge, the second.
 
 The chip's clock tree must allow for the block's insertion delay, which the
 models give as the clock tree paths below, in ps from the pin to the earliest
@@ -222,8 +222,8 @@ the root gates and the partitions' own trees.
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      511 to 692  390 to 506  320 to 407
-``reg_clk``  636 to 670  450 to 473  350 to 368
+``clk``      459 to 706  357 to 509  298 to 407
+``reg_clk``  636 to 670  451 to 473  350 to 366
 ===========  ==========  ==========  ==========
 
 In scan shift both clocks run at 100 MHz. In capture the functional periods
@@ -381,20 +381,19 @@ over the block on them.
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at the workload's own power. The drops of the two levels add, and the
 limit is shared as the table gives, with the worst drop of each level at the
-workload's power in the project's own analysis (run 2026-12-21-release). The
-partition's worst, at its clock root buffer, is 0.002 points over its share
-on VSS, and the sum of both levels at 1.25 times full-load power is 1.60% on
-VDD and 1.62% on VSS against 3%.
+workload's power in the project's own analysis (run 2026-12-21-release).
+Each level keeps within its share, and the sum of both levels at 1.25 times
+full-load power is 1.34% on VDD and 1.43% on VSS against 3%.
 
 ============  ======  ================  ================
 Level         Share   VDD               VSS
 ============  ======  ================  ================
-``smw_band``  0.5%    0.427%            0.502%
-``smw_top``   1.9%    0.851%            0.795%
+``smw_band``  0.5%    0.247%            0.256%
+``smw_top``   1.9%    0.823%            0.886%
 ============  ======  ================  ================
 
 At the partitions' supply pins the top's drop is 0.22% on VDD and 0.26% on
-VSS, so a partition cell sees at most about 0.76%. The SRAMs are taken as 5 mW at one
+VSS, so a partition cell sees at most about 0.52%. The SRAMs are taken as 5 mW at one
 access per cycle, scaled by their access rate, and 0.1 mW when deselected, so
 the totals and the drop are estimates.
 
@@ -434,8 +433,8 @@ The integrator must supply the following:
 ==========================
 
 Both levels of release 1.0 were signed off whole, and the verdicts stand in
-the release notes. The partition's own drop analysis, fed at the top's strap
-crossings, reads 0.502% on VSS against its 0.5% share (section 7.2).
+the release notes. Each level keeps within its share of the drop (section
+7.2).
 
 The following are estimates or were not checked in full:
 
@@ -451,8 +450,14 @@ The following are estimates or were not checked in full:
   pins, since the kit has no LVS deck.
 * Equivalence held ``scan_en`` low, so the scan paths are checked only by the
   scan shift simulation of every chain.
+* The band streams are not gated at the top's ports. The idle power of 5.5%
+  of full load comes from the testbench's counting samples. With random
+  samples arriving while acquisition is stopped, the block would draw
+  8.45 mW more and the idle ratio would be 15.4% against 15%. Streams held
+  static while acquisition is stopped avoid it.
 * ``recN_ready`` is the block's tightest input. It enables the port buffers'
   register gates, whose clock comes about 260 ps ahead of the port
-  registers, and flat timing of the release layouts keeps +1.2 ps at SS on
-  ``rec0_ready`` within its 550 ps budget. Ready that arrives earlier than
-  the budget gains margin one for one.
+  registers, and flat timing of the release layouts keeps +16.7 ps at SS on
+  ``rec0_ready`` within its 550 ps budget, a margin that has moved by 15 ps
+  between layouts. Ready that arrives earlier than the budget gains margin
+  one for one.

@@ -3,24 +3,25 @@ Peacock-SMW Release 1.0
 =========================
 
 Release 1.0 of Peacock-SMW is the segmented record writer as built from
-commit ``fc29642``: the RTL frozen at ``7598ea7``, the testbench, the
+commit ``4f10197``: the RTL frozen at ``7598ea7``, the testbench, the
 constraints of both levels by mode, the layout flow of the partition
 ``smw_band`` and of the top ``smw_top``, and their sign-off configurations.
-The later commits change only documents and run records, and rebuild both
-layouts unchanged. Nothing built is committed. ``make signoff`` rebuilds
-both levels to GDS from a clean checkout and judges them, and
-``make handoff`` collects the views for chip integration, as the integration
-notes describe.
+The later commits change only documents, run records, the record of
+sign-off figures and the spine's cut table that the floorplan script
+writes, and rebuild both layouts bit for bit alike. Nothing built
+is committed. ``make signoff`` rebuilds both levels to GDS from a clean
+checkout and judges them, and ``make handoff`` collects the views for chip
+integration, as the integration notes describe.
 
 1 Verdicts
 ==========
 
-A whole run of both levels on the release layouts (run
-2026-12-21-release) gave SIGNOFF PASS for the partition ``smw_band``. The
-top ``smw_top`` passed 27 checks and failed ``levels`` alone, because its
-run began before the partition's passing run existed. The release run, with
-``--release`` on this commit from a clean checkout, follows in the same
-record.
+A whole run of both levels with ``--record`` on commit ``4f10197`` gave
+SIGNOFF PASS for the partition ``smw_band`` and for the top ``smw_top``,
+and the project's own checks passed on the same layouts (run
+2026-12-21-release). ``signoff/pending`` is empty. The release run, ``make
+signoff`` with ``--release`` from a clean checkout of the commit that holds
+this record, with an empty build folder, follows in the same run record.
 
 2 Contents of the hand-off
 ==========================
@@ -50,11 +51,12 @@ The following limits hold for this release.
   the SRAMs, total power and every static drop) is an estimate.
 - Mutants that survive the testbench are listed in the specification,
   section 14, each with the reason why no port shows it.
+- The idle power target is met on the testbench's idle run, 5.5% of full
+  load. With random sample data the ungated band streams would raise it to
+  15.4%, over the 15% target (specification, section 10.1).
 - Equivalence and the RTL comparison hold ``scan_en`` low, and the scan
   outputs are compared by the scan shift runs only.
-- The record ports' ready paths keep a small setup margin, which moves with
-  placement (run 2026-12-21-ready-trial).
-
-The partition's own drop analysis, fed at the top's strap crossings, reads
-0.502% on VSS against its 0.5% share. It is the one row of
-``signoff/pending``.
+- The record ports' ready paths keep a setup margin that moves with
+  placement, +16.7 ps at SS in flat timing of this release and +1.2 ps on
+  the layouts first recorded (runs 2026-12-21-release and
+  2026-12-21-ready-trial).
