@@ -668,19 +668,19 @@ Quantity                         Plan          First layout  Present
 ===============================  ============  ============  ============
 synthesized cell area            3,360 um2     2,565 um2     2,565 um2
 scan-swapped cell area           not counted   2,928 um2     2,928 um2
-cell area at the routed stage    4,200 um2     3,527 um2     3,496 um2
+cell area at the routed stage    4,200 um2     3,527 um2     3,540 um2
 core area                        31,420 um2    29,605 um2    30,442 um2
 core height                      190.1 um      193.6 um      193.6 um
 core width                       165.3 um      152.9 um      157.2 um
 outline                          167.0 x       154.66 x      158.98 x
                                  194.4 um      197.91 um     197.91 um
 die area                         32,465 um2    30,608 um2    31,463 um2
-routed utilization               53%           54.2%         52.6%
+routed utilization               53%           54.2%         52.8%
 ===============================  ============  ============  ============
 
 The first layout is that of run 2026-12-21-band-signoff and the present one
-that of run 2026-12-21-band-outline, whose cells grew 1.194 after the scan
-swap. Utilization counts cells, taps and SRAMs against the core.
+that of release 1.0 (run 2026-12-21-release), on the outline of run
+2026-12-21-band-outline, whose cells grew 1.209 after the scan swap. Utilization counts cells, taps and SRAMs against the core.
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
 15,655 cells, 4,980 of them flops, with ``PENDING_ENTRIES`` at 24, the largest
