@@ -17,11 +17,13 @@ integration, as the integration notes describe.
 ==========
 
 A whole run of both levels with ``--record`` on commit ``4f10197`` gave
-SIGNOFF PASS for the partition ``smw_band`` and for the top ``smw_top``,
-and the project's own checks passed on the same layouts (run
-2026-12-21-release). ``signoff/pending`` is empty. The release run, ``make
-signoff`` with ``--release`` from a clean checkout of the commit that holds
-this record, with an empty build folder, follows in the same run record.
+SIGNOFF PASS for the partition ``smw_band`` and for the top ``smw_top``.
+The release run, ``make signoff`` with ``--release`` from a clean checkout
+of commit ``3f7b033``, which holds that record, with an empty build folder,
+rebuilt both layouts bit for bit alike and gave SIGNOFF PASS for both
+levels, every recorded figure within the record check's tolerance. The
+project's own checks passed on both runs' layouts, and ``signoff/pending``
+is empty (run 2026-12-21-release).
 
 2 Contents of the hand-off
 ==========================

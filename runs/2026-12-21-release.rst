@@ -163,9 +163,25 @@ The partition's models agreed within 0.8 ps at every corner.
 4. Release run
 ==============
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the commit that holds this record, with an empty build folder,
-was started after this record was committed.
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+SIGNOFF_PARALLEL=2 SIGNOFF_JOBS_TOP=14``, ran in a fresh clone of commit
+``3f7b033``, which holds this record, with an empty build folder, from 16:56
+to 19:55. It rebuilt the routed DEFs and databases of both levels bit for
+bit alike those of the record run. The project's checks gave the same
+results: the flat timing table, the power and drop summary and the model
+check are identical to the record run's but for run times. The sign-off
+printed::
+
+   SIGNOFF PASS smw_band: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS smw_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+The ``record`` check compared 15 figures of the partition and 16 of the top
+with ``runs/signoff.csv`` and found every one within its tolerance. The only
+figure that differed is the partition's power, 28.127 mW against the
+recorded 28.128 mW. The top's sign-off took 2 hours 15 minutes, its DRC on
+986 windows ending at 6,949 s and the constraint audits at 8,134 s.
 
 5. Hand-off
 ===========
