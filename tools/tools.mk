@@ -31,6 +31,10 @@ SIM           = poppy sim
 SIM_VERILATE  = poppy verilate
 SIM_VERSION   = $(shell poppy --version)
 
+# $(call SIM_BENCH,TOP,FILELIST,PLUSARGS) compiles and runs an RTL bench,
+# and fails on an error or a failed assertion.
+SIM_BENCH     = poppy sim --top $(1) -f $(2) $(3)
+
 # Netlist runs start from X with the kit's cell models and no timing.
 # The scan and four-state drivers fill in {top} and {files}.
 SIM_GATE      = poppy sim -nospecify --threads 1 --top {top} -f {files}
