@@ -377,6 +377,38 @@ The 48-bit count advances by one per cycle. If ``ts_load`` is high at the pins
 in cycle t, the count for cycle t + 2 is ``ts_value`` of cycle t, and counting
 continues from there. A trigger in cycle t carries the count for cycle t.
 
+5.6 Stream hold
+---------------
+
+Each band stream is held at zero at the top's pins while its channel writes
+no beats. One AND gate per bit, 257 for each band, takes the stream input and
+the band's ``stream_open`` register, and drives the stream on to the
+partition. The eight ``stream_open`` registers sit in ``smw_root_gates`` and
+take the same value as the partition's ``acq_write``, one register for each
+band, so that the layout can place each beside its gates. While a channel is
+IDLE or in DRAIN_READ its two streams are constant, and neither the top's
+stream wires and repeaters nor the partition's input pins and input stage
+toggle, whatever the samples do.
+
+The hold opens in the cycle in which ``acq_write`` rises at the partition's
+pins, the first cycle whose beat is written (section 4.2). It closes in the
+cycle in which ``acq_write`` falls. A beat at the pins while ``acq_write`` is
+low is written as zeros and marked as a gap in any case (section 4.2), so the
+hold changes no data in the ring. At the first cycle of a run the aligner's
+previous beat is marked invalid, because the aligner takes one more edge
+after writes stop, and its samples are gap samples as they were without the
+hold. A coarse delay moves only the ring write position, so a band with the largest
+group delay opens at the same cycle as any other. A stop and a restart
+within a few cycles pass through DRAIN_WRITE, where the hold stays open, or
+through IDLE, where the new run's start follows the same rule. A core reset
+clears ``stream_open`` with the channel state.
+
+The gate adds one cell to the input path of each bit, in place of the pin
+buffer that the other inputs receive (section 12.2). The ``stream_open``
+register launches its 257 loads at the top's clock latency and reaches its
+gates through a buffer tree in the gates' own region, within the 400 ps in
+which the samples cross the pins.
+
 6 Latency
 =========
 

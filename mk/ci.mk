@@ -3,7 +3,7 @@
 # ============================================================
 
 SIGNOFF_FLAGS ?=
-CI_STEPS       = ci-bench ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-scan ci-tests
+CI_STEPS       = ci-bench ci-hold ci-place ci-equiv ci-early-band ci-early-top ci-floorplan ci-scan ci-tests
 
 # Every step runs even when an earlier one fails, so that one run
 # shows all faults. A step whose inputs failed is not run, and
@@ -19,6 +19,11 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_FLAGS) signoff/smw_band.toml --only lock,design,bench,coverage,mutants
 	signoff run $(SIGNOFF_FLAGS) signoff/smw_top.toml --only lock,design,bench,coverage,mutants
+
+# The stream hold's checks around every testbench run, and the faults
+# that they must catch
+ci-hold:
+	$(MAKE) hold-bench hold-faults
 
 # ------------------------------------------------------------
 # Partition through global placement

@@ -26,7 +26,8 @@ module smw_root_gates
   output logic [3:0][4:0]            occupancy,
   output logic [3:0]                 open,
   output logic [7:0]                 acq_write,
-  output logic [7:0]                 acq_start
+  output logic [7:0]                 acq_start,
+  output logic [7:0]                 stream_open
 );
 
   localparam logic [1:0] IDLE        = 2'd0;
@@ -132,6 +133,11 @@ module smw_root_gates
     end
   end
 
+  // stream_open holds the same value as acq_write, in registers of its
+  // own: each one opens its band's stream at the top's pins, where the
+  // layout places it, far from the partition that acq_write feeds. A
+  // beat that arrives while acq_write is low is written as zeros, so
+  // the stream is held only where no beat is taken from it.
   always_ff @(posedge unit_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!core_rst_n) begin
@@ -140,12 +146,16 @@ module smw_root_gates
         acq_write[2*c+1]     <= 1'b0;
         acq_start[2*c]       <= 1'b0;
         acq_start[2*c+1]     <= 1'b0;
+        stream_open[2*c]     <= 1'b0;
+        stream_open[2*c+1]   <= 1'b0;
       end else begin
         state[c]             <= state_next[c];
         acq_write[2*c]       <= (state_next[c] == RUN) | (state_next[c] == DRAIN_WRITE);
         acq_write[2*c+1]     <= (state_next[c] == RUN) | (state_next[c] == DRAIN_WRITE);
         acq_start[2*c]       <= (state[c] == IDLE) & (state_next[c] == RUN);
         acq_start[2*c+1]     <= (state[c] == IDLE) & (state_next[c] == RUN);
+        stream_open[2*c]     <= (state_next[c] == RUN) | (state_next[c] == DRAIN_WRITE);
+        stream_open[2*c+1]   <= (state_next[c] == RUN) | (state_next[c] == DRAIN_WRITE);
       end
     end
   end

@@ -88,6 +88,9 @@ module smw_top
   logic [3:0]                      open;
   logic [7:0]                      acq_write;
   logic [7:0]                      acq_start;
+  logic [7:0]                      stream_open;
+  logic [7:0]                      held_valid;
+  logic [7:0][255:0]               held_data;
   logic [3:0]                      last_low;
   logic [3:0]                      last_high;
   logic [1:0]                      port_busy;
@@ -283,8 +286,37 @@ module smw_top
     .occupancy   (occupancy),
     .open        (open),
     .acq_write   (acq_write),
-    .acq_start   (acq_start)
+    .acq_start   (acq_start),
+    .stream_open (stream_open)
   );
+
+  // ----------------------------------------------------------
+  // Stream hold
+  // ----------------------------------------------------------
+
+  // While its channel writes no beats, each band stream is held at zero
+  // by one AND gate per bit at the top's pins, so that neither the
+  // stream wires and their repeaters nor the partition's input stage
+  // toggle. stream_open rises in the same cycle as the partition's
+  // acq_write, the first in which a beat at the pins is written, and
+  // falls with it; beats that arrive while it is low are written as
+  // zeros in any case.
+  assign held_valid[0] = band0_valid & stream_open[0];
+  assign held_valid[1] = band1_valid & stream_open[1];
+  assign held_valid[2] = band2_valid & stream_open[2];
+  assign held_valid[3] = band3_valid & stream_open[3];
+  assign held_valid[4] = band4_valid & stream_open[4];
+  assign held_valid[5] = band5_valid & stream_open[5];
+  assign held_valid[6] = band6_valid & stream_open[6];
+  assign held_valid[7] = band7_valid & stream_open[7];
+  assign held_data[0]  = band0_data & {256{stream_open[0]}};
+  assign held_data[1]  = band1_data & {256{stream_open[1]}};
+  assign held_data[2]  = band2_data & {256{stream_open[2]}};
+  assign held_data[3]  = band3_data & {256{stream_open[3]}};
+  assign held_data[4]  = band4_data & {256{stream_open[4]}};
+  assign held_data[5]  = band5_data & {256{stream_open[5]}};
+  assign held_data[6]  = band6_data & {256{stream_open[6]}};
+  assign held_data[7]  = band7_data & {256{stream_open[7]}};
 
   // ----------------------------------------------------------
   // Partitions
@@ -293,8 +325,8 @@ module smw_top
   smw_band u_band0 (
     .clk          (band_clk[0]),
     .rst_n        (core_rst_n),
-    .band_valid   (band0_valid),
-    .band_data    (band0_data),
+    .band_valid   (held_valid[0]),
+    .band_data    (held_data[0]),
     .acq_write    (acq_write[0]),
     .acq_start    (acq_start[0]),
     .acq_beat     (instant),
@@ -323,8 +355,8 @@ module smw_top
   smw_band u_band1 (
     .clk          (band_clk[1]),
     .rst_n        (core_rst_n),
-    .band_valid   (band1_valid),
-    .band_data    (band1_data),
+    .band_valid   (held_valid[1]),
+    .band_data    (held_data[1]),
     .acq_write    (acq_write[1]),
     .acq_start    (acq_start[1]),
     .acq_beat     (instant),
@@ -353,8 +385,8 @@ module smw_top
   smw_band u_band2 (
     .clk          (band_clk[2]),
     .rst_n        (core_rst_n),
-    .band_valid   (band2_valid),
-    .band_data    (band2_data),
+    .band_valid   (held_valid[2]),
+    .band_data    (held_data[2]),
     .acq_write    (acq_write[2]),
     .acq_start    (acq_start[2]),
     .acq_beat     (instant),
@@ -383,8 +415,8 @@ module smw_top
   smw_band u_band3 (
     .clk          (band_clk[3]),
     .rst_n        (core_rst_n),
-    .band_valid   (band3_valid),
-    .band_data    (band3_data),
+    .band_valid   (held_valid[3]),
+    .band_data    (held_data[3]),
     .acq_write    (acq_write[3]),
     .acq_start    (acq_start[3]),
     .acq_beat     (instant),
@@ -413,8 +445,8 @@ module smw_top
   smw_band u_band4 (
     .clk          (band_clk[4]),
     .rst_n        (core_rst_n),
-    .band_valid   (band4_valid),
-    .band_data    (band4_data),
+    .band_valid   (held_valid[4]),
+    .band_data    (held_data[4]),
     .acq_write    (acq_write[4]),
     .acq_start    (acq_start[4]),
     .acq_beat     (instant),
@@ -443,8 +475,8 @@ module smw_top
   smw_band u_band5 (
     .clk          (band_clk[5]),
     .rst_n        (core_rst_n),
-    .band_valid   (band5_valid),
-    .band_data    (band5_data),
+    .band_valid   (held_valid[5]),
+    .band_data    (held_data[5]),
     .acq_write    (acq_write[5]),
     .acq_start    (acq_start[5]),
     .acq_beat     (instant),
@@ -473,8 +505,8 @@ module smw_top
   smw_band u_band6 (
     .clk          (band_clk[6]),
     .rst_n        (core_rst_n),
-    .band_valid   (band6_valid),
-    .band_data    (band6_data),
+    .band_valid   (held_valid[6]),
+    .band_data    (held_data[6]),
     .acq_write    (acq_write[6]),
     .acq_start    (acq_start[6]),
     .acq_beat     (instant),
@@ -503,8 +535,8 @@ module smw_top
   smw_band u_band7 (
     .clk          (band_clk[7]),
     .rst_n        (core_rst_n),
-    .band_valid   (band7_valid),
-    .band_data    (band7_data),
+    .band_valid   (held_valid[7]),
+    .band_data    (held_data[7]),
     .acq_write    (acq_write[7]),
     .acq_start    (acq_start[7]),
     .acq_beat     (instant),
