@@ -68,6 +68,110 @@ foreach port [lsort [array names port_buffer_box]] {
 }
 
 # ------------------------------------------------------------
+# Stream holds
+# ------------------------------------------------------------
+
+# Each band-stream input drives one AND gate of its band's hold, which
+# must stand where the port's wire meets the spine, so that no wire or
+# repeater of the top toggles behind a closed hold: beside the pins on
+# the west edge, and in the spine's south rows above the pins of the
+# south edge, whose wires cross their partitions on M7. The port nets
+# are left as they are, so that no pin buffer comes before the gate.
+set hold_depth 3.0
+lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
+foreach band {0 1 2 3 4 5 6 7} {
+  set gates [dict create]
+  set xs {}
+  set ys {}
+  set edges {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "band${band}_*" [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set sinks [$net getITerms]
+    if {[llength $sinks] != 1} {
+      error "stream hold: [$bterm getName] drives [llength $sinks] pins, not one gate"
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+      error "stream hold: [$bterm getName] drives [[$inst getMaster] getName], not an AND gate"
+    }
+    dict set gates [$inst getName] $inst
+    $net setDoNotTouch 1
+    set box [$bterm getBBox]
+    lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    lappend edges [expr {[$box xMin] == 0 ? "W" : ([$box yMin] == 0 ? "S" : "other")}]
+  }
+  set edges [lsort -unique $edges]
+  if {[dict size $gates] != 257 || [llength $edges] != 1} {
+    error "stream hold: band $band has [dict size $gates] gates on edges $edges"
+  }
+  set low_x  [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y  [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  switch $edges {
+    W {
+      set box [list $spine_x0 [expr {max($low_y - 1.0, $spine_y0)}] \
+        [expr {$spine_x0 + $hold_depth}] [expr {min($high_y + 1.0, $spine_y1)}]]
+    }
+    S {
+      set box [list [expr {$low_x - 1.0}] $spine_y0 [expr {$high_x + 1.0}] [expr {$spine_y0 + $hold_depth}]]
+    }
+    default {
+      error "stream hold: band $band has its pins on no edge that the holds serve"
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block stream_hold$band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region stream_hold$band]
+  dict for {name inst} $gates {
+    $group addInst $inst
+  }
+  puts [format "region: stream_hold%d holds %d gates in %.3f %.3f %.3f %.3f" $band [dict size $gates] {*}$box]
+  if {$edges eq "S"} {
+    set south_holds($band) $gates
+  }
+}
+
+# A south hold gate that the enable's fanout pulls aside lengthens
+# the crossing wire, which the port's driver alone must charge, so
+# each one goes back above its pin before repair and legalization.
+proc place_south_holds {} {
+  global south_holds spine_y0 block dbu
+  set rows {}
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= round($spine_y0 * $dbu)} {
+      lappend rows $y
+    }
+  }
+  set row_y [tcl::mathfunc::min {*}$rows]
+  set moved 0
+  foreach band [array names south_holds] {
+    dict for {name inst} $south_holds($band) {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+          continue
+        }
+        set pin [[lindex [$net getBTerms] 0] getBBox]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}] $row_y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "stream holds: $moved south gates above their pins"
+}
+
+# ------------------------------------------------------------
 # Placement for the chain order
 # ------------------------------------------------------------
 
@@ -79,6 +183,7 @@ source [file join $flow_dir scan_stitch.tcl]
 # ------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+place_south_holds
 check_grid -floorplanning
 write_db $build_dir/global_place.odb
 
