@@ -103,10 +103,14 @@ power-levels: power-activity $(POWER_RUN)/cells/cells.json
 	  done; \
 	done
 
+# The share of each run in which a band's hold is open is the share in
+# which its partition's acq_write is high.
 power-level:
 	mkdir -p $(POWER_RUN)/$(POWER_TEST)
+	python3 scripts/power_report.py --runs $(POWER_RUN) --open-of $(POWER_SAIF) $(addprefix --scope ,$(POWER_BANDS)) \
+	  --out $(POWER_RUN)/activity/$(POWER_TEST)/open.txt
 	$(POWER_ENV) POWER_SAIF=$(POWER_SAIF) POWER_OUT=$(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL) $(POWER_LEVEL_$(POWER_LEVEL)) \
-	  POWER_STREAM_RATE=$(POWER_STREAM_RATE) \
+	  POWER_STREAM_RATE=$(POWER_STREAM_RATE) POWER_STREAM_OPEN=$(POWER_RUN)/activity/$(POWER_TEST)/open.txt \
 	  $(PNR) flow/power/power.tcl > $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log 2>&1 || \
 	  (tail -n 5 $(POWER_RUN)/$(POWER_TEST)/$(POWER_LEVEL).log; exit 1)
 

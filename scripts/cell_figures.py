@@ -105,33 +105,50 @@ def cell_counts(modules, level):
     return {"cells": cells, "slvt": slvt}
 
 
-def band_streams(modules, level, partition, prefixes):
-    """Cells of a level that carry the band streams from its input
-    ports: buffers, inverters and delay cells, up to the partitions'
-    pins, and the data pins of the first registers, listed as 'NAME D'."""
+def band_streams(modules, level, partition, prefixes, held=None):
+    """Pins of a level that carry the band streams from its input ports,
+    as lines 'NAME PIN BAND'. Buffers, inverters and delay cells up to the
+    partitions' pins count with every pin (PIN '*'), the first registers
+    with their D pin. An AND gate that an input port drives is the band's
+    hold. What lies ahead of a hold sees the samples as they arrive
+    (BAND '-'), and its output and all behind it move only while band
+    BAND is open. A level without holds, such as the partition, gives
+    all its lines the BAND `held`."""
     module = modules[level]
     loads = loads_by_net(module)
     found = set()
-    pending = [bit for port in module.ports.values() if port.direction == "input"
-               and any(port.name.startswith(prefix) for prefix in prefixes) for bit in port.bits()]
+    pending = []
+    for port in module.ports.values():
+        prefix = next((prefix for prefix in prefixes if port.name.startswith(prefix)), None)
+        if port.direction != "input" or prefix is None:
+            continue
+        number = port.name[len(prefix):].split("_", 1)[0]
+        pending += [(bit, number, held) for bit in port.bits()]
     if not pending:
         raise FigureError(f"{level} has no input with a prefix {', '.join(prefixes)}")
     seen = set()
     while pending:
-        net = pending.pop()
+        net, number, band = pending.pop()
         if net in seen:
             continue
         seen.add(net)
+        kind = band or "-"
         for instance, pin in loads.get(net, []):
             if instance.master == partition or pin in OUTPUT_PINS:
                 continue
             if matches(instance.master, FLOP_PATTERNS) and pin == "D":
-                found.add(f"{instance.name} D")
+                found.add(f"{instance.name} D {kind}")
+                continue
+            if band is None and held is None and number.isdigit() and instance.master.startswith("AND"):
+                found.add(f"{instance.name} {pin} -")
+                found.add(f"{instance.name} Y {number}")
+                pending += [(bit, number, number) for bit in connection_bits(instance.pins.get("Y", ""))
+                            if bit is not None]
                 continue
             if not instance.master.startswith(("BUF", "INV", "HB")):
                 continue
-            found.add(instance.name)
-            pending += [bit for bit in connection_bits(instance.pins.get("Y", "")) if bit is not None]
+            found.add(f"{instance.name} * {kind}")
+            pending += [(bit, number, band) for bit in connection_bits(instance.pins.get("Y", "")) if bit is not None]
     return sorted(found)
 
 
@@ -232,7 +249,9 @@ def main():
         top_cells = cell_counts(modules, args.top)
         band_cells = cell_counts(modules, args.partition)
         streams = band_streams(modules, args.top, args.partition, args.stream_prefix) if args.stream_prefix else []
-        band_inputs = (band_streams(modules, args.partition, None, args.band_stream_prefix)
+        holds = {line.split()[2] for line in streams if line.split()[1] == "Y" and line.split()[2] != "-"}
+        band_inputs = (band_streams(modules, args.partition, None, args.band_stream_prefix,
+                                    held="own" if holds else "-")
                        if args.band_stream_prefix else [])
 
         library = Library()
@@ -290,9 +309,14 @@ def main():
                  f"{'met' if verdicts['widest_channel_um'] else 'MISSED'}")
     for label, cells in (("the top", streams), (args.partition, band_inputs)):
         if cells:
-            registers = sum(" " in name for name in cells)
-            lines.append(f"band-stream cells in {label}: {len(cells) - registers} buffers and inverters, "
+            pins = [line.split() for line in cells]
+            registers = sum(pin == "D" for _, pin, _ in pins)
+            gates = sum(pin == "Y" for _, pin, _ in pins)
+            buffers = sum(pin == "*" for _, pin, _ in pins)
+            lines.append(f"band-stream cells in {label}: {buffers} buffers and inverters, {gates} hold gates, "
                          f"{registers} registers")
+    if streams:
+        lines.append(f"bands held at the top's pins: {', '.join(sorted(holds)) or 'none'}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -88,7 +88,7 @@ def check_annotation(path, tolerance):
 
 def sram_rates(saif, scopes, srams, pin):
     """Share of the window in which each SRAM's enable pin is high."""
-    wanted = {f"{scope}/{sram}": (scope, sram) for scope in scopes for sram in srams}
+    wanted = {"/".join(filter(None, (scope, sram))): (scope, sram) for scope in scopes for sram in srams}
     found = {}
     stack = []
     in_net = False
@@ -118,10 +118,17 @@ def sram_rates(saif, scopes, srams, pin):
                 stack.pop()
     if duration is None:
         raise ReportError(f"{saif}: no DURATION")
-    missing = [f"{scope}/{sram}" for scope in scopes for sram in srams if (scope, sram) not in found]
+    missing = ["/".join(filter(None, (scope, sram))) for scope in scopes for sram in srams if (scope, sram) not in found]
     if missing:
         raise ReportError(f"{saif}: no {pin} activity for {len(missing)} SRAMs, such as {missing[0]}")
     return found
+
+
+def open_fractions(saif, scopes, pin):
+    """Share of the window in which `pin` of each scope is high, which
+    for a partition's acq_write is the share in which its band's hold is
+    open."""
+    return {scope: rate for (scope, _), rate in sram_rates(saif, scopes, [""], pin).items()}
 
 
 def port_rate(saif, scope, prefix, period_ns):
@@ -231,11 +238,16 @@ def ratios(figures, limits):
                 found.append((f"{test}/full standard-cell power",
                               100.0 * figures[test]["cells_total"] / full["cells_total"], limits[test], None))
     idle = figures.get("idle")
-    if full and idle and len(idle["stream_cells"]) == 2:
-        # The full load keeps the bench's samples, which understates it.
+    if full and idle and len(idle["stream_cells"]) == 2 and len(full["stream_cells"]) == 2:
+        # Random samples in both runs, the target's own statistics, and
+        # in the idle run alone against the bench's full load
         added = sum(entry["random_watts"] - entry["watts"] for entry in idle["stream_cells"].values())
-        found.append(("idle/full, random band streams", 100.0 * (idle["cells_total"] + added) / full["cells_total"],
-                      None, added))
+        full_added = sum(entry["random_watts"] - entry["watts"] for entry in full["stream_cells"].values())
+        found.append(("idle/full, streams at 0.5 in both",
+                      100.0 * (idle["cells_total"] + added) / (full["cells_total"] + full_added), limits["idle"],
+                      (added, full_added)))
+        found.append(("idle/full, streams at 0.5 in idle",
+                      100.0 * (idle["cells_total"] + added) / full["cells_total"], None, (added, 0.0)))
     return found
 
 
@@ -276,11 +288,15 @@ def write_report(figures, limits, out):
 
     verdicts = []
     for label, ratio, limit, added in ratios(figures, limits):
-        if limit is None:
-            lines.append(f"{label:34}{ratio:6.2f}%   (stream cells {1e3 * added:+.2f} mW against the bench's samples)")
-        else:
+        line = f"{label:34}{ratio:6.2f}%   "
+        if limit is not None:
             verdicts.append(ratio <= limit)
-            lines.append(f"{label:34}{ratio:6.2f}%   limit {limit:g}%   {'met' if ratio <= limit else 'MISSED'}")
+            line += f"limit {limit:g}%   {'met' if ratio <= limit else 'MISSED'}"
+        else:
+            line += "not judged"
+        if added is not None:
+            line += f"   (stream cells {1e3 * added[0]:+.2f} mW idle, {1e3 * added[1]:+.2f} mW full load)"
+        lines.append(line)
     lines.append("")
     for test in tests:
         figure = figures[test]
@@ -288,7 +304,7 @@ def write_report(figures, limits, out):
                      f"({figure['window_kind']}); top {figure['parasitics']['top']}, "
                      f"partition {figure['parasitics']['band']}")
     Path(out).write_text("\n".join(lines) + "\n")
-    return all(verdicts) and len(verdicts) == 2
+    return all(verdicts) and len(verdicts) >= 2
 
 
 def write_ir_powers(figure, folder):
@@ -385,13 +401,18 @@ def write_summary(folder, limits, model, out):
                  for test, value in zip(tests, values)]
     text.append("")
     for label, ratio, limit, added in ratios(figures, limits):
+        if added is not None:
+            note = f"stream cells {1e3 * added[0]:+.2f} mW idle, {1e3 * added[1]:+.2f} mW full load at 0.5"
+            basis = "measured, streams at 0.5"
+        else:
+            note, basis = "", "measured"
         if limit is None:
-            text.append(f"{label:34}{ratio:>9.2f}%   stream cells {1e3 * added:+.2f} mW at a toggle rate of 0.5")
-            rows.append(("ratio", label, "idle", f"{ratio:.2f}", "%", "measured, streams at 0.5"))
+            text.append(f"{label:34}{ratio:>9.2f}%   not judged   {note}".rstrip())
         else:
             verdicts.append(ratio <= limit)
-            text.append(f"{label:34}{ratio:>9.2f}%   at most {limit:g}%   {'met' if ratio <= limit else 'MISSED'}")
-            rows.append(("ratio", label, label.split("/")[0], f"{ratio:.2f}", "%", "measured"))
+            text.append(f"{label:34}{ratio:>9.2f}%   at most {limit:g}%   {'met' if ratio <= limit else 'MISSED'}"
+                        + (f"   {note}" if note else ""))
+        rows.append(("ratio", label, label.split("/")[0], f"{ratio:.2f}", "%", basis))
 
     copies = cells["copies"]
     counted = {key: cells["top"][key] + copies * cells["partition"][key] for key in ("flops", "gated", "cells", "slvt")}
@@ -464,9 +485,23 @@ def main():
     parser.add_argument("--unannotated", type=float, default=0.001, help="largest share of pins without activity")
     parser.add_argument("--stream-prefix", default="band", help="top input prefix of the band streams")
     parser.add_argument("--period", type=float, default=1.0, help="core clock period in ns")
+    parser.add_argument("--open-of", metavar="SAIF",
+                        help="only write the share of the window in which each scope's --open-pin is high")
+    parser.add_argument("--open-pin", default="acq_write")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     limits = {"idle": args.idle_limit, "partial": args.partial_limit}
+
+    if args.open_of:
+        if not args.scope:
+            parser.error("--open-of needs --scope")
+        try:
+            shares = open_fractions(args.open_of, args.scope, args.open_pin)
+        except (ReportError, OSError) as error:
+            print(f"POWER FAIL {error}")
+            return 2
+        Path(args.out).write_text("".join(f"{scope.rsplit('/', 1)[-1]} {shares[scope]:.6f}\n" for scope in args.scope))
+        return 0
 
     if args.summary:
         try:

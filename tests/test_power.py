@@ -178,9 +178,11 @@ def test_report_random_streams(tmp_path):
                 rows = [{"name": "cell", "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": watts * 1e-3}]
                 (folder / test / level / f"{name}_streams{kind}.json").write_text(json.dumps(rows))
     code, output = report(folder)
-    # 1.2 mW idle and 0.45 mW more with random samples, against 10 mW
-    assert code == 0, output
-    assert "idle/full, random band streams     16.50%   (stream cells +0.45 mW" in output
+    # 1.2 mW idle and 0.45 mW more with random samples, against 10 mW,
+    # or 10.45 mW with random samples at full load too
+    assert code == 1, output
+    assert "idle/full, streams at 0.5 in both  15.79%   limit 15%   MISSED" in output
+    assert "idle/full, streams at 0.5 in idle  16.50%   not judged" in output
 
 
 def test_report_fails_over_idle_limit(tmp_path):
@@ -225,11 +227,32 @@ def test_root_gate_alone_does_not_count(tmp_path):
     # gate or none, so half the flops are gated.
     assert code == 1, output
     assert "gated flops     50.0%   at least 92%   MISSED" in output
-    assert (tmp_path / "stream_cells.txt").read_text().split() == ["stream_buffer", "stream_inverter"]
-    assert (tmp_path / "partition_stream_cells.txt").read_text() == "u_ring.select_reg D\n"
+    assert (tmp_path / "stream_cells.txt").read_text().splitlines() == ["stream_buffer * -", "stream_inverter * -"]
+    assert (tmp_path / "partition_stream_cells.txt").read_text() == "u_ring.select_reg D -\n"
     figures = json.loads((tmp_path / "cells.json").read_text())
     assert figures["top"]["gated"] == 1 and figures["partition"]["gated"] == 1
     assert figures["top"]["slvt"] == 1 and figures["top"]["cells"] == 8
+
+
+def test_streams_behind_a_hold(tmp_path):
+    import cell_figures as cf
+    netlist = tmp_path / "hold_top.v"
+    netlist.write_text("""module smw_top (open, band3_data, q);
+  input open;
+  input [1:0] band3_data;
+  output q;
+  wire held_0, held_1, repeated_0;
+  AND2x2_ASAP7_75t_R hold_0 (.A(band3_data[0]), .B(open), .Y(held_0));
+  AND2x2_ASAP7_75t_R hold_1 (.A(open), .B(band3_data[1]), .Y(held_1));
+  BUFx2_ASAP7_75t_R repeater (.A(held_0), .Y(repeated_0));
+  smw_band u_band3 (.clk(open), .band_data({held_1, repeated_0}), .q(q));
+endmodule
+""")
+    modules = ns.read_netlist([netlist, NETLISTS[1]])
+    # The port pins see the samples, all behind the gates band 3's hold
+    assert cf.band_streams(modules, "smw_top", "smw_band", ["band"]) == [
+        "hold_0 A -", "hold_0 Y 3", "hold_1 B -", "hold_1 Y 3", "repeater * 3"]
+    assert cf.band_streams(modules, "smw_band", None, ["band_"], held="own") == ["u_ring.select_reg D own"]
 
 
 def test_cells_pass_under_limits(tmp_path):

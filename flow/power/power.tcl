@@ -45,30 +45,67 @@ close $note
 # Band-stream cells
 # ------------------------------------------------------------
 
-# Buffers, inverters and delay cells between the band-stream inputs
-# and the first register or partition pin, and the data pins of those
-# registers, as the cell figures script lists them. Their power is also
+# The cell figures script lists the pins that carry the band streams,
+# from the inputs to the first register or partition pin, as 'NAME PIN
+# BAND' (PIN '*' for every pin of a buffer). Their power is also
 # reported with the samples toggling at POWER_STREAM_RATE a bit and
 # nanosecond, since the bench's samples toggle far less than sampled
-# signals do.
+# signals do. A pin ahead of a hold (BAND '-') takes that rate in every
+# run. A pin behind band b's hold, or in a partition behind its own
+# ('own'), takes it times the share of the run in which the band's
+# acq_write is high, from POWER_STREAM_OPEN.
 set stream_cells {}
-set stream_pins  {}
+set stream_lines {}
 if {[info exists ::env(POWER_STREAM_CELLS)] && [file size $::env(POWER_STREAM_CELLS)] > 0} {
   set list [open $::env(POWER_STREAM_CELLS)]
   foreach line [split [string trim [read $list]] \n] {
-    lassign $line name pin
+    if {[llength $line] != 3} {
+      error "power: cannot read band-stream line '$line'"
+    }
+    lassign $line name pin band
     set cell [get_cells -quiet $name]
     if {[llength $cell] != 1} {
       error "power: band-stream cell $name is not in the design"
     }
-    lappend stream_cells $cell
-    if {$pin eq ""} {
-      lappend stream_pins {*}[get_pins -of_objects $cell]
+    if {$pin eq "*"} {
+      set pins [get_pins -of_objects $cell]
     } else {
-      lappend stream_pins [get_pins $name/$pin]
+      set pins [get_pins $name/$pin]
     }
+    lappend stream_cells $cell
+    lappend stream_lines [list $pins $band]
   }
   close $list
+  set stream_cells [lsort -unique $stream_cells]
+}
+
+set open_share [dict create]
+if {[info exists ::env(POWER_STREAM_OPEN)] && $::env(POWER_STREAM_OPEN) ne ""} {
+  set shares [open $::env(POWER_STREAM_OPEN)]
+  foreach line [split [string trim [read $shares]] \n] {
+    lassign $line scope share
+    if {![regexp {^u_band(\d+)$} $scope -> band] || ![string is double -strict $share]} {
+      error "power: cannot read open share '$line'"
+    }
+    dict set open_share $band $share
+  }
+  close $shares
+}
+
+proc stream_density {band scope} {
+  global open_share
+  if {$band eq "-"} {
+    return $::env(POWER_STREAM_RATE)
+  }
+  if {$band eq "own"} {
+    if {![regexp {u_band(\d+)$} $scope -> band]} {
+      error "power: scope $scope is no partition copy"
+    }
+  }
+  if {![dict exists $open_share $band]} {
+    error "power: no open share for band $band"
+  }
+  return [expr {$::env(POWER_STREAM_RATE) * [dict get $open_share $band]}]
 }
 set_cmd_units -time ns
 
@@ -85,7 +122,10 @@ foreach scope $::env(POWER_SCOPES) {
   report_power -format json -digits 4 > $out_dir/$name.json
   if {[llength $stream_cells] > 0} {
     report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams.json
-    set_power_activity -pins $stream_pins -density $::env(POWER_STREAM_RATE) -duty 0.5
+    foreach entry $stream_lines {
+      lassign $entry pins band
+      set_power_activity -pins $pins -density [stream_density $band $scope] -duty 0.5
+    }
     report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams_random.json
   }
 }
