@@ -53,7 +53,9 @@ close $note
 # signals do. A pin ahead of a hold (BAND '-') takes that rate in every
 # run. A pin behind band b's hold, or in a partition behind its own
 # ('own'), takes it times the share of the run in which the band's
-# acq_write is high, from POWER_STREAM_OPEN.
+# acq_write is high, from POWER_STREAM_OPEN. Behind a hold that stays
+# closed for the whole run the pins keep the simulation's activity,
+# whose held levels also set the cells' leakage.
 set stream_cells {}
 set stream_lines {}
 if {[info exists ::env(POWER_STREAM_CELLS)] && [file size $::env(POWER_STREAM_CELLS)] > 0} {
@@ -124,7 +126,11 @@ foreach scope $::env(POWER_SCOPES) {
     report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams.json
     foreach entry $stream_lines {
       lassign $entry pins band
-      set_power_activity -pins $pins -density [stream_density $band $scope] -duty 0.5
+      set density [stream_density $band $scope]
+      if {$band ne "-" && $density == 0.0} {
+        continue
+      }
+      set_power_activity -pins $pins -density $density -duty 0.5
     }
     report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams_random.json
   }
