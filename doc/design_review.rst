@@ -289,3 +289,94 @@ specification, except the ready path, whose trial was dropped.
      - Scan chains keep the flops of one gate together, which removed
        about 5,500 hold buffers.
      - run 2026-12-21-top-closure
+
+Review of the stream hold
+-------------------------
+
+Release 1.1 holds each band stream at the top's pins while its channel
+writes no beats (specification, section 5.6). A review given only the
+specification and the change worked the run start on the band with the
+largest group delay, a stop and a restart within a few cycles, a channel
+stopped while its records are read, a core reset during a run and scan
+capture with the hold closed. It found no case in which the ring, the gap
+bits or a record differ from the design without the hold, and it found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SH-1
+     - The first beat of a run takes the enable's path. With the register
+       at the bend and its gates at the west edge, about 500 um of enable
+       wire and 500 um of stream wire would miss the partition's 0.80 ns
+       ``band_`` budget at SS, and the first beat would be written with
+       some bits still zero and no gap bit. Zero-delay simulation cannot
+       show it.
+     - high
+     - Each ``stream_open`` is a register of its own that the layout places
+       on the way to its gates, and both the enable and the stream paths
+       are timed at every corner (section 5.6).
+     - sign-off slack of the top and flat timing
+   * - SH-2
+     - The gate need not stand at the pin. Where the placer pulls it
+       towards the enable, or a pin buffer comes first, the stream wires
+       behind it keep toggling, and a longer crossing wire behind the
+       port's driver brings back the crossing slew of CR-2.
+     - high
+     - The port nets are left without a pin buffer, the west gates are
+       fenced beside their pins and the south gates are set above their
+       pins before legalization (section 12.2).
+     - placement stage, which stops if a port drives anything but one
+       gate; sign-off electrical check of the top
+   * - SH-3
+     - The text placed the registers beside their gates, while the flow
+       fences neither them nor the root gates' control, and the top's
+       chains keep the flops of one clock gate together.
+     - low
+     - The text says that the layout places them apart from ``acq_write``
+       on the way to the gates; shift timing covers their chain wiring.
+     - specification, section 5.6; sign-off slack in shift mode
+   * - SH-4
+     - Synthesis might merge ``stream_open`` with ``acq_write``, which has
+       the same input, clock and reset, and an equivalence check would
+       not notice.
+     - medium
+     - Synthesis keeps every register; the top's synthesis has 8 more
+       flops than release 1.0's (18,680 against 18,672).
+     - top synthesis report
+   * - SH-5
+     - In shift the registers carry chain data, so the streams pass
+       whenever a 1 shifts through, and a capture with a second pulse
+       reloads them from the channel state.
+     - low
+     - Section 11 states both and what a pattern must load.
+     - specification, section 11
+   * - SH-6
+     - The text reasoned about the aligner's previous beat from partition
+       logic that the change does not touch, where a simpler reason holds.
+     - low
+     - The text says that the hold zeroes only beats that the input stage
+       already zeroes and marks unwritten.
+     - specification, section 5.6; the hold bench
+   * - SH-7
+     - The text gave the enable 400 ps without a run behind it.
+     - low
+     - The text states what the paths must meet and where they are timed.
+     - specification, section 5.6
+   * - SH-8
+     - The power section still said that the top does not gate the streams,
+       and the cell counts left out the hold.
+     - low
+     - Sections 5.1 and 10.1 give the hold's cells and power.
+     - specification, sections 5.1 and 10.1
+
+The testbench accepts data or zeros in words next to a run start, so it
+passes a hold that opens one cycle late. The hold bench, which compares
+every partition's band pins with the top's inputs in every cycle of all
+twelve testbench runs, catches that fault and a hold that never closes.

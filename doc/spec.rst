@@ -256,7 +256,8 @@ Unit                    Function
                         round trip
 ``smw_root_gates``      root clock gates of the partitions and record ports,
                         the channel states and occupancy counts that enable
-                        them, and the core reset register
+                        them, the stream hold registers and the core reset
+                        register
 ======================  =======================================================
 
 The top's first synthesis gives 45,317 cells, 18,482 of them flops,
@@ -267,6 +268,11 @@ two port buffers 5,538 and the eight link input registers 4,128. The
 planned size of the top is corrected to about 45,000 cells at synthesis.
 Placement adds about 25,000 buffers and repeaters on the band streams and
 links that cross the spine (run 2026-12-20-top-place).
+
+The stream hold of release 1.1 (section 5.6) adds 8 flops and 2,056 AND
+gates, and the top's synthesis gives 48,343 cells, 18,680 of them flops,
+against 46,103 in release 1.0. In the layout the gates take the place of the
+2,056 pin buffers of the stream inputs.
 
 5.2 Triggers and segments
 -------------------------
@@ -383,31 +389,35 @@ continues from there. A trigger in cycle t carries the count for cycle t.
 Each band stream is held at zero at the top's pins while its channel writes
 no beats. One AND gate per bit, 257 for each band, takes the stream input and
 the band's ``stream_open`` register, and drives the stream on to the
-partition. The eight ``stream_open`` registers sit in ``smw_root_gates`` and
-take the same value as the partition's ``acq_write``, one register for each
-band, so that the layout can place each beside its gates. While a channel is
-IDLE or in DRAIN_READ its two streams are constant, and neither the top's
-stream wires and repeaters nor the partition's input pins and input stage
-toggle, whatever the samples do.
+partition. The eight ``stream_open`` registers sit in ``smw_root_gates``
+beside ``acq_write`` and take the same value, one register for each band,
+which the layout places apart from ``acq_write`` on the way to the band's
+gates. Synthesis keeps every register, so the eight are not merged with
+``acq_write`` or with each other. While a channel is IDLE or in DRAIN_READ
+its two streams are constant behind the gates, and neither the top's stream
+wires and repeaters nor the partition's input pins and input stage toggle,
+whatever the samples do. The input wire between a pin and its gate still
+follows the samples, charged by the driver outside the block.
 
 The hold opens in the cycle in which ``acq_write`` rises at the partition's
-pins, the first cycle whose beat is written (section 4.2). It closes in the
-cycle in which ``acq_write`` falls. A beat at the pins while ``acq_write`` is
-low is written as zeros and marked as a gap in any case (section 4.2), so the
-hold changes no data in the ring. At the first cycle of a run the aligner's
-previous beat is marked invalid, because the aligner takes one more edge
-after writes stop, and its samples are gap samples as they were without the
-hold. A coarse delay moves only the ring write position, so a band with the largest
-group delay opens at the same cycle as any other. A stop and a restart
-within a few cycles pass through DRAIN_WRITE, where the hold stays open, or
-through IDLE, where the new run's start follows the same rule. A core reset
-clears ``stream_open`` with the channel state.
+pins, the first cycle whose beat is written (section 4.2), and closes in the
+cycle in which it falls. It zeroes only beats that arrive while
+``acq_write`` is low, which the input stage zeroes and marks unwritten on the
+same edge, so the aligner, the assembler and the gap bits see the same beats
+as without the hold. A coarse delay moves only the ring write position, so a
+band with the largest group delay opens in the same cycle as any other. A
+stop and a restart within a few cycles pass through DRAIN_WRITE, where the
+hold stays open, or through DRAIN_READ and IDLE, where it closes for at least
+two cycles whose beats are unwritten in any case. A core reset clears
+``stream_open`` with the channel state.
 
-The gate adds one cell to the input path of each bit, in place of the pin
-buffer that the other inputs receive (section 12.2). The ``stream_open``
-register launches its 257 loads at the top's clock latency and reaches its
-gates through a buffer tree in the gates' own region, within the 400 ps in
-which the samples cross the pins.
+Each gate stands where its stream meets the spine, in place of the pin buffer
+that the other inputs receive (section 12.2). The first beat of a run takes
+the enable's path: from ``stream_open`` through its buffer tree and the gate
+to the partition's pins, which it must reach within the partition's 0.80 ns
+``band_`` budget, as the samples do from their arrival 400 ps after the edge.
+Both paths are timed at every corner in the top's sign-off and in flat
+timing.
 
 6 Latency
 =========
@@ -633,6 +643,19 @@ chains are stitched in the layout. In the top they keep the flops behind one
 clock gate together, since shift paths between gated branches needed hold
 buffers for the skew between them.
 
+The ``stream_open`` registers are scan flops in the top's chains. In shift
+their outputs carry chain data, so a stream passes to its partition in every
+shift cycle in which its bit is 1, and the band inputs should be held
+constant during shift to keep that power off the tester's budget. In capture
+each hold follows its loaded bit: a pattern that tests a stream path loads 1
+into its ``stream_open`` and into the partition's ``acq_write``, whose input
+register's gate it opens, and one that tests a gate's enable pin loads 0
+with a 1 on the stream. A second capture pulse reloads ``stream_open`` from
+the channel state. Each stuck-at fault of the gates, the enable trees and
+the stream wires can therefore be set and seen through the chains, so the
+hold removes no fault from the stream paths' coverage. No pattern generator
+has been run on the block, so this is reasoned and not measured.
+
 The block has the three modes below.
 
 ===========  ====================================================================
@@ -803,6 +826,14 @@ two empty tracks on either side. The global router sees only the blocks
 beside the pins' tracks, since with all of them it led streams round the
 partitions, and the rest are added for detailed routing and removed after
 it (run 2026-12-21-top-closure).
+
+Every input but the band streams gets a pin buffer. A stream input drives
+its hold gate alone (section 5.6), and its net is left untouched by repair.
+The west bands' gates are fenced in a box 3 um deep beside their pins, and
+the south bands' gates are set above their pins in the spine's lowest row
+before legalization, where their pin buffers stood, so the crossing wires
+keep their length. Each ``stream_open`` register and its buffer tree are
+placed freely.
 
 12.3 Spine height
 -----------------
