@@ -329,9 +329,10 @@ cases below.
        behind it keep toggling, and a longer crossing wire behind the
        port's driver brings back the crossing slew of CR-2.
      - high
-     - The port nets are left without a pin buffer, the west gates are
-       fenced beside their pins and the south gates are set above their
-       pins before legalization (section 12.2).
+     - Each gate follows its input's pin buffer, which sign-off requires
+       of every input. The west gates are fenced beside their pins for
+       global placement, and the south pin buffers and gates are set above
+       their pins before legalization (section 12.2).
      - placement stage, which stops if a port drives anything but one
        gate; sign-off electrical check of the top
    * - SH-3

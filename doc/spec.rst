@@ -271,8 +271,8 @@ links that cross the spine (run 2026-12-20-top-place).
 
 The stream hold of release 1.1 (section 5.6) adds 8 flops and 2,056 AND
 gates, and the top's synthesis gives 48,343 cells, 18,680 of them flops,
-against 46,103 in release 1.0. In the layout the gates take the place of the
-2,056 pin buffers of the stream inputs.
+against 46,103 in release 1.0. In the layout each gate stands right behind
+its input's pin buffer.
 
 5.2 Triggers and segments
 -------------------------
@@ -396,8 +396,9 @@ gates. Synthesis keeps every register, so the eight are not merged with
 ``acq_write`` or with each other. While a channel is IDLE or in DRAIN_READ
 its two streams are constant behind the gates, and neither the top's stream
 wires and repeaters nor the partition's input pins and input stage toggle,
-whatever the samples do. The input wire between a pin and its gate still
-follows the samples, charged by the driver outside the block.
+whatever the samples do. The input wire from a pin to its pin buffer still
+follows the samples, charged by the driver outside the block, and so do the
+pin buffer and its short wire to the gate.
 
 The hold opens in the cycle in which ``acq_write`` rises at the partition's
 pins, the first cycle whose beat is written (section 4.2), and closes in the
@@ -411,8 +412,9 @@ hold stays open, or through DRAIN_READ and IDLE, where it closes for at least
 two cycles whose beats are unwritten in any case. A core reset clears
 ``stream_open`` with the channel state.
 
-Each gate stands where its stream meets the spine, in place of the pin buffer
-that the other inputs receive (section 12.2). The first beat of a run takes
+Each gate stands where its stream meets the spine, right behind the pin
+buffer that every input receives (section 12.2), so only the pin buffers
+and the short wires to the gates still follow the samples. The first beat of a run takes
 the enable's path: from ``stream_open`` through its buffer tree and the gate
 to the partition's pins, which it must reach within the partition's 0.80 ns
 ``band_`` budget, as the samples do from their arrival 400 ps after the edge.
@@ -827,13 +829,14 @@ beside the pins' tracks, since with all of them it led streams round the
 partitions, and the rest are added for detailed routing and removed after
 it (run 2026-12-21-top-closure).
 
-Every input but the band streams gets a pin buffer. A stream input drives
-its hold gate alone (section 5.6), and its net is left untouched by repair.
-The west bands' gates are fenced in a box 3 um deep beside their pins, and
-the south bands' gates are set above their pins in the spine's lowest row
-before legalization, where their pin buffers stood, so the crossing wires
-keep their length. Each ``stream_open`` register and its buffer tree are
-placed freely.
+Every input gets a pin buffer, which a stream input's hold gate follows
+(section 5.6). The west bands' gates are fenced in a box 3 um deep beside
+their pins for global placement, and the fences are taken off before repair,
+whose buffers would otherwise be legalized into them. The south bands' pin
+buffers and gates are set above their pins in the spine's lowest row before
+legalization, where the pin buffers of release 1.0 stood, so the crossing
+wires keep their length. Each ``stream_open`` register and its buffer tree
+are placed freely.
 
 12.3 Spine height
 -----------------

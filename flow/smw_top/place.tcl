@@ -75,9 +75,10 @@ foreach port [lsort [array names port_buffer_box]] {
 # must stand where the port's wire meets the spine, so that no wire or
 # repeater of the top toggles behind a closed hold: beside the pins on
 # the west edge, and in the spine's south rows above the pins of the
-# south edge, whose wires cross their partitions on M7. The port nets
-# are left as they are, so that no pin buffer comes before the gate.
+# south edge, whose wires cross their partitions on M7. The pin buffer
+# that every input receives lands at the same place, ahead of the gate.
 set hold_depth 3.0
+set south_bands {}
 lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
 foreach band {0 1 2 3 4 5 6 7} {
   set gates [dict create]
@@ -98,7 +99,6 @@ foreach band {0 1 2 3 4 5 6 7} {
       error "stream hold: [$bterm getName] drives [[$inst getMaster] getName], not an AND gate"
     }
     dict set gates [$inst getName] $inst
-    $net setDoNotTouch 1
     set box [$bterm getBBox]
     lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
     lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
@@ -135,15 +135,17 @@ foreach band {0 1 2 3 4 5 6 7} {
   }
   puts [format "region: stream_hold%d holds %d gates in %.3f %.3f %.3f %.3f" $band [dict size $gates] {*}$box]
   if {$edges eq "S"} {
-    set south_holds($band) $gates
+    lappend south_bands $band
   }
 }
 
 # A south hold gate that the enable's fanout pulls aside lengthens
-# the crossing wire, which the port's driver alone must charge, so
-# each one goes back above its pin before repair and legalization.
-proc place_south_holds {} {
-  global south_holds spine_y0 block dbu
+# the crossing wire, which the port's driver alone must charge, and a
+# pin buffer starts at the pin itself, below the partition. So each
+# cell from the pin up to its hold gate goes above the pin, in the
+# spine's lowest row, before repair and legalization.
+proc place_south_streams {} {
+  global south_bands spine_y0 block dbu
   set rows {}
   foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
@@ -153,22 +155,28 @@ proc place_south_holds {} {
   }
   set row_y [tcl::mathfunc::min {*}$rows]
   set moved 0
-  foreach band [array names south_holds] {
-    dict for {name inst} $south_holds($band) {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-          continue
-        }
-        set pin [[lindex [$net getBTerms] 0] getBBox]
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}] $row_y
-        $inst setPlacementStatus PLACED
-        incr moved
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^band(\d+)_} [$bterm getName] -> band] || [lsearch $south_bands $band] < 0} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set net [$bterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        break
       }
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $row_y
+      $inst setPlacementStatus PLACED
+      incr moved
+      if {[string match AND2* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm Y] getNet]
     }
   }
-  puts "stream holds: $moved south gates above their pins"
+  puts "stream holds: $moved south stream cells above their pins"
 }
 
 # ------------------------------------------------------------
@@ -183,7 +191,18 @@ source [file join $flow_dir scan_stitch.tcl]
 # ------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
-place_south_holds
+place_south_streams
+
+# With the regions kept, a repeater that repair put behind band 4's
+# gates was legalized inside their box at the west edge, 300 um back
+# along its own path, and the path missed by 394 ps. The regions have
+# done their work once the gates are placed, so they go.
+foreach band {0 1 2 3 4 5 6 7} {
+  set group [$block findGroup stream_hold$band]
+  set region [$block findRegion stream_hold$band]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 check_grid -floorplanning
 write_db $build_dir/global_place.odb
 
@@ -194,6 +213,7 @@ write_db $build_dir/global_place.odb
 # Every input gets a buffer at its pin, so that no logic sits right
 # at the edge and the driver outside sees one small load.
 buffer_ports -inputs -buffer_cell $pin_buffer
+place_south_streams
 
 run_hook repair_effort $repair_effort
 estimate_parasitics -placement
@@ -203,6 +223,7 @@ repair_timing -setup -repair_tns 100
 # Timing repair can take out a pin buffer, which left 13 AXI address
 # inputs driving logic straight from the pin, so those get one again.
 buffer_ports -inputs -buffer_cell $pin_buffer
+place_south_streams
 
 # Timing repair takes out buffers that design repair put on long
 # wires behind weak cells, such as full adders that drive a port
