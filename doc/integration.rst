@@ -351,6 +351,12 @@ clocks and the held ports from the written constraints and adds the ports
 that the tester holds in shift. Clock gates take ``scan_en`` on their test
 enable, and every other input may be left at 0 during shift.
 
+The eight ``stream_open`` registers of the stream hold lie in the top's
+chains. In shift they carry chain data and open their streams whenever a 1
+passes, so the band inputs should be held constant, at 0 for instance,
+during shift to keep the stream wires quiet. In capture each stream passes
+only if its ``stream_open`` was loaded with 1 (specification, section 11).
+
 ===========  ===================================  =====================================
 Mode         Clocks                               Held ports
 ===========  ===================================  =====================================
@@ -420,7 +426,10 @@ The integrator must supply the following:
   insertion delay of the block allowed for,
 * both resets, held as in section 4,
 * the eight band streams, one beat per cycle, without back-pressure, on the
-  south and west edges, each bit driven as in section 5.2,
+  south and west edges, each bit driven as in section 5.2. The block holds
+  each stream at zero behind its pin buffer while the stream's channel
+  writes no beats, so the band DSPs may keep streaming while acquisition is
+  stopped,
 * the trigger processor in the notch, driving ``trig_`` and ``ts_`` on the
   notch's inner edges,
 * a memory controller on the east edge that takes the two record ports and

@@ -237,6 +237,24 @@ improve_placement
 detailed_placement
 check_placement -verbose
 
+# Repair after the tree took the pin buffer off 13 stream inputs, which
+# then met their hold gates directly, against sign-off's rule of a
+# buffer at every input, so the streams' pin buffers are kept as placed.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {![string match band* [$bterm getName]]} {
+    continue
+  }
+  set sinks [[$bterm getNet] getITerms]
+  set inst [[lindex $sinks 0] getInst]
+  if {[llength $sinks] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "stream hold: [$bterm getName] has no lone pin buffer"
+  }
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "stream holds: $kept pin buffers kept"
+
 # ------------------------------------------------------------
 # Checks and results
 # ------------------------------------------------------------
