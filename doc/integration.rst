@@ -87,19 +87,19 @@ functional ports, must agree within 3 ps, about 1 ps of table error for each
 model level that a path crosses. The release record gives the table.
 
 The table gives the check of the release layouts for the top at SS and FF,
-in ps, over all ports (run 2026-12-21-release). The partition's models agreed
-within 0.8 ps.
+in ps, over all ports (run 2026-12-21-release-1.1). The partition's models
+agreed within 0.8 ps.
 
 =================================  ======  ======  ======  ======
 Arc                                Model   Flat    Model   Flat
                                    SS      SS      FF      FF
 =================================  ======  ======  ======  ======
-setup, ``clk``                     1638.4  1638.4  732.6   732.6
-setup, ``reg_clk``                 531.6   531.6   213.2   213.2
-hold, ``clk``                      510.6   510.6   311.0   311.1
-hold, ``reg_clk``                  533.8   533.8   311.0   311.0
-clock-to-output, latest            1338.4  1336.8  760.3   762.3
-clock-to-output, earliest          670.9   670.9   399.9   399.9
+setup, ``clk``                     1584.3  1584.3  740.4   740.4
+setup, ``reg_clk``                 588.3   588.3   258.4   258.4
+hold, ``clk``                      495.3   495.3   291.4   291.4
+hold, ``reg_clk``                  499.3   499.3   291.6   291.6
+clock-to-output, latest            1338.0  1336.8  756.0   756.0
+clock-to-output, earliest          654.8   654.8   389.0   389.0
 =================================  ======  ======  ======  ======
 
 The flat figures of clock-to-output are taken without the on-chip variation,
@@ -206,11 +206,11 @@ pins. Paths between the two clocks are timed as synchronous paths of one
 ``clk`` period, and the block holds no synchronizer on them. The AXI4-Lite
 master must run on ``reg_clk`` or on ``clk`` in the same phase.
 
-The timing allows ``reg_clk`` to reach its pin at most 66 ps before or 47 ps
+The timing allows ``reg_clk`` to reach its pin at most 55 ps before or 46 ps
 after ``clk`` reaches its own. These are the worst slacks of the paths between
 the two clocks in flat timing of the routed hierarchy, func mode, at SS and FF
 with the 30 ps setup and 8 ps hold uncertainty included (run
-2026-12-21-release). The hold paths from ``reg_clk`` to ``clk`` at FF set the
+2026-12-21-release-1.1). The hold paths from ``reg_clk`` to ``clk`` at FF set the
 first limit, and the hold paths from ``clk`` to ``reg_clk`` at FF, both
 inside the register bridge, the second.
 
@@ -222,8 +222,8 @@ the root gates and the partitions' own trees.
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      459 to 706  357 to 509  298 to 407
-``reg_clk``  636 to 670  451 to 473  350 to 366
+``clk``      450 to 642  350 to 472  293 to 381
+``reg_clk``  588 to 625  419 to 442  327 to 345
 ===========  ==========  ==========  ==========
 
 In scan shift both clocks run at 100 MHz. In capture the functional periods
@@ -387,15 +387,15 @@ over the block on them.
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at the workload's own power. The drops of the two levels add, and the
 limit is shared as the table gives, with the worst drop of each level at the
-workload's power in the project's own analysis (run 2026-12-21-release).
+workload's power in the project's own analysis (run 2026-12-21-release-1.1).
 Each level keeps within its share, and the sum of both levels at 1.25 times
-full-load power is 1.34% on VDD and 1.43% on VSS against 3%.
+full-load power is 1.43% on VDD and 1.41% on VSS against 3%.
 
 ============  ======  ================  ================
 Level         Share   VDD               VSS
 ============  ======  ================  ================
 ``smw_band``  0.5%    0.247%            0.256%
-``smw_top``   1.9%    0.823%            0.886%
+``smw_top``   1.9%    0.899%            0.873%
 ============  ======  ================  ================
 
 At the partitions' supply pins the top's drop is 0.22% on VDD and 0.26% on
@@ -441,7 +441,7 @@ The integrator must supply the following:
 9 Open items and estimates
 ==========================
 
-Both levels of release 1.0 were signed off whole, and the verdicts stand in
+Both levels of release 1.1 were signed off whole, and the verdicts stand in
 the release notes. Each level keeps within its share of the drop (section
 7.2).
 
@@ -459,14 +459,15 @@ The following are estimates or were not checked in full:
   pins, since the kit has no LVS deck.
 * Equivalence held ``scan_en`` low, so the scan paths are checked only by the
   scan shift simulation of every chain.
-* The band streams are not gated at the top's ports. The idle power of 5.5%
-  of full load comes from the testbench's counting samples. With random
-  samples arriving while acquisition is stopped, the block would draw
-  8.45 mW more and the idle ratio would be 15.4% against 15%. Streams held
-  static while acquisition is stopped avoid it.
+* The idle power is 2.2% of full load on the testbench's counting samples
+  and 2.6% with random samples, since each band stream is held behind its
+  pin buffer while its channel writes no beats. The pin buffers still follow
+  the samples, 0.60 mW in idle at random samples. The SRAMs' share of the
+  idle power rests on their model.
 * ``recN_ready`` is the block's tightest input. It enables the port buffers'
   register gates, whose clock comes about 260 ps ahead of the port
-  registers, and flat timing of the release layouts keeps +16.7 ps at SS on
-  ``rec0_ready`` within its 550 ps budget, a margin that has moved by 15 ps
-  between layouts. Ready that arrives earlier than the budget gains margin
+  registers, and flat timing of the release 1.1 layouts keeps +40.5 ps at
+  SS on ``rec0_ready`` within its 550 ps budget, against +16.7 ps on those
+  of release 1.0 and +1.2 ps on the layouts first recorded for it, so the
+  margin moves by 15 to 25 ps between layouts. Ready that arrives earlier than the budget gains margin
   one for one.

@@ -51,7 +51,9 @@ Record ports                   2, each 512 bits, one beat per cycle
 
 The RTL is frozen at commit ``7598ea7``. A later change to it needs a reason
 from a sign-off report, a design review or a failing test, and its commit
-names that reason.
+names that reason. Release 1.1 changes it once, at commit ``f0df071``, for
+the stream hold (section 5.6), whose reason is the idle figure with random
+samples that the power report of release 1.0 gave (section 10.1).
 
 2 Parameters
 ============
@@ -584,7 +586,7 @@ Run        Activity
 =========  ==================================================================
 workload   full load: all four channels trigger every 130 cycles with
            1,024-sample segments, all eight bands write and both ports stream
-idle       acquisition stopped, all channels IDLE, band streams still toggling
+idle       acquisition stopped, all channels IDLE, band samples still arriving
 partial    bands 4 to 7 off, channels 0 and 1 triggering at half the maximum rate
 =========  ==================================================================
 
@@ -593,17 +595,38 @@ most 58% in the partial run, and at least 92% of the flops must sit behind
 clock gates. A flop counts as gated only when a unit or register gate lies on
 its clock path, so a root gate alone does not count.
 
-The band wires and their repeaters in the top toggle in the idle run too. On
-the routed and extracted hierarchy, idle standard-cell power is 5.5% of full
-load and partial 42.0% (run 2026-12-21-release). The testbench's samples count
-up, so a data bit toggles 0.12 times a cycle. With the stream paths of both
-levels toggling at 0.5, as random samples would, they draw 8.45 mW more in
-idle, and the idle ratio reaches 15.4%, over the 15% that the target allows
-for the testbench's own idle run (on earlier layouts 7.5 mW and 14.0%). The
-top does not gate the streams at its ports, so with random sample data the
-idle ratio would miss its target; a gate per stream at the top's ports,
-closed while acquisition is stopped, is the change that would cut it.
-It is an RTL change after the freeze and is not made in release 1.0.
+The target is met on the testbench's own samples, which count up so that a
+data bit toggles 0.12 times a cycle, and with random samples, whose bits
+toggle every second cycle. For the second figure the power run sets every
+band-stream pin ahead of a hold to a toggle rate of 0.5 in both the idle and
+the full-load run, and every stream pin behind a hold, in the top or in a
+partition, to 0.5 times the share of the run in which that band's
+``acq_write`` is high. A hold closed for the whole run leaves its pins at
+the simulation's values. The table compares release 1.1, with the stream
+hold of section 5.6, with release 1.0 on the routed and extracted
+hierarchy.
+
+===================================  ===============  ===============
+Figure                               Release 1.0      Release 1.1
+===================================  ===============  ===============
+idle, of full load, testbench        5.45%            2.20%
+idle, of full load, samples at 0.5   14.06%           2.61%
+partial, of full load, testbench     41.97%           40.13%
+idle standard cells, testbench       4.63 mW          1.88 mW
+idle standard cells, samples at 0.5  13.08 mW         2.48 mW
+full load, testbench                 84.91 mW         85.55 mW
+full load, samples at 0.5            93.01 mW         94.91 mW
+===================================  ===============  ===============
+
+Release 1.0 is from run 2026-12-21-release and release 1.1 from run
+2026-12-21-release-1.1. With random samples the hold saves 10.60 mW in idle,
+and the ratio falls by 11.45 points. On the testbench's samples it saves
+2.75 mW. What still follows the samples in idle are the pin buffer of each
+input and its short wire to the gate, which draw 0.60 mW more at a toggle
+rate of 0.5 than on the testbench's samples.
+Release 1.0 gave its idle figure with random samples as 15.4%, against the
+testbench's full load, whose samples kept counting; with random samples in
+both runs, as above, it was 14.06%.
 
 10.2 Supply and cells
 ---------------------
@@ -736,7 +759,8 @@ routed utilization               53%           54.2%         52.8%
 ===============================  ============  ============  ============
 
 The first layout is that of run 2026-12-21-band-signoff and the present one
-that of release 1.0 (run 2026-12-21-release), on the outline of run
+that of releases 1.0 and 1.1, which share it (runs 2026-12-21-release and
+2026-12-21-release-1.1), on the outline of run
 2026-12-21-band-outline, whose cells grew 1.209 after the scan swap. Utilization counts cells, taps and SRAMs against the core.
 
 The partition is smaller than the plan's 26,000 cells. Its synthesis gives
@@ -919,7 +943,9 @@ alternating as a checkerboard, about 150 in all. Each bump feeds the M9 straps
 below it. The columns keep 12 um from the east edge, where the port buffers'
 clock trees draw the densest current. Centred on the 846 um box they left
 23 um there and 1.9% of drop. With both changes the top drops 0.82% on VDD
-and 0.89% on VSS in the project's own analysis (run 2026-12-21-release).
+and 0.89% on VSS in the project's own analysis (run 2026-12-21-release), and
+0.90% and 0.87% with the stream hold of release 1.1 (run
+2026-12-21-release-1.1).
 
 13 Targets
 ==========
@@ -941,7 +967,9 @@ utilization                         partition 53%, top channels at most 12 um
 outline                             partition at most 31,500 um2, the top's box
                                     at most 485,000 um2
 SLVT                                at most 25% of cells
-idle power                          at most 15% of full load, at TT
+idle power                          at most 15% of full load, at TT, on the
+                                    testbench's samples and with samples at a
+                                    toggle rate of 0.5 (section 10.1)
 partial power                       at most 58% of full load, at TT
 gated flops                         at least 92%
 static IR drop                      3% per rail at 1.25 times full load
@@ -1003,6 +1031,15 @@ restart        a channel started about 2,500 cycles after the others with its
 
 Throughput is the larger port's cycles from the header of the 9th segment to
 the last beat of the 48th, divided by 40, so the start-up does not count.
+
+The hold bench (``tests/smw_hold_tb.sv``) runs each of these twelve runs
+inside a wrapper that compares every partition's band pins with the top's
+band inputs in every cycle: zero while the partition's ``acq_write`` is low,
+and the inputs unchanged while it is high. The testbench accepts data or
+zeros in words next to a run start, so it passes a hold that opens one
+cycle late. The hold bench fails that fault and a hold that never closes,
+each seeded into a copy of the root gates. It reaches inside the design,
+which sign-off's benches may not, so it runs in CI and not in sign-off.
 
 The restart run found that a trigger in the first cycle in which its channel
 is in RUN reached the partitions' pending tables one cycle before their run

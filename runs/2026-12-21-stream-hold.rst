@@ -98,7 +98,9 @@ routed one lacked 13 of them, which the repair after the tree had taken off.
 The streams' pin buffers are kept as placed, so later repair can neither
 remove nor resize them. The routed netlist has a lone buffer on each of the
 2,056 stream inputs. The routed top gave +14.8 ps setup and +15.2 ps hold in
-the flow's own timing, with no routing violation, and holds 80,077 cells
+the flow's own timing, with no routing violation. Sign-off's ``electrical``
+group passed all 19 items and its ``slack`` group all 54 (+37.2 ps setup,
++15.0 ps hold). The routed top holds 80,077 cells
 without taps and fill, 754 more than release 1.0's 79,323: the 2,056 gates
 and the enable trees, less 2,486 hold buffers and 934 repair buffers. Counted
 by name in the two routed netlists:
