@@ -39,3 +39,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21-stream-hold,smw_top,final,0.017,0.000,0.015,,0,,79394,9284f85
 2026-12-21-stream-hold,smw_top,place,0.005,0.000,0.038,,,,,99f65b7
 2026-12-21-stream-hold,smw_top,final,0.015,0.000,0.015,,0,,80077,3ec01f1
+2026-12-21-release-1.1,smw_band,signoff,0.007,0.000,0.010,0,0,3539.7,20992,3ec01f1
+2026-12-21-release-1.1,smw_top,signoff,0.037,0.000,0.015,292,0,14126.6,80077,3ec01f1

@@ -9,7 +9,7 @@ smw_band,excepted_endpoints,0
 smw_band,exceptions,1
 smw_band,hold_slack_ns,0.009773
 smw_band,period_ns,1
-smw_band,power_mw,28.1275
+smw_band,power_mw,28.1236
 smw_band,setup_slack_ns,0.006654
 smw_band,synth_cells,15655
 smw_band,timed_endpoints,45513
@@ -17,16 +17,16 @@ smw_band,wire_length_um,375769
 smw_top,bench_latency_cycles,8
 smw_top,bench_overruns,0
 smw_top,bench_segment_cycles,130
-smw_top,cell_area_um2,13932.1
+smw_top,cell_area_um2,14126.6
 smw_top,core_area_um2,141001
 smw_top,die_area_um2,484741
 smw_top,excepted_endpoints,1138
 smw_top,exceptions,11
-smw_top,hold_slack_ns,0.012036
+smw_top,hold_slack_ns,0.015045
 smw_top,max_delays_ns,3
 smw_top,period_ns,1
-smw_top,power_mw,246.394
-smw_top,setup_slack_ns,0.021852
-smw_top,synth_cells,46103
-smw_top,timed_endpoints,153557
-smw_top,wire_length_um,2.76307e+06
+smw_top,power_mw,246.852
+smw_top,setup_slack_ns,0.037243
+smw_top,synth_cells,48335
+smw_top,timed_endpoints,153613
+smw_top,wire_length_um,2.76406e+06
