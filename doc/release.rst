@@ -4,9 +4,10 @@ Peacock-SMW Release 1.1
 
 Release 1.1 of Peacock-SMW is the segmented record writer of release 1.0
 with one change: each band stream is held at zero at the top's pins while
-its channel writes no beats (specification, section 5.6). It is built from
-commit ``the commit that holds its record``, which holds the record of its sign-off figures. The
-partition ``smw_band`` is unchanged, and its layout is that of release 1.0
+its channel writes no beats (specification, section 5.6). Its layouts are
+those of commit ``3ec01f1``, and commit ``29b6991`` holds the record of
+their sign-off figures, from which the release run starts. The later
+commits change only documents and run records. The partition ``smw_band`` is unchanged, and its layout is that of release 1.0
 bit for bit. Nothing built is committed. ``make signoff`` rebuilds both
 levels to GDS from a clean checkout and judges them, and ``make handoff``
 collects the views for chip integration, as the integration notes describe.
@@ -32,9 +33,9 @@ both the idle and the full-load run, as the target asks.
 The change gained the following on the routed and extracted hierarchy (runs
 2026-12-21-release and 2026-12-21-release-1.1):
 
-====================================  ============  ============  ============
+====================================  ============  ============  ==============
 Figure                                Release 1.0   Release 1.1   Change
-====================================  ============  ============  ============
+====================================  ============  ============  ==============
 idle, samples at 0.5, of full load    14.06%        2.61%         -11.45 points
 idle standard cells, samples at 0.5   13.08 mW      2.48 mW       -10.60 mW
 idle, testbench, of full load         5.45%         2.20%         -3.25 points
@@ -43,7 +44,7 @@ full load, testbench                  84.91 mW      85.55 mW      +0.64 mW
 partial, testbench, of full load      41.97%        40.13%        -1.84 points
 top cells at synthesis                46,103        48,343        +2,240
 routed top cells, no taps or fill     79,323        80,077        +754
-====================================  ============  ============  ============
+====================================  ============  ============  ==============
 
 Release 1.0 gave its idle figure with random samples as 15.40%, with the
 full load's samples still counting. Taken with random samples in both runs
