@@ -322,7 +322,8 @@ cases below.
      - Each ``stream_open`` is a register of its own that the layout places
        on the way to its gates, and both the enable and the stream paths
        are timed at every corner (section 5.6).
-     - sign-off slack of the top and flat timing
+     - sign-off slack of the top and flat timing, +200.5 ps on the
+       enable paths at SS (run 2026-12-21-release-1.1)
    * - SH-2
      - The gate need not stand at the pin. Where the placer pulls it
        towards the enable, or a pin buffer comes first, the stream wires
@@ -334,7 +335,8 @@ cases below.
        global placement, and the south pin buffers and gates are set above
        their pins before legalization (section 12.2).
      - placement stage, which stops if a port drives anything but one
-       gate; sign-off electrical check of the top
+       gate or lacks a lone pin buffer; sign-off electrical check of the
+       top (runs 2026-12-21-stream-hold and 2026-12-21-release-1.1)
    * - SH-3
      - The text placed the registers beside their gates, while the flow
        fences neither them nor the root gates' control, and the top's

@@ -416,12 +416,13 @@ two cycles whose beats are unwritten in any case. A core reset clears
 
 Each gate stands where its stream meets the spine, right behind the pin
 buffer that every input receives (section 12.2), so only the pin buffers
-and the short wires to the gates still follow the samples. The first beat of a run takes
-the enable's path: from ``stream_open`` through its buffer tree and the gate
-to the partition's pins, which it must reach within the partition's 0.80 ns
-``band_`` budget, as the samples do from their arrival 400 ps after the edge.
-Both paths are timed at every corner in the top's sign-off and in flat
-timing.
+and the short wires to the gates still follow the samples. The first beat
+of a run takes the enable's path: from ``stream_open`` through its buffer
+tree and the gate to the partition's pins, which it must reach within the
+partition's 0.80 ns ``band_`` budget, as the samples do from their arrival
+400 ps after the edge. Both paths are timed at every corner in the top's
+sign-off and in flat timing. In flat timing at SS the enable paths keep
++200.5 ps and the stream paths +39.6 ps (run 2026-12-21-release-1.1).
 
 6 Latency
 =========
