@@ -57,9 +57,11 @@ A whole run of both levels with ``--record`` on commit ``3ec01f1`` gave
 SIGNOFF PASS for the partition ``smw_band`` and for the top ``smw_top``, and
 the project's own checks passed on the same layouts (run
 2026-12-21-release-1.1). ``signoff/pending`` is empty. The release run,
-``make signoff`` with ``--release`` from a clean checkout of the commit that
-holds that record with an empty build folder, is recorded in the same run
-record once made.
+``make signoff`` with ``--release`` from a clean checkout of commit
+``29b6991``, which holds that record, with an empty build folder, rebuilt
+both layouts bit for bit alike, and gave SIGNOFF PASS for the partition with
+every recorded figure within tolerance. The top's release sign-off was
+still running when this was written (run 2026-12-21-release-1.1, section 3).
 
 3 Contents of the hand-off
 ==========================
@@ -71,8 +73,8 @@ notch left free), timing models at SS, TT and FF, the gate-level netlist with
 the stitched scan chains, the extracted parasitics, the constraints by mode,
 the scan chain description and the test-mode settings, and the power and IR
 figures with the testbench runs, windows and activity files behind them.
-The release record lists the sums of every file once the release run has
-written them.
+The release record lists the sums of every file (run
+2026-12-21-release-1.1, section 4).
 
 4 Known limits
 ==============
