@@ -1100,6 +1100,12 @@ words of the run, which are then written when the gate next opens. The three
 root-gate mutants only let those words be written earlier, and no run shows a
 difference.
 
+The stream hold's edit of ``smw_top.sv`` changed the top's draw in release
+1.1: the port-busy mutant is no longer drawn, and its place went to a bit of
+the CH_CONFIG length write, which the config run catches. The survivors are
+the register bridge's and the reset stretch's mutants above and the
+stitcher's equivalent one (run 2026-12-21-release-1.1).
+
 The mutant check of the partition, whose mutants sit in ``u_band0``, left the
 five survivors below.
 
