@@ -59,9 +59,9 @@ the project's own checks passed on the same layouts (run
 2026-12-21-release-1.1). ``signoff/pending`` is empty. The release run,
 ``make signoff`` with ``--release`` from a clean checkout of commit
 ``29b6991``, which holds that record, with an empty build folder, rebuilt
-both layouts bit for bit alike, and gave SIGNOFF PASS for the partition with
-every recorded figure within tolerance. The top's release sign-off was
-still running when this was written (run 2026-12-21-release-1.1, section 3).
+both layouts bit for bit alike, and gave SIGNOFF PASS for both levels with
+every recorded figure within tolerance (run 2026-12-21-release-1.1,
+section 3).
 
 3 Contents of the hand-off
 ==========================

@@ -177,7 +177,7 @@ The routed top:
 The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
 SIGNOFF_PARALLEL=2 SIGNOFF_JOBS_TOP=14``, ran in a fresh clone of commit
 ``29b6991``, which holds this record, with an empty build folder, from
-02:18. It rebuilt the routed DEFs and databases of both levels
+02:18 to 05:00. It rebuilt the routed DEFs and databases of both levels
 bit for bit alike those of the record run. The project's checks gave the
 same results: the flat timing table, the power report, the drop report and
 the model check are identical to the record run's but for run times. The
@@ -185,10 +185,14 @@ sign-off printed::
 
    SIGNOFF PASS smw_band: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
+   SIGNOFF PASS smw_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
 
-The partition's ``record`` check compared its figures with
-``runs/signoff.csv`` and passed all 17 items. The top's release sign-off,
-which takes about two hours, was still running when this was written.
+The ``record`` check compared the figures of both levels with
+``runs/signoff.csv`` and passed all 17 items of the partition and all 18 of
+the top. The top's mutants gave the same survivors as the record run, so its
+control figure read 19 of 20 again. The top's release sign-off took 6,774
+seconds.
 
 4. Hand-off
 ===========
