@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist_sim as ns  # noqa: E402
 from check_floorplan import Design, Library, box  # noqa: E402
-from power_activity import connection_bits  # noqa: E402
+import spare_cells  # noqa: E402
 
 
 class FigureError(Exception):
@@ -40,19 +40,23 @@ def loads_by_net(module):
     loads = defaultdict(list)
     for instance in module.instances:
         for pin, value in instance.pins.items():
-            for bit in connection_bits(value):
+            for bit in ns.connection_bits(value):
                 if bit is not None:
                     loads[bit].append((instance, pin))
     return loads
 
 
-def gated_flops(modules, level, clocks, root_gates):
+def gated_flops(modules, level, clocks, root_gates, spares=frozenset()):
     """Flops of one level by the gates on their clock path. A flop is
     gated when a clock gate that is not a root gate drives it, directly
-    or through buffers and inverters."""
+    or through buffers and inverters. Unused spare flops are counted
+    apart."""
     module = modules[level]
     loads = loads_by_net(module)
-    flops = {instance.name for instance in module.instances if matches(instance.master, FLOP_PATTERNS)}
+    flops = {instance.name for instance in module.instances
+             if matches(instance.master, FLOP_PATTERNS) and instance.name not in spares}
+    spare_flops = sum(matches(instance.master, FLOP_PATTERNS) for instance in module.instances
+                      if instance.name in spares)
     gated = set()
     reached = set()
     for clock in clocks:
@@ -81,28 +85,32 @@ def gated_flops(modules, level, clocks, root_gates):
                 unit_gate = is_gate and not matches(instance.name, root_gates)
                 for output in OUTPUT_PINS:
                     if output in instance.pins:
-                        for bit in connection_bits(instance.pins[output]):
+                        for bit in ns.connection_bits(instance.pins[output]):
                             if bit is not None:
                                 pending.append((bit, behind_gate or unit_gate))
     ungated = sorted(flops - gated)
-    return {"flops": len(flops), "gated": len(gated & flops), "unclocked": len(flops - reached), "ungated": ungated}
+    return {"flops": len(flops), "gated": len(gated & flops), "unclocked": len(flops - reached), "ungated": ungated,
+            "spare_flops": spare_flops}
 
 
 # ------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------
 
-def cell_counts(modules, level):
-    cells = slvt = 0
+def cell_counts(modules, level, spares=frozenset()):
+    cells = slvt = spare_count = 0
     for instance in modules[level].instances:
         master = instance.master
         if master in modules or matches(master, PHYSICAL_PATTERNS) or not instance.pins:
             continue
         if master.startswith("fakeram"):
             continue
+        if instance.name in spares:
+            spare_count += 1
+            continue
         cells += 1
         slvt += master.endswith(SLVT_SUFFIX)
-    return {"cells": cells, "slvt": slvt}
+    return {"cells": cells, "slvt": slvt, "spare_cells": spare_count}
 
 
 def band_streams(modules, level, partition, prefixes, held=None):
@@ -142,13 +150,14 @@ def band_streams(modules, level, partition, prefixes, held=None):
             if band is None and held is None and number.isdigit() and instance.master.startswith("AND"):
                 found.add(f"{instance.name} {pin} -")
                 found.add(f"{instance.name} Y {number}")
-                pending += [(bit, number, number) for bit in connection_bits(instance.pins.get("Y", ""))
+                pending += [(bit, number, number) for bit in ns.connection_bits(instance.pins.get("Y", ""))
                             if bit is not None]
                 continue
             if not instance.master.startswith(("BUF", "INV", "HB")):
                 continue
             found.add(f"{instance.name} * {kind}")
-            pending += [(bit, number, band) for bit in connection_bits(instance.pins.get("Y", "")) if bit is not None]
+            pending += [(bit, number, band) for bit in ns.connection_bits(instance.pins.get("Y", ""))
+                        if bit is not None]
     return sorted(found)
 
 
@@ -244,10 +253,16 @@ def main():
         if copies == 0:
             raise FigureError(f"{args.top} has no instance of {args.partition}")
 
-        top_flops = gated_flops(modules, args.top, args.top_clock, args.root_gate)
-        band_flops = gated_flops(modules, args.partition, args.band_clock, args.root_gate)
-        top_cells = cell_counts(modules, args.top)
-        band_cells = cell_counts(modules, args.partition)
+        pins_of = ns.cell_pins(modules)
+        top_spares = ns.spare_states(modules, args.top, pins_of)
+        band_spares = ns.spare_states(modules, args.partition, pins_of)
+        top_unused = spare_cells.unused_names(top_spares)
+        band_unused = spare_cells.unused_names(band_spares)
+        top_flops = gated_flops(modules, args.top, args.top_clock, args.root_gate, top_unused)
+        band_flops = gated_flops(modules, args.partition, args.band_clock, args.root_gate, band_unused)
+        top_cells = cell_counts(modules, args.top, top_unused)
+        band_cells = cell_counts(modules, args.partition, band_unused)
+        spare_faults = [spare.fault for spare in top_spares + band_spares if spare.fault]
         streams = band_streams(modules, args.top, args.partition, args.stream_prefix) if args.stream_prefix else []
         holds = {line.split()[2] for line in streams if line.split()[1] == "Y" and line.split()[2] != "-"}
         band_inputs = (band_streams(modules, args.partition, None, args.band_stream_prefix,
@@ -289,6 +304,16 @@ def main():
                      f"{flop['unclocked']:>11}{cell['cells']:>10}{cell['slvt']:>8}"
                      f"{100.0 * cell['slvt'] / max(cell['cells'], 1):>8.1f}%")
     lines.append(f"overall counts the top and {copies} partition copies")
+    spare_flops = top_flops["spare_flops"] + copies * band_flops["spare_flops"]
+    spare_count = top_cells["spare_cells"] + copies * band_cells["spare_cells"]
+    lines.append(f"unused spare cells, counted apart: {top_cells['spare_cells']} in the top, "
+                 f"{band_cells['spare_cells']} in {args.partition}, {spare_count} overall, "
+                 f"of which {spare_flops} flops")
+    lines.append("  A spare cell (spare_cNNN_KIND) is unused while every input lies on a net that tie cells alone")
+    lines.append("  drive and no output is connected. Its flops are left out of the flop, gated and unclocked")
+    lines.append("  counts, and its cells out of the cell and SLVT counts. A spare that a change has wired")
+    lines.append("  counts as an ordinary cell.")
+    lines += [f"  counted as ordinary: {fault}" for fault in spare_faults]
     for label, flop in (("top", top_flops), (args.partition, band_flops)):
         if flop["ungated"]:
             lines.append(f"ungated in {label}: {', '.join(flop['ungated'][:6])}"

@@ -11,6 +11,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import spare_cells  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 
@@ -85,9 +89,13 @@ class Library:
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
+            directions = {}
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
                 if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                     continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if direction:
+                    directions[pin] = direction[1].lower()
                 rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
                 if rect:
                     x0, y0, x1, y1 = map(float, rect.groups())
@@ -96,7 +104,13 @@ class Library:
                 "size": (float(size[1]), float(size[2])) if size else None,
                 "class": kind[1] if kind else "",
                 "pins": pins,
+                "directions": directions,
             }
+
+    def pins_of(self, master):
+        """Signal pins of a master by direction, or None."""
+        macro = self.macros.get(master)
+        return macro["directions"] if macro else None
 
     def rank(self, layer):
         return self.layers.index(layer) if layer in self.layers else None
@@ -127,11 +141,66 @@ TURNS = {
 # DEF
 # ------------------------------------------------------------
 
-def statements(text, section):
-    match = re.search(rf"^\s*{section}\s+\d+\s*;(.*?)^\s*END\s+{section}\b", text, re.M | re.S)
+class DefError(ValueError):
+    pass
+
+
+COMPONENT_KEYS = {"PLACED", "FIXED", "COVER", "UNPLACED", "SOURCE", "WEIGHT", "HALO", "ROUTEHALO", "REGION",
+                  "EEQMASTER", "PROPERTY", "MASKSHIFT"}
+
+
+def component_fault(words):
+    if len(words) < 3:
+        return "no name and master"
+    for j, word in enumerate(words):
+        if word != "+":
+            continue
+        key = words[j + 1] if j + 1 < len(words) else ""
+        if key not in COMPONENT_KEYS:
+            return f"unknown keyword '{key}'"
+        if key in ("PLACED", "FIXED", "COVER"):
+            place = words[j + 2:j + 7]
+            if (len(place) != 5 or place[0] != "(" or place[3] != ")" or place[4] not in TURNS
+                    or not all(re.fullmatch(r"-?\d+", value) for value in place[1:3])):
+                return f"no location and orientation after {key}"
+    return None
+
+
+def net_fault(words):
+    head = words[2:words.index("+")] if "+" in words else words[2:]
+    if len(words) < 2 or len(head) % 4 or any(head[j] != "(" or head[j + 3] != ")" for j in range(0, len(head), 4)):
+        return "connections are not all ( INSTANCE PIN ) pairs"
+    return None
+
+
+def statements(text, section, check=None):
+    """Statements of a section as word lists. With `check`, a function
+    that names the fault of a statement, every part of the section must
+    be a statement that it passes, and their number must be the one
+    declared."""
+    match = re.search(rf"^\s*{section}\s+(\d+)\s*;(.*?)^\s*END\s+{section}\b", text, re.M | re.S)
     if not match:
+        if check:
+            raise DefError(f"no {section} section")
         return []
-    return [part.split() for part in match.group(1).split(";") if part.strip().startswith("-")]
+    if not check:
+        return [part.split() for part in match.group(2).split(";") if part.strip().startswith("-")]
+    found = []
+    offset = match.start(2)
+    for part in match.group(2).split(";"):
+        words = part.split()
+        fault = None
+        if words:
+            fault = "not a statement" if words[0] != "-" else check(words)
+        if fault:
+            line = text.count("\n", 0, offset + len(part) - len(part.lstrip())) + 1
+            raise DefError(f"line {line}: cannot read '{' '.join(words[:12])}': {fault}")
+        if words:
+            found.append(words)
+        offset += len(part) + 1
+    if len(found) != int(match.group(1)):
+        raise DefError(f"{section} declares {match.group(1)} statements and holds {len(found)}")
+    return found
 
 
 def points(words):
@@ -146,8 +215,10 @@ def points(words):
 
 
 class Design:
-    def __init__(self, path):
+    def __init__(self, path, strict=False):
         text = re.sub(r"#.*", "", Path(path).read_text())
+        name = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+        self.name = name[1] if name else None
         unit = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
         if not unit:
             raise SystemExit(f"{path}: no UNITS DISTANCE MICRONS")
@@ -164,7 +235,7 @@ class Design:
         rows = [line.split() for line in re.findall(r"^\s*ROW\s+([^;]*);", text, re.M)]
         self.rows = rows
         self.components = {}
-        for words in statements(text, "COMPONENTS"):
+        for words in statements(text, "COMPONENTS", component_fault if strict else None):
             entry = {"master": words[2], "status": None, "at": None, "orient": None}
             for key in ("PLACED", "FIXED", "COVER"):
                 if key in words:
@@ -175,7 +246,7 @@ class Design:
             self.components[words[1]] = entry
 
         self.pins = {}
-        for words in statements(text, "PINS"):
+        for words in statements(text, "PINS", (lambda words: None) if strict else None):
             entry = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "at": None}
             for j, word in enumerate(words):
                 if word == "+" and j + 1 < len(words):
@@ -194,7 +265,7 @@ class Design:
 
         self.nets = {}
         self.wire_layers = defaultdict(set)
-        for words in statements(text, "NETS"):
+        for words in statements(text, "NETS", net_fault if strict else None):
             head = words[2:words.index("+")] if "+" in words else words[2:]
             self.nets[words[1]] = points(head)
             for j, word in enumerate(words[:-1]):
@@ -268,6 +339,23 @@ def package_value(expression):
         if name not in names:
             raise SystemExit(f"rtl/smw_pkg.sv has no {name}")
     return eval(re.sub(r"[A-Z_]+", lambda match: names[match[0]], expression))
+
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+def layout_spares(design, library):
+    """The spare cells of a layout, each with its state."""
+    cells = {name: (entry["master"], {}) for name, entry in design.components.items()}
+    outside = set()
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                outside.add(net)
+            elif instance in cells:
+                cells[instance][1][pin] = net
+    return spare_cells.classify(cells, library.pins_of, outside)
 
 
 # ------------------------------------------------------------
@@ -517,7 +605,9 @@ def check_chains(report, design, library, expected):
                 net = pins_of[instance].get("QN", pins_of[instance].get("Q"))
             else:
                 net = pins_of[instance].get(pin.replace("scan_in", "scan_out"))
-    flops = [name for name in design.components if is_flop(name)]
+    # Unused spare flops have a tied clock and belong on no chain.
+    spares = spare_cells.unused_flops(layout_spares(design, library))
+    flops = [name for name in design.components if is_flop(name) and name not in spares]
     unchained = [name for name in flops if name not in chained]
     longest = max(lengths, default=0)
     ok = (not faults and not unchained and len(inputs) == len(outputs) == expected == len(lengths) and longest <= MAX_CHAIN_FLOPS)
@@ -526,6 +616,8 @@ def check_chains(report, design, library, expected):
         text += f"; {len(faults)} broken: {', '.join(faults[:3])}"
     if unchained:
         text += f"; {len(unchained)} of {len(flops)} flops in no chain, such as {unchained[0]}"
+    if spares:
+        text += f"; {len(spares)} unused spare flops left out"
     report.item("chains", ok, text)
 
 

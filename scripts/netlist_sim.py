@@ -9,6 +9,8 @@ import subprocess
 from dataclasses import dataclass, field
 from pathlib import Path
 
+import spare_cells
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 RVT_SUFFIX = "_ASAP7_75t_R"
@@ -170,6 +172,36 @@ def read_netlist(paths):
     return modules
 
 
+def connection_bits(value):
+    """Bit names of a pin connection, most significant first; None for a
+    constant bit."""
+    text = value.replace(" ", "")
+    if text.startswith("{") and text.endswith("}"):
+        parts = split_top(text[1:-1])
+    else:
+        parts = [text]
+    bits = []
+    for part in parts:
+        if re.fullmatch(r"\d*'[bBhHdD][0-9a-fA-FxXzZ_]+", part):
+            width = int(part.split("'")[0] or 1)
+            bits += [None] * width
+        elif part:
+            bits.append(part.lstrip("\\"))
+    return bits
+
+
+def split_top(text):
+    parts, depth, start = [], 0, 0
+    for index, char in enumerate(text):
+        depth += char == "{"
+        depth -= char == "}"
+        if char == "," and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return parts
+
+
 # ------------------------------------------------------------
 # Cell models
 # ------------------------------------------------------------
@@ -247,6 +279,53 @@ def model_files(modules, top, extra_models, folder):
     wrapper_file = Path(folder) / "vt_wrappers.v"
     wrapper_file.write_text("`timescale 1ns / 1ps\n\n" + "\n".join(wrappers))
     return kit + [Path(path) for path in extra_models] + [wrapper_file]
+
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+def cell_pins(modules, extra_models=()):
+    """A function giving the signal pins of a master by direction, from
+    the kit's models (LVT and SLVT cells through their RVT twins), the
+    given models and the netlists' own modules."""
+    table = {}
+    for name, (_, declarations) in module_headers(kit_model_files() + [Path(path) for path in extra_models]).items():
+        pins = {}
+        for direction, names in declarations:
+            for pin in names.split(","):
+                pins[pin.strip()] = direction
+        table[name] = pins
+
+    def pins_of(master):
+        if master in modules:
+            return {port.name: port.direction for port in modules[master].ports.values()}
+        if master in table:
+            return table[master]
+        for suffix in OTHER_SUFFIXES:
+            if master.endswith(suffix):
+                return table.get(master[: -len(suffix)] + RVT_SUFFIX)
+        return None
+
+    return pins_of
+
+
+def spare_states(modules, name, pins_of):
+    """The spare cells of one module, each with its state."""
+    module = modules[name]
+    cells = {}
+    for instance in module.instances:
+        connected = {}
+        for pin, value in instance.pins.items():
+            bits = connection_bits(value)
+            if len(bits) == 1:
+                connected[pin] = bits[0]
+            else:
+                for index, bit in enumerate(bits):
+                    connected[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        cells[instance.name] = (instance.master, connected)
+    outside = {bit for port in module.ports.values() for bit in port.bits()}
+    return spare_cells.classify(cells, pins_of, outside)
 
 
 # ------------------------------------------------------------

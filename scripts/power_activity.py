@@ -177,36 +177,6 @@ def escape(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
-def connection_bits(value):
-    """Bit names of a pin connection, most significant first; None for a
-    constant bit."""
-    text = value.replace(" ", "")
-    if text.startswith("{") and text.endswith("}"):
-        parts = split_top(text[1:-1])
-    else:
-        parts = [text]
-    bits = []
-    for part in parts:
-        if re.fullmatch(r"\d*'[bBhHdD][0-9a-fA-FxXzZ_]+", part):
-            width = int(part.split("'")[0] or 1)
-            bits += [None] * width
-        elif part:
-            bits.append(part.lstrip("\\"))
-    return bits
-
-
-def split_top(text):
-    parts, depth, start = [], 0, 0
-    for index, char in enumerate(text):
-        depth += char == "{"
-        depth -= char == "}"
-        if char == "," and depth == 0:
-            parts.append(text[start:index])
-            start = index + 1
-    parts.append(text[start:])
-    return parts
-
-
 def pin_saif(window_saif, modules, top, root, out):
     """Rewrites a SAIF file of nets as one of cell pins, since the power
     tool annotates pins of cells and takes nothing from a net's name.
@@ -253,7 +223,7 @@ def pin_saif(window_saif, modules, top, root, out):
                     continue
                 lines = []
                 for pin, value in instance.pins.items():
-                    bits = connection_bits(value)
+                    bits = ns.connection_bits(value)
                     names = [pin] if len(bits) == 1 else [f"{pin}[{index}]" for index in range(len(bits) - 1, -1, -1)]
                     for name, bit in zip(names, bits):
                         if bit is not None and bit in counts:

@@ -12,8 +12,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist_sim as ns  # noqa: E402
+import spare_cells  # noqa: E402
 
 FLOP = re.compile(r"^SDF")
+ANY_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 PASS_CELL = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -221,6 +223,22 @@ def trace_level(level, partitions, nested):
     return chains
 
 
+def unchained_flops(modules, name, chains, directions):
+    """Flops of a module on none of its chains, and the number of
+    unused spare flops among them, which a tied clock keeps off the
+    chains by design."""
+    def pins_of(master):
+        if master in modules:
+            return {port.name: port.direction for port in modules[master].ports.values()}
+        return directions.get(master)
+
+    spares = spare_cells.unused_flops(ns.spare_states(modules, name, pins_of))
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    flops = [instance.name for instance in modules[name].instances if ANY_FLOP.match(instance.master)]
+    missing = sorted(flop for flop in flops if flop not in chained and flop not in spares)
+    return missing, len(spares)
+
+
 def check_stitch_list(chains, path, label):
     """Lengths against the list that the stitching step wrote."""
     lengths = {}
@@ -274,6 +292,13 @@ def main():
         for item in args.stitch_list:
             module, path = item.split("=", 1)
             faults += check_stitch_list(partition_chains if module == args.partition else top_chains, path, module)
+        spare_counts = {}
+        for level, chains in ((args.top, top_chains), (args.partition, partition_chains)):
+            if not level:
+                continue
+            missing, spare_counts[level] = unchained_flops(modules, level, chains, directions)
+            if missing:
+                faults.append(f"{len(missing)} flops of {level} on no chain, such as {', '.join(missing[:3])}")
         if faults:
             raise TraceError("; ".join(faults[:4]))
     except (TraceError, ns.NetlistError, OSError, KeyError, ValueError) as error:
@@ -323,10 +348,12 @@ def main():
     mixed = [chain["scan_in"] for chain in top_chains if len(chain["domains"]) != 1]
     longest = max(len(chain["flops"]) for chain in top_chains)
     print(f"{args.top}: {len(top_chains)} chains, {sum(len(chain['flops']) for chain in top_chains)} flops, "
-          f"longest {longest}" + (f"; {len(mixed)} chains mix clocks" if mixed else ""))
+          f"longest {longest}" + (f"; {len(mixed)} chains mix clocks" if mixed else "")
+          + f"; {spare_counts[args.top]} unused spare flops on no chain, as tied")
     if partition_chains:
         print(f"{args.partition}: {len(partition_chains)} chains, "
-              f"{sum(len(chain['flops']) for chain in partition_chains)} flops")
+              f"{sum(len(chain['flops']) for chain in partition_chains)} flops"
+              f"; {spare_counts[args.partition]} unused spare flops on no chain, as tied")
     return 1 if mixed else 0
 
 

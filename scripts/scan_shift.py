@@ -13,6 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist_sim as ns  # noqa: E402
+import spare_cells  # noqa: E402
 
 BENCH = ns.ROOT / "tb" / "scan_shift_tb.sv"
 BENCH_TOP = "scan_shift_tb"
@@ -82,11 +83,11 @@ def read_chains(path, prefix="", offset=0):
 # Bench set-up
 # ------------------------------------------------------------
 
-def instance_tables(modules, top, chains):
-    """Instances by name in the module that holds each chain."""
-    tables = {}
+def chain_modules(modules, top, chains):
+    """The module that holds each chain, by the chain's prefix."""
+    found_modules = {}
     for chain in chains:
-        if chain.prefix in tables:
+        if chain.prefix in found_modules:
             continue
         module = modules[top]
         for part in filter(None, chain.prefix.split(".")):
@@ -94,13 +95,14 @@ def instance_tables(modules, top, chains):
             if not found or found[0].master not in modules:
                 raise ChainError(f"no partition instance {chain.prefix} in {top}")
             module = modules[found[0].master]
-        tables[chain.prefix] = {instance.name: instance for instance in module.instances}
-    return tables
+        found_modules[chain.prefix] = module
+    return found_modules
 
 
-def unchained_flops(chains, tables):
+def unchained_flops(chains, tables, spare_flops):
     """Flops of each chained module that no chain lists, or that
-    several positions list."""
+    several positions list. Unused spare flops, whose clock is tied,
+    belong on no chain and are left out."""
     faults = []
     for prefix, table in tables.items():
         names = [name for chain in chains if chain.prefix == prefix for name in chain.flops]
@@ -109,7 +111,8 @@ def unchained_flops(chains, tables):
             twice = sorted(name for name, count in Counter(names).items() if count > 1)
             faults.append(f"{len(twice)} flops in {prefix or 'the top module'} are listed more than once, "
                           f"such as {', '.join(twice[:3])}")
-        flops = sorted(name for name, instance in table.items() if FLOP.match(instance.master))
+        flops = sorted(name for name, instance in table.items()
+                       if FLOP.match(instance.master) and name not in spare_flops.get(prefix, set()))
         missing = [name for name in flops if name not in listed]
         if missing:
             faults.append(f"{len(missing)} of {len(flops)} flops in {prefix or 'the top module'} are on no chain, "
@@ -242,7 +245,22 @@ def judge(code, log, chains):
     return rows, faults
 
 
-def write_summary(path, rows, faults, netlists):
+def spare_note(held_in, spare_flops):
+    """Unused spare flops left off the chains, by module."""
+    counts = {}
+    for prefix, names in spare_flops.items():
+        counts.setdefault(held_in[prefix].name, []).append(len(names))
+    parts = []
+    for name, found in counts.items():
+        if len(set(found)) == 1 and len(found) > 1:
+            parts.append(f"{found[0]} in each of {len(found)} copies of {name}")
+        else:
+            parts += [f"{count} in {name}" for count in found]
+    total = sum(len(names) for names in spare_flops.values())
+    return f"{total} unused spare flops on no chain, as tied: {', '.join(parts)}"
+
+
+def write_summary(path, rows, faults, netlists, notes=()):
     header = ("chain", "port", "listed", "measured", "held errors", "output errors", "unknown", "result")
     table = [header] + [tuple(str(value) for value in row) for row in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
@@ -253,6 +271,7 @@ def write_summary(path, rows, faults, netlists):
     if rows:
         lines.append(f"{len(rows)} chains, {sum(int(row[2]) for row in rows)} flops, "
                      f"longest {max(int(row[2]) for row in rows)}")
+    lines += list(notes)
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append("SCAN SHIFT PASS" if not faults else "SCAN SHIFT FAIL")
     text = "\n".join(lines) + "\n"
@@ -285,7 +304,7 @@ def main():
     for stale in ("summary.txt", "sim.log"):
         (folder / stale).unlink(missing_ok=True)
 
-    rows, faults = [], []
+    rows, faults, notes = [], [], []
     try:
         for netlist in args.netlist:
             if not Path(netlist).is_file():
@@ -301,16 +320,26 @@ def main():
         for item in args.hold:
             name, value = item.split("=")
             held[name] = int(value)
-        tables = instance_tables(modules, args.top, chains)
+        held_in = chain_modules(modules, args.top, chains)
+        tables = {prefix: {instance.name: instance for instance in module.instances}
+                  for prefix, module in held_in.items()}
         write_setup(folder, modules[args.top], chains, args.clock or ["clk"], held, tables)
         sources = ns.model_files(modules, args.top, args.model, folder) + [Path(n) for n in args.netlist] + [BENCH]
         code, log = ns.run_simulator(args.simulator, BENCH_TOP, sources, folder, folder, args.timeout)
         rows, faults = judge(code, log, chains)
-        faults += unchained_flops(chains, tables)
+
+        pins_of = ns.cell_pins(modules, args.model)
+        states = {name: ns.spare_states(modules, name, pins_of) for name in {m.name for m in held_in.values()}}
+        spare_flops = {prefix: spare_cells.unused_flops(states[module.name]) for prefix, module in held_in.items()}
+        faults += unchained_flops(chains, tables, spare_flops)
+        if any(spare_flops.values()):
+            notes.append(spare_note(held_in, spare_flops))
+        notes += [f"spare flop counted as an ordinary flop, {spare.fault}" for found in states.values()
+                  for spare in found if spare.fault and spare.is_flop]
     except (ChainError, ns.NetlistError, OSError, ValueError) as error:
         faults.append(str(error))
 
-    print(write_summary(folder / "summary.txt", rows, faults, args.netlist), end="")
+    print(write_summary(folder / "summary.txt", rows, faults, args.netlist, notes), end="")
     print(f"log {folder / 'sim.log'}")
     return 0 if not faults else 1
 

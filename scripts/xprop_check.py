@@ -11,6 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist_sim as ns  # noqa: E402
+import spare_cells  # noqa: E402
 
 BENCH = ns.ROOT / "tb" / "xprop_tb.sv"
 BENCH_TOP = "xprop_tb"
@@ -110,6 +111,32 @@ def judge(code, log, names):
     return faults
 
 
+def spare_lines(modules, top, models):
+    """Unused spare cells of each module under the top. Their flops stay
+    unknown, since the clock is tied, and no output of theirs is
+    connected, so they reach no control output."""
+    pins_of = ns.cell_pins(modules, models)
+    copies = {top: 1}
+    pending = [top]
+    while pending:
+        name = pending.pop()
+        for instance in modules[name].instances:
+            if instance.master in modules:
+                if instance.master not in copies:
+                    pending.append(instance.master)
+                copies[instance.master] = copies.get(instance.master, 0) + copies[name]
+    lines = []
+    for name, count in copies.items():
+        states = ns.spare_states(modules, name, pins_of)
+        unused = [spare for spare in states if spare.state == spare_cells.UNUSED]
+        if unused:
+            flops = sum(spare.is_flop for spare in unused)
+            lines.append(f"unused spare cells in {name}" + (f", each of {count} copies" if count > 1 else "") +
+                         f": {len(unused)}, of which {flops} flops left unknown by their tied clock, "
+                         "every output open")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output of a netlist is unknown after reset.")
     parser.add_argument("--netlist", action="append", required=True)
@@ -135,6 +162,7 @@ def main():
 
     faults = []
     names = []
+    spares = []
     try:
         for netlist in args.netlist:
             if not Path(netlist).is_file():
@@ -156,6 +184,7 @@ def main():
         sources = ns.model_files(modules, args.top, args.model, folder) + [Path(n) for n in args.netlist] + [BENCH]
         code, log = ns.run_simulator(args.simulator, BENCH_TOP, sources, folder, folder, args.timeout)
         faults = judge(code, log, names)
+        spares = spare_lines(modules, args.top, args.model)
     except (SetupError, ns.NetlistError, OSError, ValueError) as error:
         faults.append(str(error))
 
@@ -163,6 +192,7 @@ def main():
     lines.append(f"control outputs ({len(names)} bits): {' '.join(names)}")
     lines.append(f"data outputs, not checked: {' '.join(word for item in args.data for word in item.split())}")
     lines.append(f"reset held {args.reset_cycles} core cycles, then {args.check_cycles} cycles checked")
+    lines += spares
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append("XPROP PASS" if not faults else "XPROP FAIL")
     text = "\n".join(lines) + "\n"

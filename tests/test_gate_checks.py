@@ -2,12 +2,17 @@
 # test_gate_checks.py : scan shift and reset runs on a small netlist
 # ============================================================
 
+import os
 import re
 import subprocess
+import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 NETLIST = CASES / "scan_tiny.v"
 CHAINS = CASES / "scan_tiny_chains.txt"
 SCAN_ARGS = "--clock clk --hold scan_en=1 --hold test_mode=1"
@@ -150,6 +155,83 @@ def test_unread_netlist_fails(tmp_path):
     code, output = run("scan-check", tmp_path / "run", netlist=netlist)
     assert code != 0, output
     assert "ordered connections" in output
+
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# One cluster as the layout inserts it: every input on the tie cell's
+# net, every output open.
+SPARES = """ wire spare_c000_tie;
+ TIELOx1_ASAP7_75t_R spare_c000_tielo (.L(spare_c000_tie));
+ NAND2x1_ASAP7_75t_R spare_c000_nand2 (.A(spare_c000_tie), .B(spare_c000_tie));
+ SDFHx1_ASAP7_75t_R spare_c000_flop0 (.CLK(spare_c000_tie), .D(spare_c000_tie), .SE(spare_c000_tie),
+   .SI(spare_c000_tie));
+endmodule"""
+
+
+def with_spares(tmp_path, changes=()):
+    return edited(tmp_path, "spares.v", NETLIST.read_text().replace("endmodule", SPARES), changes)
+
+
+def test_unused_spare_flop_left_off_chains(tmp_path):
+    code, output = run("scan-check", tmp_path / "run", netlist=with_spares(tmp_path))
+    assert code == 0, output
+    assert "1 unused spare flops on no chain, as tied: 1 in scan_tiny" in output
+    assert "SCAN SHIFT PASS" in output
+
+
+@pytest.mark.parametrize("old, new", [
+    ("spare_c000_flop0 (.CLK(spare_c000_tie)", "spare_c000_flop0 (.CLK(clk)"),
+    (".D(spare_c000_tie), .SE(spare_c000_tie)", ".D(go), .SE(spare_c000_tie)"),
+])
+def test_wired_spare_flop_is_checked(tmp_path, old, new):
+    # A clock or data input wired by a change makes the spare an
+    # ordinary flop, which then belongs on a chain.
+    code, output = run("scan-check", tmp_path / "run", netlist=with_spares(tmp_path, [(old, new)]))
+    assert code != 0, output
+    assert "1 of 8 flops in the top module are on no chain, such as spare_c000_flop0" in output
+    assert "unused spare flops" not in output
+
+
+def test_spare_output_wired_while_tied_is_checked(tmp_path):
+    load = ".SI(spare_c000_tie), .QN(spare_q));\n BUFx2_ASAP7_75t_R load (.A(spare_q), .Y());"
+    netlist = with_spares(tmp_path, [(".SI(spare_c000_tie));", load)])
+    code, output = run("scan-check", tmp_path / "run", netlist=netlist)
+    assert code != 0, output
+    assert "1 of 8 flops in the top module are on no chain, such as spare_c000_flop0" in output
+    assert "spare_c000_flop0: output QN drives net spare_q while every input is tied" in output
+
+
+def test_spares_noted_in_reset_run(tmp_path):
+    code, output = run("xprop-check", tmp_path / "run", netlist=with_spares(tmp_path))
+    assert code == 0, output
+    assert "unused spare cells in scan_tiny: 3, of which 1 flops left unknown by their tied clock" in output
+
+
+def describe(tmp_path, netlist):
+    lefs = [KIT_LEF / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+    arguments = ["--top", "scan_tiny", "--netlist", netlist, "--csv", tmp_path / "chains.csv"]
+    for lef in lefs:
+        arguments += ["--lef", lef]
+    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "scan_description.py"), *map(str, arguments)],
+                          capture_output=True, text=True, timeout=120)
+    return done.returncode, done.stdout + done.stderr
+
+
+def test_description_leaves_out_unused_spares(tmp_path):
+    code, output = describe(tmp_path, with_spares(tmp_path))
+    assert code == 0, output
+    assert "scan_tiny: 2 chains, 7 flops, longest 4; 1 unused spare flops on no chain, as tied" in output
+
+
+def test_description_fails_on_wired_spare(tmp_path):
+    netlist = with_spares(tmp_path, [("SDFHx1_ASAP7_75t_R spare_c000_flop0 (.CLK(spare_c000_tie)",
+                                      "SDFHx1_ASAP7_75t_R spare_c000_flop0 (.CLK(clk)")])
+    code, output = describe(tmp_path, netlist)
+    assert code != 0, output
+    assert "1 flops of scan_tiny on no chain, such as spare_c000_flop0" in output
 
 
 # ------------------------------------------------------------
