@@ -117,7 +117,8 @@ power-level:
 # The first run is full load, against which the others are measured.
 power-report: power-levels
 	python3 scripts/power_report.py --runs $(POWER_RUN) $(addprefix --test ,$(POWER_TESTS)) \
-	  --band-netlist $(POWER_COPY)/band.v $(addprefix --scope ,$(POWER_BANDS)) --out $(POWER_RUN)/report
+	  --band-netlist $(POWER_COPY)/band.v --top-netlist $(POWER_COPY)/top.v $(addprefix --scope ,$(POWER_BANDS)) \
+	  --out $(POWER_RUN)/report
 
 # ------------------------------------------------------------
 # Gated flops, SLVT, utilization and channels

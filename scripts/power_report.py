@@ -14,6 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist_sim as ns  # noqa: E402
+import spare_cells  # noqa: E402
 from power_activity import escape, unescape  # noqa: E402
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -62,6 +63,32 @@ def read_instances(path):
             raise ReportError(f"{path}: an instance has no total")
         total += row["total"]
     return total, len(rows)
+
+
+def read_spares(path, states):
+    """Leakage in watts of one scope's spare cells, whose states by name
+    come from the netlist. The report must list exactly those cells."""
+    path = Path(path)
+    if not path.is_file():
+        raise ReportError(f"no spare cell report {path}")
+    try:
+        rows = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise ReportError(f"{path}: not JSON ({error})")
+    if not isinstance(rows, list) or not all(isinstance(row, dict) and isinstance(row.get("name"), str)
+                                             and isinstance(row.get("leakage"), (int, float)) for row in rows):
+        raise ReportError(f"{path}: not a list of instances with a name and leakage")
+    found = {row["name"].replace("\\", ""): row["leakage"] for row in rows}
+    if set(found) != set(states):
+        extra = sorted(set(found) - set(states))
+        missing = sorted(set(states) - set(found))
+        raise ReportError(f"{path}: {len(found)} spare cells reported, {len(states)} in the netlist"
+                          + (f"; not in the netlist: {', '.join(extra[:3])}" if extra else "")
+                          + (f"; not reported: {', '.join(missing[:3])}" if missing else ""))
+    unused = [name for name, state in states.items() if state == spare_cells.UNUSED]
+    return {"cells": len(states), "unused_cells": len(unused),
+            "unused_leakage": sum(found[name] for name in unused),
+            "other_leakage": sum(value for name, value in found.items() if name not in unused)}
 
 
 def check_annotation(path, tolerance):
@@ -172,7 +199,7 @@ def port_rate(saif, scope, prefix, period_ns):
 # Figures
 # ------------------------------------------------------------
 
-def run_figures(folder, test, scopes, srams, model, tolerance, stream):
+def run_figures(folder, test, scopes, srams, model, tolerance, stream, spares):
     run = Path(folder) / test
     activity = Path(folder) / "activity" / test
     window_file = activity / f"{test}.json"
@@ -203,6 +230,10 @@ def run_figures(folder, test, scopes, srams, model, tolerance, stream):
                               "random_watts": sum(read_instances(path)[0] for path in files[1::2]),
                               "cells": read_instances(files[0])[1]}
 
+    spare_leakage = {"top": read_spares(run / "top" / "dut_spares.json", spares["top"]),
+                     "band": {name: read_spares(run / "band" / f"{name}_spares.json", spares["band"])
+                              for name in bands}}
+
     band_cells = sum(entry["total"] for entry in bands.values())
     stream_rate = port_rate(activity / f"{test}.saif", stream["scope"], stream["prefix"], stream["period"])
     sram_total = sum(entry["watts"] for band in sram_power.values() for entry in band.values())
@@ -216,6 +247,7 @@ def run_figures(folder, test, scopes, srams, model, tolerance, stream):
         "srams": sram_power,
         "stream_cells": streams,
         "stream_rate": stream_rate,
+        "spares": spare_leakage,
         "cells_total": top["total"] + band_cells,
         "band_cells_total": band_cells,
         "sram_total": sram_total,
@@ -225,6 +257,41 @@ def run_figures(folder, test, scopes, srams, model, tolerance, stream):
 
 def milliwatts(value):
     return f"{1e3 * value:8.2f}"
+
+
+def spare_rows(figure, partition, top):
+    """Leakage of the unused spare cells by level, as (label, cells,
+    watts, cell leakage of the same cells' level)."""
+    spares = figure["spares"]
+    copies = len(spares["band"])
+    band_watts = sum(entry["unused_leakage"] for entry in spares["band"].values())
+    band_cells = sum(entry["unused_cells"] for entry in spares["band"].values())
+    band_leakage = sum(entry["leakage"] for entry in figure["band_cells"].values())
+    top_entry = spares["top"]
+    return [
+        (f"{partition}, one copy (mean)", band_cells / copies, band_watts / copies, band_leakage / copies),
+        (f"{partition}, {copies} copies", band_cells, band_watts, band_leakage),
+        (top, top_entry["unused_cells"], top_entry["unused_leakage"], figure["top_cells"]["leakage"]),
+        ("total", band_cells + top_entry["unused_cells"], band_watts + top_entry["unused_leakage"],
+         band_leakage + figure["top_cells"]["leakage"]),
+    ]
+
+
+SPARE_BASIS = ("  report_power -instances on every cell named spare_c* in each scope's TT session, with the\n"
+               "  run's activity; the leakage column summed over the unused ones, and the partition's over its\n"
+               "  copies. The share is of the standard-cell leakage of the same level, macros left out.")
+
+
+def spare_lines(figure, test, partition, top):
+    lines = [f"Leakage of the unused spare cells at TT, {test} run", "",
+             f"{'level':28}{'cells':>8}{'leakage nW':>12}{'share of cell leakage':>24}"]
+    for label, count, watts, level in spare_rows(figure, partition, top):
+        lines.append(f"{label:28}{count:>8g}{1e9 * watts:>12.2f}{100.0 * watts / level if level else 0.0:>23.3f}%")
+    used = sum(entry["cells"] - entry["unused_cells"] for entry in [figure["spares"]["top"]] +
+               list(figure["spares"]["band"].values()))
+    if used:
+        lines.append(f"{used} spare cells wired by a change count as ordinary cells and are not in this table")
+    return lines + SPARE_BASIS.splitlines()
 
 
 def ratios(figures, limits):
@@ -251,7 +318,7 @@ def ratios(figures, limits):
     return found
 
 
-def write_report(figures, limits, out):
+def write_report(figures, limits, out, partition, top):
     lines = ["Power at the typical corner, in mW", ""]
     tests = list(figures)
     lines.append(f"{'':34}" + "".join(f"{test:>12}" for test in tests))
@@ -297,6 +364,8 @@ def write_report(figures, limits, out):
         if added is not None:
             line += f"   (stream cells {1e3 * added[0]:+.2f} mW idle, {1e3 * added[1]:+.2f} mW full load)"
         lines.append(line)
+    lines.append("")
+    lines += spare_lines(figures[tests[0]], tests[0], partition, top)
     lines.append("")
     for test in tests:
         figure = figures[test]
@@ -427,13 +496,25 @@ def write_summary(folder, limits, model, out):
             raise ReportError(f"{report}: no {label} line")
         judged[label] = f"{found[1]}   {found[2]}"
         verdicts.append(found[2] == "met")
+    spare_counts = {key: cells["top"][key] + copies * cells["partition"][key] for key in ("spare_flops", "spare_cells")}
     text += ["", f"Cells of the top and {copies} partition copies", "",
              f"{'gated flops':34}{gated:>9.1f}%   {judged['gated flops']}   "
              f"({counted['gated']:,} of {counted['flops']:,} flops)",
              f"{'SLVT cells':34}{slvt:>9.1f}%   {judged['SLVT cells']}   "
-             f"({counted['slvt']:,} of {counted['cells']:,} cells)"]
+             f"({counted['slvt']:,} of {counted['cells']:,} cells)",
+             f"{'unused spare cells':34}{spare_counts['spare_cells']:>10,}   counted apart, "
+             f"{spare_counts['spare_flops']:,} of them flops"]
     rows += [("cells", "gated flops", "", f"{gated:.1f}", "%", "measured"),
-             ("cells", "SLVT cells", "", f"{slvt:.1f}", "%", "measured")]
+             ("cells", "SLVT cells", "", f"{slvt:.1f}", "%", "measured"),
+             ("cells", "unused spare cells", "", str(spare_counts["spare_cells"]), "cells", "counted apart"),
+             ("cells", "unused spare flops", "", str(spare_counts["spare_flops"]), "flops", "counted apart")]
+
+    full = figures[tests[0]]
+    if "spares" not in full:
+        raise ReportError(f"{folder}: the power report has no spare cell figures")
+    text += [""] + spare_lines(full, tests[0], "partition", "top")
+    for label, count, watts, level in spare_rows(full, "partition", "top"):
+        rows.append(("spares", f"{label} leakage", tests[0], f"{1e9 * watts:.2f}", "nW", "measured"))
 
     text += ["", "Static drop at the workload's power *", "",
              f"{'level':10}{'rail':6}{'worst mV':>10}{'worst %':>10}{'limit %':>10}"]
@@ -474,7 +555,10 @@ def main():
     parser.add_argument("--summary", action="store_true",
                         help="only collect the run folder's power, cell and IR figures into summary files")
     parser.add_argument("--test", action="append", help="run name; the first is full load")
-    parser.add_argument("--band-netlist", help="partition netlist, for its SRAM instances")
+    parser.add_argument("--band-netlist", help="partition netlist, for its SRAM instances and spare cells")
+    parser.add_argument("--top-netlist", help="top netlist, for its spare cells")
+    parser.add_argument("--top", default="smw_top", help="top module")
+    parser.add_argument("--partition", default="smw_band", help="partition module")
     parser.add_argument("--sram", default="fakeram7_64x256")
     parser.add_argument("--sram-enable", default="ce_in")
     parser.add_argument("--sram-access-mw", type=float, default=5.0, help="SRAM power at one access per cycle")
@@ -513,8 +597,8 @@ def main():
         print((Path(args.out) / "summary.txt").read_text(), end="")
         print("SUMMARY PASS" if met else "SUMMARY FAIL targets missed")
         return 0 if met else 1
-    if not (args.test and args.band_netlist and args.scope):
-        parser.error("a power report needs --test, --band-netlist and --scope")
+    if not (args.test and args.band_netlist and args.top_netlist and args.scope):
+        parser.error("a power report needs --test, --band-netlist, --top-netlist and --scope")
 
     try:
         modules = ns.read_netlist([args.band_netlist])
@@ -522,9 +606,16 @@ def main():
                        if instance.master == args.sram)
         if not srams:
             raise ReportError(f"{args.band_netlist} has no {args.sram}")
+        modules.update(ns.read_netlist([args.top_netlist]))
+        for name in (args.top, args.partition):
+            if name not in modules:
+                raise ReportError(f"the netlists have no module {name}")
+        pins_of = ns.cell_pins(modules)
+        spares = {level: {spare.name: spare.state for spare in ns.spare_states(modules, name, pins_of)}
+                  for level, name in (("top", args.top), ("band", args.partition))}
         model = {"pin": args.sram_enable, "access_mw": args.sram_access_mw, "idle_mw": args.sram_idle_mw}
         stream = {"scope": args.scope[0].rsplit("/", 1)[0], "prefix": args.stream_prefix, "period": args.period}
-        figures = {test: run_figures(args.runs, test, args.scope, srams, model, args.unannotated, stream)
+        figures = {test: run_figures(args.runs, test, args.scope, srams, model, args.unannotated, stream, spares)
                    for test in args.test}
     except (ReportError, ns.NetlistError, json.JSONDecodeError, KeyError, OSError) as error:
         print(f"POWER FAIL {error}")
@@ -532,7 +623,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    met = write_report(figures, limits, out / "power.rpt")
+    met = write_report(figures, limits, out / "power.rpt", args.partition, args.top)
     (out / "power.json").write_text(json.dumps(figures, indent=1) + "\n")
     write_ir_powers(figures[args.test[0]], out)
     print((out / "power.rpt").read_text(), end="")

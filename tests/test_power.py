@@ -143,6 +143,7 @@ def power_runs(tmp_path, milliwatts):
             folder.mkdir(parents=True)
             (folder / f"{name}.json").write_text(json.dumps(groups(value, 20.0)))
             (folder / f"{name}.annotation").write_text("saif        100\nunannotated     0\n")
+            (folder / f"{name}_spares.json").write_text("[]\n")
             (folder / "parasitics.txt").write_text("estimated from placement\n")
         activity = tmp_path / "activity" / test
         activity.mkdir(parents=True)
@@ -151,9 +152,9 @@ def power_runs(tmp_path, milliwatts):
     return tmp_path
 
 
-def report(folder):
-    arguments = ["--runs", folder, "--band-netlist", CASES / "power_band.v", "--scope", "smw_tb/dut/u_band0",
-                 "--out", folder / "report"]
+def report(folder, band=CASES / "power_band.v"):
+    arguments = ["--runs", folder, "--band-netlist", band, "--top-netlist", NETLISTS[0],
+                 "--scope", "smw_tb/dut/u_band0", "--out", folder / "report"]
     for test in ("workload", "idle", "partial"):
         arguments += ["--test", test]
     return script("power_report.py", *arguments)
@@ -204,14 +205,76 @@ def test_report_fails_on_missing_activity(tmp_path):
     assert code == 2 and "no power report" in output
 
 
+# One spare cluster in the partition: every input on its tie cell's
+# net, every output open
+SPARES = """  wire spare_c000_tie;
+  TIELOx1_ASAP7_75t_R spare_c000_tielo (.L(spare_c000_tie));
+  INVx1_ASAP7_75t_R spare_c000_inv0 (.A(spare_c000_tie));
+  DFFHQNx1_ASAP7_75t_R spare_c000_flop0 (.CLK(spare_c000_tie), .D(spare_c000_tie));
+endmodule"""
+
+
+def spare_band(tmp_path, changes=()):
+    text = NETLISTS[1].read_text().replace("endmodule", SPARES)
+    for old, new in changes:
+        assert old in text, old
+        text = text.replace(old, new)
+    path = tmp_path / "spare_band.v"
+    path.write_text(text)
+    return path
+
+
+def spare_report(folder, names):
+    rows = [{"name": name, "internal": 0.0, "switching": 0.0, "leakage": leakage, "total": leakage}
+            for name, leakage in names.items()]
+    for test in ("workload", "idle", "partial"):
+        (folder / test / "band" / "u_band0_spares.json").write_text(json.dumps(rows))
+
+
+def test_report_spare_leakage(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    for test in ("workload", "idle", "partial"):
+        path = folder / test / "band" / "u_band0.json"
+        power = json.loads(path.read_text())
+        power["Total"]["leakage"] = 2e-6
+        path.write_text(json.dumps(power))
+    spare_report(folder, {"spare_c000_tielo": 1e-10, "spare_c000_inv0": 2e-10, "spare_c000_flop0": 3e-10})
+    code, output = report(folder, spare_band(tmp_path))
+    assert code == 0, output
+    # 0.6 nW of 2 uW of cell leakage
+    assert "smw_band, 1 copies                 3        0.60                  0.030%" in output
+    assert "total                              3        0.60" in output
+    figures = json.loads((folder / "report" / "power.json").read_text())
+    assert figures["workload"]["spares"]["band"]["u_band0"]["unused_leakage"] == pytest.approx(6e-10)
+
+
+def test_report_leaves_wired_spare_out_of_leakage(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    spare_report(folder, {"spare_c000_tielo": 1e-10, "spare_c000_inv0": 2e-10, "spare_c000_flop0": 3e-10})
+    band = spare_band(tmp_path, [(".CLK(spare_c000_tie), .D(spare_c000_tie))", ".CLK(clk), .D(select), .QN(q))")])
+    code, output = report(folder, band)
+    assert code == 0, output
+    figures = json.loads((folder / "report" / "power.json").read_text())["workload"]["spares"]["band"]["u_band0"]
+    assert figures["unused_cells"] == 2 and figures["other_leakage"] == pytest.approx(3e-10)
+    assert "1 spare cells wired by a change count as ordinary cells" in output
+
+
+def test_report_fails_on_unreported_spare(tmp_path):
+    folder = power_runs(tmp_path, {"workload": (6.0, 4.0), "idle": (1.0, 0.2), "partial": (3.0, 2.0)})
+    spare_report(folder, {"spare_c000_tielo": 1e-10, "spare_c000_inv0": 2e-10})
+    code, output = report(folder, spare_band(tmp_path))
+    assert code == 2, output
+    assert "2 spare cells reported, 3 in the netlist; not reported: spare_c000_flop0" in output
+
+
 # ------------------------------------------------------------
 # Gated flops, SLVT and channels
 # ------------------------------------------------------------
 
-def cells(tmp_path, *extra):
+def cells(tmp_path, *extra, band=NETLISTS[1]):
     lefs = [KIT_LEF / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                                         "fakeram7_64x256.lef")] + [CASES / "band_abstract.lef"]
-    arguments = ["--top-netlist", NETLISTS[0], "--band-netlist", NETLISTS[1], "--top-clock", "clk",
+    arguments = ["--top-netlist", NETLISTS[0], "--band-netlist", band, "--top-clock", "clk",
                  "--band-clock", "clk", "--root-gate", "u_root_gates.u_band*_gate.*",
                  "--root-gate", "u_root_gates.u_port*_gate.*", "--stream-prefix", "band",
                  "--band-stream-prefix", "band_",
@@ -258,6 +321,22 @@ endmodule
 def test_cells_pass_under_limits(tmp_path):
     code, output = cells(tmp_path, "--gated-limit", "50", "--slvt-limit", "25")
     assert code == 0 and "CELLS PASS" in output, output
+
+
+def test_unused_spares_counted_apart(tmp_path):
+    code, output = cells(tmp_path / "out", band=spare_band(tmp_path))
+    assert "gated flops     50.0%   at least 92%   MISSED" in output, output
+    assert "unused spare cells, counted apart: 0 in the top, 3 in smw_band, 3 overall, of which 1 flops" in output
+    figures = json.loads((tmp_path / "out" / "cells.json").read_text())["partition"]
+    assert figures["flops"] == 2 and figures["unclocked"] == 0 and figures["spare_flops"] == 1
+
+
+def test_wired_spare_flop_counted_as_flop(tmp_path):
+    band = spare_band(tmp_path, [(".CLK(spare_c000_tie), .D(spare_c000_tie))", ".CLK(clk), .D(select), .QN(q))")])
+    code, output = cells(tmp_path / "out", band=band)
+    assert "unused spare cells, counted apart: 0 in the top, 2 in smw_band, 2 overall, of which 0 flops" in output
+    figures = json.loads((tmp_path / "out" / "cells.json").read_text())["partition"]
+    assert figures["flops"] == 3 and "spare_c000_flop0" in figures["ungated"]
 
 
 def test_cells_fail_on_missing_clock(tmp_path):

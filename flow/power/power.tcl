@@ -112,6 +112,14 @@ proc stream_density {band scope} {
 set_cmd_units -time ns
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Every cell named as a spare is reported by instance, for the leakage
+# of the unused ones, which the power report picks by the netlist.
+set spare_cells [get_cells -quiet spare_c*]
+
+# ------------------------------------------------------------
 # Power of each scope
 # ------------------------------------------------------------
 
@@ -122,6 +130,13 @@ foreach scope $::env(POWER_SCOPES) {
   read_saif -scope $scope $::env(POWER_SAIF)
   report_activity_annotation > $out_dir/$name.annotation
   report_power -format json -digits 4 > $out_dir/$name.json
+  if {[llength $spare_cells] > 0} {
+    report_power -instances $spare_cells -format json -digits 4 > $out_dir/${name}_spares.json
+  } else {
+    set empty [open $out_dir/${name}_spares.json w]
+    puts $empty "\[\]"
+    close $empty
+  }
   if {[llength $stream_cells] > 0} {
     report_power -instances $stream_cells -format json -digits 4 > $out_dir/${name}_streams.json
     foreach entry $stream_lines {
