@@ -8,7 +8,7 @@ SIGNOFF_JOBS_TOP  ?= 12
 SIGNOFF_FLAGS     ?= --record
 HANDOFF         := $(BUILD)/handoff
 
-.PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power views-check
+.PHONY: layout signoff signoff-band signoff-top checks handoff handoff-power views-check spares spares-band spares-top
 
 # ------------------------------------------------------------
 # Both levels to GDS
@@ -30,7 +30,32 @@ checks: layout
 	$(MAKE) flat-timing-top || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || status=1; \
+	$(MAKE) spares || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The list and figures of each level's spare cells on its final
+# layout, checked against the cluster of the level's settings. The
+# top's blocks need the partition's abstract.
+SPARES      = $(BUILD)/spares
+SPARE_LIST  = python3 scripts/spare_list.py $(addprefix --lef ,$(KIT_LEFS))
+SPARES_BAND = $(SPARE_LIST) --def $(BAND)/final.def --settings flow/smw_band/settings.tcl
+SPARES_TOP  = $(SPARE_LIST) --lef $(BAND)/views/smw_band.lef --def $(TOP)/final.def --settings flow/smw_top/settings.tcl
+
+spares:
+	status=0; \
+	$(MAKE) --no-print-directory spares-band || status=1; \
+	$(MAKE) --no-print-directory spares-top || status=1; \
+	exit $$status
+
+spares-band:
+	$(SPARES_BAND) --out $(SPARES)/smw_band
+
+spares-top:
+	$(SPARES_TOP) --out $(SPARES)/smw_top
 
 # ------------------------------------------------------------
 # Sign-off, one level at a time
@@ -131,6 +156,7 @@ handoff: layout views-top handoff-power
 	python3 scripts/scan_description.py --top smw_band --netlist $(BAND)/final.v $(HANDOFF_SCAN_ARGS) \
 	  --csv $(HANDOFF)/smw_band/test/smw_band_scan_chains.csv
 	$(call HANDOFF_POWER,smw_band,$(HANDOFF)/smw_band)
+	$(SPARES_BAND) --out $(HANDOFF)/smw_band/spares
 
 	$(call HANDOFF_LAYOUT,$(TOP),$(HANDOFF)/smw_top,smw_top)
 	$(call HANDOFF_TIMING,$(TOP),$(HANDOFF)/smw_top,smw_top)
@@ -147,6 +173,7 @@ handoff: layout views-top handoff-power
 	  $(foreach mode,$(TOP_VIEW_MODES),--mode-sdc $(mode)=$(TOP)/views/smw_top_$(mode).sdc) $(HANDOFF_SHIFT_HOLDS)
 	$(call HANDOFF_POWER,smw_top,$(HANDOFF)/smw_top)
 	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
+	$(SPARES_TOP) --out $(HANDOFF)/smw_top/spares
 
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
