@@ -26,6 +26,7 @@ POWER_ENV   = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS)
 # A missed target fails the whole run, but only after every step has
 # given its figures.
 power:
+	@$(POWER_FRESH)
 	status=0; \
 	$(MAKE) --no-print-directory power-report || status=1; \
 	$(MAKE) --no-print-directory power-cells || status=1; \
@@ -40,7 +41,22 @@ power:
 # The layout flows rewrite their outputs in place, so every power
 # step reads a copy, taken once for each run folder. A stage that
 # writes no netlist, such as the clock tree, gets one from its DEF.
-power-inputs: $(POWER_RUN)/inputs.sha256
+# A run folder whose copies differ from the layout files now named is
+# taken again, so that a new layout is never reported on old copies.
+POWER_FRESH = test -f $(POWER_RUN)/inputs.sha256 || exit 0; \
+  for pair in band.def:$(BAND)/$(POWER_BAND_STAGE).def top.def:$(TOP)/$(POWER_TOP_STAGE).def \
+      $(if $(wildcard $(BAND)/$(POWER_BAND_STAGE).v),band.v:$(BAND)/$(POWER_BAND_STAGE).v) \
+      $(if $(wildcard $(TOP)/$(POWER_TOP_STAGE).v),top.v:$(TOP)/$(POWER_TOP_STAGE).v) \
+      $(if $(POWER_BAND_SPEF),band.spef:$(POWER_BAND_SPEF)) $(if $(POWER_TOP_SPEF),top.spef:$(POWER_TOP_SPEF)) \
+      smw_band.lef:$(POWER_PARTITION_VIEWS)/smw_band.lef; do \
+    cmp -s $(POWER_COPY)/$${pair%%:*} $${pair\#*:} || \
+      { echo "power: $${pair\#*:} differs from the copy in $(POWER_RUN), which is taken again"; \
+        rm -f $(POWER_RUN)/inputs.sha256; exit 0; }; \
+  done
+
+power-inputs:
+	@$(POWER_FRESH)
+	$(MAKE) --no-print-directory $(POWER_RUN)/inputs.sha256
 
 POWER_NETLIST = if [ -f $(1)/$(2).v ]; then cp $(1)/$(2).v $(POWER_COPY)/$(3).v; else \
   $(POWER_ENV) NETLIST_DEF=$(POWER_COPY)/$(3).def NETLIST_OUT=$(POWER_COPY)/$(3).v \

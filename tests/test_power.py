@@ -512,3 +512,23 @@ def test_netlist_from_broken_layout_fails(tmp_path):
     assert (tmp_path / "run" / "netlist_band.log").exists()
     assert not (tmp_path / "run" / "inputs" / "band.v").exists()
     assert not (tmp_path / "run" / "inputs.sha256").exists()
+
+
+def test_changed_layout_retakes_inputs(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    (views / "smw_band.lef").write_text("")
+    (views / "smw_band_typical.lib").write_text("")
+    for name in ("placed.def", "placed.v", "VDD.vsrc", "VSS.vsrc"):
+        (tmp_path / name).write_text(f"{name} of the first layout\n")
+    arguments = [f"BAND={tmp_path}", f"TOP={tmp_path}", f"POWER_PARTITION_VIEWS={views}"]
+    code, output = make("power-inputs", tmp_path / "run", *arguments)
+    assert code == 0, output
+    code, output = make("power-inputs", tmp_path / "run", *arguments)
+    assert code == 0 and "differs" not in output, output
+
+    (tmp_path / "placed.def").write_text("placed.def of the second layout\n")
+    code, output = make("power-inputs", tmp_path / "run", *arguments)
+    assert code == 0, output
+    assert f"power: {tmp_path}/placed.def differs from the copy in {tmp_path / 'run'}, which is taken again" in output
+    assert (tmp_path / "run" / "inputs" / "band.def").read_text() == "placed.def of the second layout\n"
