@@ -42,8 +42,9 @@ checks: layout
 # top's blocks need the partition's abstract.
 SPARES      = $(BUILD)/spares
 SPARE_LIST  = python3 scripts/spare_list.py $(addprefix --lef ,$(KIT_LEFS))
-SPARES_BAND = $(SPARE_LIST) --def $(BAND)/final.def --settings flow/smw_band/settings.tcl
-SPARES_TOP  = $(SPARE_LIST) --lef $(BAND)/views/smw_band.lef --def $(TOP)/final.def --settings flow/smw_top/settings.tcl
+SPARES_BAND = $(SPARE_LIST) --def $(BAND)/final.def --settings flow/asap7.tcl --settings flow/smw_band/settings.tcl
+SPARES_TOP  = $(SPARE_LIST) --lef $(BAND)/views/smw_band.lef --def $(TOP)/final.def \
+  --settings flow/asap7.tcl --settings flow/smw_top/settings.tcl
 
 spares:
 	status=0; \

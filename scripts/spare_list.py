@@ -6,6 +6,7 @@
 import argparse
 import csv
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -27,19 +28,31 @@ class SpareError(Exception):
 # Cluster mix
 # ------------------------------------------------------------
 
-def read_mix(path):
+def read_mix(paths):
     """Kinds of a cluster and their masters, from the flow's settings
-    (set spare_mix {{KIND MASTER} ..} and set spare_tie {MASTER PIN})."""
-    text = Path(path).read_text()
-    mix = re.search(r"^set\s+spare_mix\s+\{(.*?)^\}", text, re.M | re.S)
-    tie = re.search(r"^set\s+spare_tie\s+\{\s*(\S+)\s+\S+\s*\}", text, re.M)
-    if not mix or not tie:
-        raise SpareError(f"{path}: no spare_mix or spare_tie setting")
-    pairs = re.findall(r"\{\s*(\S+)\s+(\S+)\s*\}", mix[1])
-    if not pairs or re.sub(r"\{\s*\S+\s+\S+\s*\}", "", mix[1]).strip():
-        raise SpareError(f"{path}: cannot read spare_mix")
-    found = dict(pairs)
-    found[spare_cells.TIE_KIND] = tie[1]
+    files sourced in order (spare_mix as {KIND MASTER} pairs and
+    spare_tie as {MASTER PIN})."""
+    # tclsh reading its script from standard input goes on after an
+    # error, so the script exits on one itself.
+    body = "".join(f"source {{{Path(path).resolve()}}}\n" for path in paths)
+    body += 'puts "tie [lindex $spare_tie 0]"\nforeach entry $spare_mix {puts "kind [join $entry]"}\n'
+    script = f"if {{[catch {{\n{body}}} message]}} {{\n  puts stderr $message\n  exit 1\n}}\nexit 0\n"
+    try:
+        done = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise SpareError(f"settings {', '.join(paths)}: {error}")
+    if done.returncode != 0:
+        last = (done.stderr.strip().splitlines() or ["no message"])[0]
+        raise SpareError(f"settings {', '.join(paths)}: {last}")
+    found = {}
+    for line in done.stdout.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "tie":
+            found[spare_cells.TIE_KIND] = words[1]
+        elif len(words) == 3 and words[0] == "kind" and words[1] not in found:
+            found[words[1]] = words[2]
+        else:
+            raise SpareError(f"settings {', '.join(paths)}: cannot read the mix entry '{line[5:]}'")
     return found
 
 
@@ -165,7 +178,9 @@ def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a layout and give their figures.")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro and partition LEF")
-    parser.add_argument("--settings", help="flow settings with spare_mix and spare_tie; else the mix found is taken")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="flow settings, sourced in order, that set spare_mix and spare_tie; "
+                             "without them the mix that the clusters hold is taken")
     parser.add_argument("--out", required=True, help="folder for LEVEL_spares.csv and LEVEL_spares.txt")
     args = parser.parse_args()
 
@@ -196,7 +211,7 @@ def main():
         faults = [spare.fault for spare in spares if spare.fault]
         faults += [f"{spare.name} is not placed" for spare in spares if design.components[spare.name]["at"] is None]
         if args.settings:
-            mix, mix_source = read_mix(args.settings), f"as set in {args.settings}"
+            mix, mix_source = read_mix(args.settings), f"as set in {args.settings[-1]}"
         else:
             mix, mix_source = layout_mix(spares), "as the clusters hold them"
         if spare_cells.TIE_KIND not in mix:

@@ -125,6 +125,14 @@ def test_faults_fail(tmp_path, changes, words):
     assert not (tmp_path / "out").exists()
 
 
+def test_unread_settings_fail(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text("set spare_tie {TIELOx1_ASAP7_75t_R L}\n")
+    code, output = spare_list(tmp_path, GOOD, "--settings", settings)
+    assert code == 1, output
+    assert "can't read \"spare_mix\": no such variable" in output
+
+
 def test_layout_without_spares_fails(tmp_path):
     text = "".join(line for line in GOOD.read_text().splitlines(True) if "spare_c0" not in line)
     text = text.replace("COMPONENTS 15 ;", "COMPONENTS 7 ;").replace("NETS 9 ;", "NETS 7 ;")
