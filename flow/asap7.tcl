@@ -72,3 +72,22 @@ set scan_twin(DFFHQNx3) SDFHx3
 set scan_twin(DFFLQNx1) SDFLx1
 set scan_twin(DFFLQNx2) SDFLx2
 set scan_twin(DFFLQNx3) SDFLx3
+
+# Spare cluster, all RVT for low leakage, tied low by its own tie cell
+set spare_tie     {TIELOx1_ASAP7_75t_R L}
+set spare_cluster {
+  {nand2 NAND2x1_ASAP7_75t_R}
+  {nor2  NOR2x1_ASAP7_75t_R}
+  {and2  AND2x2_ASAP7_75t_R}
+  {or2   OR2x2_ASAP7_75t_R}
+  {inv0  INVx1_ASAP7_75t_R}
+  {inv1  INVx1_ASAP7_75t_R}
+  {ao21  AO21x1_ASAP7_75t_R}
+  {oa21  OA21x2_ASAP7_75t_R}
+  {buf   BUFx2_ASAP7_75t_R}
+}
+set spare_clocked {
+  {icg   ICGx1_ASAP7_75t_R}
+  {flop0 SDFHx1_ASAP7_75t_R}
+  {flop1 SDFHx1_ASAP7_75t_R}
+}

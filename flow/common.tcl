@@ -50,13 +50,39 @@ proc read_constraints {sdc} {
 }
 
 # Unclocked registers, unconstrained endpoints and loops fail the
-# stage; the other findings of check_setup are only reported.
+# stage; the other findings of check_setup are only reported. Spare
+# flops, whose clock is tied until a change wires them, are the only
+# registers that may be unclocked: a finding that lists nothing but
+# pins of spare cells passes, and is counted.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
   set log [utl::teeStringEnd]
-  if {[regexp -line {^Warning: .*} $log line]} {
-    error "constraints: $line"
+  set finding ""
+  set items {}
+  set spares 0
+  foreach line [concat [split $log "\n"] [list "Warning: end"]] {
+    if {[regexp {^Warning: } $line]} {
+      if {$finding ne ""} {
+        set own 0
+        foreach item $items {
+          if {![regexp {^(.*/)?spare_c[0-9]+_[a-z0-9]+/[A-Z]+$} $item]} {
+            incr own
+          }
+        }
+        if {$own > 0 || [llength $items] == 0} {
+          error "constraints: $finding"
+        }
+        incr spares [llength $items]
+      }
+      set finding $line
+      set items {}
+    } elseif {$finding ne "" && [regexp {^\s+(\S+)\s*$} $line -> item]} {
+      lappend items $item
+    }
+  }
+  if {$spares > 0} {
+    puts "constraints: $spares pins of spare flops are unclocked, as tied"
   }
 }
 

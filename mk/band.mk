@@ -71,7 +71,7 @@ global-place-band: floorplan-band
 
 BAND_PLACE_STAMP    = $(BAND)/placed.sha256
 BAND_PLACE_LOG      = $(BAND)/place.log
-BAND_PLACE_INPUTS   = $(BAND)/global_place.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/smw_band/place.tcl
+BAND_PLACE_INPUTS   = $(BAND)/global_place.odb $(BAND_SDC_ALL) $(BAND_FLOW) flow/spares.tcl flow/smw_band/place.tcl
 BAND_PLACE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
 BAND_PLACE_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/place.tcl
 

@@ -95,7 +95,7 @@ floorplan-top: synth-top
 TOP_PLACE_STAMP    = $(TOP)/placed.sha256
 TOP_PLACE_LOG      = $(TOP)/place.log
 TOP_PLACE_INPUTS   = $(TOP)/floorplan.odb $(TOP)/geometry.tcl $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(PARTITION_LIB_SLOW) \
-  $(TOP_SDC_ALL) $(TOP_FLOW) flow/smw_band/scan_swap.tcl \
+  $(TOP_SDC_ALL) $(TOP_FLOW) flow/smw_band/scan_swap.tcl flow/spares.tcl \
   $(addprefix flow/smw_top/,scan_stitch.tcl place.tcl picture.tcl)
 TOP_PLACE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(TOP_FLOW_SDC)
 TOP_PLACE_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/place.tcl && \

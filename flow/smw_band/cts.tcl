@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
 # clock path in one flavour.
 set gate_swaps 0
 foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    continue
+  }
   if {[[$inst getMaster] getName] eq [lindex $clock_gate_swap 0]} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $clock_gate_swap 1]]
     incr gate_swaps

@@ -97,3 +97,26 @@ foreach flavour {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The kit's cluster (specification, section 12.5): two-input gates
+# of both polarities, two inverters, an and-or and an or-and gate, a
+# buffer, a clock gate and two scan flops.
+set spare_mix [concat $spare_cluster $spare_clocked]
+
+# Units that a fix is most likely to touch get a cluster within the
+# first reach (um, Manhattan) of each of their registers and clock
+# gates; every other register and clock gate lies within the second.
+set spare_groups {
+  {u_input*     15}
+  {u_aligner*   15}
+  {u_pending*   15}
+  {u_scheduler* 15}
+  {u_assembler* 15}
+  {u_ring*      15}
+  {u_link*      15}
+}
+set spare_reach 20

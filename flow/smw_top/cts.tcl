@@ -43,7 +43,7 @@ set block       [ord::get_db_block]
 set strong_gate [[ord::get_db] findMaster $clock_gate_strong]
 set swapped     0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} {
     continue
   }
   set sinks  0
@@ -91,7 +91,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set swapped 0
 foreach inst [get_cells -hierarchical *] {
-  if {![string match ICGx1* [get_property $inst ref_name]]} {
+  if {![string match ICGx1* [get_property $inst ref_name]] || [string match spare_c* [get_full_name $inst]]} {
     continue
   }
   set gated [get_pins -of_objects $inst -filter "name == GCLK"]

@@ -3,6 +3,7 @@
 # ============================================================
 
 source [file join [file dirname [file normalize [info script]]] session.tcl]
+source [file join $flow_dir .. spares.tcl]
 
 # ------------------------------------------------------------
 # Design
@@ -230,6 +231,17 @@ place_south_streams
 # buffer across the spine, so design repair runs again last, on
 # fresh estimates of the legal placement.
 detailed_placement
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The clusters go in after repair, which they must not feed, with
+# their sites taken from the legal registers, and keep the places of
+# their own legalization.
+insert_spares [spare_sites $spare_groups $spare_reach] $spare_mix $spare_tie
+detailed_placement
+lock_spares
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -267,6 +279,7 @@ write_db  $build_dir/placed.odb
 write_def $build_dir/placed.def
 write_verilog -remove_cells [list $tap_cell] $build_dir/placed.v
 write_figures $build_dir/place_figures.rpt
+report_spares $reports/place_spares.rpt $spare_mix $spare_groups
 
 report_worst_slack -max -digits 3 > $reports/place_setup_wns.rpt
 report_tns -digits 3              > $reports/place_setup_tns.rpt

@@ -76,26 +76,38 @@ proc unread_input {name} {
 }
 
 # The reset synchronizers' first stages are bounded by set_max_delay
-# alone, which check_setup lists as unconstrained. Every other
+# alone, which check_setup lists as unconstrained, and the spare
+# flops' clocks are tied until a change wires them. Every other
 # finding fails the stage.
 proc check_top_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
   set log [utl::teeStringEnd]
   set faults {}
+  set finding ""
+  set spares 0
   foreach line [split $log \n] {
-    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} {
+    if {[regexp {^Warning: There are [0-9]+ (unconstrained endpoints|unclocked register)} $line -> finding]} {
       continue
     }
     if {[regexp {^Warning: } $line]} {
+      set finding other
       lappend faults $line
-    } elseif {[regexp {^  (\S+)$} $line -> pin] && ![string match {*_reset.u_sync.first_stage*/D} $pin]
-              && ![unread_input $pin]} {
-      lappend faults "unconstrained endpoint $pin"
+    } elseif {[regexp {^  (\S+)$} $line -> pin]} {
+      if {$finding eq "unclocked register" && [regexp {^spare_c[0-9]+_[a-z0-9]+/CLK$} $pin]} {
+        incr spares
+      } elseif {$finding eq "unclocked register"} {
+        lappend faults "unclocked register pin $pin"
+      } elseif {![string match {*_reset.u_sync.first_stage*/D} $pin] && ![unread_input $pin]} {
+        lappend faults "unconstrained endpoint $pin"
+      }
     }
   }
   if {[llength $faults] > 0} {
     error "constraints: [join [lrange $faults 0 9] {; }]"
+  }
+  if {$spares > 0} {
+    puts "constraints: $spares clock pins of spare flops are tied"
   }
 }
 

@@ -39,6 +39,28 @@ set pin_buffer         BUFx2_ASAP7_75t_L
 set repair_effort      high
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The partition's cluster with an exclusive-or and a stronger buffer
+# (specification, section 12.5), within 40 um of every register and
+# clock gate of the spine, and closer to the units that a fix is most
+# likely to touch.
+set spare_mix [concat $spare_cluster {
+  {xor2  XOR2x1_ASAP7_75t_R}
+  {buf4  BUFx4_ASAP7_75t_R}
+} $spare_clocked]
+set spare_groups {
+  {u_root_gates*   20}
+  {u_stitcher*     20}
+  {u_read_issuer*  25}
+  {u_reg_bridge*   25}
+  {u_trigger_in*   25}
+  {u_port_buffer*  30}
+}
+set spare_reach 40
+
+# ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
 
