@@ -120,8 +120,10 @@ proc spare_clear_site {site halo margin} {
 }
 
 # Sites for the priority groups, each {pattern reach}, then for every
-# register and clock gate at the level's reach.
-proc spare_sites {groups reach {halo 3.0} {margin 5.0}} {
+# register and clock gate at the level's reach. A group's sites are
+# chosen closer by the given allowance, which legalization and the
+# clearance from macros may take up.
+proc spare_sites {groups reach {allowance 0.0} {halo 3.0} {margin 5.0}} {
   set sites {}
   foreach group $groups {
     lassign $group pattern group_reach
@@ -130,7 +132,7 @@ proc spare_sites {groups reach {halo 3.0} {margin 5.0}} {
       error "spares: no register or clock gate matches $pattern"
     }
     set before [llength $sites]
-    set sites [spare_cover $points $sites $group_reach]
+    set sites [spare_cover $points $sites [expr {$group_reach - $allowance}]]
     puts "spares: $pattern adds [expr {[llength $sites] - $before}] sites"
   }
   set before [llength $sites]

@@ -59,6 +59,9 @@ set spare_groups {
   {u_port_buffer*  30}
 }
 set spare_reach 40
+# Sites near the partitions' pin edges move 3 um clear of them, so
+# the groups' sites are chosen this much closer (um).
+set spare_allowance 5
 
 # ------------------------------------------------------------
 # Clock tree
