@@ -120,9 +120,9 @@ proc spare_clear_site {site halo margin} {
 }
 
 # Sites for the priority groups, each {pattern reach}, then for every
-# register and clock gate at the level's reach. A group's sites are
-# chosen closer by the given allowance, which legalization and the
-# clearance from macros may take up.
+# register and clock gate at the level's reach. Sites are chosen
+# closer by the given allowance, which legalization and the clearance
+# from macros may take up.
 proc spare_sites {groups reach {allowance 0.0} {halo 3.0} {margin 5.0}} {
   set sites {}
   foreach group $groups {
@@ -136,7 +136,7 @@ proc spare_sites {groups reach {allowance 0.0} {halo 3.0} {margin 5.0}} {
     puts "spares: $pattern adds [expr {[llength $sites] - $before}] sites"
   }
   set before [llength $sites]
-  set sites [spare_cover [spare_points] $sites $reach]
+  set sites [spare_cover [spare_points] $sites [expr {$reach - $allowance}]]
   puts "spares: the level's reach of $reach um adds [expr {[llength $sites] - $before}] sites"
   set cleared {}
   set moved 0
@@ -157,7 +157,7 @@ proc spare_sites {groups reach {allowance 0.0} {halo 3.0} {margin 5.0}} {
 
 # The cells of a cluster stand in two rows about its site, the flops
 # in the upper one, so that legalization moves them little.
-proc insert_spares {sites mix tie} {
+proc insert_spares {sites mix tie {first 0}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   lassign $tie tie_master tie_pin
@@ -167,7 +167,7 @@ proc insert_spares {sites mix tie} {
   }
   set row_height [[lindex [$block getRows] 0] getSite]
   set row_height [$row_height getHeight]
-  set number 0
+  set number $first
   foreach site $sites {
     lassign $site sx sy
     set cluster [format spare_c%03d $number]
@@ -241,24 +241,23 @@ proc lock_spares {} {
   puts "spares: $count cells locked"
 }
 
-# Largest distance from a register or clock gate to the nearest
-# complete cluster, and the clusters' cells, for the stage's report
-proc report_spares {file mix {groups {}}} {
-  set block [ord::get_db_block]
+# Centres of the complete clusters, their cells' area, the count of
+# incomplete ones and the next free number
+proc spare_clusters {mix} {
   set clusters [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^(spare_c[0-9]+)_(.*)$} [$inst getName] -> cluster kind]} {
-      dict lappend clusters $cluster $inst
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_c([0-9]+)_} [$inst getName] -> number]} {
+      dict lappend clusters $number $inst
+      set next [expr {max($next, [scan $number %d] + 1)}]
     }
   }
   set sites {}
   set area 0.0
-  set complete 0
-  dict for {cluster insts} $clusters {
+  dict for {number insts} $clusters {
     if {[llength $insts] != [llength $mix] + 1} {
       continue
     }
-    incr complete
     set xs 0
     set ys 0
     foreach inst $insts {
@@ -271,9 +270,38 @@ proc report_spares {file mix {groups {}}} {
     lappend sites [list [ord::dbu_to_microns [expr {round($xs / [llength $insts])}]] \
                         [ord::dbu_to_microns [expr {round($ys / [llength $insts])}]]]
   }
+  return [list $sites $area [expr {[dict size $clusters] - [llength $sites]}] $next]
+}
+
+# The clock tree builder moves clock gates, so after the tree each
+# register or clock gate that has left the reach of every cluster
+# gets a new one.
+proc add_spares {groups reach allowance mix tie} {
+  lassign [spare_clusters $mix] sites area incomplete next
+  set before [llength $sites]
+  foreach group $groups {
+    lassign $group pattern group_reach
+    set sites [spare_cover [spare_points $pattern] $sites [expr {$group_reach - $allowance}]]
+  }
+  set sites [spare_cover [spare_points] $sites [expr {$reach - $allowance}]]
+  set added {}
+  foreach site [lrange $sites $before end] {
+    lappend added [spare_clear_site $site 3.0 5.0]
+  }
+  puts "spares: [llength $added] clusters added after the tree"
+  if {[llength $added] > 0} {
+    insert_spares $added $mix $tie $next
+  }
+  return [llength $added]
+}
+
+# Largest distance from a register or clock gate to the nearest
+# complete cluster, by group, for the stage's report
+proc report_spares {file mix {groups {}}} {
+  lassign [spare_clusters $mix] sites area incomplete next
   set out [open $file w]
-  puts $out [format "%-18s %d" clusters $complete]
-  puts $out [format "%-18s %d" incomplete [expr {[dict size $clusters] - $complete}]]
+  puts $out [format "%-18s %d" clusters [llength $sites]]
+  puts $out [format "%-18s %d" incomplete $incomplete]
   puts $out [format "%-18s %.2f" spare_area_um2 $area]
   foreach group [concat $groups [list [list * {}]]] {
     set pattern [lindex $group 0]
@@ -294,5 +322,5 @@ proc report_spares {file mix {groups {}}} {
     puts $out [format "reach %-16s %6.1f um  %s" $pattern $worst $worst_name]
   }
   close $out
-  puts [format "spares: %d complete clusters, %.2f um2, reach %.1f um (%s)" $complete $area $worst $worst_name]
+  puts [format "spares: %d complete clusters, %.2f um2, reach %.1f um (%s)" [llength $sites] $area $worst $worst_name]
 }

@@ -84,7 +84,7 @@ place-band: global-place-band
 
 BAND_CTS_STAMP    = $(BAND)/cts.sha256
 BAND_CTS_LOG      = $(BAND)/cts.log
-BAND_CTS_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_SESSION) flow/smw_band/cts.tcl
+BAND_CTS_INPUTS   = $(BAND)/placed.odb $(BAND_SDC_ALL) $(BAND_SESSION) flow/spares.tcl flow/smw_band/cts.tcl
 BAND_CTS_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(BAND_FLOW_SDC)
 BAND_CTS_COMMAND  = $(BAND_PNR_ENV) STAGE_SDC=$(BAND_FLOW_SDC) $(PNR) flow/smw_band/cts.tcl
 

@@ -113,7 +113,7 @@ TOP_LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(THREADS) sdc=$(TOP_FLOW_SDC)
 
 TOP_CTS_STAMP    = $(TOP)/cts.sha256
 TOP_CTS_LOG      = $(TOP)/cts.log
-TOP_CTS_INPUTS   = $(TOP)/placed.odb $(TOP_LAYOUT_INPUTS) flow/smw_top/cts.tcl
+TOP_CTS_INPUTS   = $(TOP)/placed.odb $(TOP_LAYOUT_INPUTS) flow/spares.tcl flow/smw_top/cts.tcl
 TOP_CTS_SETTINGS = $(TOP_LAYOUT_SETTINGS)
 TOP_CTS_COMMAND  = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FLOW_SDC) $(PNR) flow/smw_top/cts.tcl
 

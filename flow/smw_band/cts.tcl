@@ -3,6 +3,7 @@
 # ============================================================
 
 source $::env(FLOW_DIR)/smw_band/session.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set out_dir $::env(STAGE_OUT)
 set sdc     $::env(STAGE_SDC)
 
@@ -215,6 +216,17 @@ detailed_placement
 puts "clock: $band_hold_count hold buffers at the band inputs"
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The tree builder moves clock gates, so a gate or register that has
+# left the reach of every cluster gets a cluster of its own.
+if {[add_spares $spare_groups $spare_reach $spare_allowance $spare_mix $spare_tie] > 0} {
+  detailed_placement
+  lock_spares
+}
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
@@ -235,6 +247,7 @@ estimate_parasitics -placement
 check_constraints
 check_supplies
 report_stage cts
+report_spares $out_dir/cts/spares.rpt $spare_mix $spare_groups
 
 report_checks -path_delay max -scenes slow -from [get_pins $sram_pins] -format full_clock_expanded \
   -digits 1 > $out_dir/cts/sram_read_path.rpt

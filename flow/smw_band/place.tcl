@@ -41,7 +41,7 @@ detailed_placement
 # The clusters go in after repair, which they must not feed, with
 # their sites taken from the legal registers, and keep the places of
 # their own legalization.
-insert_spares [spare_sites $spare_groups $spare_reach] $spare_mix $spare_tie
+insert_spares [spare_sites $spare_groups $spare_reach $spare_allowance] $spare_mix $spare_tie
 detailed_placement
 lock_spares
 improve_placement

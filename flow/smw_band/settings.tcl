@@ -120,3 +120,6 @@ set spare_groups {
   {u_link*      15}
 }
 set spare_reach 20
+# Legalization moves registers and clusters by a few rows, so sites
+# are chosen this much closer (um).
+set spare_allowance 1

@@ -3,6 +3,7 @@
 # ============================================================
 
 source [file join [file dirname [file normalize [info script]]] session.tcl]
+source [file join $flow_dir .. spares.tcl]
 set sdc $::env(TOP_SDC)
 
 load_top_corners {slow fast}
@@ -145,6 +146,17 @@ while {$lead > $register_clock_window && $delay_cells < 20} {
 puts [format "clock: reg_clk leads clk by %.1f ps after %d delay cells" $lead $delay_cells]
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# The tree builder moves clock gates, so a gate or register that has
+# left the reach of every cluster gets a cluster of its own.
+if {[add_spares $spare_groups $spare_reach $spare_allowance $spare_mix $spare_tie] > 0} {
+  detailed_placement
+  lock_spares
+}
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
@@ -165,6 +177,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_top_stage cts
+report_spares $reports/cts/spares.rpt $spare_mix $spare_groups
 check_top_constraints
 check_grid
 

@@ -60,7 +60,7 @@ set spare_groups {
 }
 set spare_reach 40
 # Sites near the partitions' pin edges move 3 um clear of them, so
-# the groups' sites are chosen this much closer (um).
+# sites are chosen this much closer (um).
 set spare_allowance 5
 
 # ------------------------------------------------------------
