@@ -1,0 +1,135 @@
+# ============================================================
+# eco.mk : metal-only change on the routed top
+# ============================================================
+
+# The change is made on the top that make has just routed from the
+# frozen RTL and scripts. Its RTL is a patch, applied to a copy of
+# rtl/, whose synthesis gives the netlist that equivalence proves the
+# changed layout against.
+ECO         := $(BUILD)/smw_top_eco
+ECO_PATCHES ?= eco/stream_scan_hold.patch
+ECO_CHANGE  ?= eco/stream_scan_hold.tcl
+ECO_DESIGN   = $(ECO)/design.json
+ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+
+# A trial may start from a top routed elsewhere, in which case the
+# base is used as it is and not rebuilt.
+ECO_BASE        ?= $(TOP)
+ECO_BASE_TARGET  = $(if $(filter $(TOP),$(ECO_BASE)),final-top)
+
+.PHONY: rtl-eco synth-eco eco-top gds-eco picture-eco eco-bench eco-checks signoff-eco clean-eco
+
+# Both levels to GDS include the change.
+layout: gds-eco picture-eco
+
+# ------------------------------------------------------------
+# Patched RTL
+# ------------------------------------------------------------
+
+# Each patch must apply exactly. The design description is the top's,
+# with every source taken from the patched copy.
+ECO_RTL_STAMP    = $(ECO)/rtl.sha256
+ECO_RTL_LOG      = $(ECO)/rtl.log
+ECO_RTL_INPUTS   = $(sort $(wildcard rtl/*)) $(ECO_PATCHES) $(TOP_DESIGN)
+ECO_RTL_SETTINGS = patches=$(ECO_PATCHES)
+ECO_RTL_COMMAND  = rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl && \
+  for patch in $(ECO_PATCHES); do \
+    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO) < $$patch || exit 1; \
+  done && \
+  python3 -c 'import json, sys; \
+    design = json.load(open(sys.argv[1])); \
+    design["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in design["files"]]; \
+    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(TOP_DESIGN) $(ECO) $(ECO_DESIGN)
+
+rtl-eco:
+	$(call stage,ECO_RTL)
+
+# ------------------------------------------------------------
+# Synthesis of the patched top
+# ------------------------------------------------------------
+
+# The top's own synthesis stage, with its script and settings, run on
+# the patched sources into the change's folder
+ECO_SYNTH_STAMP    = $(ECO)/synth.sha256
+ECO_SYNTH_LOG      = $(ECO)/synth.log
+ECO_SYNTH_INPUTS   = $(let TOP TOP_RTL,$(ECO) $(ECO_TOP_RTL),$(TOP_SYNTH_INPUTS))
+ECO_SYNTH_SETTINGS = $(TOP_SYNTH_SETTINGS)
+ECO_SYNTH_COMMAND  = $(let TOP TOP_RTL,$(ECO) $(ECO_TOP_RTL),$(TOP_SYNTH_COMMAND))
+
+synth-eco: rtl-eco $(TOP_VIEWS_TARGET)
+	$(call stage,ECO_SYNTH)
+
+# ------------------------------------------------------------
+# Edit, route and extraction
+# ------------------------------------------------------------
+
+# The change runs on copies of the routed top's database and
+# parasitics, which are removed once its own files are written.
+ECO_LAYOUT_STAMP    = $(ECO)/final.sha256
+ECO_LAYOUT_LOG      = $(ECO)/final.log
+ECO_LAYOUT_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(TOP_LAYOUT_INPUTS) \
+  flow/smw_top/eco_spares.tcl $(ECO_CHANGE)
+ECO_LAYOUT_SETTINGS = $(TOP_LAYOUT_SETTINGS) change=$(ECO_CHANGE)
+ECO_LAYOUT_COMMAND  = mkdir -p $(ECO) && \
+  cp $(ECO_BASE)/final.odb $(ECO)/base.odb && cp $(ECO_BASE)/final.spef $(ECO)/base.spef && \
+  $(let TOP,$(ECO),$(TOP_PNR_ENV)) TOP_SDC=$(TOP_FLOW_SDC) ECO_CHANGE=$(ECO_CHANGE) \
+    $(PNR) flow/smw_top/eco_spares.tcl && \
+  rm -f $(ECO)/base.odb $(ECO)/base.spef
+
+eco-top: $(ECO_BASE_TARGET)
+	$(call stage,ECO_LAYOUT)
+
+# ------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------
+
+ECO_GDS_STAMP    = $(ECO)/gds.sha256
+ECO_GDS_LOG      = $(ECO)/gds.log
+ECO_GDS_INPUTS   = $(let TOP,$(ECO),$(TOP_GDS_INPUTS))
+ECO_GDS_SETTINGS = $(TOP_GDS_SETTINGS)
+ECO_GDS_COMMAND  = $(let TOP,$(ECO),$(TOP_GDS_COMMAND))
+
+gds-eco: eco-top
+	$(call stage,ECO_GDS)
+
+# The changed nets, highlighted over the part of the spine that holds
+# them
+ECO_PICTURE_STAMP    = $(ECO)/picture.sha256
+ECO_PICTURE_LOG      = $(ECO)/picture.log
+ECO_PICTURE_INPUTS   = $(ECO)/final.def $(ECO)/reports/eco_spares/nets.rpt $(PARTITION_LEF) flow/smw_top/eco_picture.tcl
+ECO_PICTURE_SETTINGS = $(shell openroad -version)
+ECO_PICTURE_COMMAND  = rm -f $(ECO)/final.png && PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(ECO)/final.def \
+  PICTURE_NETS=$(ECO)/reports/eco_spares/nets.rpt PICTURE_PNG=$(ECO)/final.png PICTURE_WIDTH=900 \
+  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui flow/smw_top/eco_picture.tcl && \
+  test -s $(ECO)/final.png
+
+picture-eco: eco-top
+	$(call stage,ECO_PICTURE)
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+# The stream hold bench on the patched RTL, in a folder of its own
+eco-bench: rtl-eco
+	$(MAKE) --no-print-directory hold-bench TOP_DESIGN=$(ECO_DESIGN) HOLD=$(BUILD)/hold_eco
+
+# Scan shift through every chain and the four-state run after reset,
+# on the changed netlist with the base's chain list and the routed
+# partition, which a trial may take from copies
+ECO_BAND_NETLIST ?= $(BAND)/final.v
+ECO_BAND_CHAINS  ?= $(BAND)/scan_chains.txt
+
+eco-checks: eco-top
+	status=0; \
+	$(MAKE) --keep-going --no-print-directory scan-top xprop-top TOP=$(ECO) TOP_GATE_NETLIST=$(ECO)/final.v \
+	  TOP_GATE_CHAINS=$(ECO_BASE)/scan_chains.txt BAND_GATE_NETLIST=$(ECO_BAND_NETLIST) \
+	  BAND_GATE_CHAINS=$(ECO_BAND_CHAINS) || status=1; \
+	exit $$status
+
+signoff-eco: layout eco-bench eco-checks
+	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top_eco.toml -D base=$(ECO_BASE) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/smw_top_eco
+
+clean-eco:
+	rm -rf $(ECO)
