@@ -10,7 +10,7 @@ STAMP := sh flow/stamp.sh
 help:
 	@echo "Partition stages: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band final-band gds-band views-band equiv-band"
 	@echo "Top stages: synth-top floorplan-top place-top cts-top global-route-top route-top clock-eco-top final-top gds-top views-top"
-	@echo "Metal-only change on the routed top: rtl-eco synth-eco eco-top gds-eco picture-eco, and eco-bench eco-checks signoff-eco"
+	@echo "Metal-only change on the routed top: eco (rtl-eco synth-eco eco-top gds-eco picture-eco), eco-bench eco-checks, eco-trial and signoff-eco"
 	@echo "Whole flow: layout, checks, signoff (both levels to GDS, the project checks and sign-off), handoff"
 	@echo "Each stage reruns only when the content of its inputs or settings changes."
 

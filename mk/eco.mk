@@ -17,10 +17,12 @@ ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
 ECO_BASE        ?= $(TOP)
 ECO_BASE_TARGET  = $(if $(filter $(TOP),$(ECO_BASE)),final-top)
 
-.PHONY: rtl-eco synth-eco eco-top gds-eco picture-eco eco-bench eco-checks signoff-eco clean-eco
+.PHONY: eco rtl-eco synth-eco eco-top gds-eco picture-eco eco-bench eco-checks eco-trial signoff-eco clean-eco
 
-# Both levels to GDS include the change.
-layout: gds-eco picture-eco
+# The release's base layers come from make layout; the change on them
+# from make eco, which synthesizes the patched RTL and builds the base
+# first where it is missing.
+eco: synth-eco gds-eco picture-eco
 
 # ------------------------------------------------------------
 # Patched RTL
@@ -64,14 +66,16 @@ synth-eco: rtl-eco $(TOP_VIEWS_TARGET)
 # ------------------------------------------------------------
 
 # The change runs on copies of the routed top's database and
-# parasitics, which are removed once its own files are written.
+# parasitics, which are removed once its own files are written, and
+# on the top's geometry, which places the crossing streams' blocks.
 ECO_LAYOUT_STAMP    = $(ECO)/final.sha256
 ECO_LAYOUT_LOG      = $(ECO)/final.log
-ECO_LAYOUT_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(TOP_LAYOUT_INPUTS) \
+ECO_LAYOUT_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/geometry.tcl $(TOP_LAYOUT_INPUTS) \
   flow/smw_top/eco_spares.tcl $(ECO_CHANGE)
 ECO_LAYOUT_SETTINGS = $(TOP_LAYOUT_SETTINGS) change=$(ECO_CHANGE)
 ECO_LAYOUT_COMMAND  = mkdir -p $(ECO) && \
   cp $(ECO_BASE)/final.odb $(ECO)/base.odb && cp $(ECO_BASE)/final.spef $(ECO)/base.spef && \
+  cp $(ECO_BASE)/geometry.tcl $(ECO)/geometry.tcl && \
   $(let TOP,$(ECO),$(TOP_PNR_ENV)) TOP_SDC=$(TOP_FLOW_SDC) ECO_CHANGE=$(ECO_CHANGE) \
     $(PNR) flow/smw_top/eco_spares.tcl && \
   rm -f $(ECO)/base.odb $(ECO)/base.spef
@@ -127,7 +131,16 @@ eco-checks: eco-top
 	  BAND_GATE_CHAINS=$(ECO_BAND_CHAINS) || status=1; \
 	exit $$status
 
-signoff-eco: layout eco-bench eco-checks
+# Release 1.2 tries the change: its base layers, timing, routing and
+# function, in a folder of its own. Release 1.3 signs it off whole.
+ECO_TRIAL_OUT ?= $(BUILD)/so_eco_trial
+
+eco-trial: eco
+	rm -rf $(ECO_TRIAL_OUT)
+	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top_eco.toml -D base=$(ECO_BASE) \
+	  --only frozen,slack,routing,equiv --out $(ECO_TRIAL_OUT)
+
+signoff-eco: eco eco-bench eco-checks
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top_eco.toml -D base=$(ECO_BASE) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/smw_top_eco
 

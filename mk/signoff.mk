@@ -74,15 +74,14 @@ signoff-top: layout
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
 # The top's sign-off looks for a passing run of the partition on the
-# same GDS, so the partition is judged first, and the top's metal-only
-# change last. SIGNOFF_PARALLEL=2 runs the project checks beside it.
+# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=2 runs
+# the project checks beside it.
 SIGNOFF_PARALLEL ?= 1
 
 signoff: layout
 	status=0; \
 	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------

@@ -385,6 +385,13 @@ if {[llength [info procs eco_check]] > 0} {
   eco_check before
 }
 
+# The route keeps off the M7 tracks beside the crossing streams, as the
+# top's own detailed route did, and the blocks go again once it is done.
+source $build_dir/geometry.tcl
+source [file join [file dirname [file normalize [info script]]] crossing_tracks.tcl]
+add_crossing_blocks beside
+add_crossing_blocks rest
+
 global_route -start_incremental
 eco_edit
 foreach inst [dict values $eco_taken] {
@@ -441,6 +448,7 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco: DRT-1231 on [llength $stuck] nets, whose wires go too; routing again"
 }
+remove_crossing_blocks
 set file [open $reports/eco_spares/drc.rpt]
 set text [read $file]
 close $file
