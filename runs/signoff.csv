@@ -2,31 +2,31 @@ name,figure,value
 smw_band,bench_latency_cycles,8
 smw_band,bench_overruns,0
 smw_band,bench_segment_cycles,130
-smw_band,cell_area_um2,3539.66
+smw_band,cell_area_um2,3494.05
 smw_band,core_area_um2,30441.6
 smw_band,die_area_um2,31462.9
 smw_band,excepted_endpoints,0
 smw_band,exceptions,1
-smw_band,hold_slack_ns,0.009773
+smw_band,hold_slack_ns,0.009836
 smw_band,period_ns,1
-smw_band,power_mw,28.1236
-smw_band,setup_slack_ns,0.006654
+smw_band,power_mw,27.8903
+smw_band,setup_slack_ns,0.014723
 smw_band,synth_cells,15655
 smw_band,timed_endpoints,45513
-smw_band,wire_length_um,375769
+smw_band,wire_length_um,374857
 smw_top,bench_latency_cycles,8
 smw_top,bench_overruns,0
 smw_top,bench_segment_cycles,130
-smw_top,cell_area_um2,14126.6
+smw_top,cell_area_um2,14245.5
 smw_top,core_area_um2,141001
 smw_top,die_area_um2,484741
 smw_top,excepted_endpoints,1138
 smw_top,exceptions,11
-smw_top,hold_slack_ns,0.015045
+smw_top,hold_slack_ns,0.011647
 smw_top,max_delays_ns,3
 smw_top,period_ns,1
-smw_top,power_mw,246.852
-smw_top,setup_slack_ns,0.037243
-smw_top,synth_cells,48335
+smw_top,power_mw,244.733
+smw_top,setup_slack_ns,0.024563
+smw_top,synth_cells,48282
 smw_top,timed_endpoints,153613
-smw_top,wire_length_um,2.76406e+06
+smw_top,wire_length_um,2.76886e+06
