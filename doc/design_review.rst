@@ -383,3 +383,163 @@ The testbench accepts data or zeros in words next to a run start, so it
 passes a hold that opens one cycle late. The hold bench, which compares
 every partition's band pins with the top's inputs in every cycle of all
 twelve testbench runs, catches that fault and a hold that never closes.
+
+Review of the spare cells
+-------------------------
+
+Release 1.2 adds spare cells to the base layers of both levels
+(specification, section 12.5). A review given only the specification and the
+plan worked five cases: a gate added on a root gate's enable, a flop added
+behind a stitcher's state, a fix in the partition's pending table, a spare
+flop that must join a scan chain, and spares beside the SRAM columns. It
+found the plan able to serve the first two in logic and the third at any
+point shared by the table's entries, and it found the cases below. The table
+gives each with the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A fix to a term that exists once per pending entry needs 24 gates
+       of one kind, or 24 flops, beside the table. The clusters near the
+       table hold a few of each.
+     - high
+     - Section 12.5 states that a fix repeated in every entry is out of
+       reach of the spares and needs new base layers.
+     - specification, section 12.5
+   * - SP-2
+     - A new state bit whose update cycles are not a subset of an existing
+       clock gate's enable has no clock of its own to take: the plan had
+       no spare clock gate.
+     - high
+     - Every cluster holds a clock gate (ICGx1) with its inputs tied.
+     - spare report of each level (run 2026-12-22-spares)
+   * - SP-3
+     - Sites go on the outermost registers, so a cluster could land beside
+       an SRAM's pin edge, in the pin strip at the spine edge or in the
+       top's channels, where M4 and the upper layers leave no escape for
+       an ECO wire.
+     - high
+     - Each site is moved at least 3 um clear of every macro and 5 um
+       inside the core before the cluster is placed. Every spare input is
+       routed in the base layout on its tie net, which shows that each
+       spare pin has router access.
+     - placement stage; routing check of sign-off on both levels
+   * - SP-4
+     - Twenty-eight clusters looked too few for a 15 um reach over the
+       partition's logic, and the plan did not say whether reach or count
+       gives way.
+     - medium
+     - The sites are chosen by reach, not by count, and the reach that
+       each group reaches on the final layout is given in section 12.5.
+     - spare report of each level (run 2026-12-22-spares)
+   * - SP-5
+     - Counted by the floorplan script, the spares would grow the
+       partition's core by a grid step, past the outline goal.
+     - medium
+     - The spares are inserted after the floorplan and are counted in
+       the routed utilization, not in the core's sizing.
+     - project cell figures (run 2026-12-22-spares)
+   * - SP-6
+     - The reach table counted one wire from the spare alone, with a
+       sharp input edge. A spare takes a wire there and one back.
+     - medium
+     - Section 12.5 gives the delay of a path through a spare AND2x2 at
+       the reach, with both wires, and states that the ECO's own sign-off
+       judges the real path.
+     - specification, section 12.5
+   * - SP-7
+     - The root gates' enable paths have no published slack, so the cost
+       of a spare on them cannot be judged ahead.
+     - medium
+     - Left open. The ECO's sign-off times every changed path, and the
+       root gates have a cluster within 20 um of each of their registers.
+     - sign-off slack of an ECO
+   * - SP-8
+     - A spare NOR2x1 in place of the inverter that drives a
+       ``stream_open`` tree may drive it slowly.
+     - medium
+     - The ECO trial takes the spare that drives the tree's first level
+       and reports the changed nets' slew and slack.
+     - ECO trial (run 2026-12-22-eco-trial)
+   * - SP-9
+     - The scan fix is known before the base layers freeze, so it could be
+       made in the RTL of this release.
+     - medium
+     - Not followed. Release 1.2 keeps the RTL of release 1.1 so that the
+       ECO stage is tried on a real change against a frozen base; release
+       1.3 makes the fix.
+     - release notes, section 1
+   * - SP-10
+     - A spare flop's clock joins a balanced leaf after the tree, which
+       moves that leaf's latency and may break hold.
+     - medium
+     - An ECO that clocks a spare flop is signed off whole, clocks and
+       hold at every corner included.
+     - sign-off of an ECO
+   * - SP-11
+     - A used spare flop left off the chains is an uncontrolled state
+       element in capture, and a chain at 600 flops cannot take it.
+     - medium
+     - Section 12.5 requires every used spare flop to join a chain, and the
+       hand-off lists each chain's length.
+     - specification, section 12.5; scan chain description of the
+       hand-off
+   * - SP-12
+     - Equivalence holds ``scan_en`` low, so it cannot see a fix that acts
+       only in shift.
+     - medium
+     - The ECO trial's equivalence proves functional mode unchanged, and
+       release 1.3 must add a gate-level shift run with toggling band
+       inputs.
+     - ECO trial (run 2026-12-22-eco-trial); open for release 1.3
+   * - SP-13
+     - An ECO route without the top's M7 blocks beside the crossing stream
+       tracks can couple onto the streams again.
+     - medium
+     - The ECO stage routes with the same blocks as the top's detailed
+       route.
+     - ECO trial (run 2026-12-22-eco-trial)
+   * - SP-14
+     - A fix that needs a new signal between the top and a partition has
+       no spare pin.
+     - medium
+     - Section 12.5 states that such a fix needs new base layers.
+     - specification, section 12.5
+   * - SP-15
+     - The mix has no exclusive-or, no stronger buffer and no faster
+       flavour.
+     - low
+     - The top's clusters add an XOR2x1 and a BUFx4. All spares stay RVT
+       for leakage, which section 12.5 states.
+     - spare report of the top (run 2026-12-22-spares)
+   * - SP-16
+     - Sites are chosen before repair, and legalization can spread a
+       cluster.
+     - low
+     - The reach is measured again on the final layout, per group.
+     - spare report of each level (run 2026-12-22-spares)
+   * - SP-17
+     - Synthesis would remove spares, and checks would flag their open
+       outputs and tied clocks.
+     - low
+     - The spares are inserted in the layout with do-not-touch marks, and
+       sign-off takes them without entries (section 12.5).
+     - placed trial of the partition (run 2026-12-22-spares)
+   * - SP-18
+     - The top's count, area and leakage were not given.
+     - low
+     - Section 12.5 gives them.
+     - specification, section 12.5
+   * - SP-19
+     - The bank multiplexers' instance also holds the gap bits and the
+       capture register, and the link was not among the groups.
+     - low
+     - The groups name the ring's instance as a whole and add the link.
+     - specification, section 12.5

@@ -471,3 +471,34 @@ The following are estimates or were not checked in full:
   of release 1.0 and +1.2 ps on the layouts first recorded for it, so the
   margin moves by 15 to 25 ps between layouts. Ready that arrives earlier than the budget gains margin
   one for one.
+
+10 Spare cells
+==============
+
+Both levels hold spare cells in their base layers for metal-only changes
+(specification, section 12.5). Each cluster has a tie-low cell and the
+cells that the specification lists, with every input on the cluster's tie
+net and every output open. The partition's clusters stand in each of its
+eight copies, so a change to them holds in all eight, and the top's stand in
+its spine. ``make handoff`` writes the list of each level to
+``LEVEL/spares/LEVEL_spares.csv``, one row a cell with its instance, cell,
+place, orientation, cluster and state, and the figures to
+``LEVEL/spares/LEVEL_spares.txt``. A spare is unused while all its inputs
+lie on its tie net.
+
+To use a spare, disconnect the inputs that the change needs from the tie
+net and wire them, and wire the output. Cells and places stay as they are,
+so only the metal and via layers change. Take the nearest complete cluster,
+and keep each ECO wire within the level's reach or add the cluster's buffer,
+since a spare 40 um away adds about 110 ps at SS to its path. A spare flop
+takes its clock from the leaf net or the spare clock gate that clocks the
+registers it works with, and joins a scan chain between two flops of that
+net, so the chain description must be written again. A used spare counts as
+an ordinary cell in every check.
+
+The block's own ECO stage shows the form such a change takes (``make eco``
+and ``signoff/smw_top_eco.toml``). Its sign-off configuration keeps the
+base layers, the pins and the outline against the released layout and
+allows no cell to be added, moved, removed or resized. Equivalence holds
+``scan_en`` low, so a change that acts only in shift needs a gate-level
+shift run as well.

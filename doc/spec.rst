@@ -272,9 +272,13 @@ Placement adds about 25,000 buffers and repeaters on the band streams and
 links that cross the spine (run 2026-12-20-top-place).
 
 The stream hold of release 1.1 (section 5.6) adds 8 flops and 2,056 AND
-gates, and the top's synthesis gives 48,343 cells, 18,680 of them flops,
-against 46,103 in release 1.0. In the layout each gate stands right behind
-its input's pin buffer.
+gates, and the top's synthesis gave 48,343 cells in release 1.1, 18,680 of
+them flops, against 46,103 in release 1.0. In release 1.2 it gives 48,290,
+since it times against the partition's new slow view. The synthesis report
+counts every instance, the eight partitions among them; sign-off counts
+standard cells only and reads eight fewer, 48,335 in release 1.1 and 48,282
+in release 1.2 (run 2026-12-22-release-1.2). In the layout each gate stands
+right behind its input's pin buffer.
 
 5.2 Triggers and segments
 -------------------------
@@ -947,6 +951,144 @@ clock trees draw the densest current. Centred on the 846 um box they left
 and 0.89% on VSS in the project's own analysis (run 2026-12-21-release), and
 0.90% and 0.87% with the stream hold of release 1.1 (run
 2026-12-21-release-1.1).
+
+12.5 Spare cells
+----------------
+
+Both levels carry spare cells in their base layers from release 1.2, so that
+a late fix can be made in the metal layers alone. The spares stand in
+clusters. Each cluster holds the cells below, all RVT for low leakage, whose
+inputs are tied to the cluster's own tie-low cell and whose outputs are open.
+
+=========  ===============  =====  ==================================================
+Name       Cell             Count  Typical use
+=========  ===============  =====  ==================================================
+nand2      NAND2x1          1      an enable or select of inverted sense
+nor2       NOR2x1           1      an enable closed by a second signal, such as
+                                   a register's inverted output
+and2       AND2x2           1      a new enable term
+or2        OR2x2            1      a new set or wake-up term
+inv0/inv1  INVx1            2      a polarity change or an inverted control
+ao21       AO21x1           1      a multiplexer leg, or an AND with B at the tie
+oa21       OA21x2           1      a gated OR, or an AND with A2 at the tie
+buf        BUFx2            1      a repeater on a long ECO wire
+icg        ICGx1            1      a clock gate for new state
+flop0/1    SDFHx1           2      new state bits, with scan pins for a chain
+xor2       XOR2x1           1      a compare or parity term (top only)
+buf4       BUFx4            1      a stronger repeater or a tree's first level
+                                   (top only)
+tielo      TIELOx1          1      the cluster's tie
+=========  ===============  =====  ==================================================
+
+A partition's cluster takes 1.735 um2 and a top's 2.012 um2. The flops have
+scan pins, so that a flop used in a fix can join a chain, and only ``QN``,
+as every scan flop of the kit.
+
+Sites are chosen on the legal placement after repair. The registers and
+clock gates of the units that a fix is most likely to touch get a cluster
+within a short reach first, and then every register and clock gate of the
+level gets one within the level's reach. Each new site goes on the register
+furthest from all sites so far, and then moves at least 3 um clear of every
+macro and 5 um inside the core, away from the SRAMs' pin edges, the pin
+strips and the channels, where the router would find no room for an ECO
+wire. A site inside a placement region joins the region's group. Sites are
+chosen 1 um (partition) and 5 um (top) inside the reach, which legalization
+and the clearance take up. The clock tree builder moves clock gates, by up
+to 120 um in the top, so after the tree every register or gate that has
+left the reach gets a cluster of its own. Distances are Manhattan, from a
+register's centre to the mean centre of a complete cluster's cells. The
+table gives the groups and the reach measured on the routed layouts of this
+release (run 2026-12-22-spares).
+
+=========  ===================================================  ======  ========
+Level      Units (instance)                                     Reach   Measured
+=========  ===================================================  ======  ========
+partition  input stage (``u_input``)                            15 um   12.3 um
+partition  aligner (``u_aligner``)                              15 um   13.4 um
+partition  pending table (``u_pending``)                        15 um   13.5 um
+partition  bank scheduler (``u_scheduler``)                     15 um   10.9 um
+partition  write assembler (``u_assembler``)                    15 um   11.9 um
+partition  ring, with the bank multiplexers (``u_ring``)        15 um   13.2 um
+partition  link (``u_link``)                                    15 um   13.4 um
+partition  every register and clock gate                        20 um   14.9 um
+top        root gates and stream holds (``u_root_gates``)       20 um   19.6 um
+top        stitchers (``u_stitcher``)                           20 um   13.7 um
+top        read issuers (``u_read_issuer``)                     25 um   19.7 um
+top        register bridge (``u_reg_bridge``)                   25 um   17.7 um
+top        trigger path (``u_trigger_in``)                      25 um   18.2 um
+top        port buffers (``u_port_buffer*``)                    30 um   23.6 um
+top        every register and clock gate of the spine           40 um   33.1 um
+=========  ===================================================  ======  ========
+
+The reach follows from the delay of an unbuffered ECO wire at SS. A spare
+takes a wire from the existing driver and one back to the load. The table
+gives a path through a spare AND2x2, driven by a NAND2x1 and loading an
+INVx1, with both wires of the flow's average signal values (32.3 ohm and
+0.173 fF per um) and a 40 ps edge at the path's input, in the slow library.
+At 40 um the spare costs about 110 ps more than beside its driver, and the
+edge at its input stays near 120 ps, inside the library's limits. At 80 um
+the cost passes 220 ps. The top's reach of 40 um therefore serves a path
+with about 150 ps of slack once the ECO wire detours, and its groups of
+likely fixes have a nearer cluster. The partition's registers lie closer
+together, and its reach follows from the area it can spare. The ECO's own
+sign-off judges the real path.
+
+===========  ===========  =============  =============
+Each wire    Path delay   Slew at spare  Added by wire
+===========  ===========  =============  =============
+0 um         71 ps        30 ps          0 ps
+20 um        128 ps       75 ps          56 ps
+40 um        181 ps       123 ps         109 ps
+80 um        294 ps       220 ps         223 ps
+===========  ===========  =============  =============
+
+The partition keeps its outline. The spares are inserted after the
+floorplan, so the core is sized without them, and they count in the routed
+utilization, which was 52.76% without spares in release 1.1 and is 52.6% with them on the
+routed partition of release 1.2, whose repair came out smaller (run
+2026-12-22-release-1.2). The table gives the spares of each level, with
+their leakage at TT in the workload run; the partition's is one copy's, 524
+nW for all eight, and all spares together leak 0.17% of the standard cells'
+leakage (run 2026-12-22-release-1.2).
+
+=========  ========  ======  ==========  ==========================  ===========
+Level      Clusters  Cells   Area        Share of standard-cell area  Leakage, TT
+=========  ========  ======  ==========  ==========================  ===========
+partition  36        468     62.46 um2   1.79%                       65.5 nW
+top        77        1,155   154.93 um2  1.09%                       173.8 nW
+=========  ========  ======  ==========  ==========================  ===========
+
+Spare cells are kept out of timing repair and buffer removal by a
+do-not-touch mark on each cell and tie net, and their placements are locked
+after the first legalization. They are kept out of the scan chains, because
+a flop with a tied clock cannot shift, and a spare on a chain would have to
+be cut out again when a fix uses it. Every spare input is routed on its tie
+net in the base layout, which shows that the router reaches each spare's
+pins.
+
+A spare flop used in a fix takes its clock from the leaf net, or the spare
+clock gate's output, that clocks the registers it works with, which adds one
+sink to that net. Every used spare flop joins a scan chain. It is wired
+between two flops of that net's chain (``SI`` from the first one's ``QN``,
+its ``QN`` to the second one's ``SI``, ``SE`` from the chain's ``scan_en``
+net), so the chain's length and inversion count change, and its
+description in the hand-off is written again. A chain at 600 flops takes
+none. A change in the partition holds in all eight copies. Until it is used,
+a spare flop is a register with a tied clock that holds no function.
+
+Sign-off takes unused spares without entries. Its constrained check counts
+no register with a tied clock as unclocked, and structure, equiv, rtl and
+gatesim pass with the spares in place, since their outputs drive nothing
+(run 2026-12-22-spares, placed trial of the partition). The flow's own
+constraint check lists the tied clock pins and passes only spare cells.
+
+The spares cannot serve a fix that repeats in each of the 24 pending
+entries, which needs more gates of one kind than the table's clusters hold,
+nor one that needs a new signal between the top and a partition, since the
+partition has no spare pin. Either needs new base layers.
+
+The hand-off lists every spare by name, cell and place (integration notes,
+section 10).
 
 13 Targets
 ==========
