@@ -92,11 +92,10 @@ SIGNOFF PASS for the partition ``smw_band`` and for the top ``smw_top``, and
 the project's own checks passed on the same layouts (run
 2026-12-22-release-1.2). ``signoff/pending`` is empty. Commit ``441b11e``
 holds that record. The release run, ``make signoff`` with ``--release`` from
-a clean checkout of ``441b11e`` with an empty build folder, gave SIGNOFF PASS
-for the partition with every recorded figure within tolerance; the top's
-verdict and ``make handoff`` had not finished when these notes were written,
-so release 1.2 is not yet released on that run (run 2026-12-22-release-1.2,
-section 4).
+a clean checkout of ``441b11e`` with an empty build folder, rebuilt both
+routed DEFs bit for bit alike and gave SIGNOFF PASS for both levels with
+every recorded figure within tolerance, and the project's checks passed
+again (run 2026-12-22-release-1.2, section 4).
 
 3 Contents of the hand-off
 ==========================
@@ -110,7 +109,7 @@ the scan chain description and the test-mode settings, the power and IR
 figures with the testbench runs, windows and activity files behind them, and
 the list of every spare cell with its name, cell and place
 (``LEVEL/spares/``). The release record lists the sums of every file
-(not yet given: see section 2).
+(run 2026-12-22-release-1.2, section 4).
 
 4 The metal-only change, tried
 ==============================
