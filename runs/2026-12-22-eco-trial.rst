@@ -228,8 +228,8 @@ for the top (segment cycles 130, overruns 0, latency 8 cycles; the same four
 mutants survive as in release 1.1's draw), in runs made on the first base of
 this trial. On the base of section 2, ``make eco-checks`` gave ``SCAN SHIFT
 PASS`` and ``XPROP PASS`` on the changed netlist with the base's chain
-list; ``make eco-bench``, the stream hold bench on the patched RTL, had not
-finished when this record was written.
+list, and ``make eco-bench`` passed the stream hold bench on the patched
+RTL in all twelve testbench runs.
 
 Sign-off's equivalence compares only with ``scan_en`` at 0, where the change
 does nothing, so the new function rests on the script's check of constant
