@@ -117,7 +117,7 @@ def area(library, master):
     return width * height
 
 
-def write_figures(path, level, layout, mix, mix_source, spares, complete, sites, areas, reached):
+def write_figures(path, level, layout, mix, mix_source, spares, complete, clusters_used, sites, areas, reached):
     (distance, register, cluster), registers = reached
     by_cell = defaultdict(lambda: [0, 0, 0, 0.0])
     for spare in spares:
@@ -125,7 +125,8 @@ def write_figures(path, level, layout, mix, mix_source, spares, complete, sites,
         row[0] += 1
         row[1] += spare.state == spare_cells.UNUSED
         row[2] += spare.state == spare_cells.USED
-        row[3] += areas[spare.name]
+        row[3] += areas[spare.name] if spare.state == spare_cells.UNUSED else 0.0
+    used_area = sum(areas[spare.name] for spare in spares if spare.state == spare_cells.USED)
     kinds = [f"{kind} {master}" for kind, master in sorted(mix.items()) if kind != spare_cells.TIE_KIND]
 
     lines = [f"Spare cells of {level}", "",
@@ -134,7 +135,7 @@ def write_figures(path, level, layout, mix, mix_source, spares, complete, sites,
     lines += [f"{'':20}{', '.join(kinds[start:start + 3])}" for start in range(0, len(kinds), 3)]
     lines += ["",
              "Spare cells by type", "",
-             f"{'cell':26}{'spares':>8}{'unused':>8}{'used':>8}{'area um2':>12}"]
+             f"{'cell':26}{'spares':>8}{'unused':>8}{'used':>8}{'unused um2':>12}"]
     for master, (count, unused, used, cell_area) in sorted(by_cell.items()):
         lines.append(f"{master:26}{count:>8}{unused:>8}{used:>8}{cell_area:>12.3f}")
     total = [sum(row[column] for row in by_cell.values()) for column in range(4)]
@@ -145,17 +146,21 @@ def write_figures(path, level, layout, mix, mix_source, spares, complete, sites,
               f"{'spare cells':20}{total[3]:>12.3f} um2",
               f"{'standard cells':20}{standard:>12.3f} um2, every cell but fill, decap, taps and macros",
               f"{'share':20}{100.0 * total[3] / standard:>12.3f} %"]
+    if total[2]:
+        lines += [f"{'used spares':20}{used_area:>12.3f} um2 in {total[2]} cells, counted as standard cells"]
 
     centre_x, centre_y = sites[cluster]
     lines += ["", "Clusters", "",
               f"{'complete':20}{len(complete):>12}",
+              f"{'with a used cell':20}{len(clusters_used):>12}",
               f"{'reach':20}{distance:>12.1f} um, from {register}",
               f"{'':20}to {cluster}, centred at {centre_x:.2f}, {centre_y:.2f} um",
               "",
               f"The reach is the largest Manhattan distance from any of the level's {registers} registers and",
               "clock gates (DFF*, SDF*, ICG*), spare cells left out, to the centre of the nearest complete",
-              "cluster, which is the mean of its cells' centres. x and y in the list are each cell's placed",
-              "origin as the layout gives it."]
+              "cluster, which is the mean of its cells' centres. A cluster is complete while none of its",
+              "cells is used. Used spares count as standard cells, not as spare area. x and y in the list",
+              "are each cell's placed origin as the layout gives it."]
     Path(path).write_text("\n".join(lines) + "\n")
     return lines
 
@@ -223,7 +228,11 @@ def main():
         if faults:
             raise SpareError("\n".join(faults))
 
-        complete = sorted(clusters)
+        complete = sorted(cluster for cluster, members in clusters.items()
+                          if all(spare.state == spare_cells.UNUSED for spare in members))
+        clusters_used = sorted(set(clusters) - set(complete))
+        if not complete:
+            raise SpareError("every cluster has a used cell")
         sites = {}
         for cluster in complete:
             points = [centre(design, library, spare.name) for spare in clusters[cluster]]
@@ -244,9 +253,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_list(out / f"{level}_spares.csv", design, spares)
     lines = write_figures(out / f"{level}_spares.txt", level, args.def_file, mix, mix_source, spares, complete,
-                          sites, areas, reached)
+                          clusters_used, sites, areas, reached)
     print("\n".join(lines))
-    print(f"SPARES PASS {len(spares)} cells in {len(complete)} clusters, list in {out / (level + '_spares.csv')}")
+    used = sum(spare.state == spare_cells.USED for spare in spares)
+    print(f"SPARES PASS {len(spares)} cells in {len(clusters)} clusters, {used} used, "
+          f"list in {out / (level + '_spares.csv')}")
     return 0
 
 

@@ -71,7 +71,12 @@ def test_wired_spare_listed_as_used(tmp_path):
     ])
     code, output = spare_list(tmp_path, layout)
     assert code == 0, output
-    assert "NAND2x1_ASAP7_75t_R              2       1       1       0.175" in output
+    # The used NAND counts as a standard cell: only the unused one's
+    # area is spare, and its cluster is no longer complete.
+    assert "NAND2x1_ASAP7_75t_R              2       1       1       0.087" in output
+    assert "used spares                0.087 um2 in 1 cells, counted as standard cells" in output
+    assert "complete                       1" in output
+    assert "with a used cell               1" in output
     assert {row["instance"]: row["state"] for row in rows(tmp_path)}["spare_c000_nand2"] == "used"
 
 

@@ -96,6 +96,51 @@ report_tns -min -digits 3         >> $prefix.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
 
+# ------------------------------------------------------------
+# Named paths
+# ------------------------------------------------------------
+
+# The record ports' ready inputs to their port buffer's clock gates
+# and to any register, and the scan enable to the partitions' band
+# registers, which shift mode times ahead of a capture cycle.
+proc named_slack {delay args} {
+  set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return [list none -]
+  }
+  set path [lindex $paths 0]
+  return [list [format %.1f [sta::time_sta_ui [$path slack]]] [get_full_name [[$path vertex] pin]]]
+}
+
+set named [open ${prefix}_paths.tsv w]
+puts $named [join {path setup_ps setup_endpoint hold_ps hold_endpoint} "\t"]
+foreach port {0 1} {
+  set enables {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    if {[string match "u_port_buffer$port/*" [get_full_name $gate]]} {
+      lappend enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    }
+  }
+  if {[llength $enables] == 0} {
+    error "no clock gate found in u_port_buffer$port"
+  }
+  set from [get_ports rec${port}_ready]
+  puts $named [join [concat rec${port}_ready_to_gates [named_slack max -from $from -to $enables] \
+    [named_slack min -from $from -to $enables]] "\t"]
+  puts $named [join [concat rec${port}_ready [named_slack max -from $from] [named_slack min -from $from]] "\t"]
+}
+# Linking flattens the partitions, so the scan enable's path to their
+# band pins is found through the spare OR2 cells that a change wires
+# to it. Unused spares have tied inputs and give no path.
+set spare_or2 [get_pins -quiet spare_c*_or2/Y]
+if {[llength $spare_or2] == 0} {
+  error "no spare OR2 cell found"
+}
+puts $named [join [concat scan_en_through_spare_or2 \
+  [named_slack max -from [get_ports scan_en] -through $spare_or2] \
+  [named_slack min -from [get_ports scan_en] -through $spare_or2]] "\t"]
+close $named
+
 # One line of the summary table, times in ps
 set figures [list $mode $corner \
   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
