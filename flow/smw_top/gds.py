@@ -54,5 +54,14 @@ if partition is None or partition.is_empty():
 if empty:
     sys.exit(f"gds: no layout for {', '.join(sorted(set(empty)))}")
 
-layout.write(out_path)
+# ------------------------------------------------------------
+# Output
+# ------------------------------------------------------------
+
+# The writer stamps the library and every cell with the time of
+# writing. Zero dates let two builds of one DEF give the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_path, save_options)
 print(f"gds: wrote {out_path} with top cell {top.name}")
