@@ -17,7 +17,8 @@ ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
 ECO_BASE        ?= $(TOP)
 ECO_BASE_TARGET  = $(if $(filter $(TOP),$(ECO_BASE)),final-top)
 
-.PHONY: eco rtl-eco synth-eco eco-top gds-eco picture-eco eco-bench eco-checks eco-trial signoff-eco clean-eco
+.PHONY: eco rtl-eco synth-eco eco-top gds-eco views-eco picture-eco eco-bench eco-checks checks-eco eco-trial signoff-eco \
+  clean-eco
 
 # The release's base layers come from make layout; the change on them
 # from make eco, which synthesizes the patched RTL and builds the base
@@ -68,14 +69,16 @@ synth-eco: rtl-eco $(TOP_VIEWS_TARGET)
 # The change runs on copies of the routed top's database and
 # parasitics, which are removed once its own files are written, and
 # on the top's geometry, which places the crossing streams' blocks.
+# The bump sources and chain list of the base serve the change as
+# they are, since no cell or pin moves.
 ECO_LAYOUT_STAMP    = $(ECO)/final.sha256
 ECO_LAYOUT_LOG      = $(ECO)/final.log
 ECO_LAYOUT_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/geometry.tcl $(TOP_LAYOUT_INPUTS) \
-  flow/smw_top/eco_spares.tcl $(ECO_CHANGE)
+  $(ECO_BASE)/VDD.vsrc $(ECO_BASE)/VSS.vsrc $(ECO_BASE)/scan_chains.txt flow/smw_top/eco_spares.tcl $(ECO_CHANGE)
 ECO_LAYOUT_SETTINGS = $(TOP_LAYOUT_SETTINGS) change=$(ECO_CHANGE)
 ECO_LAYOUT_COMMAND  = mkdir -p $(ECO) && \
   cp $(ECO_BASE)/final.odb $(ECO)/base.odb && cp $(ECO_BASE)/final.spef $(ECO)/base.spef && \
-  cp $(ECO_BASE)/geometry.tcl $(ECO)/geometry.tcl && \
+  cp $(ECO_BASE)/geometry.tcl $(ECO_BASE)/VDD.vsrc $(ECO_BASE)/VSS.vsrc $(ECO_BASE)/scan_chains.txt $(ECO)/ && \
   $(let TOP,$(ECO),$(TOP_PNR_ENV)) TOP_SDC=$(TOP_FLOW_SDC) ECO_CHANGE=$(ECO_CHANGE) \
     $(PNR) flow/smw_top/eco_spares.tcl && \
   rm -f $(ECO)/base.odb $(ECO)/base.spef
@@ -95,6 +98,21 @@ ECO_GDS_COMMAND  = $(let TOP,$(ECO),$(TOP_GDS_COMMAND))
 
 gds-eco: eco-top
 	$(call stage,ECO_GDS)
+
+# ------------------------------------------------------------
+# Abstract, timing models and mode constraints
+# ------------------------------------------------------------
+
+# The top's own view stage, one corner or mode a session, on the
+# changed layout
+ECO_VIEWS_STAMP    = $(ECO)/views.sha256
+ECO_VIEWS_LOG      = $(ECO)/views.log
+ECO_VIEWS_INPUTS   = $(let TOP,$(ECO),$(TOP_VIEWS_INPUTS))
+ECO_VIEWS_SETTINGS = $(TOP_VIEWS_SETTINGS)
+ECO_VIEWS_COMMAND  = $(let TOP,$(ECO),$(TOP_VIEWS_COMMAND))
+
+views-eco: eco-top
+	$(call stage,ECO_VIEWS)
 
 # The changed nets, highlighted over the part of the spine that holds
 # them
@@ -131,8 +149,29 @@ eco-checks: eco-top
 	  BAND_GATE_CHAINS=$(ECO_BAND_CHAINS) || status=1; \
 	exit $$status
 
-# Release 1.2 tries the change: its base layers, timing, routing and
-# function, in a folder of its own. Release 1.3 signs it off whole.
+# The project's checks on the changed top, as checks runs them on the
+# base: scan shift and the four-state run, the shift run with moving
+# band inputs, flat timing in every mode, the timing models against
+# flat timing, power, cells and drop, and the spare list. Each runs
+# whatever the others give.
+ECO_POWER_RUN ?= $(BUILD)/power/final-eco
+ECO_SPARES     = $(BUILD)/spares_eco
+
+checks-eco: eco views-eco
+	status=0; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory shift-hold || status=1; \
+	$(MAKE) --no-print-directory shift-hold-power || status=1; \
+	$(MAKE) --no-print-directory flat-timing-top TOP=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory views-check TOP=$(ECO) VIEWS_CHECK=$(BUILD)/views_check_eco || status=1; \
+	$(MAKE) --no-print-directory power TOP=$(ECO) POWER_RUN=$(ECO_POWER_RUN) POWER_STAGE=final \
+	  POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(ECO)/final.spef || status=1; \
+	$(MAKE) --no-print-directory spares-top TOP=$(ECO) SPARES=$(ECO_SPARES) || status=1; \
+	exit $$status
+
+# A trial of the change's base layers, timing, routing and function,
+# in a folder of its own
 ECO_TRIAL_OUT ?= $(BUILD)/so_eco_trial
 
 eco-trial: eco
@@ -140,8 +179,12 @@ eco-trial: eco
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top_eco.toml -D base=$(ECO_BASE) \
 	  --only frozen,slack,routing,equiv --out $(ECO_TRIAL_OUT)
 
-signoff-eco: eco eco-bench eco-checks
-	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top_eco.toml -D base=$(ECO_BASE) $(SIGNOFF_FLAGS) \
+# The shipped top, with every check. The partition's passing run on
+# the same GDS must come first.
+SIGNOFF_JOBS_ECO ?= $(SIGNOFF_JOBS_TOP)
+
+signoff-eco: eco views-eco
+	signoff run -j $(SIGNOFF_JOBS_ECO) signoff/smw_top_eco.toml -D base=$(ECO_BASE) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/smw_top_eco
 
 clean-eco:

@@ -45,7 +45,8 @@ scan-top:
 
 # Every output counts as control except the data buses, which are
 # qualified by a valid or an acknowledge, and the scan outputs, which
-# show a chain's last flop outside shift.
+# show a chain's last flop outside shift. The top's run names the
+# functional test controls, since the streams' hold follows scan_en.
 BAND_DATA_OUTPUTS = link_data cfg_rdata scan_out
 TOP_DATA_OUTPUTS  = rec0_data rec1_data axi_rdata scan_out
 
@@ -57,7 +58,7 @@ xprop-band:
 xprop-top:
 	python3 scripts/xprop_check.py --top smw_top --netlist $(TOP_GATE_NETLIST) --netlist $(BAND_GATE_NETLIST) \
 	  $(GATE_MODELS) --clock clk:1.0 --clock reg_clk:2.0 --reset rst_n --reset reg_rst_n \
-	  --hold rec0_ready=1 --hold rec1_ready=1 --hold axi_bready=1 --hold axi_rready=1 \
+	  --hold scan_en=0 --hold test_mode=0 --hold rec0_ready=1 --hold rec1_ready=1 --hold axi_bready=1 --hold axi_rready=1 \
 	  --data '$(TOP_DATA_OUTPUTS)' \
 	  --simulator '$(SIM_GATE)' --out $(TOP)/xprop_$(call GATE_RUN_NAME,$(TOP_GATE_NETLIST))
 

@@ -73,15 +73,17 @@ signoff-band: layout
 signoff-top: layout
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
-# The top's sign-off looks for a passing run of the partition on the
-# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=2 runs
-# the project checks beside it.
-SIGNOFF_PARALLEL ?= 1
+# The tops' sign-off looks for a passing run of the partition on the
+# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=3 runs
+# the project checks of the base and of the shipped top beside it,
+# and SIGNOFF_TOPS_PARALLEL=2 judges both tops at once.
+SIGNOFF_PARALLEL      ?= 1
+SIGNOFF_TOPS_PARALLEL ?= 1
 
-signoff: layout
+signoff: layout eco views-eco
 	status=0; \
-	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks checks-eco signoff-band || status=1; \
+	$(MAKE) --keep-going -j$(SIGNOFF_TOPS_PARALLEL) signoff-top signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------
@@ -89,8 +91,11 @@ signoff: layout
 # ------------------------------------------------------------
 
 # One folder a level, each file under the level's name, and the
-# power and IR figures of the run made on exactly these layouts.
-HANDOFF_POWER_RUN ?= $(BUILD)/power/final-final
+# power and IR figures of the run made on exactly these layouts. The
+# top handed off is the shipped one, the base with the change in its
+# metal layers.
+HANDOFF_TOP       ?= $(ECO)
+HANDOFF_POWER_RUN ?= $(ECO_POWER_RUN)
 HANDOFF_SCAN_ARGS  = $(addprefix --lef ,$(KIT_LEFS)) --stitch-list smw_band=$(BAND)/scan_chains.txt
 HANDOFF_TOP_GROUPS = --group '^band[0-9]+_' --group '^rec[0-9]+_' --group '^axi_' --group '^trig_' --group '^ts_'
 HANDOFF_BAND_GROUPS = --group '^band_' --group '^link_' --group '^cfg_' --group '^cmd_' --group '^acq_'
@@ -131,18 +136,18 @@ HANDOFF_POWER = mkdir -p $(2)/power && \
 
 # The power run copies its inputs once, so a run left from an earlier
 # layout is refused rather than handed off.
-handoff-power: layout
-	test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt || $(MAKE) --no-print-directory power POWER_STAGE=final \
-	  POWER_RUN=$(HANDOFF_POWER_RUN) POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || \
+handoff-power: layout eco
+	test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt || $(MAKE) --no-print-directory power POWER_STAGE=final TOP=$(HANDOFF_TOP) \
+	  POWER_RUN=$(HANDOFF_POWER_RUN) POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(HANDOFF_TOP)/final.spef || \
 	  echo "handoff: the power run missed a target, as its report says"
 	test -s $(HANDOFF_POWER_RUN)/report/power.rpt && test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt
-	for pair in top.def:$(TOP)/final.def band.def:$(BAND)/final.def top.spef:$(TOP)/final.spef \
-	    band.spef:$(BAND)/final.spef top.v:$(TOP)/final.v band.v:$(BAND)/final.v; do \
+	for pair in top.def:$(HANDOFF_TOP)/final.def band.def:$(BAND)/final.def top.spef:$(HANDOFF_TOP)/final.spef \
+	    band.spef:$(BAND)/final.spef top.v:$(HANDOFF_TOP)/final.v band.v:$(BAND)/final.v; do \
 	  cmp -s $(HANDOFF_POWER_RUN)/inputs/$${pair%%:*} $${pair#*:} || \
 	    { echo "handoff: $(HANDOFF_POWER_RUN) was made on another $${pair#*:}"; exit 1; }; \
 	done
 
-handoff: layout views-top handoff-power
+handoff: layout views-eco handoff-power
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 
@@ -159,22 +164,25 @@ handoff: layout views-top handoff-power
 	$(call HANDOFF_POWER,smw_band,$(HANDOFF)/smw_band)
 	$(SPARES_BAND) --out $(HANDOFF)/smw_band/spares
 
-	$(call HANDOFF_LAYOUT,$(TOP),$(HANDOFF)/smw_top,smw_top)
-	$(call HANDOFF_TIMING,$(TOP),$(HANDOFF)/smw_top,smw_top)
+	$(call HANDOFF_LAYOUT,$(HANDOFF_TOP),$(HANDOFF)/smw_top,smw_top)
+	$(call HANDOFF_TIMING,$(HANDOFF_TOP),$(HANDOFF)/smw_top,smw_top)
 	mkdir -p $(HANDOFF)/smw_top/abstract $(HANDOFF)/smw_top/constraints/source $(HANDOFF)/smw_top/test
-	cp $(TOP)/views/smw_top.lef $(HANDOFF)/smw_top/abstract/
-	python3 scripts/port_table.py --lef $(TOP)/views/smw_top.lef --macro smw_top $(HANDOFF_TOP_GROUPS) \
+	cp $(HANDOFF_TOP)/views/smw_top.lef $(HANDOFF)/smw_top/abstract/
+	python3 scripts/port_table.py --lef $(HANDOFF_TOP)/views/smw_top.lef --macro smw_top $(HANDOFF_TOP_GROUPS) \
 	  --csv $(HANDOFF)/smw_top/abstract/smw_top_ports.csv --rst $(HANDOFF)/smw_top/abstract/smw_top_ports.rst
-	cp $(foreach mode,$(TOP_VIEW_MODES),$(TOP)/views/smw_top_$(mode).sdc) $(HANDOFF)/smw_top/constraints/
+	cp $(foreach mode,$(TOP_VIEW_MODES),$(HANDOFF_TOP)/views/smw_top_$(mode).sdc) $(HANDOFF)/smw_top/constraints/
 	cp constraints/smw_top/func.sdc constraints/smw_top/shift.sdc constraints/smw_top/capture.sdc \
 	  constraints/smw_top/smw_top.sdc constraints/smw_top/views.sdc $(HANDOFF)/smw_top/constraints/source/
-	python3 scripts/scan_description.py --top smw_top --partition smw_band --netlist $(TOP)/final.v \
-	  --netlist $(BAND)/final.v $(HANDOFF_SCAN_ARGS) --stitch-list smw_top=$(TOP)/scan_chains.txt \
+	python3 scripts/scan_description.py --top smw_top --partition smw_band --netlist $(HANDOFF_TOP)/final.v \
+	  --netlist $(BAND)/final.v $(HANDOFF_SCAN_ARGS) --stitch-list smw_top=$(HANDOFF_TOP)/scan_chains.txt \
 	  --csv $(HANDOFF)/smw_top/test/smw_top_scan_chains.csv --settings $(HANDOFF)/smw_top/test/smw_top_test_modes.txt \
-	  $(foreach mode,$(TOP_VIEW_MODES),--mode-sdc $(mode)=$(TOP)/views/smw_top_$(mode).sdc) $(HANDOFF_SHIFT_HOLDS)
+	  $(foreach mode,$(TOP_VIEW_MODES),--mode-sdc $(mode)=$(HANDOFF_TOP)/views/smw_top_$(mode).sdc) $(HANDOFF_SHIFT_HOLDS)
 	$(call HANDOFF_POWER,smw_top,$(HANDOFF)/smw_top)
-	cp $(TOP)/VDD.vsrc $(TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
-	$(SPARES_TOP) --out $(HANDOFF)/smw_top/spares
+	cp $(HANDOFF_TOP)/VDD.vsrc $(HANDOFF_TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
+	$(let TOP,$(HANDOFF_TOP),$(SPARES_TOP)) --out $(HANDOFF)/smw_top/spares
+	mkdir -p $(HANDOFF)/smw_top/change
+	cp $(ECO_PATCHES) $(ECO_CHANGE) $(HANDOFF)/smw_top/change/
+	cp $(ECO)/reports/eco_spares/bands.rpt $(ECO)/reports/eco_spares/nets.rpt $(HANDOFF)/smw_top/change/
 
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
