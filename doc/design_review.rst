@@ -496,9 +496,8 @@ gives each with the change that followed.
        only in shift.
      - medium
      - The ECO trial's equivalence proves functional mode unchanged, and
-       release 1.3 must add a gate-level shift run with toggling band
-       inputs.
-     - ECO trial (run 2026-12-22-eco-trial); open for release 1.3
+       release 1.3 adds a gate-level shift run with toggling band inputs.
+     - shift run (run 2026-12-22-shift-hold), row SH-5
    * - SP-13
      - An ECO route without the top's M7 blocks beside the crossing stream
        tracks can couple onto the streams again.
@@ -543,3 +542,100 @@ gives each with the change that followed.
      - low
      - The groups name the ring's instance as a whole and add the link.
      - specification, section 12.5
+
+Review of the scan-shift hold change
+------------------------------------
+
+Release 1.3 ships the metal-only change that closes every stream hold in
+scan shift (specification, sections 5.6 and 11). A review given the
+specification's description, the RTL patch and the change script worked
+four cases on the routed netlists: ``scan_en`` falling ahead of a capture
+edge, an unknown ``scan_en`` in the four-state run, the stuck-at faults of
+the used OR2 and of the hold gates in capture, and a partition whose band
+pins were moving when shift began. It found no functional fault. In func
+and capture the changed netlist behaves as the base, and in shift it holds
+all 2,056 band pins at 0. The table gives what it found with the change
+that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SH-1
+     - ``scan_en`` timed 200 ps after the last shift edge with a capture
+       edge 1 ns later: the new paths from ``scan_en`` through the OR2,
+       the enable tree and the hold gates to the partitions' input
+       registers miss setup at SS by 386 to 1,194 ps, and capture would
+       then see zeros or a mix of old and new bits. Func and capture hold
+       ``scan_en`` by case analysis, so only shift mode times the path, at
+       its 10 ns period. The partitions' own ``scan_en`` pins need more
+       time than the new paths, on the base as well.
+     - medium
+     - The specification and the integration notes require ``scan_en`` to
+       fall at least one shift period before the first capture edge. Flat
+       timing names the path from ``scan_en`` through the spare OR2 cells
+       and every path from ``scan_en`` in every mode, and gives the time
+       each needs at SS.
+     - flat timing of the shipped top (run 2026-12-22-release-1.3)
+   * - SH-2
+     - An unknown ``scan_en`` makes every scan flop's and clock gate's
+       enable unknown, so every control output is unknown on the base and
+       on the change alike. The four-state run held ``scan_en`` at 0 only
+       because unnamed inputs default to 0. With ``stream_open`` cleared by
+       reset the hold gives 0 at the band pins even with ``scan_en``
+       unknown.
+     - low
+     - The four-state run of the top names ``scan_en`` and ``test_mode``
+       at 0.
+     - four-state run of the base and of the shipped top (run
+       2026-12-22-release-1.3)
+   * - SH-3
+     - A stuck-at-0 on an OR2's ``scan_en`` input lets the streams move in
+       shift again, where no register samples a band pin, so no scan
+       pattern finds it in any of the eight bands. Every other stuck-at
+       fault of the OR2, the inverter and the 257 AND2 gates is set and
+       seen through the chains in capture, with ``acq_write`` loaded 1.
+       The section on test claimed that the hold removes no fault.
+     - medium
+     - The specification states the undetected fault and what shows it:
+       the supply current in shift or the shift run. A die with the fault
+       keeps release 1.2's shift power and works.
+     - specification, section 11; single-fault simulation of one band's
+       gates in the review
+   * - SH-4
+     - A stream open and moving when ``scan_en`` rises: the band pins fall
+       to 0 with ``scan_en``, the first shift edge loads the scan input,
+       and the band pins feed only the input registers, so nothing in the
+       partition misbehaves. The same bench fails 21 times on the base.
+     - note
+     - none needed
+     - gate-level run of the review on the changed netlist
+   * - SH-5
+     - Before release 1.3 only the change script's constant check saw the
+       change act in shift. The scan shift run, the hold bench and
+       equivalence cannot.
+     - medium
+     - A gate-level shift run of the top with every band input toggling
+       watches every partition band pin in every shift cycle, and must
+       pass on the change and fail on the base.
+     - shift run (run 2026-12-22-shift-hold), part of ``make signoff``
+   * - SH-6
+     - The specification's hold and test sections and the integration
+       notes still described release 1.2's shift behaviour.
+     - low
+     - Sections 5.6 and 11 and the integration notes' test section
+       describe release 1.3.
+     - specification, sections 5.6 and 11
+   * - SH-7
+     - Equivalence with ``scan_en`` at 0 proves the changed layout equal
+       to the patched and to the unpatched RTL alike, so its pass shows
+       only that func and capture are unchanged.
+     - note
+     - The function in shift rests on the shift run, not on equivalence,
+       and the release notes say so.
+     - shift run (run 2026-12-22-shift-hold)

@@ -352,10 +352,16 @@ that the tester holds in shift. Clock gates take ``scan_en`` on their test
 enable, and every other input may be left at 0 during shift.
 
 The eight ``stream_open`` registers of the stream hold lie in the top's
-chains. In shift they carry chain data and open their streams whenever a 1
-passes, so the band inputs should be held constant, at 0 for instance,
-during shift to keep the stream wires quiet. In capture each stream passes
-only if its ``stream_open`` was loaded with 1 (specification, section 11).
+chains. From release 1.3 ``scan_en`` closes every hold in shift, so the
+partitions' band pins stay at 0 whatever the chain data and the band inputs
+do, and the band inputs may move during shift (specification, section
+5.6). In release 1.2 and earlier a stream opened whenever a 1 passed
+through its ``stream_open``. The change asks two things of ``scan_en``. It
+must fall at least one shift period, 10 ns, before the first capture edge,
+since it now also reaches every partition's input registers through the
+hold gates, and it must be held at 0 in func and capture, as before. In
+capture each stream passes only if its ``stream_open`` was loaded with 1
+(specification, section 11).
 
 ===========  ===================================  =====================================
 Mode         Clocks                               Held ports

@@ -418,6 +418,16 @@ hold stays open, or through DRAIN_READ and IDLE, where it closes for at least
 two cycles whose beats are unwritten in any case. A core reset clears
 ``stream_open`` with the channel state.
 
+From release 1.3 scan shift closes every hold too. The gates take
+``stream_open & !scan_en``, so while ``scan_en`` is high every band pin of
+every partition stays at 0, whatever the chain data in ``stream_open`` and
+the samples at the pins. Release 1.3 makes this by a metal-only change on
+the routed top of release 1.2: in each band a spare OR2 of the
+``stream_open`` register's inverted output and ``scan_en`` goes in ahead of
+the inverter that drives the band's 257 gates, and no cell is added, moved
+or resized (section 12.5). In func and capture ``scan_en`` is low and the
+hold behaves as described above.
+
 Each gate stands where its stream meets the spine, right behind the pin
 buffer that every input receives (section 12.2), so only the pin buffers
 and the short wires to the gates still follow the samples. The first beat
@@ -673,18 +683,32 @@ chains are stitched in the layout. In the top they keep the flops behind one
 clock gate together, since shift paths between gated branches needed hold
 buffers for the skew between them.
 
-The ``stream_open`` registers are scan flops in the top's chains. In shift
-their outputs carry chain data, so a stream passes to its partition in every
-shift cycle in which its bit is 1, and the band inputs should be held
-constant during shift to keep that power off the tester's budget. In capture
-each hold follows its loaded bit: a pattern that tests a stream path loads 1
-into its ``stream_open`` and into the partition's ``acq_write``, whose input
-register's gate it opens, and one that tests a gate's enable pin loads 0
-with a 1 on the stream. A second capture pulse reloads ``stream_open`` from
-the channel state. Each stuck-at fault of the gates, the enable trees and
-the stream wires can therefore be set and seen through the chains, so the
-hold removes no fault from the stream paths' coverage. No pattern generator
-has been run on the block, so this is reasoned and not measured.
+The ``stream_open`` registers are scan flops in the top's chains. Up to
+release 1.2 a stream passed to its partition in every shift cycle in which
+its ``stream_open`` bit was 1. From release 1.3 ``scan_en`` closes every hold
+in shift (section 5.6), so the band pins of the partitions stay at 0 and the
+band inputs may move freely during shift. ``scan_en`` must fall at least one
+shift period, 10 ns, before the first capture edge. Shift mode times the
+path from ``scan_en`` through the hold gates to the partitions' input
+registers at that period. Flat timing at SS gives the time that ``scan_en``
+needs to settle, the period less the slack, for that path and for every
+path from ``scan_en`` (run 2026-12-22-release-1.3), and both lie far
+inside the shift period.
+
+In capture each hold follows its loaded bit: a pattern that tests a stream
+path loads 1 into its ``stream_open`` and into the partition's
+``acq_write``, whose input register's gate it opens, and one that tests a
+gate's enable pin loads 0 with a 1 on the stream. A second capture pulse
+reloads ``stream_open`` from the channel state. Every stuck-at fault of the
+hold gates, of the enable trees and inverters, of the stream wires and of
+the OR2 cells' other pins can be set and seen through the chains in this
+way. A stuck-at-0 on an OR2's ``scan_en`` input cannot: it only lets the
+streams move in shift again, where no register samples a band pin, so no
+scan pattern finds it, and only the supply current in shift or the shift
+run of section 14 shows it. Such a die keeps release 1.2's shift power and
+has no functional error. No pattern generator has been run on the block, so
+these statements rest on reasoning and on single-fault simulation of one
+band's gates, not on a measured coverage.
 
 The block has the three modes below.
 
@@ -1183,6 +1207,15 @@ zeros in words next to a run start, so it passes a hold that opens one
 cycle late. The hold bench fails that fault and a hold that never closes,
 each seeded into a copy of the root gates. It reaches inside the design,
 which sign-off's benches may not, so it runs in CI and not in sign-off.
+
+The hold in scan shift (section 5.6) is shown on the routed netlists, since
+sign-off's equivalence holds ``scan_en`` at 0. The shift run of the top with
+its eight partitions shifts random patterns through every chain while every
+band input of the top toggles at random in every cycle, and checks all
+2,056 band pins of the partitions in every shift cycle. It passes only
+when every one of them stays at 0. On the changed top it passes, and on the
+base top of release 1.2 it fails, so the run tells the two apart (run
+2026-12-22-shift-hold).
 
 The restart run found that a trigger in the first cycle in which its channel
 is in RUN reached the partitions' pending tables one cycle before their run

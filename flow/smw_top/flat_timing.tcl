@@ -136,6 +136,8 @@ set spare_or2 [get_pins -quiet spare_c*_or2/Y]
 if {[llength $spare_or2] == 0} {
   error "no spare OR2 cell found"
 }
+puts $named [join [concat scan_en [named_slack max -from [get_ports scan_en]] \
+  [named_slack min -from [get_ports scan_en]]] "\t"]
 puts $named [join [concat scan_en_through_spare_or2 \
   [named_slack max -from [get_ports scan_en] -through $spare_or2] \
   [named_slack min -from [get_ports scan_en] -through $spare_or2]] "\t"]
