@@ -95,7 +95,7 @@ def centre(design, library, name):
 
 
 def reach(design, library, sites, spare_names):
-    """The register or clock gate furthest from its nearest complete
+    """The register or clock gate furthest from its nearest
     cluster: (distance, register, cluster)."""
     worst = (0.0, None, None)
     count = 0
@@ -117,7 +117,8 @@ def area(library, master):
     return width * height
 
 
-def write_figures(path, level, layout, mix, mix_source, spares, complete, clusters_used, sites, areas, reached):
+def write_figures(path, level, layout, mix, mix_source, spares, complete, clusters_used, kind_reach, sites, areas,
+                  reached):
     (distance, register, cluster), registers = reached
     by_cell = defaultdict(lambda: [0, 0, 0, 0.0])
     for spare in spares:
@@ -151,16 +152,20 @@ def write_figures(path, level, layout, mix, mix_source, spares, complete, cluste
 
     centre_x, centre_y = sites[cluster]
     lines += ["", "Clusters", "",
-              f"{'complete':20}{len(complete):>12}",
+              f"{'clusters':20}{len(complete):>12}",
               f"{'with a used cell':20}{len(clusters_used):>12}",
               f"{'reach':20}{distance:>12.1f} um, from {register}",
-              f"{'':20}to {cluster}, centred at {centre_x:.2f}, {centre_y:.2f} um",
-              "",
+              f"{'':20}to {cluster}, centred at {centre_x:.2f}, {centre_y:.2f} um"]
+    for kind, ((kind_distance, kind_register, kind_cluster), left) in sorted(kind_reach.items()):
+        lines += [f"{'reach, unused ' + kind:20}{kind_distance:>12.1f} um, from {kind_register}",
+                  f"{'':20}to {kind_cluster}, over the {left} clusters whose {kind} is unused"]
+    lines += ["",
               f"The reach is the largest Manhattan distance from any of the level's {registers} registers and",
-              "clock gates (DFF*, SDF*, ICG*), spare cells left out, to the centre of the nearest complete",
-              "cluster, which is the mean of its cells' centres. A cluster is complete while none of its",
-              "cells is used. Used spares count as standard cells, not as spare area. x and y in the list",
-              "are each cell's placed origin as the layout gives it."]
+              "clock gates (DFF*, SDF*, ICG*), spare cells left out, to the centre of the nearest cluster,",
+              "which is the mean of its cells' centres. A kind that a change has used somewhere is",
+              "measured again over the clusters where it is still unused. Used spares count as standard",
+              "cells, not as spare area. x and y in the list are each cell's placed origin as the layout",
+              "gives it."]
     Path(path).write_text("\n".join(lines) + "\n")
     return lines
 
@@ -228,11 +233,9 @@ def main():
         if faults:
             raise SpareError("\n".join(faults))
 
-        complete = sorted(cluster for cluster, members in clusters.items()
-                          if all(spare.state == spare_cells.UNUSED for spare in members))
-        clusters_used = sorted(set(clusters) - set(complete))
-        if not complete:
-            raise SpareError("every cluster has a used cell")
+        complete = sorted(clusters)
+        clusters_used = sorted(cluster for cluster, members in clusters.items()
+                               if any(spare.state == spare_cells.USED for spare in members))
         sites = {}
         for cluster in complete:
             points = [centre(design, library, spare.name) for spare in clusters[cluster]]
@@ -245,6 +248,16 @@ def main():
         reached = reach(design, library, sites, names)
         if reached[0][1] is None:
             raise SpareError(f"{args.def_file} has no register or clock gate outside the spares")
+
+        # A kind used in some clusters is measured again over the
+        # clusters where it is still unused.
+        kind_reach = {}
+        for kind in sorted({spare.kind for spare in spares if spare.state == spare_cells.USED}):
+            left = {cluster: sites[cluster] for cluster, members in clusters.items()
+                    if any(spare.kind == kind and spare.state == spare_cells.UNUSED for spare in members)}
+            if not left:
+                raise SpareError(f"every {kind} spare is used")
+            kind_reach[kind] = (reach(design, library, left, names)[0], len(left))
     except (SpareError, DefError, OSError) as error:
         for line in str(error).splitlines():
             print(f"SPARES FAIL {line}")
@@ -253,7 +266,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_list(out / f"{level}_spares.csv", design, spares)
     lines = write_figures(out / f"{level}_spares.txt", level, args.def_file, mix, mix_source, spares, complete,
-                          clusters_used, sites, areas, reached)
+                          clusters_used, kind_reach, sites, areas, reached)
     print("\n".join(lines))
     used = sum(spare.state == spare_cells.USED for spare in spares)
     print(f"SPARES PASS {len(spares)} cells in {len(clusters)} clusters, {used} used, "

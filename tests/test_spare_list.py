@@ -49,7 +49,7 @@ def test_good_layout_figures(tmp_path):
     assert "all                              8       8       0       1.079" in output
     assert "standard cells             2.114 um2" in output
     assert "share                     51.034 %" in output
-    assert "complete                       2" in output
+    assert "clusters                       2" in output
     # gate_a's centre (10.486, 5.535) to cluster 000's (1.41175, 2.9025)
     assert "reach                       11.7 um, from gate_a" in output
     assert "to spare_c000, centred at 1.41, 2.90 um" in output
@@ -72,11 +72,13 @@ def test_wired_spare_listed_as_used(tmp_path):
     code, output = spare_list(tmp_path, layout)
     assert code == 0, output
     # The used NAND counts as a standard cell: only the unused one's
-    # area is spare, and its cluster is no longer complete.
+    # area is spare, and the NAND kind is measured over the other cluster.
     assert "NAND2x1_ASAP7_75t_R              2       1       1       0.087" in output
     assert "used spares                0.087 um2 in 1 cells, counted as standard cells" in output
-    assert "complete                       1" in output
+    assert "clusters                       2" in output
     assert "with a used cell               1" in output
+    # Only cluster 001's NAND is left, so that kind reaches further
+    assert "reach, unused nand2" in output and "over the 1 clusters whose nand2 is unused" in output
     assert {row["instance"]: row["state"] for row in rows(tmp_path)}["spare_c000_nand2"] == "used"
 
 
