@@ -447,8 +447,8 @@ The integrator must supply the following:
 9 Open items and estimates
 ==========================
 
-Both levels of release 1.1 were signed off whole, and the verdicts stand in
-the release notes. Each level keeps within its share of the drop (section
+The partition, the base top and the shipped top of release 1.3 were
+signed off whole, and the verdicts stand in the release notes. Each level keeps within its share of the drop (section
 7.2).
 
 The following are estimates or were not checked in full:
@@ -464,7 +464,8 @@ The following are estimates or were not checked in full:
 * LVS traced the metal to the cells' pins and took the partitions as their
   pins, since the kit has no LVS deck.
 * Equivalence held ``scan_en`` low, so the scan paths are checked only by the
-  scan shift simulation of every chain.
+  scan shift simulation of every chain, and the hold in shift only by the
+  shift run with moving band inputs, on zero-delay cell models.
 * The idle power is 2.2% of full load on the testbench's counting samples
   and 2.6% with random samples, since each band stream is held behind its
   pin buffer while its channel writes no beats. The pin buffers still follow
@@ -490,7 +491,9 @@ its spine. ``make handoff`` writes the list of each level to
 ``LEVEL/spares/LEVEL_spares.csv``, one row a cell with its instance, cell,
 place, orientation, cluster and state, and the figures to
 ``LEVEL/spares/LEVEL_spares.txt``. A spare is unused while all its inputs
-lie on its tie net.
+lie on its tie net. The shipped top's list marks as used the eight OR2
+cells that release 1.3's change wired, and the change's patch, script and
+reports stand in ``smw_top/change/``.
 
 To use a spare, disconnect the inputs that the change needs from the tie
 net and wire them, and wire the output. Cells and places stay as they are,

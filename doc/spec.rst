@@ -1075,12 +1075,12 @@ their leakage at TT in the workload run; the partition's is one copy's, 524
 nW for all eight, and all spares together leak 0.17% of the standard cells'
 leakage (run 2026-12-22-release-1.2).
 
-=========  ========  ======  ==========  ==========================  ===========
+=========  ========  ======  ==========  ===========================  ===========
 Level      Clusters  Cells   Area        Share of standard-cell area  Leakage, TT
-=========  ========  ======  ==========  ==========================  ===========
-partition  36        468     62.46 um2   1.79%                       65.5 nW
-top        77        1,155   154.93 um2  1.09%                       173.8 nW
-=========  ========  ======  ==========  ==========================  ===========
+=========  ========  ======  ==========  ===========================  ===========
+partition  36        468     62.46 um2   1.79%                        65.5 nW
+top        77        1,155   154.93 um2  1.09%                        173.8 nW
+=========  ========  ======  ==========  ===========================  ===========
 
 Spare cells are kept out of timing repair and buffer removal by a
 do-not-touch mark on each cell and tie net, and their placements are locked
@@ -1111,8 +1111,16 @@ entries, which needs more gates of one kind than the table's clusters hold,
 nor one that needs a new signal between the top and a partition, since the
 partition has no spare pin. Either needs new base layers.
 
-The hand-off lists every spare by name, cell and place (integration notes,
-section 10).
+The hand-off lists every spare by name, cell, place and state (integration
+notes, section 10).
+
+Release 1.3 uses eight of the top's spares, one OR2x2 a band, for the hold
+in scan shift (section 5.6). A used spare counts as an ordinary cell in
+every figure: the top keeps 1,147 unused spares, 154.23 um2, and every
+register stays within 33.1 um of a cluster. Eight clusters lack their OR2,
+so an unused OR2 lies within 82.2 um of every register; a cluster's AO21
+with both AND inputs on one net serves as an OR2 as well (run
+2026-12-22-release-1.3).
 
 13 Targets
 ==========
