@@ -447,8 +447,9 @@ The integrator must supply the following:
 9 Open items and estimates
 ==========================
 
-The partition, the base top and the shipped top of release 1.3 were
-signed off whole, and the verdicts stand in the release notes. Each level keeps within its share of the drop (section
+Both levels of release 1.2 were signed off whole. Release 1.3's partition
+gave SIGNOFF PASS again, and the sign-off of its base top and shipped top
+is not finished, as the release notes say in section 2. Each level keeps within its share of the drop (section
 7.2).
 
 The following are estimates or were not checked in full:
