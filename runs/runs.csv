@@ -41,3 +41,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21-stream-hold,smw_top,final,0.015,0.000,0.015,,0,,80077,3ec01f1
 2026-12-21-release-1.1,smw_band,signoff,0.007,0.000,0.010,0,0,3539.7,20992,3ec01f1
 2026-12-21-release-1.1,smw_top,signoff,0.037,0.000,0.015,292,0,14126.6,80077,3ec01f1
+2026-12-22-release-1.2,smw_band,signoff,0.015,0.000,0.010,0,0,3494.1,20926,0abb005
+2026-12-22-release-1.2,smw_top,signoff,0.025,0.000,0.012,126,0,14245.5,81415,0abb005
+2026-12-22-eco-trial,smw_top_eco,eco,0.025,0.000,0.012,,,14245.5,81415,aa751d8
+2026-12-22-release-1.3,smw_band,signoff,0.015,0.000,0.010,0,0,3494.1,20926,9b421a6
+2026-12-22-release-1.3,smw_top,signoff stopped in drc,0.025,0.000,0.012,126,,14245.5,81415,9b421a6
+2026-12-22-release-1.3,smw_top_eco,signoff stopped in drc,0.025,0.000,0.012,,,14245.5,81415,9b421a6
