@@ -580,7 +580,9 @@ that followed.
        fall at least one shift period before the first capture edge. Flat
        timing names the path from ``scan_en`` through the spare OR2 cells
        and every path from ``scan_en`` in every mode, and gives the time
-       each needs at SS.
+       each needs at SS. ``make eco-paths``, part of the shipped top's
+       checks, fails unless shift mode times the paths through the OR2
+       cells at both corners; it fails on the base.
      - flat timing of the shipped top (run 2026-12-22-release-1.3)
    * - SH-2
      - An unknown ``scan_en`` makes every scan flop's and clock gate's

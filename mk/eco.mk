@@ -17,8 +17,8 @@ ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
 ECO_BASE        ?= $(TOP)
 ECO_BASE_TARGET  = $(if $(filter $(TOP),$(ECO_BASE)),final-top)
 
-.PHONY: eco rtl-eco synth-eco eco-top gds-eco views-eco picture-eco eco-bench eco-checks checks-eco eco-trial signoff-eco \
-  clean-eco
+.PHONY: eco rtl-eco synth-eco eco-top gds-eco views-eco picture-eco eco-bench eco-checks eco-paths checks-eco eco-trial \
+  signoff-eco clean-eco
 
 # The release's base layers come from make layout; the change on them
 # from make eco, which synthesizes the patched RTL and builds the base
@@ -164,10 +164,25 @@ checks-eco: eco views-eco
 	$(MAKE) --no-print-directory shift-hold || status=1; \
 	$(MAKE) --no-print-directory shift-hold-power || status=1; \
 	$(MAKE) --no-print-directory flat-timing-top TOP=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory views-check TOP=$(ECO) VIEWS_CHECK=$(BUILD)/views_check_eco || status=1; \
 	$(MAKE) --no-print-directory power TOP=$(ECO) POWER_RUN=$(ECO_POWER_RUN) POWER_STAGE=final \
 	  POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(ECO)/final.spef || status=1; \
 	$(MAKE) --no-print-directory spares-top TOP=$(ECO) SPARES=$(ECO_SPARES) || status=1; \
+	exit $$status
+
+# Shift mode must time the scan enable's new paths through the used
+# OR2 cells at every corner. The base has none, and fails this.
+ECO_PATHS_DIR ?= $(ECO)/flat
+
+eco-paths:
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  table=$(ECO_PATHS_DIR)/shift_$${corner}_paths.tsv; \
+	  awk -F'\t' '$$1 == "scan_en_through_spare_or2" { found = 1; if ($$2 == "none" || $$4 == "none") bad = 1 } \
+	    END { exit !found || bad }' $$table || { echo "eco-paths: no timed path from scan_en through the OR2 cells in $$table"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ECO PATHS PASS"; else echo "ECO PATHS FAIL"; fi; \
 	exit $$status
 
 # A trial of the change's base layers, timing, routing and function,
