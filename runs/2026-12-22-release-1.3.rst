@@ -49,8 +49,8 @@ Level         Checks passed before the run was stopped
 smw_top       lock, size, structure, design, bench, coverage, placement,
               crossings, equiv, grid, rtl, macros, gatesim, parasitics,
               electrical, power, slack, corners, mutants, LVS, IR
-smw_top_eco   the same, and frozen (3 of 3: base layers, pins and outline
-              against the rebuilt base)
+smw_top_eco   the same, frozen (3 of 3: base layers, pins and outline
+              against the rebuilt base) and routing (6 of 6, after 6,841 s)
 ============  ==============================================================
 
 DRC was the longest check. Its 986 windows took 1.3 to 6 minutes each on
@@ -59,9 +59,10 @@ implies about 0.7, and three or four ran at
 a time beside the timing audits and the routing tiles. After 70 minutes
 each top had judged 116 to 129 windows, which put the end some hours past
 the time available, so the base top's run was stopped at 22:12 and the
-shipped top's later. Neither top has a verdict, and clocks, sdc,
-constrained, exceptions, routing, levels, goals and record had not run or
-not ended. The shipped top's sign-off timing, read from the run's reports,
+shipped top's at 22:40, when its DRC had judged 145 windows and its
+timing audits had run for 90 minutes. Neither top has a verdict, and
+clocks, sdc, constrained, exceptions, levels, goals and record had not run
+or not ended, nor had the base top's routing. The shipped top's sign-off timing, read from the run's reports,
 keeps +24.6 ps of setup at SS and +11.6 ps of hold at FF in func and
 capture, equal to the base's, and its static drop read from the voltage
 files is 1.25% on VDD and 1.28% on VSS (8.74 and 8.96 mV). A trial
