@@ -86,7 +86,8 @@ project's checks passed on the base top and the shipped top. The sign-off
 runs of ``smw_top`` and ``smw_top_eco``, side by side, passed every check
 they finished (for the shipped top lock, design, bench, coverage, mutants,
 size, structure, placement, crossings, equiv, frozen, grid, rtl, macros,
-gatesim, parasitics, electrical, power, slack, corners, LVS and IR), but
+gatesim, parasitics, electrical, power, slack, corners, LVS, IR and
+routing), but
 their DRC had judged about an eighth of its 986 windows after 70 minutes on
 this machine and could not end in the time available. Both runs were
 stopped, so neither top has a verdict or a record, and the release run has
@@ -180,9 +181,9 @@ The following limits hold for this release.
 
 - Release 1.3 is not signed off. The DRC of the base top and of the
   shipped top, the shipped top's clock checks (port skew and clock slew),
-  the constraint checks that follow the timing audit, routing, levels,
-  goals and record were not finished, and the release run has not been
-  made (section 2).
+  the constraint checks that follow the timing audit, levels, goals and
+  record were not finished, and the release run has not been made
+  (section 2).
 - DRC is judged by the sign-off command on a sample of windows of each
   level, and markers in rules that the kit's own blocks also break are not
   judged.
