@@ -62,7 +62,11 @@ the time available, so the base top's run was stopped at 22:12 and the
 shipped top's at 22:40, when its DRC had judged 145 windows and its
 timing audits had run for 90 minutes. Neither top has a verdict, and
 clocks, sdc, constrained, exceptions, levels, goals and record had not run
-or not ended, nor had the base top's routing. The shipped top's sign-off timing, read from the run's reports,
+or not ended, nor had the base top's routing. A DRC-only run of the
+shipped top alone at fourteen jobs then judged 59 windows in 6.5 minutes,
+about 9 a minute, so each top's DRC takes about two hours on this machine,
+and a record run that judges the tops one after the other takes five to
+six hours. The shipped top's sign-off timing, read from the run's reports,
 keeps +24.6 ps of setup at SS and +11.6 ps of hold at FF in func and
 capture, equal to the base's, and its static drop read from the voltage
 files is 1.25% on VDD and 1.28% on VSS (8.74 and 8.96 mV). A trial
