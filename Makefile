@@ -10,8 +10,8 @@ STAMP := sh flow/stamp.sh
 help:
 	@echo "Partition stages: synth-band floorplan-band global-place-band place-band cts-band global-route-band route-band final-band gds-band views-band equiv-band"
 	@echo "Top stages: synth-top floorplan-top place-top cts-top global-route-top route-top clock-eco-top final-top gds-top views-top"
-	@echo "Metal-only change on the routed top: eco (rtl-eco synth-eco eco-top gds-eco picture-eco), views-eco, eco-bench eco-checks eco-paths, shift-hold shift-hold-power, checks-eco, eco-trial and signoff-eco"
-	@echo "Whole flow: layout, checks, signoff (both levels and the change to GDS, the project checks and sign-off of smw_band, smw_top and smw_top_eco), handoff"
+	@echo "Checks on the routed levels: checks (scan, four-state, equivalence, shift-hold shift-hold-power, flat-timing-top, views-check, power, spares)"
+	@echo "Whole flow: layout, checks, signoff (both levels to GDS, the project checks and sign-off of smw_band and smw_top), handoff"
 	@echo "Each stage reruns only when the content of its inputs or settings changes."
 
 # ------------------------------------------------------------

@@ -5,7 +5,7 @@
 # The top's scan shift run, with every band stream input toggled at
 # random in every cycle and every partition's band pins watched. A
 # run's folder is named after the netlist's folder and file
-# (build/shift_hold/smw_top_eco_final), and holds the summary, the log
+# (build/shift_hold/smw_top_final), and holds the summary, the log
 # and the activity of the shift from the cycle in which every chain is
 # full.
 SHIFT_HOLD        := $(BUILD)/shift_hold
@@ -14,8 +14,6 @@ SHIFT_HOLD_RUN    ?= $(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(TOP_GATE_NETLIST))
 SHIFT_HOLD_TOGGLE  = --toggle 'band[0-7]_valid' --toggle 'band[0-7]_data'
 SHIFT_HOLD_WATCH   = --watch 'u_band*/band_valid=0' --watch 'u_band*/band_data=0'
 
-SHIFT_HOLD_CHANGE ?= $(ECO)/final.v
-SHIFT_HOLD_BASE   ?= $(TOP)/final.v
 
 .PHONY: shift-hold shift-hold-top shift-hold-power shift-hold-power-top shift-hold-check
 
@@ -23,28 +21,21 @@ SHIFT_HOLD_BASE   ?= $(TOP)/final.v
 # Shift run of the top
 # ------------------------------------------------------------
 
-# Both versions of the routed top share the base's chain list.
 shift-hold-top:
 	python3 scripts/scan_shift.py --top smw_top --netlist $(TOP_GATE_NETLIST) --netlist $(BAND_GATE_NETLIST) \
 	  --chains $(TOP_GATE_CHAINS) $(TOP_NESTED) $(GATE_MODELS) --clock clk --clock reg_clk $(SCAN_HOLD) \
 	  --hold rst_n=1 --hold reg_rst_n=1 $(SHIFT_HOLD_TOGGLE) $(SHIFT_HOLD_WATCH) \
 	  --activity $(SHIFT_HOLD_RUN)/shift.saif --simulator '$(SIM_ACTIVITY)' --out $(SHIFT_HOLD_RUN)
 
-# The change must pass. The base must fail on the watched pins alone,
-# with every chain shifting, since release 1.2 opens the streams
-# whenever a 1 shifts through stream_open.
+# The routed top must hold every band pin still through the whole
+# shift, with every chain shifting.
 shift-hold:
-	status=0; \
-	$(MAKE) --no-print-directory shift-hold-top TOP_GATE_NETLIST=$(SHIFT_HOLD_CHANGE) \
-	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_CHAINS=$(TOP)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory shift-hold-top TOP_GATE_NETLIST=$(SHIFT_HOLD_BASE) \
-	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_CHAINS=$(TOP)/scan_chains.txt && status=1; \
-	base=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(SHIFT_HOLD_BASE))/summary.txt; \
-	if ! grep -q '^FAIL watch: ' $$base || grep '^FAIL ' $$base | grep -qv '^FAIL watch: '; then \
-	  echo "shift-hold: the base did not fail on its watched pins alone, see $$base"; status=1; \
-	fi; \
-	if [ $$status -eq 0 ]; then echo "SHIFT HOLD PASS"; else echo "SHIFT HOLD FAIL"; fi; \
-	exit $$status
+	if $(MAKE) --no-print-directory shift-hold-top TOP_GATE_NETLIST=$(TOP)/final.v \
+	    BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_CHAINS=$(TOP)/scan_chains.txt; then \
+	  echo "SHIFT HOLD PASS"; \
+	else \
+	  echo "SHIFT HOLD FAIL"; exit 1; \
+	fi
 
 # ------------------------------------------------------------
 # Power in shift
@@ -52,8 +43,7 @@ shift-hold:
 
 # Typical-corner power of the top's own cells and of partition u_band0
 # from a shift run's activity, with the routed layouts and their
-# extracted parasitics. TOP_LAYOUT names the top's folder (the base's
-# or the change's).
+# extracted parasitics. TOP_LAYOUT names the top's folder.
 TOP_LAYOUT         ?= $(TOP)
 SHIFT_POWER_ENV     = FLOW_DIR=$(CURDIR)/flow FLOW_THREADS=$(THREADS) POWER_SAIF=$(SHIFT_HOLD_RUN)/shift.saif
 
@@ -69,14 +59,12 @@ shift-hold-power-top:
 	  $(PNR) flow/power/power.tcl > $(SHIFT_HOLD_RUN)/power/band.log 2>&1 || \
 	  (tail -n 5 $(SHIFT_HOLD_RUN)/power/band.log; exit 1)
 
-# Power of both runs of shift-hold, side by side
+# Power of the routed top's shift run
 shift-hold-power:
-	$(MAKE) --no-print-directory shift-hold-power-top TOP_LAYOUT=$(ECO) \
-	  SHIFT_HOLD_RUN=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(SHIFT_HOLD_CHANGE))
 	$(MAKE) --no-print-directory shift-hold-power-top TOP_LAYOUT=$(TOP) \
-	  SHIFT_HOLD_RUN=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(SHIFT_HOLD_BASE))
-	python3 scripts/shift_power.py --run base=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(SHIFT_HOLD_BASE)) \
-	  --run change=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(SHIFT_HOLD_CHANGE)) --out $(SHIFT_HOLD)/power.txt
+	  SHIFT_HOLD_RUN=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(TOP)/final.v)
+	python3 scripts/shift_power.py --run top=$(SHIFT_HOLD)/$(call SHIFT_HOLD_NAME,$(TOP)/final.v) \
+	  --out $(SHIFT_HOLD)/power.txt
 
 # ------------------------------------------------------------
 # Any netlist

@@ -27,6 +27,8 @@ checks: layout
 	$(MAKE) --keep-going scan-band scan-top xprop-band xprop-top \
 	  BAND_GATE_NETLIST=$(BAND)/final.v TOP_GATE_NETLIST=$(TOP)/final.v || status=1; \
 	$(MAKE) equiv-band BAND_EQUIV_FROM=final || status=1; \
+	$(MAKE) shift-hold || status=1; \
+	$(MAKE) shift-hold-power || status=1; \
 	$(MAKE) flat-timing-top || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) power POWER_STAGE=final POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(TOP)/final.spef || status=1; \
@@ -73,17 +75,15 @@ signoff-band: layout
 signoff-top: layout
 	signoff run -j $(SIGNOFF_JOBS_TOP) signoff/smw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smw_top
 
-# The tops' sign-off looks for a passing run of the partition on the
-# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=3 runs
-# the project checks of the base and of the shipped top beside it,
-# and SIGNOFF_TOPS_PARALLEL=2 judges both tops at once.
-SIGNOFF_PARALLEL      ?= 1
-SIGNOFF_TOPS_PARALLEL ?= 1
+# The top's sign-off looks for a passing run of the partition on the
+# same GDS, so the partition is judged first. SIGNOFF_PARALLEL=2 runs
+# the project checks beside it.
+SIGNOFF_PARALLEL ?= 1
 
-signoff: layout eco views-eco
+signoff: layout
 	status=0; \
-	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks checks-eco signoff-band || status=1; \
-	$(MAKE) --keep-going -j$(SIGNOFF_TOPS_PARALLEL) signoff-top signoff-eco || status=1; \
+	$(MAKE) --keep-going -j$(SIGNOFF_PARALLEL) checks signoff-band || status=1; \
+	$(MAKE) --keep-going signoff-top || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------
@@ -91,11 +91,9 @@ signoff: layout eco views-eco
 # ------------------------------------------------------------
 
 # One folder a level, each file under the level's name, and the
-# power and IR figures of the run made on exactly these layouts. The
-# top handed off is the shipped one, the base with the change in its
-# metal layers.
-HANDOFF_TOP       ?= $(ECO)
-HANDOFF_POWER_RUN ?= $(ECO_POWER_RUN)
+# power and IR figures of the run made on exactly these layouts.
+HANDOFF_TOP       ?= $(TOP)
+HANDOFF_POWER_RUN ?= $(BUILD)/power/final-final
 HANDOFF_SCAN_ARGS  = $(addprefix --lef ,$(KIT_LEFS)) --stitch-list smw_band=$(BAND)/scan_chains.txt
 HANDOFF_TOP_GROUPS = --group '^band[0-9]+_' --group '^rec[0-9]+_' --group '^axi_' --group '^trig_' --group '^ts_'
 HANDOFF_BAND_GROUPS = --group '^band_' --group '^link_' --group '^cfg_' --group '^cmd_' --group '^acq_'
@@ -136,7 +134,7 @@ HANDOFF_POWER = mkdir -p $(2)/power && \
 
 # The power run copies its inputs once, so a run left from an earlier
 # layout is refused rather than handed off.
-handoff-power: layout eco
+handoff-power: layout
 	test -s $(HANDOFF_POWER_RUN)/ir/ir.rpt || $(MAKE) --no-print-directory power POWER_STAGE=final TOP=$(HANDOFF_TOP) \
 	  POWER_RUN=$(HANDOFF_POWER_RUN) POWER_BAND_SPEF=$(BAND)/final.spef POWER_TOP_SPEF=$(HANDOFF_TOP)/final.spef || \
 	  echo "handoff: the power run missed a target, as its report says"
@@ -147,7 +145,7 @@ handoff-power: layout eco
 	    { echo "handoff: $(HANDOFF_POWER_RUN) was made on another $${pair#*:}"; exit 1; }; \
 	done
 
-handoff: layout views-eco handoff-power
+handoff: layout handoff-power
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 
@@ -180,9 +178,6 @@ handoff: layout views-eco handoff-power
 	$(call HANDOFF_POWER,smw_top,$(HANDOFF)/smw_top)
 	cp $(HANDOFF_TOP)/VDD.vsrc $(HANDOFF_TOP)/VSS.vsrc $(HANDOFF)/smw_top/power/
 	$(let TOP,$(HANDOFF_TOP),$(SPARES_TOP)) --out $(HANDOFF)/smw_top/spares
-	mkdir -p $(HANDOFF)/smw_top/change
-	cp $(ECO_PATCHES) $(ECO_CHANGE) $(HANDOFF)/smw_top/change/
-	cp $(ECO)/reports/eco_spares/bands.rpt $(ECO)/reports/eco_spares/nets.rpt $(HANDOFF)/smw_top/change/
 
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
