@@ -43,6 +43,7 @@
       "rtl/smw_port_buffer.sv",
       "rtl/smw_root_gates.sv",
       "rtl/smw_reset_sync.sv",
+      "rtl/smw_ready_sync.sv",
       "rtl/smw_sync.sv",
       "tb/smw_tb.sv"
     ],
@@ -60,7 +61,10 @@
       "+test=burst",
       "+test=phases",
       "+test=config",
-      "+test=restart"
+      "+test=restart",
+      "+test=restart_invalid",
+      "+test=restart_lap",
+      "+test=reset_entry"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,6 +17,7 @@
     "rtl/smw_read_issuer.sv",
     "rtl/smw_reg_bridge.sv",
     "rtl/smw_reset_sync.sv",
+    "rtl/smw_ready_sync.sv",
     "rtl/smw_ring.sv",
     "rtl/smw_root_gates.sv",
     "rtl/smw_sram.sv",
@@ -71,7 +72,10 @@
       "+test=burst",
       "+test=phases",
       "+test=config",
-      "+test=restart"
+      "+test=restart",
+      "+test=restart_invalid",
+      "+test=restart_lap",
+      "+test=reset_entry"
     ]
   },
   "spec": "doc/spec.rst",

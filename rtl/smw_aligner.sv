@@ -41,9 +41,11 @@ module smw_aligner (
   // Unit clock gate
   // ------------------------------------------------------------
 
-  // One more edge after writes stop clears the previous beat, so that a
-  // restart never joins a stale beat to a fresh one.
-  assign unit_enable = beat_write | previous_ok | ~reset_n;
+  // The gate stays open until an edge with writes stopped has cleared
+  // both the previous beat and aligned_write, so that no stale beat is
+  // joined to a fresh one and no stale aligned beat stays live after a
+  // run, whether its last beats were valid or not.
+  assign unit_enable = beat_write | previous_ok | aligned_write | ~reset_n;
 
   smw_clock_gate u_gate (
     .clk         (clk),

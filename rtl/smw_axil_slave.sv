@@ -6,6 +6,7 @@ module smw_axil_slave (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        core_rst_n,
+  input  logic        ready_rst_n,
   input  logic        scan_en,
 
   input  logic        axi_awvalid,
@@ -74,9 +75,12 @@ module smw_axil_slave (
   // Access sequence
   // ----------------------------------------------------------
 
-  // The synchronized core reset masks the readies through a register of
-  // its own, ahead of the bridge, which learns of that reset a cycle
-  // later. The register keeps the clk path off the AXI outputs.
+  // Two reg_clk registers of the core reset mask the readies. One takes
+  // the pin through a first stage on clk, so that the readies are low
+  // before the first reg_clk edge after the core logic enters reset,
+  // whichever clk edges reg_clk rises on. The other takes the core
+  // synchronizer's output and keeps them low until the core logic has
+  // left reset. Both keep the clk paths off the AXI outputs.
   always_ff @(posedge reg_clk) begin
     core_up <= core_rst_n;
   end
@@ -84,9 +88,9 @@ module smw_axil_slave (
   // A ready is raised the cycle after its valid is seen, and only one
   // access is open at a time. A write seen in the same cycle as a read
   // goes first.
-  assign axi_awready  = awready_q & core_up;
-  assign axi_wready   = wready_q & core_up;
-  assign axi_arready  = arready_q & core_up;
+  assign axi_awready  = awready_q & core_up & ready_rst_n;
+  assign axi_wready   = wready_q & core_up & ready_rst_n;
+  assign axi_arready  = arready_q & core_up & ready_rst_n;
   assign address_done = have_address | (axi_awvalid & axi_awready);
   assign data_done    = have_data | (axi_wvalid & axi_wready);
 

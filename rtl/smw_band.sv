@@ -147,6 +147,7 @@ module smw_band
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
+    .run_start     (run_start),
     .aligned_write (aligned_write),
     .aligned_data  (aligned_data),
     .aligned_gap   (aligned_gap),

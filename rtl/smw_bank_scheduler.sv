@@ -90,17 +90,19 @@ module smw_bank_scheduler (
 
   // The position moves only with ring writes. A run start loads it with the
   // first word of the run, so that history of an earlier run is neither
-  // waited for nor taken as overrun.
+  // waited for nor taken as overrun. The run's own words reach this stage
+  // a cycle after its start, so a write in the start's cycle belongs to
+  // the earlier run, and the start goes first.
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       last_written <= 10'h3FF;
       lap_edge     <= 10'h2FF;
-    end else if (write_now) begin
-      last_written <= word_position;
-      lap_edge     <= word_position - 10'd256;
     end else if (run_start) begin
       last_written <= run_position - 10'd1;
       lap_edge     <= run_position - 10'd257;
+    end else if (write_now) begin
+      last_written <= word_position;
+      lap_edge     <= word_position - 10'd256;
     end
   end
 

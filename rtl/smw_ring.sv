@@ -105,15 +105,17 @@ module smw_ring (
   // ------------------------------------------------------------
 
   // A word's bit changes on the edge that writes the word into its SRAM, so
-  // a read of the previous lap in the same slot still sees its own bit.
+  // a read of the previous lap in the same slot still sees its own bit. A
+  // run start sets every bit, also that of a word of the earlier run
+  // written in the same cycle.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < RING_WORDS; i++) begin
       if (!reset_n) begin
         gap_bits[i] <= 1'b1;
-      end else if (write_now && word_position[7:0] == 8'(i)) begin
-        gap_bits[i] <= word_gap;
       end else if (run_start) begin
         gap_bits[i] <= 1'b1;
+      end else if (write_now && word_position[7:0] == 8'(i)) begin
+        gap_bits[i] <= word_gap;
       end
     end
   end

@@ -78,6 +78,7 @@ module smw_top
   // ----------------------------------------------------------
 
   logic                            core_sync_n;
+  logic                            ready_rst_n;
   logic                            core_rst_n;
   logic                            register_rst_n;
 
@@ -207,6 +208,13 @@ module smw_top
     .reset_in_n  (reg_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (register_rst_n)
+  );
+
+  smw_ready_sync u_ready_reset (
+    .clk         (clk),
+    .reg_clk     (reg_clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (ready_rst_n)
   );
 
   // ----------------------------------------------------------
@@ -833,6 +841,7 @@ module smw_top
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
     .core_rst_n     (core_sync_n),
+    .ready_rst_n    (ready_rst_n),
     .scan_en        (scan_en),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),

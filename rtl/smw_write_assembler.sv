@@ -7,6 +7,7 @@ module smw_write_assembler (
   input  logic         reset_n,
   input  logic         scan_en,
 
+  input  logic         run_start,
   input  logic         aligned_write,
   input  logic [255:0] aligned_data,
   input  logic         aligned_gap,
@@ -33,7 +34,7 @@ module smw_write_assembler (
   // Unit clock gate
   // ------------------------------------------------------------
 
-  assign unit_enable = aligned_write | word_new | ~reset_n;
+  assign unit_enable = aligned_write | word_new | run_start | ~reset_n;
 
   smw_clock_gate u_gate (
     .clk         (clk),
@@ -50,8 +51,10 @@ module smw_write_assembler (
   assign odd_beat  = aligned_write & aligned_index[0];
 
   // An odd beat whose even half was not taken in this word (writes just
-  // switched on, or the delay moved) gets the gap bit.
-  assign even_missing = (even_position != aligned_index[10:1]);
+  // switched on, or the delay moved) gets the gap bit. The run start
+  // comes with the run's first aligned beat, and no even half held from
+  // an earlier run counts: its position repeats every lap of the instant.
+  assign even_missing = run_start | (even_position != aligned_index[10:1]);
 
   always_ff @(posedge gated_clk) begin
     if (even_beat) begin
@@ -65,6 +68,8 @@ module smw_write_assembler (
       even_gap <= 1'b1;
     end else if (even_beat) begin
       even_gap <= aligned_gap;
+    end else if (run_start) begin
+      even_gap <= 1'b1;
     end
   end
 

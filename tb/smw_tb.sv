@@ -1050,6 +1050,144 @@ module smw_tb;
   end
 
   // ------------------------------------------------------------
+  // Record capture and exact word checks
+  // ------------------------------------------------------------
+
+  typedef struct {
+    logic [511:0] data;
+    logic         header;
+    logic         last;
+    logic [1:0]   status;
+  } port_beat_t;
+
+  bit         capture_on [PORTS];
+  port_beat_t captured   [PORTS][$];
+
+  // Sampled a quarter period after the monitor has driven recN_ready
+  always @(negedge clk) begin
+    port_beat_t beat;
+    #(period_ns * 0.25 * 1ns);
+    for (int p = 0; p < PORTS; p++) begin
+      if (counting && capture_on[p] && rec_valid[p] && rec_ready[p]) begin
+        beat.data   = rec_data[p];
+        beat.header = rec_header[p];
+        beat.last   = rec_last[p];
+        beat.status = rec_status[p];
+        captured[p].push_back(beat);
+      end
+    end
+  end
+
+  function automatic void start_capture(int port);
+    captured[port].delete();
+    capture_on[port] = 1'b1;
+  endfunction
+
+  // First trigger of `channel` in cycles `from` to `latest` that left a record.
+  function automatic int first_record(int channel, int from, int latest);
+    for (int at = from; at <= latest; at++) begin
+      if (status_by_trigger.exists(at * CHANNELS + channel)) return at;
+    end
+    return -1;
+  endfunction
+
+  // First ring word of the record of a trigger of `channel` in cycle `at`
+  function automatic int record_first_word(int channel, int at);
+    int instant = 16 * modulo(at + k_value, 2048) + int'(trig_pos_at[at][4*channel +: 4]);
+    return modulo(instant / 32 - cfg_pretrig[channel], 1024);
+  endfunction
+
+  // Cycle in which sample `index` of ring word `position` of `band` arrived,
+  // taken nearest to `reference`.
+  function automatic int sample_arrival(int band, int position, int index, int reference);
+    int sample = modulo(32 * position + index + band_delay[band], 32768);
+    return cycle_of_beat(sample / 16, reference);
+  endfunction
+
+  // Checks a captured record word by word once the run start is known. A
+  // word must hold exactly its samples when every one of them arrived valid
+  // in a cycle from `first_write` on, and zeros otherwise. The status must
+  // show gap exactly when some word is zero, and no overrun. The monitor
+  // accepts data or zeros next to a run start, which it knows only to lie
+  // within the CONTROL write, so those words are judged here.
+  function automatic void check_exact(int channel, int at, int first_write, string what);
+    int           port  = channel / 2;
+    int           beat  = modulo(at + k_value, 2048);
+    int           words = cfg_length[channel] + 1;
+    int           start = -1;
+    int           first_word;
+    int           band;
+    int           position;
+    int           sample;
+    int           arrival;
+    int           first;
+    int           differ;
+    int           zero_words = 0;
+    bit           written;
+    logic [511:0] expected;
+    logic [511:0] seen;
+    port_beat_t   closing;
+
+    for (int i = 0; i < captured[port].size() && start < 0; i++) begin
+      if (captured[port][i].header && int'(captured[port][i].data[1:0]) == channel &&
+          int'(captured[port][i].data[138:128]) == beat) start = i;
+    end
+    if (start < 0 || start + 2 * words >= captured[port].size()) begin
+      fail($sformatf("%s: record of ch %0d trig %0d not captured", what, channel, at));
+      return;
+    end
+    if (at + 200 <= cycle - HISTORY) begin
+      fail($sformatf("bench: %s checked after its beats left the valid history", what));
+      return;
+    end
+
+    first_word = record_first_word(channel, at);
+    for (int index = 0; index < 2 * words; index++) begin
+      band     = 2 * channel + index / words;
+      position = modulo(first_word + index % words, 1024);
+      written  = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        sample  = modulo(32 * position + i + band_delay[band], 32768);
+        arrival = sample_arrival(band, position, i, at);
+        expected[16*i +: 16] = sample_value(band, arrival, sample % 16);
+        if (arrival < first_write || arrival >= cycle || !valid_history[band][arrival % HISTORY]) written = 1'b0;
+      end
+      if (!written) begin
+        expected = '0;
+        zero_words++;
+      end
+      seen = captured[port][start + 1 + index].data;
+      if (seen !== expected) begin
+        first   = -1;
+        differ  = 0;
+        for (int i = 0; i < 32; i++) begin
+          if (seen[16*i +: 16] !== expected[16*i +: 16]) begin
+            if (first < 0) first = i;
+            differ++;
+          end
+        end
+        if (!written) begin
+          fail($sformatf("%s: ch %0d trig %0d, band %0d word %0d must be zeros, %0d samples are not, the first sample %0d %s",
+                         what, channel, at, band, index % words, differ, first, describe_sample(seen[16*first +: 16])));
+        end else begin
+          fail($sformatf("%s: ch %0d trig %0d, band %0d word %0d differs in %0d samples, sample %0d expected %s seen %s",
+                         what, channel, at, band, index % words, differ, first,
+                         describe_sample(expected[16*first +: 16]), describe_sample(seen[16*first +: 16])));
+        end
+      end
+    end
+
+    closing = captured[port][start + 2 * words];
+    if (!closing.last) fail($sformatf("%s: ch %0d trig %0d, last missing", what, channel, at));
+    if (closing.status !== {1'b0, zero_words != 0}) begin
+      fail($sformatf("%s: ch %0d trig %0d left with status %0d, expected %0d from %0d zero words of %0d",
+                     what, channel, at, closing.status, {1'b0, zero_words != 0}, zero_words, 2 * words));
+    end
+    $display("NOTE %s: ch %0d trig %0d, %0d words checked exactly, %0d of them zeros, status %0d",
+             what, channel, at, 2 * words, zero_words, closing.status);
+  endfunction
+
+  // ------------------------------------------------------------
   // AXI4-Lite master
   // ------------------------------------------------------------
 
@@ -1293,8 +1431,62 @@ module smw_tb;
   endtask
 
   // ------------------------------------------------------------
+  // AXI handshakes and core reset entry
+  // ------------------------------------------------------------
+
+  // A handshake is named by the clk edge that completes it, which is
+  // always a reg_clk edge.
+  int   aw_taken_edge = -1;
+  int   w_taken_edge  = -1;
+  event write_taken;
+
+  always @(negedge clk) begin
+    #(period_ns * 0.25 * 1ns);
+    if (counting && !reg_clk) begin
+      if (axi_awvalid && axi_awready) aw_taken_edge = cycle + 1;
+      if (axi_wvalid && axi_wready)   w_taken_edge  = cycle + 1;
+      if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) ->write_taken;
+    end
+  end
+
+  // While entry_watch is set, every ready must be low from the third cycle
+  // after rst_n falls until the core logic has left reset, on the third
+  // edge after rst_n rises.
+  bit entry_watch = 1'b0;
+  int entry_fall  = -1;
+  int entry_rise  = -1;
+
+  always @(negedge clk) begin
+    string taken;
+    #(period_ns * 0.25 * 1ns);
+    if (counting && entry_watch) begin
+      if (!rst_n && entry_fall < 0) entry_fall = cycle;
+      if (rst_n && entry_fall >= 0 && entry_rise < 0) entry_rise = cycle;
+      if (entry_fall >= 0 && cycle >= entry_fall + 3 && (entry_rise < 0 || cycle <= entry_rise + 2)) begin
+        taken = "";
+        if (axi_awvalid && axi_awready) taken = {taken, " AW"};
+        if (axi_wvalid && axi_wready)   taken = {taken, " W"};
+        if (axi_arvalid && axi_arready) taken = {taken, " AR"};
+        if (!reg_clk && taken != "") begin
+          fail($sformatf("AXI%s handshake on reg_clk edge %0d, edge f+%0d of a core reset with rst_n low from cycle f = %0d",
+                         taken, cycle + 1, cycle + 1 - entry_fall, entry_fall));
+        end else if (axi_awready || axi_wready || axi_arready) begin
+          fail($sformatf("AXI ready high (aw %0b w %0b ar %0b) in cycle f+%0d of a core reset with rst_n low from cycle f = %0d",
+                         axi_awready, axi_wready, axi_arready, cycle - entry_fall, entry_fall));
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
   // Stimulus helpers
   // ------------------------------------------------------------
+
+  // First cycle from `from` on after which reg_clk rises. The AXI master
+  // drives a new access only in such a cycle, and only once it is idle.
+  function automatic int offer_cycle(int from);
+    return (((from - cycle) % 2 == 0) == !reg_clk) ? from : from + 1;
+  endfunction
 
   task automatic initial_reset();
     reset_model();
@@ -2429,6 +2621,206 @@ module smw_tb;
     check_registers();
   endtask
 
+  // A record of channel 2 gives the bench the instant offset, so that the
+  // triggers refused before a later run start are told from the first one
+  // accepted.
+  task automatic learn_instant();
+    configure(2, 0, 0);
+    set_run(4'b0100);
+    trigger_at(cycle + 40, 4'b0100, random_positions());
+    wait_drain();
+    set_run(4'b0000);
+    wait_idle(4'b0100);
+  endtask
+
+  // Channel 1 stops with every band invalid from 4 to 19 cycles after the
+  // stop's handshake, so that the last beats before its writes end are
+  // invalid, and restarts with a trigger in every cycle from the CONTROL
+  // write on. The first accepted trigger is judged in the first RUN cycle,
+  // whose beat is the first one written, so its record is known word by
+  // word: PRETRIG 0 takes it from the new run, PRETRIG 116 from before the
+  // run start.
+  task automatic test_restart_invalid();
+    int stop_edge;
+    int offer;
+    int at;
+    start_test(12000);
+    learn_instant();
+    set_delay(2, 511);
+    set_delay(3, 331);
+    for (int phase = 0; phase < 2; phase++) begin
+      configure(1, 24, (phase == 0) ? 0 : 116);
+      set_run(4'b0010);
+      wait_cycles(200);
+
+      // stop with invalid beats around the end of the writes
+      fork
+        set_run(4'b0000);
+        begin
+          @(write_taken);
+          stop_edge = w_taken_edge;
+          for (int c = stop_edge + 4; c <= stop_edge + 19; c++) begin
+            for (int b = 0; b < BANDS; b++) invalid_beats[c * BANDS + b] = 1'b1;
+          end
+        end
+      join
+      wait_idle(4'b0010);
+
+      // restart with a trigger in every cycle from the write on
+      //
+      // The restart distance sets where the first record lies against the
+      // last word that the old run wrote: 64 to 194 words behind it with
+      // PRETRIG 0, and 316 to 446 words behind it with PRETRIG 116. A write
+      // position kept from the old run would therefore make the first words
+      // look already written, or already overwritten.
+      offer = offer_cycle(stop_edge + ((phase == 0) ? random_range(1640, 1900) : random_range(1360, 1620)));
+      wait_until(offer - 1);
+      for (int k = 0; k < 30; k++) trigger_at(offer + k, 4'b0010, random_positions());
+      start_capture(0);
+      set_run(4'b0010);
+      $display("NOTE ch 1 stopped on edge %0d, restart offered in cycle %0d", stop_edge, offer);
+      wait_drain();
+      capture_on[0] = 1'b0;
+
+      // first record, word by word
+      at = first_record(1, offer, offer + 29);
+      if (at <= offer) begin
+        fail($sformatf("bench: first record of the restart at trig %0d, no refused trigger before it", at));
+      end else begin
+        check_exact(1, at, at + 1, $sformatf("restart after invalid beats, PRETRIG %0d", cfg_pretrig[1]));
+      end
+      set_run(4'b0000);
+      wait_idle(4'b0010);
+    end
+    check_registers();
+  endtask
+
+  // Channel 1 restarts exactly 2,048 and then 4,096 cycles after a stop,
+  // counted between the CONTROL handshakes, so that the first beat written
+  // in the new run has the instant after that of the last beat written in
+  // the old one. Band 2's coarse delay of 7 beats puts the two into the odd
+  // and even half of one ring word, which must leave as a gap word.
+  task automatic test_restart_lap();
+    int stop_edge;
+    int offer;
+    int at;
+    int split;
+    int position;
+    start_test(14000);
+    learn_instant();
+    set_delay(2, 112);
+    set_delay(3, random_range(0, 511));
+    configure(1, 21, 18);
+    set_run(4'b0010);
+    wait_cycles(random_range(500, 900));
+    for (int laps = 1; laps <= 2; laps++) begin
+      fork
+        set_run(4'b0000);
+        begin
+          @(write_taken);
+          stop_edge = w_taken_edge;
+        end
+      join
+      wait_idle(4'b0010);
+
+      // restart, a write offered in cycle o being taken on edge o + 3
+      offer = stop_edge + 2048 * laps - 3;
+      if (offer_cycle(offer) != offer || cycle >= offer - 1) begin
+        fail($sformatf("bench: no offer in cycle %0d for a restart %0d cycles after the stop", offer, 2048 * laps));
+      end
+      wait_until(offer - 1);
+      for (int k = 0; k < 40; k++) trigger_at(offer + k, 4'b0010, random_positions());
+      start_capture(0);
+      fork
+        set_run(4'b0010);
+        begin
+          @(write_taken);
+          if (aw_taken_edge != stop_edge + 2048 * laps || w_taken_edge != aw_taken_edge) begin
+            fail($sformatf("bench: restart taken on edges %0d and %0d, planned %0d",
+                           aw_taken_edge, w_taken_edge, stop_edge + 2048 * laps));
+          end
+        end
+      join
+      wait_drain();
+      capture_on[0] = 1'b0;
+
+      // band 2 word with the first written beat as its odd half
+      at    = first_record(1, offer, offer + 39);
+      split = -1;
+      for (int word = 0; word <= cfg_length[1] && at > offer; word++) begin
+        position = modulo(record_first_word(1, at) + word, 1024);
+        if (sample_arrival(2, position, 0, at) <= at && sample_arrival(2, position, 31, at) > at) split = word;
+      end
+      if (split < 0) begin
+        fail($sformatf("bench: the restart %0d cycles after the stop split no band 2 word", 2048 * laps));
+      end else begin
+        $display("NOTE restart %0d cycles after the stop: band 2 word %0d holds the first written beat as its odd half",
+                 2048 * laps, split);
+        check_exact(1, at, at + 1, $sformatf("restart %0d cycles after the stop", 2048 * laps));
+      end
+    end
+    set_run(4'b0000);
+    wait_idle(4'b0010);
+    check_registers();
+  endtask
+
+  // A write, and then a read, is offered one to five cycles after rst_n
+  // falls, which covers both reg_clk phases. Each access must wait through
+  // the reset and then be served normally. An offer in the cycle in which
+  // rst_n falls may still be taken on the third edge, which the interface
+  // allows, and then ends with SLVERR, so the window stops short of it.
+  task automatic test_reset_entry();
+    int          offer;
+    int          fall;
+    int          id;
+    string       kind_name;
+    logic [31:0] value;
+    start_test(3000);
+    for (int kind = 0; kind < 2; kind++) begin
+      kind_name = (kind == 0) ? "write" : "read";
+      for (int lead = 5; lead >= 1; lead--) begin
+        value       = {17'd0, 7'(lead + 1), 3'd0, 5'(lead + 2)};
+        offer       = offer_cycle(cycle + 8);
+        fall        = offer - lead;
+        entry_watch = 1'b1;
+        entry_fall  = -1;
+        entry_rise  = -1;
+        fork
+          begin
+            wait_until(fall - 1);
+            core_reset(12);
+          end
+          begin
+            wait_until(offer - 1);
+            id = axi_submit((kind == 0) ? AXI_WRITE : AXI_READ, addr_config(2), value, RESP_OKAY);
+          end
+        join
+
+        // watched until the core logic has left reset
+        wait_cycles(4);
+        axi_wait(id);
+        entry_watch = 1'b0;
+        if (entry_fall != fall) fail($sformatf("bench: rst_n fell in cycle %0d, planned %0d", entry_fall, fall));
+        $display("NOTE %s offered in cycle %0d, rst_n low in cycles %0d to %0d, response %0d",
+                 kind_name, offer, entry_fall, entry_rise - 1, axi_result_resp[id]);
+
+        // served after the reset
+        if (axi_result_resp[id] !== RESP_OKAY) begin
+          fail($sformatf("%s offered in cycle f+%0d of a core reset ended with response %0d",
+                         kind_name, lead, axi_result_resp[id]));
+        end
+        if (kind == 0) begin
+          axi_check(addr_config(2), value, $sformatf("CH_CONFIG(2) written in cycle f+%0d of a core reset", lead));
+        end else if (axi_result_data[id] !== 32'h0000_001F) begin
+          fail($sformatf("read offered in cycle f+%0d of a core reset: CH_CONFIG(2) reads %h, expected the reset value 0000001f",
+                         lead, axi_result_data[id]));
+        end
+        wait_cycles(20);
+      end
+    end
+    check_registers();
+  endtask
+
   // ------------------------------------------------------------
   // Main
   // ------------------------------------------------------------
@@ -2458,6 +2850,9 @@ module smw_tb;
       "phases":       test_phases();
       "config":       test_config();
       "restart":      test_restart();
+      "restart_invalid": test_restart_invalid();
+      "restart_lap":     test_restart_lap();
+      "reset_entry":     test_reset_entry();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("NOTE %0d records checked in %0d cycles", records_total, cycle);

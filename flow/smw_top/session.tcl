@@ -98,7 +98,7 @@ proc check_top_constraints {} {
         incr spares
       } elseif {$finding eq "unclocked register"} {
         lappend faults "unclocked register pin $pin"
-      } elseif {![string match {*_reset.u_sync.first_stage*/D} $pin] && ![unread_input $pin]} {
+      } elseif {![string match {*_reset.*first_stage*/D} $pin] && ![unread_input $pin]} {
         lappend faults "unconstrained endpoint $pin"
       }
     }
