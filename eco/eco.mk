@@ -172,15 +172,16 @@ checks-eco: eco views-eco
 	exit $$status
 
 # Shift mode must time the scan enable's new paths through the used
-# OR2 cells at every corner. The base has none, and fails this.
+# OR2 cells at every corner, with positive setup and hold slack. The
+# base has none, and fails this.
 ECO_PATHS_DIR ?= $(ECO)/flat
 
 eco-paths:
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  table=$(ECO_PATHS_DIR)/shift_$${corner}_paths.tsv; \
-	  awk -F'\t' '$$1 == "scan_en_through_spare_or2" { found = 1; if ($$2 == "none" || $$4 == "none") bad = 1 } \
-	    END { exit !found || bad }' $$table || { echo "eco-paths: no timed path from scan_en through the OR2 cells in $$table"; status=1; }; \
+	  awk -F'\t' '$$1 == "scan_en_through_spare_or2" { found = 1; if ($$2 == "none" || $$4 == "none" || $$2 < 0 || $$4 < 0) bad = 1 } \
+	    END { exit !found || bad }' $$table || { echo "eco-paths: no path from scan_en through the OR2 cells with positive slack in $$table"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "ECO PATHS PASS"; else echo "ECO PATHS FAIL"; fi; \
 	exit $$status

@@ -245,8 +245,14 @@ $(FLAT)/flat.spef: $(FLAT_TOP_DIR)/final.spef $(FLAT_PARTITION_DIR)/final.spef s
 	  --output $@.part > $(FLAT)/stitch.log 2>&1 || { cat $(FLAT)/stitch.log; exit 1; }
 	mv $@.part $@
 
-# One session per mode and corner. A session that fails, or any
-# driver left without parasitics, fails the target after the table.
+# One session per mode and corner. A session that fails, a driver left
+# without parasitics, a negative setup or hold slack in any session, or
+# a named path that is missing or negative fails the target after the
+# table.
+FLAT_REQUIRED ?= func:rec0_ready_to_gates func:rec0_ready func:rec1_ready_to_gates func:rec1_ready \
+  func:clk_to_reg_clk func:reg_clk_to_clk \
+  shift:scan_en shift:scan_en_to_band_registers
+
 flat-timing-top: $(FLAT)/flat.spef
 	rm -f $(FLAT)/*.summary
 	printf 'mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\tunannotated\tpartial\tunloaded\tseconds\n' > $(FLAT)/summary.tsv
@@ -261,8 +267,8 @@ flat-timing-top: $(FLAT)/flat.spef
 	done
 	column -t $(FLAT)/summary.tsv > $(FLAT)/summary.txt
 	cat $(FLAT)/summary.txt
-	awk -v sessions=$(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) 'NR > 1 && (NF != 10 || $$7 + $$8 > 0) { bad = 1 } \
-	  END { exit bad || NR != 1 + sessions }' $(FLAT)/summary.tsv
+	python3 scripts/flat_timing_check.py --folder $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  $(addprefix --require ,$(FLAT_REQUIRED))
 
 clean-top:
 	rm -rf $(TOP)

@@ -101,8 +101,9 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 # ------------------------------------------------------------
 
 # The record ports' ready inputs to their port buffer's clock gates
-# and to any register, and the scan enable to the partitions' band
-# registers, which shift mode times ahead of a capture cycle.
+# and to any register, the paths between the clocks, and the scan
+# enable to the partitions' band registers, which shift mode times
+# ahead of a capture cycle.
 proc named_slack {delay args} {
   set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -129,18 +130,27 @@ foreach port {0 1} {
     [named_slack min -from $from -to $enables]] "\t"]
   puts $named [join [concat rec${port}_ready [named_slack max -from $from] [named_slack min -from $from]] "\t"]
 }
-# Linking flattens the partitions, so the scan enable's path to their
-# band pins is found through the spare OR2 cells that a change wires
-# to it. Unused spares have tied inputs and give no path.
-set spare_or2 [get_pins -quiet spare_c*_or2/Y]
-if {[llength $spare_or2] == 0} {
-  error "no spare OR2 cell found"
+# Paths between the two clocks, whose slacks bound how far reg_clk may
+# reach its pin before or after clk
+foreach {from to} {clk reg_clk reg_clk clk} {
+  set launch  [all_registers -clock [get_clocks $from]]
+  set capture [all_registers -clock [get_clocks $to]]
+  puts $named [join [concat ${from}_to_$to \
+    [named_slack max -from $launch -to $capture] [named_slack min -from $launch -to $capture]] "\t"]
 }
+
+# Linking flattens the partitions, so the scan enable's path through
+# the stream hold ends at their band registers, found by name.
+set band_registers [get_cells -quiet -filter "full_name =~ u_band*/u_input.beat_valid* || full_name =~ u_band*/u_input.beat_data*" *]
+if {[llength $band_registers] != 8 * 257} {
+  error "[llength $band_registers] band registers found, expected [expr {8 * 257}]"
+}
+set band_pins [get_pins -of_objects $band_registers -filter "lib_pin_name == D"]
 puts $named [join [concat scan_en [named_slack max -from [get_ports scan_en]] \
   [named_slack min -from [get_ports scan_en]]] "\t"]
-puts $named [join [concat scan_en_through_spare_or2 \
-  [named_slack max -from [get_ports scan_en] -through $spare_or2] \
-  [named_slack min -from [get_ports scan_en] -through $spare_or2]] "\t"]
+puts $named [join [concat scan_en_to_band_registers \
+  [named_slack max -from [get_ports scan_en] -to $band_pins] \
+  [named_slack min -from [get_ports scan_en] -to $band_pins]] "\t"]
 close $named
 
 # One line of the summary table, times in ps
