@@ -204,7 +204,9 @@ bend. ``reg_clk`` runs at 500 MHz and must be produced by dividing ``clk``, so
 that its rising edges coincide with every second rising edge of ``clk`` at the
 pins. Paths between the two clocks are timed as synchronous paths of one
 ``clk`` period, and the block holds no synchronizer on them. The AXI4-Lite
-master must run on ``reg_clk`` or on ``clk`` in the same phase.
+master must run on ``reg_clk`` or on ``clk`` in the same phase. A master on
+``clk`` changes the AXI inputs and samples the outputs only at the ``clk``
+edges at which ``reg_clk`` rises.
 
 The timing allows ``reg_clk`` to reach its pin at most 55 ps before or 46 ps
 after ``clk`` reaches its own. These are the worst slacks of the paths between
@@ -238,21 +240,24 @@ for at least 8 cycles of its own clock with the clocks running, because the
 block resets synchronously. Either can be asserted alone and in any order, and
 each domain's reset is described below as if the other domain kept running.
 
-A core reset alone puts the top's core logic in reset on the third ``clk``
-edge after ``rst_n`` falls, and releases it on the third edge after ``rst_n``
-rises. Each partition follows one edge later. While the core is in reset no
-core port accepts a transfer, ``recN_valid`` is low, and a record in progress
-is cut short without its last beat. All channels return to IDLE, the queues,
+A core reset alone asserts the top's core reset on the third ``clk`` edge
+after ``rst_n`` falls, so the core registers take their reset values on the
+fourth, and releases it on the third edge after ``rst_n`` rises. Each
+partition follows one edge later. While the core is in reset no core port
+accepts a transfer, ``recN_valid`` is low, and a record in progress is cut
+short without its last beat. All channels return to IDLE, the queues,
 counters and configuration registers to their reset values. The AXI4-Lite
 slave ends an access that it has fully accepted with SLVERR, and holds
-``axi_awready``, ``axi_wready`` and ``axi_arready`` low until the core has
-left reset and the bridge is idle again.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` low from the second or
+third ``clk`` edge after ``rst_n`` falls, whichever ``clk`` edges ``reg_clk``
+rises on, until the core has left reset and the bridge is idle again.
 
-A register reset alone holds the AXI4-Lite slave and its side of the bridge
-in reset from the second ``reg_clk`` edge after ``reg_rst_n`` falls to the
-second edge after it rises. The slave's ready and valid outputs and ``irq``
-are low meanwhile. Acquisition, configuration and records continue, and the
-record ports never see the register reset.
+A register reset alone holds the AXI4-Lite slave and its side of the bridge in
+reset from the second ``reg_clk`` edge after ``reg_rst_n`` falls to the second
+edge after it rises. The slave's outputs and ``irq`` are low from the third
+``reg_clk`` edge after ``reg_rst_n`` falls and while the reset lasts.
+Acquisition, configuration and records continue, and the record ports never
+see the register reset.
 
 After power-up both resets are held while both clocks run, and released in
 any order. From the third ``clk`` edge after ``rst_n`` rises the top takes

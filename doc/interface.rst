@@ -6,10 +6,10 @@ Peacock-SMW Interface
 ===========
 
 The ports of ``smw_top`` are listed below. Outputs come from registers, the
-AXI readies through one gate with the registered core-reset mask. The band,
-trigger, timestamp and record ports belong to ``clk``, and the AXI4-Lite port
-and ``irq`` to ``reg_clk``. Signals named with ``N`` exist once for each band
-(``band0_`` to ``band7_``) or each record port (``rec0_`` and ``rec1_``).
+AXI readies through one gate with the two core-reset masks (section 6.1). The
+band, trigger, timestamp and record ports belong to ``clk``, and the AXI4-Lite
+port and ``irq`` to ``reg_clk``. Signals named with ``N`` exist once for each
+band (``band0_`` to ``band7_``) or each record port (``rec0_`` and ``rec1_``).
 
 =====================  ===  =====  ========  ==========================================
 Port                   Dir  Width  Clock     Description
@@ -151,14 +151,17 @@ acknowledge. Only one access is open at a time.
 -------------
 
 The slave serves one access at a time, and accepts a new one only after the
-previous response has been accepted. Each ready is raised in the cycle after
-its valid is seen and stays high until the handshake. The write address and
-the write data may arrive in either order or together, and the slave performs
-the write when it holds both. A read and a write offered in the same cycle are
-served write first. Addresses are byte addresses, and bits 1:0 are ignored.
-A write always writes the whole register, and ``axi_wstrb`` is not used. The
-response is OKAY for all addresses, mapped or not, except for an access cut
-short by a core reset, which ends with SLVERR.
+previous response has been accepted. A valid that waits while an access is
+open is seen on the first ``reg_clk`` edge after the previous response is
+accepted. Each ready is raised in the cycle after its valid is seen and stays
+high until the handshake. The write address and the write data may arrive in
+either order or together, and the slave performs the write when it holds both.
+A read and a write offered in the same cycle are served write first. A write
+counts as offered when ``axi_awvalid`` or ``axi_wvalid`` is high. Addresses
+are byte addresses, and bits 1:0 are ignored. A write always writes the
+whole register, and ``axi_wstrb`` is not used. The response is OKAY for all
+addresses, mapped or not, except for an access cut short by a core reset,
+which ends with SLVERR.
 
 4 Registers
 ===========
@@ -236,11 +239,13 @@ as listed below.
        refused on its own and carries the same count and beat. Channels that
        share a record port leave in ascending channel order.
    * - A trigger while the channel's queue is full
-     - The trigger is refused. CH_DROPPED counts it, the channel's next header
-       carries DROPPED and IRQ_STATUS bit 8 + c is set. Acceptance is decided
-       in the cycle after the trigger reaches the pins, from the state and
-       count held at the start of that cycle, so a record that retires in the
-       same cycle does not make room for it.
+     - The trigger is refused. CH_DROPPED counts it, the first header of the
+       channel that the port builds after the refusal carries DROPPED, and
+       IRQ_STATUS bit 8 + c is set. That header can belong to a trigger
+       before the refused one (the specification, section 5.4). Acceptance
+       is decided in the cycle after the trigger reaches the pins, from the
+       state and count held at the start of that cycle, so a record that
+       retires in the same cycle does not make room for it.
    * - A trigger in the same cycle as ``ts_load``
      - The trigger carries the count before the load. The loaded value applies
        from two cycles later.
@@ -257,7 +262,7 @@ as listed below.
        reading when their link buffers are full and keep writing, and an
        unread segment that the writer laps is flagged as overrun. Triggers are
        accepted until the occupancy limit is reached.
-   * - An AXI write and read offered in the same cycle
+   * - An AXI write and read offered in the same cycle (section 3.6)
      - The write is served first and the read follows it, so a read of the
        written register returns the written value.
    * - AW before W, or W before AW
@@ -271,7 +276,10 @@ as listed below.
        accepted segments (the specification, section 5.3). A DELAY
        write to a running band applies at once, and the ring words around
        that instant hold unspecified data. A CONTROL write changes the
-       channel states as in the specification, section 5.3.
+       channel states (the specification, section 5.3) on the fifth ``clk``
+       edge after the ``reg_clk`` edge that completes its handshake. A run
+       that starts there writes from the beat at the band pins in the cycle
+       after that edge.
    * - A status update in the cycle of its read
      - The read returns the value held at the start of the cycle in which the
        bridge's strobe reaches the register, and the update appears in the
@@ -292,37 +300,49 @@ as listed below.
 6.1 Core reset alone
 --------------------
 
-The top's core logic enters reset on the third ``clk`` edge after ``rst_n``
-falls and leaves it on the third edge after ``rst_n`` rises, after two
-synchronizer flops and a register beside the root gates. Each partition
-follows one edge later, because it registers the reset again. While the logic
-is in reset no port of the core domain accepts a transfer. ``recN_valid``,
-all ``link_valid`` and ``link_ready`` signals are low, and band beats,
-triggers and ``ts_load`` are ignored. A record in progress is cut short
-without its last beat, and the receiver must discard it. The reset returns
-all channels to IDLE, empties the descriptor queues and pending tables, sets
-the timestamp count, the instant counter, the record sequence numbers and all
-counters to 0, and returns the configuration registers to their reset values.
-The root gates stay open during the reset and for 8 cycles after it.
+The top's core reset is asserted on the third ``clk`` edge after ``rst_n``
+falls and released on the third edge after ``rst_n`` rises, after two
+synchronizer flops and a register beside the root gates. The core registers
+take their reset values on the fourth ``clk`` edge after ``rst_n`` falls, so
+``recN_valid`` is low from that edge. Each partition follows one edge later,
+because it registers the reset again. While the logic is in reset no port of
+the core domain accepts a transfer. All ``link_valid`` and ``link_ready``
+signals are low, and band beats, triggers and ``ts_load`` are ignored. A
+record in progress is cut short without its last beat, and the receiver must
+discard it. The reset returns all channels to IDLE, empties the descriptor
+queues and pending tables, sets the record sequence numbers and all counters
+to 0, and returns the configuration registers to their reset values. The
+instant and the timestamp count are 0 in the first cycle out of reset, the
+cycle after the third ``clk`` edge after ``rst_n`` rises. The root gates stay
+open during the reset and for 8 cycles after it.
 
 When the core reset starts, the AXI4-Lite slave ends an access that it has
 fully accepted (a read address, or both halves of a write) with SLVERR. Its
-readies (``axi_awready``, ``axi_wready`` and ``axi_arready``) are low from the
-reset's first synchronized cycle until the core logic has left reset and the
-bridge is idle again. A write of which only one half was taken before the
-reset waits for the other half, takes it after the reset and is then
+readies (``axi_awready``, ``axi_wready`` and ``axi_arready``) are masked by
+two ``reg_clk`` registers of the core reset. The first takes ``rst_n``
+through a stage on ``clk`` and falls on the first ``reg_clk`` edge after the
+first ``clk`` edge after ``rst_n`` falls. That is the second or the third
+``clk`` edge after ``rst_n`` falls, whichever ``clk`` edges ``reg_clk`` rises
+on, and at least one ``clk`` edge before the core registers take their reset
+values on the fourth. No AXI transfer therefore completes from that fourth
+edge until the readies rise again. The second register takes the core reset
+synchronizer's output and rises on the first ``reg_clk`` edge after that output has risen, so the
+readies stay low until the core logic has left reset. They also stay low
+until the bridge is idle again. A transfer offered meanwhile waits and is
+served normally afterwards. A write of which only one half was taken before
+the reset waits for the other half, takes it after the reset and is then
 performed normally.
 
 6.2 Register reset alone
 ------------------------
 
-The register logic is in reset from the second ``reg_clk`` edge after
-``reg_rst_n`` falls to the second edge after it rises. During that time the
-slave holds its ready and valid outputs low, and ``irq`` is low. Acquisition,
-configuration and records continue, and the record ports never see the
-register reset. A partition access in flight completes inside the core
-domain, and its acknowledge is dropped because the handshake's sequence bit
-was cleared.
+The register reset is asserted from the second ``reg_clk`` edge after
+``reg_rst_n`` falls to the second edge after it rises. The slave's outputs and
+``irq`` are low from the third ``reg_clk`` edge after ``reg_rst_n`` falls, and
+stay low while the reset is asserted. Acquisition, configuration and records
+continue, and the record ports never see the register reset. A partition
+access in flight completes inside the core domain, and its acknowledge is
+dropped because the handshake's sequence bit was cleared.
 
 6.3 First access after each reset
 ---------------------------------

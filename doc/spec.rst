@@ -87,7 +87,9 @@ A beat is 16 samples of 16 bits. Sample ``k`` of a beat lies in
 ``data[16k+15:16k]``, and sample 0 is the earliest.
 
 The top holds one free-running instant counter of ``BEAT_WIDTH`` bits. Core
-reset clears it, and it then advances by one per ``clk`` cycle. It is never
+reset clears it, and it then advances by one per ``clk`` cycle. The instant
+and the timestamp count are 0 in the first cycle out of reset, the cycle
+after the third ``clk`` edge after ``rst_n`` rises. The counter is never
 gated and never loaded. B(t) denotes its value for the beats that are at the
 top's band pins in cycle t. The top passes the band streams to the partitions
 without a register, and drives B(t) on the ``acq_beat`` of all partitions in
@@ -172,13 +174,21 @@ cycle in which it is read or written.
 4.4 Gap bits
 ------------
 
-The partition keeps one gap bit per ring word (256 flops). The ``acq_start``
-pulse of a run start sets all of them, marking all words as not written in
-this run. When word w is written, its bit is set if any of its 32 samples
-came from an invalid or unwritten beat, and cleared otherwise. A word read
-with its gap bit set is sent with ``link_gap`` high and its data forced to
-zero at the input of the capture register. The same rule covers an invalid
-beat before the trigger and history left from an earlier run.
+The partition keeps one gap bit per ring word (256 flops). A run start sets
+all of them, marking all words as not written in this run. The run start
+reaches the assembler, the scheduler and the gap bits two cycles after
+``acq_start``, together with the run's first aligned beat, and the run's
+first word reaches the scheduler a cycle later at the earliest. A ring write
+in the run start's cycle therefore holds a word of an earlier run, and the
+run start takes priority over it in the gap bits and in the write position
+(section 4.5). When word w is written, its bit is set if any of its 32
+samples came from an invalid or unwritten beat or if the assembler holds no
+even beat of w from this run, and cleared otherwise. An even beat held from
+an earlier run never pairs with the new run's first beat, since its position
+repeats with every lap of the instant. A word read with its gap bit set is
+sent with ``link_gap`` high and its data forced to zero at the input of the
+capture register. The same rule covers an invalid beat before the trigger
+and history left from an earlier run.
 
 4.5 Pending table and overrun
 -----------------------------
@@ -302,9 +312,9 @@ Waiting for the high band alone is not enough. The stitcher raises the high
 band's ready ahead of its turn, so with a short segment the high band's last
 word can cross first, for example when the low band has the larger group
 delay, and a new command could then reach the low band's entry while it is
-still in use (section 15). A refused trigger increments
-the channel's dropped count, sets the DROPPED flag of its next header and
-sets the channel's refused bit in the interrupt status.
+still in use (section 15). A refused trigger increments the channel's
+dropped count, sets the DROPPED flag of the channel's next header built
+(section 5.4) and sets the channel's refused bit in the interrupt status.
 
 An accepted trigger sends one read command to each of the channel's two
 partitions at edge 3 of the latency table (section 6), with the same start,
@@ -335,7 +345,8 @@ DRAIN_WRITE    RUN            ``CONTROL.run[c]`` is 1 again, and the run
 DRAIN_WRITE    DRAIN_READ     every accepted segment is written in both bands,
                               which holds once the instant has passed the
                               latest end word of the accepted segments by
-                              24 words
+                              24 words, or at once if that has already
+                              happened or the run accepted no segment
 DRAIN_READ     IDLE           the occupancy count is 0
 =============  =============  ====================================================
 
@@ -376,8 +387,11 @@ Bits       Field
 72:68      offset O = T mod 32
 84:80      LENGTH
 94:88      PRETRIG
-96         DROPPED, a trigger of this channel was refused since its
-           previous header
+96         DROPPED, a trigger of this channel was refused. The flag is set
+           in the first header of the channel that the port builds after
+           the refusal. A header is built when its record leaves the
+           descriptor queue, so it can belong to a trigger before the
+           refused one.
 138:128    trigger beat B(t)
 153:144    first word W0 with lap bits
 =========  ==================================================================
@@ -445,7 +459,8 @@ The latency runs from a trigger at the pins in cycle t to the first low-band
 data beat valid on its record port, with an idle port whose ready is high and
 the first word already in both rings. The specification's limit is 11 cycles.
 The path has the eight register edges below, counted from the RTL, so the beat
-is valid in cycle t + 8.
+is valid in cycle t + 8 (t + 9 for a one-word segment, LENGTH 0, whose link
+ready falls for the cycle in which its word reaches the link).
 
 ====  ======================  ================================================
 Edge  Unit                    Register
@@ -475,8 +490,9 @@ and the new entry would be judged against the position at which the earlier
 run stopped. The descriptor reaches the stitcher on edge 3, the stitcher
 raises the link's ready on edge 5, and the header is valid on the port in
 cycle t + 5, so the header adds no edge. No read waits for a write (section
-4.3). Three cycles remain for a stage that a long wire may need. The testbench asserts the
-limit on each record whose first word was already in the ring.
+4.3). Three cycles remain for a stage that a long wire may need, two for a
+one-word segment. The testbench asserts the limit on each record whose first
+word was already in the ring.
 
 7 Registers
 ===========
@@ -518,9 +534,14 @@ clock, and either can be asserted while the other domain keeps running.
 A core reset alone clears the datapath, the rings' state, the descriptor
 queues, the channel states, the timestamp, the instant counter and the
 configuration registers. An AXI4-Lite access already handed to the bridge
-completes with SLVERR. From the reset's first synchronized cycle until the
-core logic has left reset and the bridge is idle again, the slave holds
-``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
+completes with SLVERR. The slave masks ``axi_awready``, ``axi_wready`` and
+``axi_arready`` with two ``reg_clk`` registers of the core reset. One takes
+``rst_n`` through a first stage on ``clk``, so the readies are low from the
+second or third ``clk`` edge after ``rst_n`` falls, whichever ``clk`` edges
+``reg_clk`` rises on. No transfer therefore completes from the fourth, on
+which the core registers take their reset values, until the readies rise
+again. The other register takes the core synchronizer's output and keeps the readies low until the core
+logic has left reset, and they also wait for the bridge to be idle again.
 
 A register reset alone clears only the AXI4-Lite slave and the ``reg_clk``
 side of the bridge. Acquisition continues with its configuration. After the
@@ -574,12 +595,20 @@ has let through, so the register only keeps the port's clock running for one
 more cycle after its units go idle.
 
 Below the root gates each unit has a gate of its own, whose enable covers all
-cycles in which any of its registers can change, reset included, and synthesis
-infers register-level gates. All gates use the wrapper ``smw_clock_gate``
-around the ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_R``), with
-``scan_en`` on its test enable. The top's layout gives a stronger gate
-(``ICGx4_ASAP7_75t_L``) to each gate that drives other gates, 32 registers or
-more, or a subtree whose slew exceeds 80 ps after the tree is built.
+cycles in which any of its control registers can change, reset included, and
+synthesis infers register-level gates. All gates use the wrapper
+``smw_clock_gate`` around the ASAP7 integrated clock gate
+(``ICGx1_ASAP7_75t_R``), with ``scan_en`` on its test enable. The top's
+layout gives a stronger gate (``ICGx4_ASAP7_75t_L``) to each gate that drives
+other gates, 32 registers or more, or a subtree whose slew exceeds 80 ps
+after the tree is built.
+
+A data register that is used only while a control register of its unit marks
+it valid may keep a stale value while the gate is closed, as the aligner's
+aligned beat and its index do while ``aligned_write`` is low. The aligner's
+gate stays open until an edge with writes stopped has cleared both its
+previous beat and ``aligned_write``, whether the run's last beats were valid
+or not, so no stale beat is joined to a fresh one.
 
 A root gate and the partition's own tree precede each partition register, so
 the top's registers on partition paths are clocked at the same latency. The
@@ -1261,15 +1290,17 @@ Unit                        Mutant                          Outcome
                                                             CH_OCCUPANCY(3) stays above 0
                                                             after the two records and
                                                             channel 3 never returns to IDLE
-``smw_aligner``, band 5     ``aligned_write`` stuck at 1    caught by the restart run, where
-                                                            the assembler pairs the held
-                                                            beat again when the band's clock
-                                                            returns, and a stale word written
-                                                            with the run start leaves the
-                                                            write position of the previous
-                                                            run, so the first record of
-                                                            channel 2 reads band 5's words
-                                                            before they are written
+``smw_aligner``, band 5     ``aligned_write`` stuck at 1    not caught. Outside a run the band
+                                                            then writes only words with their
+                                                            gap bits set, beyond every
+                                                            segment that the run accepted,
+                                                            and the next run start sets every
+                                                            gap bit and loads the write
+                                                            position over them (section 4.4).
+                                                            Such a word could flag only a
+                                                            segment left unread a whole lap
+                                                            behind the writer while the
+                                                            channel drains.
 ``smw_stitcher``, ``rec1``  the second entry's term of      equivalent, because the second
                             ``link_busy`` stuck at 0        entry always holds the segment
                                                             after the first and the fill is
@@ -1279,9 +1310,15 @@ Unit                        Mutant                          Outcome
 
 A partition's root gate can close in the cycle after its channel returns to
 IDLE while the aligner, the assembler and the scheduler still hold the last
-words of the run, which are then written when the gate next opens. The three
-root-gate mutants only let those words be written earlier, and no run shows a
-difference.
+words of a run. Those words lie beyond every segment that the run accepted,
+since the drain waits until every accepted segment is written (section 5.3).
+They are written in the first two cycles after the gate next opens, and at a
+restart that is before the run start takes effect. The run start then sets
+every gap bit and loads the write position even if a write falls in its own
+cycle, and an even beat held from the earlier run never pairs with the new
+run's first beat (section 4.4). The restart runs (``restart``,
+``restart_invalid`` and ``restart_lap``) show no difference at the ports.
+The three root-gate mutants only let those words be written earlier.
 
 The stream hold's edit of ``smw_top.sv`` changed the top's draw in release
 1.1: the port-busy mutant is no longer drawn, and its place went to a bit of
