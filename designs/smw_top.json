@@ -72,10 +72,7 @@
       "+test=burst",
       "+test=phases",
       "+test=config",
-      "+test=restart",
-      "+test=restart_invalid",
-      "+test=restart_lap",
-      "+test=reset_entry"
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,8 +3,10 @@
 # ============================================================
 
 HOLD        := $(BUILD)/hold
-HOLD_TESTS   = $(shell python3 -c 'import json, sys; \
-  print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(TOP_DESIGN))
+HOLD_TESTS   = $(shell python3 -c 'import json, sys, tomllib; \
+  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  runs += [a for bench in tomllib.load(open(sys.argv[2], "rb")).get("extra_bench", []) for a in bench["plusargs"]]; \
+  print(" ".join(a.split("=", 1)[1] for a in runs))' $(TOP_DESIGN) signoff/smw_top.common.toml)
 HOLD_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)) \
   sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv tb/smw_tb.sv tests/smw_hold_tb.sv
 
@@ -16,7 +18,8 @@ HOLD_FAULT_late  = s/stream_open\[\(2\*c+\?1\?\)\]\( *\)<= (state_next.*;/stream
 
 .PHONY: hold-bench hold-faults
 
-# Every test of the testbench, with the wrapper's checks
+# Every test of the testbench, those that sign-off runs as a further
+# bench included, with the wrapper's checks
 hold-bench:
 	mkdir -p $(HOLD)/good
 	printf '%s\n' $(HOLD_SOURCES) > $(HOLD)/good/files.f

@@ -96,3 +96,31 @@ reason = "the partition's registers are at most 16 bits wide, so read data above
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------
+# Further testbench runs
+# ------------------------------------------------------------
+
+# The design description holds the twelve runs that sign-off allows
+# there. Later runs of the same testbench stand here.
+[[extra_bench]]
+top      = "smw_tb"
+files    = [
+  "rtl/smw_top.sv",
+  "rtl/smw_axil_slave.sv",
+  "rtl/smw_reg_bridge.sv",
+  "rtl/smw_top_regs.sv",
+  "rtl/smw_trigger_in.sv",
+  "rtl/smw_timestamp.sv",
+  "rtl/smw_desc_queue.sv",
+  "rtl/smw_read_issuer.sv",
+  "rtl/smw_link_rx.sv",
+  "rtl/smw_stitcher.sv",
+  "rtl/smw_port_buffer.sv",
+  "rtl/smw_root_gates.sv",
+  "rtl/smw_reset_sync.sv",
+  "rtl/smw_ready_sync.sv",
+  "rtl/smw_sync.sv",
+  "tb/smw_tb.sv"
+]
+plusargs = ["+test=restart_invalid", "+test=restart_lap", "+test=reset_entry", "+test=drain_hold"]

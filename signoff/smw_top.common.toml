@@ -115,3 +115,14 @@ reason = "addresses are byte addresses of 32-bit registers, so bits 1:0 are igno
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------
+# Further testbench runs
+# ------------------------------------------------------------
+
+# The design description holds the twelve runs that sign-off allows
+# there. Later runs of the same testbench stand here.
+[[extra_bench]]
+top      = "smw_tb"
+files    = ["tb/smw_tb.sv"]
+plusargs = ["+test=restart_invalid", "+test=restart_lap", "+test=reset_entry", "+test=drain_hold"]

@@ -1109,8 +1109,10 @@ module smw_tb;
   // in a cycle from `first_write` on, and zeros otherwise. The status must
   // show gap exactly when some word is zero, and no overrun. The monitor
   // accepts data or zeros next to a run start, which it knows only to lie
-  // within the CONTROL write, so those words are judged here.
-  function automatic void check_exact(int channel, int at, int first_write, string what);
+  // within the CONTROL write, so those words are judged here. A record held
+  // past the valid history takes the validity of its beats from the planned
+  // invalid beats instead (long_hold).
+  function automatic void check_exact(int channel, int at, int first_write, string what, bit long_hold = 1'b0);
     int           port  = channel / 2;
     int           beat  = modulo(at + k_value, 2048);
     int           words = cfg_length[channel] + 1;
@@ -1124,6 +1126,7 @@ module smw_tb;
     int           differ;
     int           zero_words = 0;
     bit           written;
+    bit           valid;
     logic [511:0] expected;
     logic [511:0] seen;
     port_beat_t   closing;
@@ -1136,7 +1139,7 @@ module smw_tb;
       fail($sformatf("%s: record of ch %0d trig %0d not captured", what, channel, at));
       return;
     end
-    if (at + 200 <= cycle - HISTORY) begin
+    if (!long_hold && at + 200 <= cycle - HISTORY) begin
       fail($sformatf("bench: %s checked after its beats left the valid history", what));
       return;
     end
@@ -1150,7 +1153,8 @@ module smw_tb;
         sample  = modulo(32 * position + i + band_delay[band], 32768);
         arrival = sample_arrival(band, position, i, at);
         expected[16*i +: 16] = sample_value(band, arrival, sample % 16);
-        if (arrival < first_write || arrival >= cycle || !valid_history[band][arrival % HISTORY]) written = 1'b0;
+        valid = long_hold ? !invalid_beats.exists(arrival * BANDS + band) : valid_history[band][arrival % HISTORY];
+        if (arrival < first_write || arrival >= cycle || !valid) written = 1'b0;
       end
       if (!written) begin
         expected = '0;
@@ -2821,6 +2825,99 @@ module smw_tb;
     check_registers();
   endtask
 
+  // Every channel queues six records behind stalled ports and stops while
+  // its last segment is still being written, which ends its writes on the
+  // drain's rule. The ports then stay stalled for 5,000 cycles. Each band's
+  // coarse delay plus straddle bit (its lag) is odd, so the last beat
+  // written is the even half of a word whose odd half arrives after the
+  // writes end. That word must stay unwritten, because its ring slot holds
+  // the oldest whole word, the first word of a pending segment. The segment
+  // one word older is lapped by the last word written, and its overrun
+  // status confirms the boundary. A head entry ahead of both takes the
+  // reads that fill the link buffer.
+  task automatic test_drain_hold();
+    int          lag     [CHANNELS];
+    int          oldest  [CHANNELS];
+    int          offsets [3] = '{3, 2, 0};
+    logic [3:0]  masks   [int];
+    int          first_at;
+    int          last_at;
+    int          written_from;
+    logic [31:0] data;
+    start_test(12000);
+
+    // delays with an odd lag, equal in both bands of a channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      lag[c] = 2 * random_range(0, 15) + 1;
+      for (int part = 0; part < 2; part++) begin
+        if (random_range(0, 1) == 0) set_delay(2 * c + part, 16 * lag[c]);
+        else set_delay(2 * c + part, 16 * (lag[c] - 1) + random_range(1, 15));
+      end
+      configure(c, 15, 8);
+    end
+
+    // run with both ports stalled
+    set_run(4'hF);
+    written_from = cycle + RUN_MARGIN;
+    first_at     = cycle + 100;
+    last_at      = first_at + 500;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_low_from[p]  = first_at - 2;
+      ready_low_until[p] = 1 << 30;
+    end
+
+    // head entry, segment one word older than the oldest whole word, and
+    // the oldest whole segment
+    //
+    // Writes end with arrival beat 2 * (E + 24) + 3 for the latest end word
+    // E. With an odd lag that beat is the even half of word
+    // E + 24 + (3 - lag) / 2, which stays unwritten, and the oldest whole
+    // word lies 256 words before it, 216 + (lag - 1) / 2 words before the
+    // first word of the last trigger.
+    for (int c = 0; c < CHANNELS; c++) begin
+      oldest[c] = last_at - 2 * (216 + (lag[c] - 1) / 2);
+      foreach (offsets[i]) begin
+        if (!masks.exists(oldest[c] - offsets[i])) masks[oldest[c] - offsets[i]] = 4'b0000;
+        masks[oldest[c] - offsets[i]][c] = 1'b1;
+      end
+    end
+    foreach (masks[at]) trigger_at(at, masks[at], random_positions());
+
+    // later segments
+    trigger_at(last_at - 200, 4'hF, random_positions());
+    trigger_at(last_at - 100, 4'hF, random_positions());
+    trigger_at(last_at,       4'hF, random_positions());
+    wait_until(last_at + 1);
+
+    // stop while the last segments are still written
+    set_run(4'b0000);
+    axi_read(ADDR_STATE, data);
+    if (data != 32'h0000_00AA) begin
+      fail($sformatf("bench: STATE %h after the stop, expected DRAIN_WRITE on every channel", data));
+    end
+    wait_writes_off(4'hF);
+    $display("NOTE writes off by cycle %0d, ports stalled from cycle %0d", cycle, first_at - 2);
+
+    // ports held, then every record leaves
+    for (int p = 0; p < PORTS; p++) start_capture(p);
+    wait_cycles(5000);
+    for (int p = 0; p < PORTS; p++) ready_low_until[p] = cycle + 1;
+    $display("NOTE ports resumed at cycle %0d", cycle);
+    wait_drain();
+    for (int p = 0; p < PORTS; p++) capture_on[p] = 1'b0;
+
+    // records against the ring as written
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_status(oldest[c] - 2, c, 2'b10, "segment one word older than the oldest whole word");
+      check_exact(c, oldest[c] - 3, written_from, "head entry held past the stop", 1'b1);
+      check_exact(c, oldest[c], written_from, "oldest whole segment held past the stop", 1'b1);
+      check_exact(c, last_at - 200, written_from, "segment held past the stop", 1'b1);
+      check_exact(c, last_at - 100, written_from, "segment held past the stop", 1'b1);
+      check_exact(c, last_at, written_from, "last segment held past the stop", 1'b1);
+    end
+    check_registers();
+  endtask
+
   // ------------------------------------------------------------
   // Main
   // ------------------------------------------------------------
@@ -2853,6 +2950,7 @@ module smw_tb;
       "restart_invalid": test_restart_invalid();
       "restart_lap":     test_restart_lap();
       "reset_entry":     test_reset_entry();
+      "drain_hold":      test_drain_hold();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("NOTE %0d records checked in %0d cycles", records_total, cycle);
