@@ -1195,48 +1195,65 @@ counting from the first beat after reset), and checks each record against the
 expected content, the latency limit and the ordering rules. Its runs are
 selected by name.
 
-=============  ===============================================================
-Run            Content
-=============  ===============================================================
-workload       full load with 48 segments per channel, printing the
-               throughput and the overrun count
-idle           acquisition stopped
-partial        channels 0 and 1 at half rate, channels 2 and 3 off
-latency        single triggers with the data in the ring, printing the latency
-core_reset     core reset alone in mid-traffic, then an access and a trigger
-               in the first cycles after it
-reg_reset      register reset alone in mid-traffic, then an access in the
-               first cycle after it, and a clearing read just before the
-               reset that the reset must not repeat
-backpressure   ``rec0_ready`` and ``rec1_ready`` low for 1, 3 and 50 cycles
-               mid-record
-status         an invalid beat before and after the trigger, a trigger soon
-               after each run start on all four channels, 24 pending segments
-               lapped twice by the writer and then a stop, records held at a
-               stopped channel's port, each pending entry of channel 0
-               stalled until the writer overwrites its first word, and
-               one-word segments of which one in each entry is read in the
-               cycle after its word is overwritten
-burst          more triggers than ``PENDING_ENTRIES`` on a stalled port, and
-               two-word segments on every cycle with the low band delayed
-               by 511 samples, first on channel 0 alone and then on all four
-phases         every start-word phase on all four channels, a record's words
-               in one cycle each
-config         configuration while stopped, a stop soon after a trigger while
-               the other channel runs, a CH_CONFIG write that gives a
-               later segment an earlier end before a stop, and two records
-               whose low-band words wait in the link register and the link
-               buffer behind a stalled port
-restart        a channel started about 2,500 cycles after the others with its
-               clocks stopped, its first run after power-up, and a channel
-               restarted 1,500 cycles after each of three stops with a
-               trigger in each of the first cycles of the run
-=============  ===============================================================
+===============  ===============================================================
+Run              Content
+===============  ===============================================================
+workload         full load with 48 segments per channel, printing the
+                 throughput and the overrun count
+idle             acquisition stopped
+partial          channels 0 and 1 at half rate, channels 2 and 3 off
+latency          single triggers with the data in the ring, printing the latency
+core_reset       core reset alone in mid-traffic, then an access and a trigger
+                 in the first cycles after it
+reg_reset        register reset alone in mid-traffic, then an access in the
+                 first cycle after it, and a clearing read just before the
+                 reset that the reset must not repeat
+backpressure     ``rec0_ready`` and ``rec1_ready`` low for 1, 3 and 50 cycles
+                 mid-record
+status           an invalid beat before and after the trigger, a trigger soon
+                 after each run start on all four channels, 24 pending segments
+                 lapped twice by the writer and then a stop, records held at a
+                 stopped channel's port, each pending entry of channel 0
+                 stalled until the writer overwrites its first word, and
+                 one-word segments of which one in each entry is read in the
+                 cycle after its word is overwritten
+burst            more triggers than ``PENDING_ENTRIES`` on a stalled port, and
+                 two-word segments on every cycle with the low band delayed
+                 by 511 samples, first on channel 0 alone and then on all four
+phases           every start-word phase on all four channels, a record's words
+                 in one cycle each
+config           configuration while stopped, a stop soon after a trigger while
+                 the other channel runs, a CH_CONFIG write that gives a
+                 later segment an earlier end before a stop, and two records
+                 whose low-band words wait in the link register and the link
+                 buffer behind a stalled port
+restart          a channel started about 2,500 cycles after the others with its
+                 clocks stopped, its first run after power-up, and a channel
+                 restarted 1,500 cycles after each of three stops with a
+                 trigger in each of the first cycles of the run
+restart_invalid  a restart after a run whose last beats before the stop were
+                 invalid, with a trigger in the first RUN cycle, at PRETRIG 0
+                 and 116, each record checked word by word
+restart_lap      a restart whose run request completes exactly 2,048 and
+                 4,096 cycles after the stop, with a trigger in the first RUN
+                 cycle, each record checked word by word
+reset_entry      an AXI write and an AXI read offered 1 to 5 cycles after
+                 ``rst_n`` falls, in both ``reg_clk`` phases, with no handshake
+                 allowed from the fourth ``clk`` edge of the reset until the
+                 core has left it, every response OKAY and the write read back
+drain_hold       six segments a channel queued behind stalled record ports,
+                 one at the oldest whole word of the ring, then a stop and
+                 5,000 more stalled cycles, each record checked word by word
+===============  ===============================================================
+
+Sign-off accepts twelve runs in the design description, so the last four
+runs form a further bench of the same testbench in both sign-off
+configurations.
 
 Throughput is the larger port's cycles from the header of the 9th segment to
 the last beat of the 48th, divided by 40, so the start-up does not count.
 
-The hold bench (``tests/smw_hold_tb.sv``) runs each of these twelve runs
+The hold bench (``tests/smw_hold_tb.sv``) runs each of these sixteen runs
 inside a wrapper that compares every partition's band pins with the top's
 band inputs in every cycle: zero while the partition's ``acq_write`` is low,
 and the inputs unchanged while it is high. The testbench accepts data or
@@ -1290,17 +1307,16 @@ Unit                        Mutant                          Outcome
                                                             CH_OCCUPANCY(3) stays above 0
                                                             after the two records and
                                                             channel 3 never returns to IDLE
-``smw_aligner``, band 5     ``aligned_write`` stuck at 1    not caught. Outside a run the band
-                                                            then writes only words with their
-                                                            gap bits set, beyond every
-                                                            segment that the run accepted,
-                                                            and the next run start sets every
-                                                            gap bit and loads the write
-                                                            position over them (section 4.4).
-                                                            Such a word could flag only a
-                                                            segment left unread a whole lap
-                                                            behind the writer while the
-                                                            channel drains.
+``smw_aligner``, band 5     ``aligned_write`` stuck at 1    caught by the drain_hold run. After
+                                                            a stop the band then writes, gap
+                                                            bit set, the half-filled word
+                                                            after the last one written
+                                                            whenever its root gate is open,
+                                                            which moves the write position,
+                                                            so the pending segment that
+                                                            starts at the oldest whole word
+                                                            of the ring leaves zeros with the
+                                                            overrun status
 ``smw_stitcher``, ``rec1``  the second entry's term of      equivalent, because the second
                             ``link_busy`` stuck at 0        entry always holds the segment
                                                             after the first and the fill is
