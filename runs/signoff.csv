@@ -2,18 +2,18 @@ name,figure,value
 smw_band,bench_latency_cycles,8
 smw_band,bench_overruns,0
 smw_band,bench_segment_cycles,130
-smw_band,cell_area_um2,3494.05
+smw_band,cell_area_um2,3561.97
 smw_band,core_area_um2,30441.6
 smw_band,die_area_um2,31462.9
 smw_band,excepted_endpoints,0
 smw_band,exceptions,1
-smw_band,hold_slack_ns,0.009836
+smw_band,hold_slack_ns,0.01012
 smw_band,period_ns,1
-smw_band,power_mw,27.8903
-smw_band,setup_slack_ns,0.014723
-smw_band,synth_cells,15655
+smw_band,power_mw,27.8201
+smw_band,setup_slack_ns,0.011549
+smw_band,synth_cells,15370
 smw_band,timed_endpoints,45513
-smw_band,wire_length_um,374857
+smw_band,wire_length_um,368214
 smw_top,bench_latency_cycles,8
 smw_top,bench_overruns,0
 smw_top,bench_segment_cycles,130
