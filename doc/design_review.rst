@@ -582,7 +582,12 @@ that followed.
        and every path from ``scan_en`` in every mode, and gives the time
        each needs at SS. ``make eco-paths``, part of the shipped top's
        checks, fails unless shift mode times the paths through the OR2
-       cells at both corners; it fails on the base.
+       cells at both corners; it fails on the base. In release 1.4 flat
+       timing itself requires the path from ``scan_en`` to the partitions'
+       band registers in shift mode (``scan_en_to_band_registers``) and
+       fails unless its setup and hold slack are both at least 0, while
+       ``eco-paths`` stays with release 1.3's change scripts outside the
+       build.
      - flat timing of the shipped top (run 2026-12-22-release-1.3)
    * - SH-2
      - An unknown ``scan_en`` makes every scan flop's and clock gate's

@@ -45,6 +45,8 @@ File                                     Content and origin
 ``test/smw_top_test_modes.txt``          clocks and held ports of each mode (section 6)
 ``power/``                               power report, IR report and maps, bump list
                                          and the activity they came from (section 7)
+``spares/LEVEL_spares.csv``,             every spare cell with its place and state, and
+``LEVEL_spares.txt``                     the level's spare figures (section 10)
 =======================================  ==================================================
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
@@ -86,20 +88,20 @@ hold and clock-to-output of each clock, over all ports and over the
 functional ports, must agree within 3 ps, about 1 ps of table error for each
 model level that a path crosses. The release record gives the table.
 
-The table gives the check of the release layouts for the top at SS and FF,
-in ps, over all ports (run 2026-12-21-release-1.1). The partition's models
-agreed within 0.8 ps.
+The table gives the check of the release 1.4 layouts for the top at SS and
+FF, in ps, over all ports (run 2026-12-23-release-1.4). The partition's
+models agreed with its flat timing within 0.9 ps at every corner.
 
 =================================  ======  ======  ======  ======
 Arc                                Model   Flat    Model   Flat
                                    SS      SS      FF      FF
 =================================  ======  ======  ======  ======
-setup, ``clk``                     1584.3  1584.3  740.4   740.4
-setup, ``reg_clk``                 588.3   588.3   258.4   258.4
-hold, ``clk``                      495.3   495.3   291.4   291.4
-hold, ``reg_clk``                  499.3   499.3   291.6   291.6
-clock-to-output, latest            1338.0  1336.8  756.0   756.0
-clock-to-output, earliest          654.8   654.8   389.0   389.0
+setup, ``clk``                     1379.3  1379.3  654.9   654.8
+setup, ``reg_clk``                 645.3   645.3   284.0   284.0
+hold, ``clk``                      483.7   483.7   292.4   292.5
+hold, ``reg_clk``                  504.5   504.5   293.4   293.4
+clock-to-output, latest            1380.4  1378.3  763.4   762.4
+clock-to-output, earliest          654.1   654.1   391.8   391.8
 =================================  ======  ======  ======  ======
 
 The flat figures of clock-to-output are taken without the on-chip variation,
@@ -208,24 +210,40 @@ master must run on ``reg_clk`` or on ``clk`` in the same phase. A master on
 ``clk`` changes the AXI inputs and samples the outputs only at the ``clk``
 edges at which ``reg_clk`` rises.
 
-The timing allows ``reg_clk`` to reach its pin at most 55 ps before or 46 ps
-after ``clk`` reaches its own. These are the worst slacks of the paths between
-the two clocks in flat timing of the routed hierarchy, func mode, at SS and FF
-with the 30 ps setup and 8 ps hold uncertainty included (run
-2026-12-21-release-1.1). The hold paths from ``reg_clk`` to ``clk`` at FF set the
-first limit, and the hold paths from ``clk`` to ``reg_clk`` at FF, both
-inside the register bridge, the second.
+The timing allows ``reg_clk`` to reach its pin at most 46 ps before or 24 ps
+after ``clk`` reaches its own. A ``reg_clk`` that arrives early takes its
+lead from the hold slack of the register paths from ``reg_clk`` to ``clk`` and
+from the setup slack of those from ``clk`` to ``reg_clk``. One that arrives
+late takes its lag from the setup slack of the paths from ``reg_clk`` to
+``clk`` and from the hold slack of those from ``clk`` to ``reg_clk``. Each
+limit is the smallest of its two slacks at SS and FF. The table gives the
+worst slacks of these paths in flat timing of the routed hierarchy, func
+mode, in ps, with the 30 ps setup and 8 ps hold uncertainty included (run
+2026-12-23-release-1.4).
+
+======================  ========  ========  ========  ========
+Paths                   Setup SS  Setup FF  Hold SS   Hold FF
+======================  ========  ========  ========  ========
+``clk`` to ``reg_clk``  295.3     612.7     101.0     47.1
+``reg_clk`` to ``clk``  24.2      510.1     133.4     46.3
+======================  ========  ========  ========  ========
+
+The early limit of 46.3 ps is set by hold at FF on the path from ``reg_clk``
+to ``u_reg_bridge.top_valid``. The late limit of 24.2 ps is set by setup at
+SS on the path from ``reg_clk`` to ``u_reg_bridge.cfg_wdata[22]``. Both
+endpoints are ``clk`` registers inside the register bridge.
 
 The chip's clock tree must allow for the block's insertion delay, which the
 models give as the clock tree paths below, in ps from the pin to the earliest
-and latest register (``timing/smw_top_arcs.txt``). The top's tree includes
-the root gates and the partitions' own trees.
+and latest register (``timing/smw_top_arcs.txt``, run
+2026-12-23-release-1.4). The top's tree includes the root gates and the
+partitions' own trees.
 
 ===========  ==========  ==========  ==========
 Clock        SS          TT          FF
 ===========  ==========  ==========  ==========
-``clk``      450 to 642  350 to 472  293 to 381
-``reg_clk``  588 to 625  419 to 442  327 to 345
+``clk``      467 to 664  363 to 482  302 to 384
+``reg_clk``  605 to 641  430 to 452  334 to 350
 ===========  ==========  ==========  ==========
 
 In scan shift both clocks run at 100 MHz. In capture the functional periods
@@ -341,13 +359,16 @@ to 33 are the top's own, and chain 34 + 10 b + k is chain k of partition
 clock and polarity from ``scan_in`` to ``scan_out``, with its first and last
 flop. ``scripts/scan_description.py`` traces the chains through the routed
 netlists, and checks their lengths against the stitching step's own list.
-The chains of the release layouts are summarized below.
+The chains of the release 1.4 layouts are summarized below, from both
+levels' chain descriptions (run 2026-12-23-release-1.4). The partition's own
+description lists its 10 chains, which the top passes through as chains 34 to
+113.
 
 =================  ======  ===========  ======================
 Chains             Count   Clock        Flops each
 =================  ======  ===========  ======================
 top, 0 to 32       33      ``clk``      560 or 561
-top, 33            1       ``reg_clk``  173
+top, 33            1       ``reg_clk``  174
 partitions         80      ``clk``      498
 =================  ======  ===========  ======================
 
@@ -357,16 +378,16 @@ that the tester holds in shift. Clock gates take ``scan_en`` on their test
 enable, and every other input may be left at 0 during shift.
 
 The eight ``stream_open`` registers of the stream hold lie in the top's
-chains. From release 1.3 ``scan_en`` closes every hold in shift, so the
+chains. The hold gates take ``stream_open & !scan_en``, so in shift the
 partitions' band pins stay at 0 whatever the chain data and the band inputs
-do, and the band inputs may move during shift (specification, section
-5.6). In release 1.2 and earlier a stream opened whenever a 1 passed
-through its ``stream_open``. The change asks two things of ``scan_en``. It
-must fall at least one shift period, 10 ns, before the first capture edge,
-since it now also reaches every partition's input registers through the
-hold gates, and it must be held at 0 in func and capture, as before. In
-capture each stream passes only if its ``stream_open`` was loaded with 1
-(specification, section 11).
+do, and the band inputs may move during shift, as they could not up to
+release 1.2 (specification, section 5.6). Through the hold gates
+``scan_en`` also reaches every partition's input registers, so it must fall
+at least one shift period, 10 ns, before the first capture edge. It must be
+held at 0 in func and capture. In capture each stream passes only if its
+``stream_open`` was loaded with 1 (specification, section 11). In the shift
+run with moving band inputs none of the partitions' 2,056 band pins moved
+in 1,202 shift cycles (run 2026-12-23-release-1.4).
 
 ===========  ===================================  =====================================
 Mode         Clocks                               Held ports
@@ -398,21 +419,21 @@ over the block on them.
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at the workload's own power. The drops of the two levels add, and the
 limit is shared as the table gives, with the worst drop of each level at the
-workload's power in the project's own analysis (run 2026-12-21-release-1.1).
+workload's power in the project's own analysis (run 2026-12-23-release-1.4).
 Each level keeps within its share, and the sum of both levels at 1.25 times
-full-load power is 1.43% on VDD and 1.41% on VSS against 3%.
+full-load power is 1.442% on VDD and 1.397% on VSS against 3%.
 
 ============  ======  ================  ================
 Level         Share   VDD               VSS
 ============  ======  ================  ================
-``smw_band``  0.5%    0.247%            0.256%
-``smw_top``   1.9%    0.899%            0.873%
+``smw_band``  0.5%    0.291%            0.283%
+``smw_top``   1.9%    0.863%            0.834%
 ============  ======  ================  ================
 
-At the partitions' supply pins the top's drop is 0.22% on VDD and 0.26% on
-VSS, so a partition cell sees at most about 0.52%. The SRAMs are taken as 5 mW at one
-access per cycle, scaled by their access rate, and 0.1 mW when deselected, so
-the totals and the drop are estimates.
+At the partitions' supply pins the top's drop is 0.212% on VDD and 0.258% on
+VSS, so a partition cell sees at most about 0.54%. The SRAMs are taken as
+5 mW at one access per cycle, scaled by their access rate, and 0.1 mW when
+deselected, so the totals and the drop are estimates.
 
 7.3 Power figures and their activity
 ------------------------------------
@@ -452,10 +473,10 @@ The integrator must supply the following:
 9 Open items and estimates
 ==========================
 
-Both levels of release 1.2 were signed off whole. Release 1.3's partition
-gave SIGNOFF PASS again, and the sign-off of its base top and shipped top
-is not finished, as the release notes say in section 2. Each level keeps within its share of the drop (section
-7.2).
+Release 1.4 hands off new layouts of both levels, the partition
+``smw_band`` and the top ``smw_top``. The release notes, section 2, give the
+sign-off verdicts of both levels. Each level keeps within its share of the
+drop (section 7.2).
 
 The following are estimates or were not checked in full:
 
@@ -465,25 +486,29 @@ The following are estimates or were not checked in full:
 * The kit has no layout of the SRAM, so each GDS holds ``fakeram7_64x256``
   as an empty cell of that name, which the SRAM's own layout must replace.
   DRC and LVS did not see the SRAMs' contents.
-* DRC ran on a sample of each level's windows (64 of the partition's 320 and 986 of the top's 4,930), and markers in
-  rules that the kit's own blocks also break were not judged.
+* DRC ran on a sample of each level's windows (64 of the partition's 320
+  and 986 of the top's 4,930), and markers in rules that the kit's own
+  blocks also break were not judged.
 * LVS traced the metal to the cells' pins and took the partitions as their
   pins, since the kit has no LVS deck.
 * Equivalence held ``scan_en`` low, so the scan paths are checked only by the
   scan shift simulation of every chain, and the hold in shift only by the
   shift run with moving band inputs, on zero-delay cell models.
-* The idle power is 2.2% of full load on the testbench's counting samples
-  and 2.6% with random samples, since each band stream is held behind its
-  pin buffer while its channel writes no beats. The pin buffers still follow
-  the samples, 0.60 mW in idle at random samples. The SRAMs' share of the
-  idle power rests on their model.
+* The idle power is 2.21% of full load on the testbench's counting samples
+  and 2.68% with random samples on the streams, since each band stream is
+  held behind its pin buffer while its channel writes no beats. The pin
+  buffers still follow the samples and add 0.64 mW in idle at random
+  samples (run 2026-12-23-release-1.4). The SRAMs' share of the idle power
+  rests on their model.
 * ``recN_ready`` is the block's tightest input. It enables the port buffers'
   register gates, whose clock comes about 260 ps ahead of the port
-  registers, and flat timing of the release 1.1 layouts keeps +40.5 ps at
-  SS on ``rec0_ready`` within its 550 ps budget, against +16.7 ps on those
-  of release 1.0 and +1.2 ps on the layouts first recorded for it, so the
-  margin moves by 15 to 25 ps between layouts. Ready that arrives earlier than the budget gains margin
-  one for one.
+  registers. Flat timing of the release 1.4 layouts keeps +30.5 ps at SS
+  on ``rec0_ready`` within its 550 ps budget, to its port buffer's clock
+  gates and on its worst path alike. ``rec1_ready`` keeps +17.1 ps on its
+  worst path and +37.9 ps to its gates. Hold at FF keeps at least +27.7 ps
+  on these paths (run 2026-12-23-release-1.4). The margin moves with
+  placement from one layout to the next. Ready that arrives earlier than
+  the budget gains margin one for one.
 
 10 Spare cells
 ==============
@@ -497,9 +522,22 @@ its spine. ``make handoff`` writes the list of each level to
 ``LEVEL/spares/LEVEL_spares.csv``, one row a cell with its instance, cell,
 place, orientation, cluster and state, and the figures to
 ``LEVEL/spares/LEVEL_spares.txt``. A spare is unused while all its inputs
-lie on its tie net. The shipped top's list marks as used the eight OR2
-cells that release 1.3's change wired, and the change's patch, script and
-reports stand in ``smw_top/change/``.
+lie on its tie net.
+
+The table gives the spares of the release 1.4 layouts (run
+2026-12-23-release-1.4). The reach is the largest Manhattan distance from
+any register or clock gate of the level to the centre of its nearest
+cluster.
+
+============  ========  ==========  ======  ====  =======
+Level         Clusters  Cells each  Spares  Used  Reach
+============  ========  ==========  ======  ====  =======
+``smw_band``  38        13          494     0     18.2 um
+``smw_top``   84        15          1,260   0     34.6 um
+============  ========  ==========  ======  ====  =======
+
+Each cluster's count includes its tie-low cell, and the top's clusters add
+a ``BUFx4`` and an ``XOR2`` to the partition's kinds.
 
 To use a spare, disconnect the inputs that the change needs from the tie
 net and wire them, and wire the output. Cells and places stay as they are,
@@ -511,9 +549,10 @@ registers it works with, and joins a scan chain between two flops of that
 net, so the chain description must be written again. A used spare counts as
 an ordinary cell in every check.
 
-The block's own ECO stage shows the form such a change takes (``make eco``
-and ``signoff/smw_top_eco.toml``). Its sign-off configuration keeps the
-base layers, the pins and the outline against the released layout and
-allows no cell to be added, moved, removed or resized. Equivalence holds
-``scan_en`` low, so a change that acts only in shift needs a gate-level
-shift run as well.
+The metal-only change stage of release 1.3 shows the form such a change
+takes: its make include ``eco/eco.mk``, the patch and change script in
+``eco/``, and ``signoff/smw_top_eco.toml``. It runs at commit ``a6d9ff5``,
+outside the current build. Its sign-off configuration keeps the base layers,
+the pins and the outline against the released layout and allows no cell to
+be added, moved, removed or resized. Equivalence holds ``scan_en`` low, so a
+change that acts only in shift needs a gate-level shift run as well.

@@ -432,15 +432,16 @@ hold stays open, or through DRAIN_READ and IDLE, where it closes for at least
 two cycles whose beats are unwritten in any case. A core reset clears
 ``stream_open`` with the channel state.
 
-From release 1.3 scan shift closes every hold too. The gates take
+Scan shift closes every hold too. The gates take
 ``stream_open & !scan_en``, so while ``scan_en`` is high every band pin of
 every partition stays at 0, whatever the chain data in ``stream_open`` and
-the samples at the pins. Release 1.3 makes this by a metal-only change on
-the routed top of release 1.2: in each band a spare OR2 of the
-``stream_open`` register's inverted output and ``scan_en`` goes in ahead of
-the inverter that drives the band's 257 gates, and no cell is added, moved
-or resized (section 12.5). In func and capture ``scan_en`` is low and the
-hold behaves as described above.
+the samples at the pins. Synthesis maps each band's term to an OR2x2 of the
+``stream_open`` register's inverted output and ``scan_en``, followed by an
+inverter that drives the band's 257 gates. The routed top keeps the eight
+OR2 cells, each fed from the ``scan_en`` buffer tree. Repair has buffered
+every inverter's output to its gates and given five of the OR2 cells
+another threshold voltage, one of them also a larger drive. In func and
+capture ``scan_en`` is low and the hold behaves as described above.
 
 Each gate stands where its stream meets the spine, right behind the pin
 buffer that every input receives (section 12.2), so only the pin buffers
@@ -450,7 +451,7 @@ tree and the gate to the partition's pins, which it must reach within the
 partition's 0.80 ns ``band_`` budget, as the samples do from their arrival
 400 ps after the edge. Both paths are timed at every corner in the top's
 sign-off and in flat timing. In flat timing at SS the enable paths keep
-+200.5 ps and the stream paths +39.6 ps (run 2026-12-21-release-1.1).
++124.4 ps and the stream paths +36.0 ps (run 2026-12-23-release-1.4).
 
 6 Latency
 =========
@@ -712,17 +713,18 @@ chains are stitched in the layout. In the top they keep the flops behind one
 clock gate together, since shift paths between gated branches needed hold
 buffers for the skew between them.
 
-The ``stream_open`` registers are scan flops in the top's chains. Up to
-release 1.2 a stream passed to its partition in every shift cycle in which
-its ``stream_open`` bit was 1. From release 1.3 ``scan_en`` closes every hold
-in shift (section 5.6), so the band pins of the partitions stay at 0 and the
-band inputs may move freely during shift. ``scan_en`` must fall at least one
-shift period, 10 ns, before the first capture edge. Shift mode times the
-path from ``scan_en`` through the hold gates to the partitions' input
-registers at that period. Flat timing at SS gives the time that ``scan_en``
-needs to settle, the period less the slack, for that path and for every
-path from ``scan_en`` (run 2026-12-22-release-1.3), and both lie far
-inside the shift period.
+The ``stream_open`` registers are scan flops in the top's chains.
+``scan_en`` closes every hold in shift (section 5.6), so the band pins of
+the partitions stay at 0 and the band inputs may move freely during shift,
+whereas up to release 1.2 a stream passed whenever its ``stream_open`` bit
+was 1. ``scan_en`` must fall at least one shift period, 10 ns, before the
+first capture edge. Shift mode times the path from ``scan_en`` through the
+OR2 cells, the inverters and the hold gates to the partitions' band input
+registers at that period, and flat timing fails unless the path keeps a
+setup and a hold slack of at least 0. At SS that path keeps +7,941.7 ps of
+setup slack, so ``scan_en`` settles at the band registers in 2.06 ns, and
+every path from ``scan_en`` keeps at least +7,719.8 ps and settles within
+2.28 ns (run 2026-12-23-release-1.4).
 
 In capture each hold follows its loaded bit: a pattern that tests a stream
 path loads 1 into its ``stream_open`` and into the partition's
@@ -730,14 +732,16 @@ path loads 1 into its ``stream_open`` and into the partition's
 gate's enable pin loads 0 with a 1 on the stream. A second capture pulse
 reloads ``stream_open`` from the channel state. Every stuck-at fault of the
 hold gates, of the enable trees and inverters, of the stream wires and of
-the OR2 cells' other pins can be set and seen through the chains in this
-way. A stuck-at-0 on an OR2's ``scan_en`` input cannot: it only lets the
-streams move in shift again, where no register samples a band pin, so no
-scan pattern finds it, and only the supply current in shift or the shift
-run of section 14 shows it. Such a die keeps release 1.2's shift power and
-has no functional error. No pattern generator has been run on the block, so
-these statements rest on reasoning and on single-fault simulation of one
-band's gates, not on a measured coverage.
+the other pins of the synthesized OR2 cells can be set and seen through the
+chains in this way. A stuck-at-0 on the ``scan_en`` input of a band's
+synthesized OR2 cannot, because it only lets the streams move in shift
+again, where no register samples a band pin. No scan pattern finds it, and
+only the supply current in shift or the shift run of section 14 shows it.
+Such a die keeps release 1.2's shift power and has no functional error. No
+pattern generator has been run on the block, so these statements rest on
+reasoning and on single-fault simulation of one band's OR2, inverter and
+gates, made on release 1.3's netlist of the same structure, not on a
+measured coverage.
 
 The block has the three modes below.
 
@@ -1050,8 +1054,8 @@ and the clearance take up. The clock tree builder moves clock gates, by up
 to 120 um in the top, so after the tree every register or gate that has
 left the reach gets a cluster of its own. Distances are Manhattan, from a
 register's centre to the mean centre of a complete cluster's cells. The
-table gives the groups and the reach measured on the routed layouts of this
-release (run 2026-12-22-spares).
+table gives the groups and the reach measured on the routed layouts of
+release 1.2 (run 2026-12-22-spares).
 
 =========  ===================================================  ======  ========
 Level      Units (instance)                                     Reach   Measured
@@ -1143,13 +1147,13 @@ partition has no spare pin. Either needs new base layers.
 The hand-off lists every spare by name, cell, place and state (integration
 notes, section 10).
 
-Release 1.3 uses eight of the top's spares, one OR2x2 a band, for the hold
-in scan shift (section 5.6). A used spare counts as an ordinary cell in
-every figure: the top keeps 1,147 unused spares, 154.23 um2, and every
-register stays within 33.1 um of a cluster. Eight clusters lack their OR2,
-so an unused OR2 lies within 82.2 um of every register; a cluster's AO21
-with both AND inputs on one net serves as an OR2 as well (run
-2026-12-22-release-1.3).
+Release 1.4 uses no spare. Its top carries 1,260 spares in 84 clusters and
+its partition 494 in 38 clusters, all unused, and every register and clock
+gate lies within 34.6 um of a complete cluster in the top and within
+18.2 um in the partition (run 2026-12-23-release-1.4). Release 1.3 made the
+hold in scan shift (section 5.6) by a metal-only change on eight spare OR2
+cells of release 1.2's routed top. That change's scripts stay in the tree
+outside the build and run at commit a6d9ff5.
 
 13 Targets
 ==========
@@ -1267,9 +1271,11 @@ sign-off's equivalence holds ``scan_en`` at 0. The shift run of the top with
 its eight partitions shifts random patterns through every chain while every
 band input of the top toggles at random in every cycle, and checks all
 2,056 band pins of the partitions in every shift cycle. It passes only
-when every one of them stays at 0. On the changed top it passes, and on the
-base top of release 1.2 it fails, so the run tells the two apart (run
-2026-12-22-shift-hold).
+when every one of them stays at 0. On the routed top of release 1.4 it
+passes, with 0 of the 2,056 pins moving in 1,202 shift cycles (run
+2026-12-23-release-1.4). It failed on the base top of release 1.2 (run
+2026-12-22-shift-hold), which shows that the run tells a top with the hold
+in shift from one without it.
 
 The restart run found that a trigger in the first cycle in which its channel
 is in RUN reached the partitions' pending tables one cycle before their run
@@ -1342,27 +1348,20 @@ the CH_CONFIG length write, which the config run catches. The survivors are
 the register bridge's and the reset stretch's mutants above and the
 stitcher's equivalent one (run 2026-12-21-release-1.1).
 
-The mutant check of the partition, whose mutants sit in ``u_band0``, left the
-five survivors below.
+The mutant check of the partition, whose mutants sit in ``u_band0``, left
+the four survivors below, and proved two more equivalent (run
+2026-12-23-release-1.4).
 
 ==========================  ==============================  =================================
 Unit                        Mutant                          Outcome
 ==========================  ==============================  =================================
-``smw_pending_table``       entry 9's lap term left out of  caught by the status run, where
-                            ``read_lapped``                 each round of one-word segments
-                                                            has one read in the cycle after
-                                                            its word is overwritten, one
-                                                            entry earlier each round, so
-                                                            entry 9's record leaves a zero
-                                                            word from the overwriting beats
-                                                            without the overrun status
-``smw_pending_table``       entry 7's read progress         caught by the status run, where
-                            written to entry 5              each entry in turn stalls until
-                                                            the writer overwrites its first
-                                                            word, so entry 7, still checking
-                                                            that word, flags a record whose
-                                                            words all left in time
-``smw_band_input``          ``~reset_n`` left out of the    equivalent, because the two
+``smw_write_assembler``     bit 209 of ``even_data`` taken  not caught, because the even half
+                            as 0 while the register holds   is always paired on the edge
+                                                            after it is loaded, so a bit lost
+                                                            while it is held reaches no word.
+                                                            A word whose odd half comes later
+                                                            is a gap word and reads as zeros
+``smw_band_input``          ``~reset_n`` left out of the    not caught, because the two
                             unit gate's enable              registers that the reset clears,
                                                             ``beat_write`` and
                                                             ``start_delay``, are terms of the
@@ -1378,23 +1377,12 @@ Unit                        Mutant                          Outcome
                                                             takes the beat registers only
                                                             after cycles in which
                                                             ``beat_write`` held the gate open
-``smw_bank_scheduler``      the run start taken as 1 where  not caught, because it acts only
-                            ``lap_edge`` is loaded          in a slot whose first cycle
-                                                            yields to a read, where it loads
-                                                            from the next aligned beat the
-                                                            lap edge that the deferred write
-                                                            loads one cycle later, so the
-                                                            previous lap's word in that slot
-                                                            counts as overwritten one cycle
-                                                            early, while the write holds its
-                                                            bank and no read can take it. A
-                                                            DELAY write that lowers a running
-                                                            band's delay by two beats or more
-                                                            changes the flag only of a
-                                                            segment that reads the ring words
-                                                            next to that instant, which the
-                                                            interface document leaves
-                                                            unspecified
+``smw_aligner``             the reset of ``previous_ok``    not caught, because in reset
+                            and ``aligned_write`` lost      ``beat_write`` is cleared and the
+                                                            unit gate stays open, so both
+                                                            registers take 0 from it on the
+                                                            next edge of the reset, which
+                                                            lasts at least 8 cycles
 ==========================  ==============================  =================================
 
 The samples repeat every lap, so a word read after its overwrite shows only
