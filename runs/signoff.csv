@@ -17,16 +17,16 @@ smw_band,wire_length_um,368214
 smw_top,bench_latency_cycles,8
 smw_top,bench_overruns,0
 smw_top,bench_segment_cycles,130
-smw_top,cell_area_um2,14245.5
+smw_top,cell_area_um2,14203.8
 smw_top,core_area_um2,141001
 smw_top,die_area_um2,484741
-smw_top,excepted_endpoints,1138
+smw_top,excepted_endpoints,1144
 smw_top,exceptions,11
-smw_top,hold_slack_ns,0.011647
+smw_top,hold_slack_ns,0.011451
 smw_top,max_delays_ns,3
 smw_top,period_ns,1
-smw_top,power_mw,244.733
-smw_top,setup_slack_ns,0.024563
-smw_top,synth_cells,48282
-smw_top,timed_endpoints,153613
-smw_top,wire_length_um,2.76886e+06
+smw_top,power_mw,243.968
+smw_top,setup_slack_ns,0.018127
+smw_top,synth_cells,48921
+smw_top,timed_endpoints,153627
+smw_top,wire_length_um,2.76447e+06
