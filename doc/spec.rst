@@ -1342,11 +1342,12 @@ run's first beat (section 4.4). The restart runs (``restart``,
 ``restart_invalid`` and ``restart_lap``) show no difference at the ports.
 The three root-gate mutants only let those words be written earlier.
 
-The stream hold's edit of ``smw_top.sv`` changed the top's draw in release
-1.1: the port-busy mutant is no longer drawn, and its place went to a bit of
-the CH_CONFIG length write, which the config run catches. The survivors are
-the register bridge's and the reset stretch's mutants above and the
-stitcher's equivalent one (run 2026-12-21-release-1.1).
+In the draw of release 1.4 the survivors are the register bridge's, the
+reset stretch's and the port-busy mutants above and the stitcher's
+equivalent one, 27 of 30 caught and 19 of 20 in control logic (run
+2026-12-23-release-1.4). The aligner mutant is caught by ``drain_hold``,
+which sign-off runs as part of its further bench, so a release run, which
+counts the design description's runs alone, leaves it a survivor too.
 
 The mutant check of the partition, whose mutants sit in ``u_band0``, left
 the four survivors below, and proved two more equivalent (run
