@@ -9,7 +9,8 @@ laid out again from the RTL, constraints and flow scripts of this commit,
 so ``make`` rebuilds the partition ``smw_band`` and the top ``smw_top``
 that are handed off, and no metal-only change is applied. ``make signoff``
 rebuilds both levels from a clean checkout and judges them, and ``make
-handoff`` collects their views for chip integration. Both levels are signed off (section 2).
+handoff`` collects their views for chip integration. Both levels are
+signed off (section 2).
 
 1 Changes from release 1.3
 ==========================
