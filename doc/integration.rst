@@ -334,9 +334,10 @@ with no cell on the way, and the scan and register inputs on the north edge
 cross the north row in the same way. Such an input must be driven by a cell
 at least as strong as ``BUFx4`` placed at the pin. Each crossing pin keeps
 both neighbour tracks free and its wire has M7 to itself over the partition,
-so with that driver the slowest crossing input reaches the spine with about
-180 ps of slew at SS against the library's 320 ps limit (run
-2026-12-21-top-closure).
+so with that driver every input reaches its first cell within the
+library's 320 ps limit at SS. The slowest is ``axi_awaddr[6]``, a
+north-edge register input, whose first buffer sees 305 ps, the top's worst
+slew in sign-off (run 2026-12-23-release-1.4).
 
 5.3 Constraint files
 --------------------

@@ -101,12 +101,20 @@ checks, all of which passed, and gave::
    SIGNOFF PASS smw_top: 29 passed; not applicable: frozen, antenna,
    rebuilt, faults, record
 
-Commit ``94541b5`` holds the record of both levels. The release run, ``make signoff`` with
-``--release`` from a clean clone of ``dd563cc`` with an empty build folder,
-rebuilt both levels with the same DEFs and GDS files and gave SIGNOFF PASS
-for the partition, whose figures matched the record. The top's release run
-follows in the same clone once ``94541b5`` is pulled, which changes only
-the record.
+Commit ``94541b5`` holds the record of both levels. The release run,
+``make signoff`` with ``--release`` from a clean clone of ``4af7b38`` with
+an empty build folder on another machine, rebuilt both levels with the same
+DEFs and GDS files, passed every project check, and gave::
+
+   SIGNOFF PASS smw_band: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS smw_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+Its record checks matched all 17 figures of the partition and all 18 of the
+top. ``make handoff`` in the same clone wrote 62 files whose SHA-256 sums
+equal those of the record's hand-off (run 2026-12-23-release-1.4,
+section 7).
 
 3 Integration figures
 =====================

@@ -339,18 +339,42 @@ the testbench before ``drain_hold`` was added. The record's sums::
 7. Release run
 ==============
 
-The release run started from a clean clone of ``dd563cc`` with an empty
-build folder while the record's top was still being judged: ``make layout``,
-then ``make -j2 checks signoff-band SIGNOFF_FLAGS=--release``. It rebuilt
-both levels with the same DEFs and GDS files, its project checks all
-passed, and it gave::
+A first release run started from a clean clone of ``dd563cc`` with an
+empty build folder while the record's top was still being judged: ``make
+layout``, then ``make -j2 checks signoff-band SIGNOFF_FLAGS=--release``. It
+rebuilt both levels with the same DEFs and GDS files, its project checks
+all passed, and the partition gave SIGNOFF PASS (29 passed) with its record
+check passing on 17 of 17 figures. The clone then pulled ``94541b5``, which
+changes only ``runs/signoff.csv``, and ``make signoff-top
+SIGNOFF_FLAGS=--release`` ended with SIGNOFF PASS (30 passed, record 18 of
+18). That machine was replaced before the hand-off was compared, and the
+run's files went with it.
+
+The release run was therefore made again on the new machine (AMD EPYC,
+15 cores, 47 GB), from a clean clone of ``4af7b38``, which changes only
+documents after ``94541b5``, with an empty build folder: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_PARALLEL=2 SIGNOFF_JOBS_BAND=6
+SIGNOFF_JOBS_TOP=14`` at eight threads from 11:53 to 13:03, then ``make
+handoff``. It rebuilt both levels with the same DEFs and GDS files as the
+record (table above), every project check passed, and it gave::
 
    SIGNOFF PASS smw_band: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
+   figures: bench_segment_cycles=130 bench_overruns=0
+   bench_latency_cycles=8 synth_cells=15370 power_mw=27.82
+   setup_slack_ns=0.011549 hold_slack_ns=0.01012
 
-with its record check passing on 17 of 17 figures. The clone then pulled
-``94541b5``, which changes only ``runs/signoff.csv``, and runs ``make
-signoff-top SIGNOFF_FLAGS=--release``.
+   SIGNOFF PASS smw_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+   figures: bench_segment_cycles=130 bench_overruns=0
+   bench_latency_cycles=8 synth_cells=48921 power_mw=243.97
+   setup_slack_ns=0.018127 hold_slack_ns=0.011451
+
+with the record checks passing on 17 of 17 and 18 of 18 figures. ``make
+handoff`` wrote 62 files, and their SHA256SUMS equals the record's
+(section 6) line for line. The top's worst slew in this run's electrical
+check is 305.0 ps at SS, limit 320 ps, at ``load_slew22159/A``, the first
+buffer of ``axi_awaddr[6]``.
 
 
 8. Left out or unchecked

@@ -49,3 +49,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-22-release-1.3,smw_top_eco,signoff stopped in drc,0.025,0.000,0.012,,,14245.5,81415,9b421a6
 2026-12-23-release-1.4,smw_band,signoff,0.012,0.000,0.010,37,0,3562.0,21096,1b3c68f
 2026-12-23-release-1.4,smw_top,signoff,0.018,0.000,0.011,100,0,14203.8,81635,1b3c68f
+2026-12-23-release-1.4,smw_band,release signoff,0.012,0.000,0.010,,,3562.0,21096,4af7b38
+2026-12-23-release-1.4,smw_top,release signoff,0.018,0.000,0.011,,,14203.8,81635,4af7b38
